@@ -1,0 +1,133 @@
+Design review
+=============
+
+The plan was reviewed before design work by readers who had only the
+requirements and the plan, and again later from the plan alone. Each row gives
+the failing case that was shown, its severity, what changed, and the test or run
+that covers it. Test names are runs of the top-level testbench (``+test=NAME``)
+unless another check is named.
+
+Serious findings
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 30 32
+
+   * - No.
+     - Failing case
+     - Fix
+     - Covered by
+   * - 1
+     - After a reset, the first seven sweeps read banks that were never written, so about 7,100 cells go through the transform, the vote and the nulling on undefined data.
+     - Eight bank valid bits, cleared by either reset and set when a sweep has written its bank in full. A cell passes through while any read bank is not valid.
+     - ``rst_traffic``, ``soft_traffic``: exact match through the pass-through sweeps and after.
+   * - 2
+     - Raw samples in the history flag a single hit again in each of the next seven sweeps, so clean cells after a hit are zeroed or get a false echo.
+     - A cell is flagged only when its newest sample also stands out from the mean of the window's other samples (newest-sample test). The raw sample stays in the history; see case R1 below for why the cleaned sample is no longer written back.
+     - ``interference``: one hit followed by eight clean sweeps gives the clean input after the hit sweep.
+   * - 3
+     - The master raises ``spi_cs_n`` 25 ns after the 24th rising edge, before the core has read address and data, so 0x0000 lands at address 0.
+     - ``spi_cs_n`` clears only the shift register and bit counter. A holding register and toggle, reset by ``rst_n`` alone, load at the 24th edge.
+     - ``spi``: frames with the earliest rise and back to back at 50 ns high time.
+   * - 4
+     - A write completes while the core is held in reset with its clock stopped; the core performs it when its clock starts.
+     - While the core is in reset its copy of the toggle follows the synchronized toggle.
+     - ``spi``: write during core reset, then a read in the first cycle after release.
+   * - 5
+     - Writing soft reset 1 and then 0 locks the datapath in reset, because writes are ignored during reset.
+     - The soft reset is a self-clearing pulse on the datapath and both FIFOs. The register file and SPI slave stay out of it.
+     - ``soft_traffic``: soft reset in mid-traffic, register write and read right after.
+   * - 6
+     - Gapless sweeps at 50 MHz give 2.30 core cycles per cell, above the goal of 2.0, and faster input overflows the FIFO.
+     - A throughput run drives ``smp_clk`` at exactly twice the core period. The power workload stays at 50 MHz.
+     - ``throughput``: ``FIGURE cycles_per_cell``.
+   * - 7
+     - A sweep start with no sample is lost, so the bank pointer does not advance and a blank sweep shifts the history.
+     - A sweep start without a sample is a FIFO entry of its own, and every sweep start advances the pointer.
+     - ``blank_short``.
+   * - 8
+     - A pad-limited die of 2,560 um gives 61.6% utilization, and the east columns don't fit beside the keep-out.
+     - The core side is the largest of the pad-ring, utilization and macro-fit figures. The east pair stands west of x = 0.8 S.
+     - Floorplan run and the floorplan check.
+   * - 9
+     - 10 pF breaks the capacitance and slew limits of the 4 mA and 16 mA output pads.
+     - 30 mA pads on every board output, with their outside pins held to the tables' range.
+     - Electrical and slack checks at every corner (full sign-off run, not yet made).
+   * - 10
+     - One balanced ``smp_clk`` tree for the input side in the northwest and the output side in the southeast breaks input hold.
+     - Two branches with no timed path between them, each with its own reset synchronizer, FIFO hand-shake and scan chains.
+     - Clock tree and input hold at every corner (not yet made).
+   * - 11
+     - The SRAMs need 0.85 to 1.06 ns of input hold at the slow corner on about 1,100 pins.
+     - Falling-edge launch registers beside the pins.
+     - Hold at every corner after the clock tree (not yet made).
+
+Later cases
+-----------
+
+A second reading of the plan found the cases below. R2 and the ECO part of R3
+hold for a part that is checked by a timing run or not built yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 30 32
+
+   * - No.
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - With the cleaned sample written back, a new steady echo of 4,000 over noise is flagged in full at its first sweep, written back as 0, and so is flagged again in every later sweep. Real echoes are erased for good.
+     - The raw sample is written into the oldest bank at the read, and the newest-sample test stops flagging once the echo has a history.
+     - ``newecho``: the echo returns within two sweeps and stays.
+   * - R2
+     - With all clocks asynchronous, ``smp_clk`` and ``smp_clk_out`` fall into separate groups and every ``smp_out_*`` path is cut while the ports still look constrained.
+     - The pad clocks are bounded pairwise by maximum delays. ``smp_clk_out`` is a generated clock of ``smp_clk`` and is timed with it.
+     - The output path check on the placed design: every ``smp_out_*`` port has a setup and a hold path from ``smp_clk`` to ``smp_clk_out``.
+   * - R3
+     - A length write clears the valid bits, but the new length loads only at a later sweep start, so the ending sweep sets its bit over a bank that holds only the old length.
+     - The valid-sweep mask clears the bits at the sweep start that loads the new length and keeps the ending sweep from setting its bit.
+     - Not built yet: the ECO and its testbench run.
+   * - R4
+     - After a reset in mid-sweep, cells 310 to 1,023 are stored at addresses 0 to 713 and a short sweep can mark a misaligned bank valid.
+     - Samples are dropped and counted until the first sweep start after every reset. A cleared valid bit is set only by a sweep that wrote every cell of its length.
+     - ``blank_short``: short sweep into a never-written bank after reset.
+   * - R5
+     - Shadow writes between a commit and the next sweep start mix two taper sets.
+     - The commit copies the whole shadow set into a pending set, which loads at the next sweep start. Later writes need another commit.
+     - ``commit``: shadow writes after a commit.
+
+Minor findings
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 62
+
+   * - Case
+     - Outcome
+   * - About five pad sites of the north and east edges face the keep-out.
+     - Supply pads and fillers face it. The SPI pads and ``irq`` sit just west of it.
+   * - The rotation needs a 16-to-1 select per lane with 64-bit read registers.
+     - Kept, with registers at both ends and nothing else in that cycle.
+   * - The FIFO reset hand-shake deadlocks if each side passes its effective reset.
+     - Each side passes only its own request and waits for the acknowledge.
+   * - In shift mode the chip-select, soft-reset and hand-shake flops toggle resets.
+     - In ``test_mode`` every asynchronous reset comes from ``rst_n``.
+   * - Cells of the old sweep are still in flight at a configuration change.
+     - Each unit copies its part of the active set when the sweep-start entry reaches it.
+   * - Taper writes span several short sweeps.
+     - Shadow registers and a commit.
+   * - Status flags could tear, and a short chip-select high time is missed.
+     - Every flag and counter is in the snapshot; ``spi_cs_n`` stays high for at least 50 ns.
+   * - The ECO needs spare resources beside the register file.
+     - Spare cells there and in the bank channels (placed with the ECO work).
+   * - The output FIFO overflows with ``smp_clk`` stopped.
+     - 32 entries.
+   * - Bin 0 grows eightfold in the FFT.
+     - One half per stage, with rounding.
+   * - Cell 1,024 and later wrap the address.
+     - The range counter saturates. Later cells are neither written nor cancelled, and are counted.
+   * - A short sweep leaves a stale tail that is cancelled for seven sweeps.
+     - Kept in this design: a short sweep is an interface error, counted, with its outcome specified.

@@ -1,0 +1,417 @@
+Interface
+=========
+
+puccoon_dic takes pulse-compressed complex radar samples from the radar's FPGA,
+cancels interference from other radars sweep to sweep, and returns the cleaned
+stream to the FPGA with a fixed delay. This page gives what you see at the pins
+and in the registers. The datapath arithmetic that decides each output value is
+in the specification's section Datapath arithmetic.
+
+Pins
+----
+
+All signal pins are 3.3 V I/O cells of the kit. Every output uses the 30 mA
+output pad, because each board output drives 10 pF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 8 62
+
+   * - Pin
+     - Dir
+     - Clock
+     - Function
+   * - ``core_clk``
+     - in
+     - own
+     - Core clock, 115 MHz.
+   * - ``rst_n``
+     - in
+     - async
+     - Chip reset, active low. Asserts asynchronously everywhere.
+   * - ``smp_clk``
+     - in
+     - own
+     - Sample clock from the FPGA, 50 MHz, forwarded with the input bus.
+   * - ``smp_in_i[15:0]``, ``smp_in_q[15:0]``
+     - in
+     - ``smp_clk``
+     - Input sample, two's complement. Scan inputs in ``test_mode``.
+   * - ``smp_in_valid``
+     - in
+     - ``smp_clk``
+     - The input sample is a range cell of the current sweep.
+   * - ``smp_in_sweep``
+     - in
+     - ``smp_clk``
+     - Sweep start. The range counter restarts at cell 0.
+   * - ``smp_clk_out``
+     - out
+     - ``smp_clk``
+     - Forwarded output clock, the inverse of ``smp_clk``.
+   * - ``smp_out_i[15:0]``, ``smp_out_q[15:0]``
+     - out
+     - ``smp_clk``
+     - Output sample. Zero when ``smp_out_valid`` is low. Scan outputs in ``test_mode``.
+   * - ``smp_out_valid``
+     - out
+     - ``smp_clk``
+     - The output sample is valid.
+   * - ``smp_out_sweep``
+     - out
+     - ``smp_clk``
+     - Sweep start, passed on from the input.
+   * - ``spi_sck``
+     - in
+     - own
+     - SPI clock, up to 20 MHz, mode 0.
+   * - ``spi_cs_n``
+     - in
+     - ``spi_sck``
+     - SPI chip select, active low.
+   * - ``spi_mosi``
+     - in
+     - ``spi_sck``
+     - SPI data in, sampled on the rising edge.
+   * - ``spi_miso``
+     - out
+     - ``spi_sck``
+     - SPI data out, changes on the falling edge. Driven low while ``spi_cs_n`` is high.
+   * - ``irq``
+     - out
+     - ``core_clk``
+     - Interrupt, active high: a status flag is set and unmasked.
+   * - ``test_mode``
+     - in
+     - static
+     - Test mode. Tie low in the application.
+   * - ``scan_en``
+     - in
+     - static
+     - Scan shift enable. Tie low in the application.
+
+Sample input
+------------
+
+The input bus is sampled on the rising edge of ``smp_clk``. Data must be valid
+from 2.5 ns before to 1.5 ns after the edge at the pins.
+
+A sweep starts with a cycle in which ``smp_in_sweep`` is high. If
+``smp_in_valid`` is also high, that sample is range cell 0. Each later cycle with
+``smp_in_valid`` high carries the next range cell. A sweep start with
+``smp_in_valid`` low is allowed: the next valid sample is then cell 0, and a sweep
+start followed by another sweep start with no sample between them is a blank
+sweep. Gaps in ``smp_in_valid`` are allowed anywhere.
+
+The programmed sweep length is between 16 and 1,024 cells. The chip handles the
+exceptions as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Case
+     - Outcome
+   * - Sample before the first sweep start after any reset
+     - Dropped and counted in ``CNT_DROP``.
+   * - Sample while the input FIFO is full, or while the input side or the FIFO is in reset
+     - Dropped and counted in ``CNT_DROP``. A sweep start that is dropped for a full FIFO is lost with it.
+   * - Cell beyond the programmed length
+     - Passed through unchanged, not stored, counted in ``CNT_LONG``. The range counter saturates at 1,024.
+   * - Sweep that ends after 1 to length - 1 cells (short sweep)
+     - Its cells are processed. The sweep is counted in ``CNT_SHORT``. Its bank keeps its earlier valid bit and the rest of its data.
+   * - Blank sweep
+     - Passed to the output as a sweep start with ``smp_out_valid`` low. Counted in ``CNT_BLANK``. Its bank keeps its earlier valid bit and data.
+   * - Sweep cut by a reset
+     - Neither short nor blank. It sets no valid bit, and the first sweep start after the reset ends no sweep.
+
+Sample output
+-------------
+
+The output bus changes on the rising edge of ``smp_clk`` and is captured by the
+FPGA on the rising edge of ``smp_clk_out``, which is the falling edge of
+``smp_clk`` at the chip. The FPGA gets 3.0 ns of setup and 1.0 ns of hold with
+10 pF on each pin.
+
+Every input entry that was not dropped leaves the chip once, in order: a sample
+as a cycle with ``smp_out_valid`` high, a sweep start as a cycle with
+``smp_out_sweep`` high, and a sweep start that carries cell 0 as one cycle with
+both high. The output side sends at most one entry per ``smp_clk`` cycle, so
+``smp_clk`` must keep running while output is expected. Inside the core each
+entry takes exactly 24 ``core_clk`` cycles from the input FIFO's read to the
+output FIFO's write, whatever its data, the sweep length or the FIFO state. The
+time through the two asynchronous FIFOs adds 4 to 5 ``smp_clk`` cycles and 3 to
+5 ``core_clk`` cycles, one more of each where a synchronizer resolves late, and
+varies with the clock phases.
+
+Each output sample is one of the following.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Cell
+     - Output
+   * - Pass-through cell (see below)
+     - The input sample, unchanged.
+   * - Cell that is not flagged
+     - The input sample, unchanged.
+   * - Flagged cell
+     - The newest sample rebuilt from the bins that were not flagged, scaled by ``GAIN``.
+
+A cell passes through when any of these holds at the time its entry is read from
+the input FIFO: ``CTRL.ENABLE`` is 0, the cell is one of cells 0 to 7 of its sweep,
+the cell is beyond the programmed length, or one of the banks that hold its seven
+older sweeps is not valid.
+
+Register port
+-------------
+
+The register port is an SPI slave in mode 0 (clock idle low, data sampled on the
+rising edge, changed on the falling edge), most significant bit first. A frame
+is 24 bits while ``spi_cs_n`` is low:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - 23
+     - 22:16
+     - 15:0
+   * - MOSI
+     - 1 = read, 0 = write
+     - Address
+     - Write data (ignored for a read)
+   * - MISO
+     - 0
+     - 0
+     - Current value of the addressed register
+
+MISO carries the value of the addressed register in bits 15:0 of both reads and
+writes; for a write it is the value before the write. Bit 15 is valid within
+20 ns of the falling edge after the eighth rising edge. A write takes effect in
+the core within 6 ``core_clk`` cycles of the 24th rising edge. Rising edges after
+the 24th are ignored. A frame shorter than 24 bits does nothing. ``spi_cs_n``
+must stay high for at least 50 ns between frames, and its rise may follow the
+24th rising edge by as little as the SPI clock's half period. While ``spi_cs_n``
+is high, ``spi_miso`` is driven low, so MISO can't be shared with another slave.
+
+Read data comes from registers that do not change during a frame. Configuration
+registers change only after a write frame. Status flags and counters are read
+from a snapshot that the core takes when it sees ``spi_cs_n`` fall.
+
+Registers
+---------
+
+Addresses are 7 bits. Unlisted addresses read 0 and ignore writes. Bits not
+listed read 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 16 8 14 52
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Function
+   * - 0x00
+     - ``ID``
+     - R
+     - 0x0D1C
+     - Chip identifier.
+   * - 0x01
+     - ``CTRL``
+     - RW
+     - 0x0000
+     - Bit 0 ``ENABLE``: cancellation on. Acts at once, on the next entry read from the input FIFO.
+   * - 0x02
+     - ``CMD``
+     - W
+     - 0x0000
+     - Bit 0 ``COMMIT``, bit 1 ``SOFT_RESET``, bit 2 ``CNT_CLEAR``. Writing 1 starts the action. Reads 0.
+   * - 0x03
+     - ``IRQ_MASK``
+     - RW
+     - 0x0000
+     - Bits 4:0 enable the flags of ``STATUS`` onto ``irq``. Acts at once.
+   * - 0x04
+     - ``STATUS``
+     - R
+     - 0x0000
+     - Bits 4:0 sticky flags, bit 8 ``COMMIT_PENDING``. Snapshot.
+   * - 0x05
+     - ``STATUS_CLEAR``
+     - W
+     - 0x0000
+     - Writing 1 to a bit of 4:0 clears that flag. Reads 0.
+   * - 0x08
+     - ``LENGTH``
+     - RW
+     - 1024
+     - Sweep length in cells, bits 10:0. Shadowed. A written 16-bit value below 16 stores 16, one above 1,024 stores 1,024.
+   * - 0x09
+     - ``THRESHOLD``
+     - RW
+     - 0x0040
+     - Threshold scale, bits 7:0, unsigned with 4 fraction bits (0x40 is 4.0). Shadowed.
+   * - 0x0A
+     - ``GAIN``
+     - RW
+     - 0x1000
+     - Output gain of rebuilt samples, 16 bits unsigned. Shadowed.
+   * - 0x10 to 0x17
+     - ``TAPER0`` to ``TAPER7``
+     - RW
+     - 0xFFFF
+     - Taper coefficient of slow-time sample n (0 is the oldest), unsigned, value / 65,536. Shadowed.
+   * - 0x20
+     - ``CNT_SWEEP``
+     - R
+     - 0
+     - Sweep starts read by the core. Snapshot.
+   * - 0x21
+     - ``CNT_DROP``
+     - R
+     - 0
+     - Input samples and entries dropped. Snapshot.
+   * - 0x22
+     - ``CNT_SHORT``
+     - R
+     - 0
+     - Short sweeps. Snapshot.
+   * - 0x23
+     - ``CNT_BLANK``
+     - R
+     - 0
+     - Blank sweeps. Snapshot.
+   * - 0x24
+     - ``CNT_LONG``
+     - R
+     - 0
+     - Cells beyond the programmed length. Snapshot.
+   * - 0x25
+     - ``CNT_FLAGGED``
+     - R
+     - 0
+     - Cells cancelled. Snapshot.
+   * - 0x26
+     - ``CNT_MASKED``
+     - R
+     - 0
+     - Reserved for cells passed through by the valid-sweep mask. Reads 0.
+
+Counters are 16 bits, stop at 0xFFFF, and are cleared by ``CMD.CNT_CLEAR``. With
+fewer than eight sweeps per window (``SWEEPS`` 6 or 7), ``TAPERn`` for n of
+``SWEEPS`` and above is stored and read back but not used.
+
+The sticky flags of ``STATUS`` are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 20 70
+
+   * - Bit
+     - Name
+     - Set when
+   * - 0
+     - ``DROP``
+     - An input sample or entry was dropped.
+   * - 1
+     - ``SHORT``
+     - A short sweep ended.
+   * - 2
+     - ``LONG``
+     - A cell beyond the programmed length arrived.
+   * - 3
+     - ``OUT_OVERFLOW``
+     - An entry was lost because the output FIFO was full (``smp_clk`` stopped or too slow).
+   * - 4
+     - ``FLAGGED``
+     - A cell was cancelled.
+
+Shadow registers and commit
+---------------------------
+
+``LENGTH``, ``THRESHOLD``, ``GAIN`` and ``TAPER0`` to ``TAPER7`` are written into
+shadow registers. Writing ``CMD.COMMIT`` copies the whole shadow set into a
+pending set and sets ``COMMIT_PENDING``. The pending set becomes the active set at
+the first sweep start that the core reads after the commit, and
+``COMMIT_PENDING`` clears. Every cell of a sweep is processed with the set that
+was active at its sweep start, including cells still in the pipeline when the
+next sweep starts. Shadow writes after a commit do not change the pending set;
+they need another commit. A second commit before the sweep start replaces the
+pending set. Reads return the shadow values.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Requests
+     - Outcome
+   * - Shadow write and commit in one frame sequence, commit while a sweep runs
+     - The running sweep keeps its set. The next sweep start loads the set as it stood at the commit.
+   * - Commit and sweep start in the same core cycle
+     - The commit's pending set is loaded at that sweep start.
+   * - Commit and a sweep start that meet within the synchronizer's delay
+     - The order is free: the set loads at this sweep start or the next one.
+   * - Flag or counter event and ``STATUS_CLEAR`` or ``CNT_CLEAR`` in the same cycle
+     - The clear wins; the event is lost.
+   * - Status event and the snapshot in the same cycle
+     - The snapshot holds the value before the event.
+   * - Raw sample write and bank read
+     - They never meet: the newest sample is written into the oldest bank, which is not read in that sweep.
+   * - Soft reset and traffic
+     - Entries in the FIFOs and the pipeline are discarded. Input samples are dropped and counted until the first sweep start after the soft reset ends.
+   * - Sweep start and an input FIFO entry
+     - A sweep start is an entry of its own or rides on cell 0; it is never merged with another sample.
+   * - SPI write and a core reset
+     - The write is ignored, and nothing is pending when the core leaves reset.
+
+Resets
+------
+
+``rst_n`` resets the whole chip: every register, counter and the configuration
+return to their reset values, all bank valid bits clear, and samples are dropped
+until the first sweep start after reset. Each clock domain leaves reset through
+its own two-stage synchronizer, two edges of its own clock after ``rst_n`` rises.
+The table gives what a reset of each domain alone does.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Reset
+     - Effect
+   * - ``rst_n`` with only ``core_clk`` running
+     - The core, register file and both FIFOs are reset. The FIFO sides whose clock is stopped stay in reset until their clock runs, and nothing is accepted until both sides have seen the reset.
+   * - Soft reset (``CMD.SOFT_RESET``)
+     - The datapath, the bank valid bits and both FIFOs are reset at once. The register file, counters and SPI slave are not. The input side drops and counts samples until the FIFO reset ends and the next sweep start arrives, and ``smp_out_valid`` stays low until new entries leave the core. The input reopens within 20 ``core_clk`` plus 4 ``smp_clk`` cycles of the write taking effect. Up to 3 entries that reach the input in the ``smp_clk`` cycles before it sees the reset are discarded without being counted, and the output may still send up to 3 older entries. A commit that is pending stays pending and loads at the first sweep start after the soft reset.
+   * - Input side (``smp_clk`` input group)
+     - Entered only with ``rst_n``. Samples are dropped until the FIFO reset hand-shake is done and a sweep start arrives. With both clocks running, a sweep start is accepted at any ``smp_clk`` edge that comes 11 ``smp_clk`` plus 9 ``core_clk`` cycles or more after ``rst_n`` rises.
+   * - Output side (``smp_clk`` output group)
+     - Entered only with ``rst_n``. The output bus is low until new entries arrive.
+   * - SPI frame (``spi_cs_n`` high)
+     - Clears only the SPI shift register and bit counter. A completed write is not lost: its address and data stay in a holding register, reset by ``rst_n`` alone, until the core has taken them.
+
+A register access in the first cycle after any of these resets ends is served
+normally. In ``test_mode`` every asynchronous reset, the SPI frame reset and the
+soft reset included, comes straight from ``rst_n``.
+
+Interrupt
+---------
+
+``irq`` is high while any flag of ``STATUS`` bits 4:0 is set with its
+``IRQ_MASK`` bit. Clear it with ``STATUS_CLEAR`` or by masking. ``irq`` follows
+the live flags, not the snapshot.
+
+Test mode
+---------
+
+With ``test_mode`` high and ``scan_en`` high every flip-flop is in a scan chain,
+and each chain shifts on its own domain's clock pin at up to 25 MHz. Scan inputs
+are ``smp_in_*`` and scan outputs ``smp_out_*``. Each asynchronous reset comes
+from ``rst_n``, and ``scan_en`` opens every clock gate.

@@ -1,0 +1,442 @@
+Specification
+=============
+
+puccoon_dic is a coherent sweep-to-sweep interference canceller for solid-state
+marine radar, built as one flat chip in IHP SG13G2. The chip keeps the last
+sweeps in a corner-turn memory of eight single-port SRAMs, transforms each range
+cell across slow time, flags cells that another radar's pulse has hit, zeroes
+the affected bins and returns the rebuilt newest sample. Pins and registers are
+in the interface page; this page gives the function, the arithmetic, the
+pipeline, the clocks and the floorplan.
+
+Data flow
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 14 46
+
+   * - Unit
+     - Modules
+     - Clock
+     - Contents
+   * - Sample receiver
+     - ``smp_rx``, ``smp_tx``
+     - ``smp_clk``, ``core_clk``
+     - Input capture, sweep framing, 16-entry input FIFO; 32-entry output FIFO, output registers, forwarded clock
+   * - Bank controller
+     - ``bank_ctrl``, ``bank_sram``
+     - ``core_clk``
+     - Eight banks, bank valid bits, range counter, pass-through flag, one-cycle rotation into slow-time order
+   * - Taper and transform
+     - ``taper``, ``fft8``, ``dft_bank``
+     - ``core_clk``
+     - Taper multiply, 8-point FFT, or a DFT filter bank for 6 or 7 sweeps
+   * - Interference detector
+     - ``detector``
+     - ``core_clk``
+     - Bin magnitudes, running sums over 8 range cells, thresholds, vote, newest-sample test
+   * - Nulling stage
+     - ``nuller``
+     - ``core_clk``
+     - Zeroing of flagged bins, rebuild of the newest sample, gain, saturation, pass-through
+   * - Register port
+     - ``spi_slave``, ``regfile``
+     - ``spi_sck``, ``core_clk``
+     - SPI slave, register file, shadow, pending and active configuration, status
+
+``puccoon_dic_core`` holds the units; ``puccoon_dic`` wraps it in the pad ring.
+SRAMs, clock gates, synchronizers and pads are instantiated only through the
+wrappers ``bank_sram``, ``clock_gate``, ``sync_2ff``, ``reset_sync`` and the pad
+wrappers.
+
+Window and banks
+~~~~~~~~~~~~~~~~
+
+``SWEEPS`` (N, 6 to 8, 8 in this chip) is the number of sweeps in a window and
+the number of banks. Bank k holds one sweep. Word w of a bank holds range cells
+2w (bits 31:0) and 2w + 1 (bits 63:32), each with I in the upper and Q in the
+lower 16 bits. A 512-word bank holds 1,024 cells.
+
+The core reads an input FIFO entry only on the even phase of a free-running
+two-cycle slot, so it takes at most one entry every two cycles (57.5 Mentries/s
+at 115 MHz, above the 50 Msps input). For a sample in cell c of sweep s, with
+the oldest-bank pointer p:
+
+* the sample is written into bank p, word c / 2, half c mod 2, with the bit mask
+  selecting that half;
+* on an even c, the other N - 1 banks are read at word c / 2 into 64-bit bank
+  read registers, which then serve both cells of the word;
+* the rotation forms the window x[0] to x[N-1] in slow-time order: x[n] for
+  n < N - 1 is the half c mod 2 of bank (p + 1 + n) mod N, and x[N-1] is the
+  new sample itself.
+
+The pointer advances by one at every sweep start, blank or not. The newest raw
+sample is what the history keeps. A cell that was cancelled still stores its raw
+sample, because a new echo would otherwise be erased at its first appearance and
+never build a history. One hit in the history does not flag the clean cells of
+the next sweeps, because the detector also requires the newest sample to stand
+out from the others (Detection below).
+
+Writes and reads never meet. The sample is written in the same cycle in which
+the other banks are read, into the oldest bank, which that sweep doesn't read.
+
+Bank valid bits
+~~~~~~~~~~~~~~~
+
+Each bank has a valid bit. Both ``rst_n`` and the soft reset clear all of them.
+At a sweep start the bit of the bank of the ending sweep is set if that sweep
+wrote every cell of its programmed length; otherwise the bit is left as it was.
+A short or blank sweep therefore never sets a cleared bit. A cell passes through
+if any of its N - 1 read banks is not valid, so after a reset the first N - 1
+full sweeps pass through.
+
+After every reset the input side drops samples until the first sweep start, so
+the core never stores a sweep that began before the reset.
+
+Known limit of this design: after a length increase, the cells beyond the old
+length read bank locations that the last N - 1 sweeps did not write, for N - 1
+sweeps. The valid-sweep mask (below) removes this.
+
+Pass-through
+~~~~~~~~~~~~
+
+The bank controller sets a pass flag on each sample entry when ``CTRL.ENABLE`` is
+0, c < 8, c >= length, or a read bank is not valid. A pass-through cell leaves as
+its input sample. Its bins still enter the detector's running sums of the later
+cells of its sweep, but it is never flagged or counted in ``CNT_FLAGGED``.
+
+Datapath arithmetic
+-------------------
+
+The arithmetic is exact; the reference model and the RTL agree bit for bit.
+``>>>`` is an arithmetic shift right, which rounds towards minus infinity, so
+``(v + 2^(k-1)) >>> k`` rounds half up. ``sat18`` clamps to -131,072 to 131,071
+and ``sat16`` to -32,768 to 32,767. Complex values are (re, im) = (I, Q).
+
+Taper
+~~~~~
+
+With x[n] the 16-bit input and w[n] the unsigned 16-bit ``TAPERn``:
+
+``t[n] = (x[n] * w[n] + 2^13) >>> 14``
+
+for re and im alike, an 18-bit result that needs no clamp.
+
+Transform
+~~~~~~~~~
+
+The butterfly of inputs a and b with twiddle W gives
+
+``u = sat18((a + b + 1) >>> 1)``
+
+``l = sat18((cmul(a - b, Wq) + 2^17) >>> 18)``
+
+where ``cmul((dr, di), (wr, wi)) = (dr*wr - di*wi, dr*wi + di*wr)`` and
+Wq = (round(2^17 cos th), round(2^17 sin th)) for W = exp(j th). For eight
+sweeps the FFT is radix 2 with decimation in frequency, with W8 = exp(-j 2 pi / 8):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Pairs (a, b)
+     - Twiddle of pair
+   * - 1
+     - (t[k], t[k+4]) to (u1[k], u1[k+4]), k = 0 to 3
+     - W8^k
+   * - 2
+     - (u1[b+k], u1[b+k+2]) to (u2[b+k], u2[b+k+2]), b = 0, 4, k = 0, 1
+     - W8^(2k)
+   * - 3
+     - (u2[b], u2[b+1]) to (u3[b], u3[b+1]), b = 0, 2, 4, 6
+     - 1
+
+The bins are X[k] = u3[bitrev3(k)]. The quantized twiddles are W8^0 = (131072, 0),
+W8^1 = (92682, -92682), W8^2 = (0, -131072) and W8^3 = (-92682, -92682). X is
+the DFT of t scaled by 1/8.
+
+For six or seven sweeps the DFT filter bank gives
+
+``X[k] = sat18((sum over n of cmul(t[n], Wq(n*k mod N)) + 2^19) >>> 20)``
+
+with Wq(m) = (round(2^17 cos(2 pi m / N)), round(-2^17 sin(2 pi m / N))), also
+the DFT scaled by 1/8.
+
+Detection
+~~~~~~~~~
+
+The bin magnitude is multiplier-free:
+
+``M = max(|re|, |im|) + (min(|re|, |im|) >>> 1)``
+
+For cell c of a sweep and bin k, S[k] is the sum of M[k] over cells c - 8 to
+c - 1 of the same sweep, pass-through cells included. With T the unsigned 8-bit
+``THRESHOLD``, bin k rises when
+
+``128 * M[k] > T * S[k]``
+
+that is, when M exceeds T / 16 times the mean of the eight preceding cells. The
+newest-sample test uses the same magnitude on the raw window, m[n] = M(x[n]):
+
+``16 * (N - 1) * m[N-1] > T * (m[0] + ... + m[N-2])``
+
+A cell is flagged when it is not a pass-through cell, more than N / 2 of its
+bins rise (5 of 8, 4 of 7, 4 of 6), and the newest-sample test holds.
+
+Rebuild
+~~~~~~~
+
+For a flagged cell the newest sample is rebuilt from the bins that did not rise:
+
+``R[k] = (cmul(X[k], Wq(k)) + 2^16) >>> 17`` with Wq(k) the quantized
+exp(-j 2 pi k / N)
+
+``r = sum of R[k] over the bins that did not rise``
+
+``y = sat16((r * G + 2^13) >>> 14)``
+
+for re and im, with G the unsigned 16-bit ``GAIN``. Because exp(j 2 pi k (N-1)/N)
+equals exp(-j 2 pi k / N), r is the inverse transform at n = N - 1. With no bin
+removed, r is close to t[N-1] = x[N-1] * w[N-1] / 2^14 for eight sweeps, so
+G = 2^28 / w[N-1] returns samples at the input's scale. The DFT filter bank scales
+by 1/8 rather than 1/N, so for six or seven sweeps r is close to N/8 of t[N-1],
+and unity needs G = 2^31 / (N * w[N-1]).
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``TAPER(N-1)``
+     - ``GAIN`` for unity
+   * - 0xFFFF
+     - 0x1000
+   * - 0x8000
+     - 0x2000
+   * - 0x4000
+     - 0x4000
+   * - 0x1000
+     - 0xFFFF (the largest; w[N-1] below 0x1000 loses gain)
+
+A cell that is not flagged, and every pass-through cell, leaves as its input
+sample unchanged.
+
+Pipeline and latency
+--------------------
+
+Cycle 0 is the ``core_clk`` cycle in which the core reads an entry from the
+input FIFO; the entry is in the FIFO's read register in cycle 1. The entry is
+written into the output FIFO at the rising edge that ends cycle 24, for every
+entry: the latency is exactly 24 cycles. Entries without a sample (blank sweep
+starts) take the same path with their sample marked absent.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Stage
+     - Output valid in cycle
+     - Module
+   * - Input FIFO read register
+     - 1
+     - ``smp_rx``
+   * - Bank inputs on the falling edge, SRAM access, bank read registers
+     - 3
+     - ``bank_ctrl``
+   * - Rotation into the window registers
+     - 4
+     - ``bank_ctrl``
+   * - Taper (two multiply stages, one rounding stage)
+     - 7
+     - ``taper``
+   * - Transform (two cycles a butterfly stage)
+     - 13
+     - ``fft8`` or ``dft_bank``
+   * - Magnitude, running sums, compare, vote, newest-sample test
+     - 18
+     - ``detector``
+   * - Rotation of the bins, masked sum, gain, saturation, output select
+     - 24
+     - ``nuller``
+   * - Output FIFO write
+     - edge ending cycle 24
+     - ``smp_tx``
+
+The table of the architecture planned 20 cycles with 4 in reserve; the reserve
+went to a third taper stage, the newest-sample test and two nulling stages.
+Each stage's registers take a clock gate enabled by that stage's valid, with
+``scan_en`` as the gate's test enable.
+
+Each cell carries its configuration. ``ENABLE`` is sampled into the pass flag
+at the read. The sweep-start entry carries a load strobe down the pipeline, and
+each unit copies its part of the active set (taper coefficients, threshold,
+gain) when that strobe reaches it. Two commits are at least one SPI frame
+(about 1.2 us) apart, far more than the 24-cycle pipeline, so no unit can miss
+a set.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - ``func`` period
+     - ``shift`` period
+     - Drives
+   * - ``core_clk``
+     - Pad
+     - 8.695 ns
+     - 40 ns
+     - Datapath, bank controller, register file
+   * - ``smp_clk``
+     - Pad
+     - 20 ns
+     - 40 ns
+     - Input capture and FIFO write side (northwest branch), output FIFO read side and output registers (southeast branch)
+   * - ``smp_clk_out``
+     - Output pad, generated, inverted
+     - 20 ns
+     - 40 ns
+     - Forwarded clock
+   * - ``spi_sck``
+     - Pad
+     - 50 ns
+     - 40 ns
+     - SPI shift, frame and MISO registers
+
+``core_clk``, ``smp_clk`` and ``spi_sck`` are asynchronous to each other.
+``smp_clk_out`` is derived from ``smp_clk`` and is timed with it, because the
+output budget counts from the forwarded clock. The two ``smp_clk`` branches have
+no timed path between them: each side has its own reset synchronizer, its own
+side of each FIFO hand-shake and its own scan chains.
+
+Crossings are Gray-coded FIFO pointers through two-stage synchronizers, a
+toggle hand-shake for SPI writes, a synchronized ``spi_cs_n`` for the status
+snapshot, a Gray-coded drop counter from the input side, and reset hand-shakes
+for the FIFOs. Register read data crosses to the SPI side as held data: it does
+not change during a frame.
+
+``rst_n`` asserts asynchronously everywhere and leaves reset through a
+two-stage synchronizer in each domain group: core, input side, output side.
+The SPI holding register and toggle are reset by ``rst_n`` directly, since
+``spi_sck`` runs only inside frames. Each FIFO is reset as a whole: each side
+passes only its own reset request to the other and waits for the acknowledge,
+and neither side leaves reset before both have seen it. The soft reset is the
+core side's request for both FIFOs.
+
+The SRAMs need 0.85 to 1.06 ns of input hold at the slow corner, so address,
+controls, data and mask are launched from falling-edge registers beside the
+pins. MISO is launched from a falling-edge register beside its pad.
+
+Test mode
+~~~~~~~~~
+
+In ``shift`` (``test_mode`` = 1, ``scan_en`` = 1) every flip-flop is a scan
+flop. Chains stay inside one domain group and shift on that domain's own clock
+pin, so no clock multiplexer sits in a functional clock path. Scan inputs come
+from ``smp_in_*`` and scan outputs go to ``smp_out_*`` through multiplexers
+selected by ``test_mode``. In ``test_mode`` every asynchronous reset comes
+straight from ``rst_n`` and ``scan_en`` opens every clock gate. Falling-edge
+registers head their chains.
+
+Floorplan
+---------
+
+The die is square with a ring of 95 pads, corner cells, bond pads outside the
+I/O cells and a seal ring. Each edge has 24 pad sites; the south edge holds 23
+pads and one filler site.
+
+Pad order
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 72
+
+   * - Edge
+     - Direction
+     - Pads in order
+   * - West
+     - south to north
+     - ``smp_in_i[15]`` to ``smp_in_i[8]``, VDD, VSS, IOVDD, IOVSS, ``smp_in_i[7]`` to ``smp_in_i[0]``, ``smp_in_valid``, ``smp_in_sweep``, ``smp_in_q[15]``, ``smp_clk``
+   * - North
+     - west to east
+     - ``smp_in_q[14]`` to ``smp_in_q[0]``, ``spi_sck``, ``spi_cs_n``, ``spi_mosi``, ``spi_miso``, ``irq``, VDD, VSS, IOVDD, IOVSS
+   * - East
+     - north to south
+     - VDD, VSS, IOVDD, IOVSS, ``smp_out_i[15]`` to ``smp_out_i[0]``, ``smp_out_valid``, ``smp_out_sweep``, ``smp_out_q[15]``, ``smp_clk_out``
+   * - South
+     - west to east
+     - ``core_clk``, ``rst_n``, ``test_mode``, ``scan_en``, filler site, ``smp_out_q[0]`` to ``smp_out_q[6]``, VDD, VSS, IOVDD, IOVSS, ``smp_out_q[7]`` to ``smp_out_q[14]``
+
+``smp_clk`` sits at the corner of the input L and ``smp_clk_out`` at the corner
+of the output L. The supply pads of the north and east edges face the
+northeast keep-out, where no signal may run.
+
+Outline
+~~~~~~~
+
+The core side S is the largest of three figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Figure
+   * - Pad ring: 24 sites of 80 um per edge between the corner cells
+     - about 1,885 um
+   * - Utilization at most 53% of the core less the keep-out
+     - S^2 * 0.96 * 0.53 >= macro area + cell area
+   * - Macro columns: 1,569 um plus halos, the east pair west of x = 0.8 S
+     - about 2,000 um
+
+With the eight macros (1.20 mm^2) and the cell area after scan, the
+utilization rule sets S. The runs record the synthesized area and the outline
+that follows from it.
+
+Regions
+~~~~~~~
+
+Each SRAM is a 784 x 191 um strip with its signal pins on one long edge,
+blocking Metal1 to Metal4. The macros stand as four vertical columns of two,
+turned 90 degrees. The west pair stands at the west core edge and the east pair
+west of the keep-out's column. In each pair the pin edges face each other across
+a channel of about 100 um, which holds that pair's bank read registers and
+falling-edge SRAM input registers. Read data leaves each channel horizontally on
+Metal5 over the inner column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Holds
+   * - Northwest, above the west columns
+     - Input capture registers, input FIFO, sweep framing
+   * - North centre, west of the keep-out
+     - SPI slave and register file
+   * - Centre, between the pairs
+     - Taper, FFT, detector, nulling, window registers at mid-height
+   * - West and east channels
+     - Bank read registers, SRAM input registers
+   * - East strip, below the keep-out
+     - Output FIFO, output registers, forwarded clock
+   * - Northeast corner, S/5 square
+     - Keep-out: no rows, cells or signal wires
+
+Power
+~~~~~
+
+The core grid has Metal1 rails, Metal5 and TopMetal1 straps and a
+TopMetal1/TopMetal2 ring fed by the four VDD and four VSS pads. The turned
+macros' supply pins run horizontally on Metal4 and are crossed by the macro
+grid's straps. Signals use Metal2 to Metal5.
+
+Valid-sweep mask
+----------------
+
+The valid-sweep mask is a later change, made as an ECO on the closed layout. It
+clears every bank valid bit at the sweep start that loads a new ``LENGTH``, so
+the ending sweep doesn't set its bit afterwards, and it leaves a blank sweep's
+bank not valid. Cells whose window then holds fewer than N - 1 valid sweeps
+pass through and are counted in ``CNT_MASKED``.
