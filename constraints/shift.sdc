@@ -1,0 +1,56 @@
+# Scan shift mode
+
+# Clocks, each domain shifting on its own pin at 25 MHz
+create_clock -name core_clk -period 40.0 [get_ports core_clk]
+create_clock -name smp_clk -period 40.0 [get_ports smp_clk]
+create_clock -name spi_sck -period 40.0 [get_ports spi_sck]
+create_generated_clock -name smp_clk_out -source [get_ports smp_clk] -divide_by 1 -invert [get_ports smp_clk_out]
+
+set_clock_uncertainty -setup 0.25 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Hold the test controls in the shift state
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 1 [get_ports scan_en]
+
+# Clock domain crossings
+# Chains stay inside one domain, so paths between the pad clocks are only the
+# functional crossings, which keep their bound from the functional mode.
+set async_clocks {core_clk smp_clk spi_sck}
+foreach from_clock $async_clocks {
+    foreach to_clock $async_clocks {
+        if {$from_clock eq $to_clock} {
+            continue
+        }
+        set_max_delay 8.0 -ignore_clock_latency -from [get_clocks $from_clock] -to [get_clocks $to_clock]
+        set_false_path -hold -from [get_clocks $from_clock] -to [get_clocks $to_clock]
+    }
+}
+
+# Scan inputs and outputs on the sample pins
+# A pin carries the chain of whichever domain the stitching gave it, so each pin
+# is timed against every shift clock.
+set scan_inputs [get_ports {smp_in_i[*] smp_in_q[*] smp_in_valid smp_in_sweep spi_mosi spi_cs_n}]
+set scan_outputs [get_ports {smp_out_i[*] smp_out_q[*] smp_out_valid smp_out_sweep spi_miso irq}]
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X $scan_inputs
+set_load 10.0 $scan_outputs
+set_load 10.0 [get_ports smp_clk_out]
+foreach shift_clock {core_clk smp_clk spi_sck} {
+    set_input_delay -clock $shift_clock -max 10.0 -add_delay $scan_inputs
+    set_input_delay -clock $shift_clock -min 0.0 -add_delay $scan_inputs
+    set_output_delay -clock $shift_clock -max 10.0 -add_delay $scan_outputs
+    set_output_delay -clock $shift_clock -min 0.0 -add_delay $scan_outputs
+}
+
+# Reset
+# rst_n drives every asynchronous reset straight in test mode and is bounded like
+# a functional reset.
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [get_ports {rst_n core_clk smp_clk spi_sck}]
+set_max_delay 20.0 -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
