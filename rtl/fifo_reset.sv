@@ -1,0 +1,64 @@
+// FIFO reset hand-shake, one side
+
+module fifo_reset (
+    input  logic clk,
+    input  logic rst_n,
+    input  logic test_mode,
+    input  logic side_rst_n,
+    input  logic peer_request,
+    input  logic peer_acknowledge,
+    output logic request,
+    output logic acknowledge,
+    output logic ready,
+    output logic fifo_rst_n
+);
+
+    logic granted;
+    logic released;
+
+    // See the peer's request and return it as the acknowledge
+    sync_2ff #(
+        .WIDTH(1)
+    ) u_request_sync (
+        .clk  (clk),
+        .rst_n(side_rst_n),
+        .d    (peer_request),
+        .q    (acknowledge)
+    );
+
+    // See the peer's copy of our own request
+    sync_2ff #(
+        .WIDTH(1)
+    ) u_acknowledge_sync (
+        .clk  (clk),
+        .rst_n(side_rst_n),
+        .d    (peer_acknowledge),
+        .q    (granted)
+    );
+
+    // Hold the request until the peer has seen it
+    always_ff @(posedge clk or negedge side_rst_n) begin
+        if (!side_rst_n) begin
+            request <= 1'b1;
+        end else if (granted) begin
+            request <= 1'b0;
+        end
+    end
+
+    // Leave reset only when the peer's acknowledge has dropped again, so the
+    // peer's own FIFO reset has taken effect whatever the clock ratio
+    always_ff @(posedge clk or negedge side_rst_n) begin
+        if (!side_rst_n) begin
+            released <= 1'b0;
+        end else begin
+            released <= !request & !granted & !acknowledge;
+        end
+    end
+
+    // Close the port as soon as the peer's request is seen. A peer that enters
+    // reset clears its pointer at once, and the jump must not be read here.
+    assign ready = released & !acknowledge;
+
+    assign fifo_rst_n = test_mode ? rst_n : released;
+
+endmodule
