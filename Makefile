@@ -1,0 +1,147 @@
+# puccoon_dic build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DEFAULT_GOAL := place
+
+TOP := puccoon_dic
+SWEEPS ?= 8
+PYTHON ?= python3
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+
+FLOW_DIR := build/flow
+SYNTH_DIR ?= $(FLOW_DIR)/synth
+SYNTH_STAGES ?= $(SYNTH_DIR)/stages
+FLOORPLAN_DIR := $(FLOW_DIR)/floorplan
+PLACE_DIR := $(FLOW_DIR)/place
+EQUIV_DIR := $(FLOW_DIR)/equiv
+
+# Sources from design.json, else every file under rtl/
+RTL_FILES := $(if $(wildcard design.json),$(shell $(PYTHON) -c \
+	'import json; print(" ".join(json.load(open("design.json"))["files"]))'),$(sort $(wildcard rtl/*.sv)))
+
+SYNTH_SDC := constraints/puccoon_dic.sdc
+FUNC_SDC := constraints/func.sdc
+SHIFT_SDC := constraints/shift.sdc
+BENCH_CHECKS ?= lock,design,bench
+SLOW_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	$(PLATFORM_DIR)/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+	$(PLATFORM_DIR)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
+
+SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
+FLOORPLAN_DB := $(FLOORPLAN_DIR)/$(TOP).odb
+PLACE_DB := $(PLACE_DIR)/$(TOP).odb
+PLACE_DEF := $(PLACE_DIR)/$(TOP).def
+
+include tools/tools.mk
+
+# Rewrite a stamp only when the hash of its inputs changes, so that a stage
+# reruns on a change of content and never on a date alone
+define stamp
+	@mkdir -p $(@D)
+	@{ echo '$(2)'; sha256sum $(1); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $@ changed"; fi
+endef
+
+# Run a stage and note its time: $(1) name, $(2) log file, $(3) command
+define timed
+	@mkdir -p $(dir $(2))
+	@start=$$(date +%s); $(3) 2>&1 | tee $(2); \
+	echo "$(1): $$(( $$(date +%s) - start )) s" | tee -a $(FLOW_DIR)/times.txt
+endef
+
+.DELETE_ON_ERROR:
+
+.PHONY: synth synth-sweeps floorplan place check-floorplan picture equiv signoff-early clean-flow FORCE
+
+# Synthesis
+synth: $(SYNTH_NETLIST)
+
+$(SYNTH_DIR)/inputs.sha256: FORCE
+	$(call stamp,$(RTL_FILES) $(SYNTH_SDC) tools/synth.tcl,top=$(TOP) sweeps=$(SWEEPS) $(SYNTH_VERSION))
+
+$(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
+	@printf '%s\n' $(RTL_FILES) > $(SYNTH_DIR)/files.txt
+	$(call timed,synth,$(SYNTH_DIR)/log.txt,$(call synth_run,$(SYNTH_DIR),$(SWEEPS),$(SYNTH_DIR)/files.txt,$(SYNTH_STAGES)))
+
+# Cell counts for each window length, in folders of their own
+synth-sweeps:
+	for sweeps in 6 7 8; do \
+		$(MAKE) --no-print-directory synth SWEEPS=$$sweeps SYNTH_DIR=$(FLOW_DIR)/synth-sweeps$$sweeps; \
+	done
+	@for sweeps in 6 7 8; do echo "SWEEPS=$$sweeps"; cat $(FLOW_DIR)/synth-sweeps$$sweeps/counts.txt; done
+
+# Floorplan: outline, pad ring, macros, keep-out, scan flops and power grid
+floorplan: $(FLOORPLAN_DB)
+
+$(FLOORPLAN_DIR)/inputs.sha256: $(SYNTH_NETLIST) FORCE
+	$(call stamp,$(SYNTH_NETLIST) flow/settings.tcl flow/floorplan.tcl \
+		flow/scan_replace.tcl flow/pdn.tcl,$(PLATFORM_DIR) $(PNR_VERSION))
+
+$(FLOORPLAN_DB): $(FLOORPLAN_DIR)/inputs.sha256
+	$(call timed,floorplan,$(FLOORPLAN_DIR)/log.txt,PLATFORM_DIR=$(PLATFORM_DIR) NETLIST=$(SYNTH_NETLIST) \
+		OUT_DIR=$(FLOORPLAN_DIR) $(call pnr_run,flow/floorplan.tcl))
+
+# Placement
+$(PLACE_DIR)/inputs.sha256: $(FLOORPLAN_DB) FORCE
+	$(call stamp,$(FLOORPLAN_DB) $(FUNC_SDC) $(SYNTH_SDC) flow/settings.tcl flow/place.tcl,$(PNR_VERSION))
+
+$(PLACE_DEF): $(PLACE_DIR)/inputs.sha256
+	$(call timed,place,$(PLACE_DIR)/log.txt,PLATFORM_DIR=$(PLATFORM_DIR) FLOORPLAN_DB=$(FLOORPLAN_DB) \
+		SDC="$(SYNTH_SDC) $(FUNC_SDC)" OUT_DIR=$(PLACE_DIR) $(call pnr_run,flow/place.tcl))
+
+place: check-floorplan
+
+# Own check of the placed floorplan against the specification's rules
+check-floorplan: $(PLACE_DEF)
+	$(PYTHON) scripts/check_floorplan.py --def $(PLACE_DEF) --settings flow/settings.tcl --spec doc/specification.rst \
+		--lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+		--lef $(PLATFORM_DIR)/lef/sg13g2_io.lef --lef $(PLATFORM_DIR)/lef/bondpad_70x70.lef \
+		--lef $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
+
+# Picture of the placed design
+picture: $(PLACE_DIR)/$(TOP).png
+
+$(PLACE_DIR)/$(TOP).png: $(PLACE_DEF) flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF_FILE=$(PLACE_DEF) IMAGE_FILE=$@ \
+		openroad -no_init -exit flow/picture.tcl
+
+# Equivalence of the placed netlist with the RTL
+equiv: $(PLACE_DEF)
+	@rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
+	$(call equiv_reference,$(EQUIV_DIR)) -f $(SYNTH_DIR)/files.txt
+	$(call equiv_job,$(EQUIV_DIR))
+	$(call timed,equiv,$(FLOW_DIR)/equiv.log,$(call equiv_run,$(EQUIV_DIR)))
+
+# Own checks of the placed design in each mode: names that match nothing,
+# unconstrained endpoints, illegal macros, unconnected supply pins
+check-placed: $(PLACE_DEF)
+	MODE=func SDC_FILES="$(SYNTH_SDC) $(FUNC_SDC)" PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(PLACE_DEF) \
+		openroad -no_init -exit scripts/check_placed.tcl
+	MODE=shift SDC_FILES="$(SHIFT_SDC)" PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(PLACE_DEF) \
+		openroad -no_init -exit scripts/check_placed.tcl
+
+# Setup and hold paths from smp_clk to smp_clk_out on every sample output
+check-output-paths: $(PLACE_DEF)
+	PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(PLACE_DEF) SDC="$(SYNTH_SDC) $(FUNC_SDC)" \
+		openroad -no_init -exit scripts/check_output_paths.tcl
+
+# Early sign-off of the placed design's constraints
+signoff-early: $(PLACE_DEF)
+	signoff run signoff/$(TOP).toml -j $(THREADS) --early $(PLACE_DEF) --out build/signoff/early
+
+# Sign-off checks of the sources: lock, design description and testbench
+signoff-bench:
+	signoff run signoff/$(TOP).toml -j $(THREADS) --only $(BENCH_CHECKS) --out build/signoff/bench
+
+# Regenerate the test cases from the reference model
+cases:
+	$(PYTHON) model/make_cases.py
+
+# Everything that CI runs
+ci: signoff-bench place check-placed check-output-paths equiv signoff-early
+
+clean-flow:
+	rm -rf $(FLOW_DIR)/synth $(FLOW_DIR)/synth-sweeps* $(FLOORPLAN_DIR) $(PLACE_DIR) $(EQUIV_DIR)
+
+FORCE:

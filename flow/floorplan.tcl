@@ -1,0 +1,269 @@
+# Floorplan
+
+set flow_dir [file dirname [info script]]
+source $flow_dir/settings.tcl
+set out_dir $::env(OUT_DIR)
+file mkdir $out_dir
+
+proc snap_up {value step} { return [expr {ceil($value / $step - 1e-9) * $step}] }
+proc snap_down {value step} { return [expr {floor($value / $step + 1e-9) * $step}] }
+proc um {dbu} { return [expr {double($dbu) / [[ord::get_db_tech] getDbUnitsPerMicron]}] }
+proc dbu {microns} { return [expr {round($microns * [[ord::get_db_tech] getDbUnitsPerMicron])}] }
+
+# Read the netlist
+read_lef $tech_lef
+foreach lef $cell_lefs { read_lef $lef }
+foreach lib $slow_libs { read_liberty $lib }
+read_verilog $::env(NETLIST)
+link_design $design_top
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# Sort the instances by kind
+set pads {}
+set macros {}
+set cell_area 0.0
+set scan_growth 0.0
+set flop_count 0
+array set twin $scan_twins
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set name [$master getName]
+    set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    if {[$master isPad]} {
+        lappend pads $inst
+    } elseif {[$master isBlock]} {
+        lappend macros $inst
+    } elseif {[$master isCore]} {
+        set cell_area [expr {$cell_area + $area}]
+        if {[info exists twin($name)]} {
+            set scan_master [$db findMaster $twin($name)]
+            set scan_growth [expr {$scan_growth + [um [$scan_master getWidth]] * [um [$scan_master getHeight]] - $area}]
+            incr flop_count
+        }
+    }
+}
+set macro_area 0.0
+foreach inst $macros {
+    set master [$inst getMaster]
+    set macro_area [expr {$macro_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+}
+puts [format "floorplan: %d pads, %d macros, %d flops" [llength $pads] [llength $macros] $flop_count]
+
+# Derive the core side from the three rules
+set sram [$db findMaster $sram_master]
+set sram_long [um [$sram getWidth]]
+set sram_short [um [$sram getHeight]]
+set figure(pad_ring) [expr {$pad_sites_per_edge * $pad_width - 2 * $core_margin}]
+set usable_share [expr {1.0 - $keepout_fraction * $keepout_fraction}]
+set repair_area [expr {$repair_growth * ($cell_area + $scan_growth)}]
+set figure(utilization) [expr {sqrt(($macro_area + $cell_area + $scan_growth + $repair_area) / ($usable_share * $max_utilization))}]
+set figure(macro_columns) [expr {(2 * $sram_long + 2 * $macro_halo) / $macro_east_limit}]
+puts [format "floorplan: cell area %.0f um2, scan growth %.0f um2, repair allowance %.0f um2, macro area %.0f um2" \
+    $cell_area $scan_growth $repair_area $macro_area]
+set rule pad_ring
+foreach name {pad_ring utilization macro_columns} {
+    puts [format "floorplan: %-13s rule gives S = %8.1f um" $name $figure($name)]
+    if {$figure($name) > $figure($rule)} { set rule $name }
+}
+set core_side [snap_up $figure($rule) $core_step]
+puts [format "floorplan: the %s rule sets S, %.2f um on the %.2f um grid" $rule $core_side $core_step]
+
+# Size the die from the core, ring margin, I/O cells, bond pads and seal-ring space
+set io_offset [expr {$bondpad_size + $sealring_space}]
+set edge_space [expr {$core_margin + $io_cell_height + $io_offset}]
+set core_x0 [snap_up $edge_space $site_width]
+set core_y0 [snap_up $edge_space $row_height]
+set die_side [expr {ceil($core_side + 2 * max($core_x0, $core_y0))}]
+set core_x1 [expr {$core_x0 + $core_side}]
+set core_y1 [expr {$core_y0 + $core_side}]
+puts [format "floorplan: die %.2f um square, core (%.2f %.2f) to (%.2f %.2f)" \
+    $die_side $core_x0 $core_y0 $core_x1 $core_y1]
+
+initialize_floorplan -die_area [list 0 0 $die_side $die_side] \
+    -core_area [list $core_x0 $core_y0 $core_x1 $core_y1] -site $site_name
+
+# Set the tracks on the cells' own pitches
+make_tracks Metal1 -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+make_tracks Metal2 -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+make_tracks Metal3 -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+make_tracks Metal4 -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+make_tracks Metal5 -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+make_tracks TopMetal1 -x_offset 1.64 -x_pitch 2.28 -y_offset 1.64 -y_pitch 2.28
+make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
+
+# Connect the supply pins first, so that the pad ring joins them by abutment
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VDD -pin_pattern {^vdd$} -power
+add_global_connection -net VSS -pin_pattern {^vss$} -ground
+add_global_connection -net IOVDD -pin_pattern {^iovdd$} -power
+add_global_connection -net IOVSS -pin_pattern {^iovss$} -ground
+add_global_connection -net VDD -pin_pattern {^VDD!$} -power
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$} -power
+add_global_connection -net VSS -pin_pattern {^VSS!$} -ground
+global_connect
+
+# Find each signal pad by the port on its pad pin
+array set pad_of_port {}
+foreach inst $pads {
+    set pad_pin [$inst findITerm pad]
+    if {$pad_pin eq "NULL" || $pad_pin eq ""} { continue }
+    set net [$pad_pin getNet]
+    if {$net eq "NULL"} { error "floorplan: pad [$inst getName] has no net on its pad pin" }
+    foreach bterm [$net getBTerms] { set pad_of_port([$bterm getName]) $inst }
+}
+
+# Take the supply pads in name order, those that name the edge first
+array set supply_pool {}
+foreach {kind master} $supply_pad_masters { set supply_pool($kind) {} }
+foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $pads] {
+    foreach {kind master} $supply_pad_masters {
+        if {[[$inst getMaster] getName] eq $master} { lappend supply_pool($kind) $inst }
+    }
+}
+proc take_supply_pad {kind edge} {
+    upvar supply_pool pool
+    set index 0
+    foreach inst $pool($kind) {
+        if {[string match -nocase "*$edge*" [$inst getName]]} { break }
+        incr index
+    }
+    if {$index >= [llength $pool($kind)]} { set index 0 }
+    if {[llength $pool($kind)] == 0} { error "floorplan: no $kind pad left for the $edge edge" }
+    set inst [lindex $pool($kind) $index]
+    set pool($kind) [lreplace $pool($kind) $index $index]
+    return $inst
+}
+
+# Make the pad ring rows
+make_fake_io_site -name IOLibSite -width 1 -height $io_cell_height
+make_fake_io_site -name IOLibCSite -width $io_cell_height -height $io_cell_height
+make_io_sites -horizontal_site IOLibSite -vertical_site IOLibSite -corner_site IOLibCSite -offset $io_offset
+
+# Spread the pad sites evenly between the corners, on whole microns so fillers close every gap
+set row_start [expr {$io_offset + $io_cell_height}]
+set row_length [expr {$die_side - 2 * $row_start}]
+set site_pitch [expr {$row_length / $pad_sites_per_edge}]
+if {$site_pitch < $pad_width} { error "floorplan: $pad_sites_per_edge pad sites do not fit in $row_length um" }
+puts [format "floorplan: pad site pitch %.2f um" $site_pitch]
+set placed_pads 0
+foreach {edge row reversed} {west IO_WEST 0 north IO_NORTH 0 east IO_EAST 1 south IO_SOUTH 0} {
+    set names $pad_order($edge)
+    if {[llength $names] != $pad_sites_per_edge} { error "floorplan: $edge edge lists [llength $names] sites" }
+    if {$reversed} { set names [lreverse $names] }
+    set site 0
+    foreach name $names {
+        set location [expr {$row_start + floor($site * $site_pitch + ($site_pitch - $pad_width) / 2)}]
+        incr site
+        if {$name eq "FILLER"} { continue }
+        if {[dict exists $supply_pad_masters $name]} {
+            set inst [take_supply_pad $name $edge]
+        } elseif {[info exists pad_of_port($name)]} {
+            set inst $pad_of_port($name)
+        } else {
+            error "floorplan: no pad drives or reads port $name"
+        }
+        place_pad -row $row -location $location [$inst getName]
+        incr placed_pads
+    }
+}
+if {$placed_pads != [llength $pads]} {
+    error "floorplan: placed $placed_pads pads of [llength $pads] in the netlist"
+}
+puts "floorplan: $placed_pads pads placed"
+
+place_corners $io_corner_master
+foreach row {IO_NORTH IO_EAST IO_SOUTH IO_WEST} { place_io_fill -row $row {*}$io_filler_masters }
+connect_by_abutment
+set pad_names {}
+foreach inst $pads { lappend pad_names [$inst getName] }
+place_bondpad -bond $bondpad_master -offset [list 5.0 [expr {-$bondpad_size}]] $pad_names
+remove_io_rows
+
+# Place the macros as four columns of two, pin edges facing across each pair's channel
+set banks {}
+foreach inst $macros {
+    if {![regexp {\[(\d+)\]} [$inst getName] -> bank]} { set bank [llength $banks] }
+    lappend banks [list $bank $inst]
+}
+set banks [lsort -integer -index 0 $banks]
+set east_edge [snap_down [expr {$core_x0 + $macro_east_limit * $core_side - $macro_halo}] $site_width]
+set column_x [list \
+    $core_x0 \
+    [snap_up [expr {$core_x0 + $sram_short + $macro_channel}] $site_width] \
+    [snap_down [expr {$east_edge - 2 * $sram_short - $macro_channel}] $site_width] \
+    [snap_down [expr {$east_edge - $sram_short}] $site_width]]
+set column_orient {R90 R270 R90 R270}
+set index 0
+foreach entry $banks {
+    set inst [lindex $entry 1]
+    set column [expr {$index / 2}]
+    set level [expr {$index % 2}]
+    set x [lindex $column_x $column]
+    set y [expr {$core_y0 + $level * $sram_long}]
+    place_macro -macro_name [$inst getName] -location [list $x $y] \
+        -orientation [lindex $column_orient $column] -exact
+    $inst setPlacementStatus FIRM
+    puts [format "floorplan: %s at (%.2f %.2f) %s" [$inst getName] $x $y [lindex $column_orient $column]]
+    incr index
+}
+if {[llength $banks] > 0 && $core_y0 + 2 * $sram_long + $macro_halo > $core_y0 + (1 - $keepout_fraction) * $core_side} {
+    puts "floorplan: warning, the macro columns reach above the keep-out's lower edge"
+}
+
+# Cut the rows around the macros
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# Clear the keep-out at the northeast core corner of rows, cells and signal wires
+set keepout_x0 [expr {$core_x0 + [snap_down [expr {(1 - $keepout_fraction) * $core_side}] $site_width]}]
+set keepout_y0 [expr {$core_y0 + [snap_down [expr {(1 - $keepout_fraction) * $core_side}] $row_height]}]
+set keepout [list $keepout_x0 $keepout_y0 $core_x1 $core_y1]
+puts [format "floorplan: keep-out (%.2f %.2f) to (%.2f %.2f)" {*}$keepout]
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[um [$box yMin]] < $keepout_y0 - 1e-6 || [um [$box xMax]] <= $keepout_x0 + 1e-6} { continue }
+    set name [$row getName]
+    set site [$row getSite]
+    set orient [$row getOrient]
+    set origin_x [$box xMin]
+    set origin_y [$box yMin]
+    set site_step [$site getWidth]
+    odb::dbRow_destroy $row
+    set sites [expr {([dbu $keepout_x0] - $origin_x) / $site_step}]
+    if {$sites > 0} {
+        odb::dbRow_create $block $name $site $origin_x $origin_y $orient HORIZONTAL $sites $site_step
+    }
+}
+odb::dbBlockage_create $block [dbu $keepout_x0] [dbu $keepout_y0] [dbu $core_x1] [dbu $core_y1]
+set tech [ord::get_db_tech]
+foreach layer_name $keepout_layers {
+    odb::dbObstruction_create $block [$tech findLayer $layer_name] \
+        [dbu $keepout_x0] [dbu $keepout_y0] [dbu $core_x1] [dbu $core_y1]
+}
+
+# Limit the signals to their routing layers
+set_routing_layers -signal [join $signal_layers -]
+
+# Replace the flops and build the power grid
+source $flow_dir/scan_replace.tcl
+source $flow_dir/pdn.tcl
+
+# Record the outline for the checks
+set summary [open $out_dir/floorplan.txt w]
+puts $summary "rule $rule"
+foreach name {pad_ring utilization macro_columns} { puts $summary [format "figure_%s %.2f" $name $figure($name)] }
+puts $summary [format "core_side %.2f" $core_side]
+puts $summary [format "die_side %.2f" $die_side]
+puts $summary [format "cell_area %.1f" $cell_area]
+puts $summary [format "scan_growth %.1f" $scan_growth]
+puts $summary [format "repair_allowance %.1f" $repair_area]
+puts $summary [format "macro_area %.1f" $macro_area]
+puts $summary [format "keepout %.2f %.2f %.2f %.2f" {*}$keepout]
+close $summary
+
+write_db $out_dir/$design_top.odb
+write_def $out_dir/$design_top.def
+write_verilog $out_dir/$design_top.v
+puts "floorplan: written to $out_dir"

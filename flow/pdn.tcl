@@ -1,0 +1,35 @@
+# Power grid
+
+# Connect the supply pins of cells added since the floorplan
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Build the core grid of rails, Metal5 and TopMetal1 straps and a ring fed by the pads
+define_pdn_grid -name core -voltage_domains CORE -connect_to_pads
+add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths $ring_width -spacings $ring_spacing \
+    -core_offsets $ring_core_offset -connect_to_pads
+add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins -extend_to_core_ring
+# Centre each Metal5 strap on a rail of its own net, three and twelve rows up,
+# or the rails' vias up to TopMetal1 cannot pass the strap of the other net.
+add_pdn_stripe -grid core -layer Metal5 -width $metal5_strap_width -pitch $metal5_strap_pitch \
+    -offset [expr {3 * $row_height - $metal5_strap_width / 2}] \
+    -spacing [expr {9 * $row_height - $metal5_strap_width}] -starts_with POWER -extend_to_core_ring
+add_pdn_stripe -grid core -layer TopMetal1 -width $topmetal1_strap_width -pitch $topmetal1_strap_pitch \
+    -offset [expr {$topmetal1_strap_pitch / 4}] -extend_to_core_ring
+add_pdn_connect -grid core -layers {Metal1 Metal5}
+add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core -layers {Metal5 TopMetal1}
+add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
+
+# Join the turned SRAMs' Metal4 supply pins to the TopMetal1 straps that cross them
+# The SRAM grid gets no straps of its own, since pdngen would cut the core's
+# straps around it and leave the macro straps unconnected.
+define_pdn_grid -name sram -macro -cells $sram_master -halo [expr {$macro_halo / 2}] -grid_over_boundary
+add_pdn_connect -grid sram -layers {Metal4 TopMetal1}
+
+pdngen
+
+# Stop on any supply shape that the grid leaves unconnected
+check_power_grid -net VDD
+check_power_grid -net VSS
