@@ -1,6 +1,4 @@
-# Functional mode
-
-source [file join [file dirname [info script]] puccoon_dic.sdc]
+# Functional mode case analysis
 
 # Hold the test controls in the application state
 set_case_analysis 0 [get_ports test_mode]

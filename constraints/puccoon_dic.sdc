@@ -51,6 +51,9 @@ set spi_inputs [get_ports {spi_mosi spi_cs_n}]
 set_input_delay -clock spi_sck -clock_fall -max 10.0 $spi_inputs
 set_input_delay -clock spi_sck -clock_fall -min 0.0 $spi_inputs
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X $spi_inputs
+# The chip select also enters the core through a synchronizer for the status
+# snapshot. Its bound counts from the pin and so must cover the input delay too.
+set_max_delay 18.0 -ignore_clock_latency -from [get_ports spi_cs_n] -to [get_clocks core_clk]
 
 # MISO valid 20 ns after the falling edge, captured on the next rising edge
 set_output_delay -clock spi_sck -max 5.0 [get_ports spi_miso]
@@ -66,16 +69,13 @@ set_load 10.0 [get_ports irq]
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [get_ports {core_clk smp_clk spi_sck}]
 
 # Reset
-# rst_n asserts asynchronously and leaves reset through a synchronizer in each
-# domain group, so it is bounded rather than timed to one clock.
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [get_ports rst_n]
-set_max_delay 8.0 -ignore_clock_latency -from [get_ports rst_n]
+# rst_n asserts asynchronously and leaves reset through a synchronizer in each
+# domain group, so it is bounded rather than timed to one clock. In test mode it
+# reaches every flop through the reset bypass, which this bound also covers.
+set_max_delay 15.0 -ignore_clock_latency -from [get_ports rst_n]
+# Reset release is synchronized in each domain, so no hold check applies
 set_false_path -hold -from [get_ports rst_n]
 
-# Test controls
-# test_mode and scan_en are static in the application and timed against the core
-# clock here, so that placement buffers scan_en as a tree for the shift mode.
-set test_inputs [get_ports {test_mode scan_en}]
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X $test_inputs
-set_input_delay -clock core_clk -max 2.0 $test_inputs
-set_input_delay -clock core_clk -min 0.0 $test_inputs
+# Test controls, held by each mode's case analysis
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [get_ports {test_mode scan_en}]

@@ -49,8 +49,9 @@ foreach shift_clock {core_clk smp_clk spi_sck} {
 }
 
 # Reset
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [get_ports {rst_n core_clk smp_clk spi_sck}]
 # rst_n drives every asynchronous reset straight in test mode and is bounded like
 # a functional reset.
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [get_ports {rst_n core_clk smp_clk spi_sck}]
 set_max_delay 20.0 -ignore_clock_latency -from [get_ports rst_n]
+# Reset is held still while the chains shift, so no hold check applies
 set_false_path -hold -from [get_ports rst_n]

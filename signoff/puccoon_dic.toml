@@ -8,7 +8,7 @@ gds = "build/flow/final/puccoon_dic.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/func.sdc"]
+sdc = ["constraints/puccoon_dic.sdc", "constraints/func.sdc"]
 
 [[mode]]
 name = "shift"
@@ -39,3 +39,92 @@ reason = "scan flops, chains and the scan-out multiplexers are added by the layo
 
 [power]
 workload = "test=workload"
+
+# Ports that the specification leaves to the design
+
+# SPI inputs change on the falling edge, 10 ns after it at most
+[[timing.port]]
+name = "spi_cs_n"
+modes = ["func"]
+input_ns = [0.0, 10.0]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "spi_mosi"
+modes = ["func"]
+input_ns = [0.0, 10.0]
+driver = "sg13g2_buf_4"
+
+# Interrupt into 10 pF
+[[timing.port]]
+name = "irq"
+modes = ["func"]
+output_ns = [0.0, 2.0]
+load_ff = 10000
+
+# Forwarded clock into 10 pF
+[[timing.port]]
+name = "smp_clk_out"
+load_ff = 10000
+
+# Clock, reset and test inputs
+[[timing.port]]
+name = "core_clk"
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "smp_clk"
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "spi_sck"
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "rst_n"
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "test_mode"
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "scan_en"
+driver = "sg13g2_buf_4"
+
+# Scan inputs and outputs on the sample and SPI pins in shift
+[[timing.port]]
+name = "smp_in_*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "spi_cs_n"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "spi_mosi"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "smp_out_*"
+modes = ["shift"]
+output_ns = [0.0, 10.0]
+load_ff = 10000
+
+[[timing.port]]
+name = "spi_miso"
+modes = ["shift"]
+output_ns = [0.0, 10.0]
+load_ff = 10000
+
+[[timing.port]]
+name = "irq"
+modes = ["shift"]
+output_ns = [0.0, 10.0]
+load_ff = 10000
