@@ -4,6 +4,7 @@ SYNTH ?= gatesyn
 PNR ?= laypnr
 EQUIV ?= eqcheck
 THREADS ?= 8
+SCAN_SIM ?= tools/scan_sim.sh
 
 # Versions, which the stage stamps hold
 SYNTH_VERSION = $(shell $(SYNTH) --version 2>/dev/null | head -1)
