@@ -13,6 +13,8 @@ FLOW_DIR := build/flow
 SYNTH_DIR ?= $(FLOW_DIR)/synth
 SYNTH_STAGES ?= $(SYNTH_DIR)/stages
 FLOORPLAN_DIR := $(FLOW_DIR)/floorplan
+GLOBAL_PLACE_DIR := $(FLOW_DIR)/global_place
+SCAN_DIR := $(FLOW_DIR)/scan
 PLACE_DIR := $(FLOW_DIR)/place
 EQUIV_DIR := $(FLOW_DIR)/equiv
 
@@ -30,6 +32,8 @@ SLOW_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
 FLOORPLAN_DB := $(FLOORPLAN_DIR)/$(TOP).odb
+GLOBAL_PLACE_DB := $(GLOBAL_PLACE_DIR)/$(TOP).odb
+SCAN_DB := $(SCAN_DIR)/$(TOP).odb
 PLACE_DB := $(PLACE_DIR)/$(TOP).odb
 PLACE_DEF := $(PLACE_DIR)/$(TOP).def
 
@@ -82,12 +86,34 @@ $(FLOORPLAN_DB): $(FLOORPLAN_DIR)/inputs.sha256
 	$(call timed,floorplan,$(FLOORPLAN_DIR)/log.txt,PLATFORM_DIR=$(PLATFORM_DIR) NETLIST=$(SYNTH_NETLIST) \
 		OUT_DIR=$(FLOORPLAN_DIR) $(call pnr_run,flow/floorplan.tcl))
 
-# Placement
-$(PLACE_DIR)/inputs.sha256: $(FLOORPLAN_DB) FORCE
-	$(call stamp,$(FLOORPLAN_DB) $(FUNC_SDC) $(SYNTH_SDC) flow/settings.tcl flow/place.tcl,$(PNR_VERSION))
+# Global placement
+$(GLOBAL_PLACE_DIR)/inputs.sha256: $(FLOORPLAN_DB) FORCE
+	$(call stamp,$(FLOORPLAN_DB) $(FUNC_SDC) $(SYNTH_SDC) flow/settings.tcl flow/global_place.tcl,$(PNR_VERSION))
+
+$(GLOBAL_PLACE_DB): $(GLOBAL_PLACE_DIR)/inputs.sha256
+	$(call timed,global_place,$(GLOBAL_PLACE_DIR)/log.txt,PLATFORM_DIR=$(PLATFORM_DIR) FLOORPLAN_DB=$(FLOORPLAN_DB) \
+		SDC="$(SYNTH_SDC) $(FUNC_SDC)" OUT_DIR=$(GLOBAL_PLACE_DIR) $(call pnr_run,flow/global_place.tcl))
+
+# Scan chains, stitched by location after global placement
+scan: $(SCAN_DB)
+
+$(SCAN_DIR)/inputs.sha256: $(GLOBAL_PLACE_DB) FORCE
+	$(call stamp,$(GLOBAL_PLACE_DB) flow/settings.tcl flow/scan_stitch.tcl,$(PNR_VERSION))
+
+$(SCAN_DB): $(SCAN_DIR)/inputs.sha256
+	$(call timed,scan,$(SCAN_DIR)/log.txt,PLATFORM_DIR=$(PLATFORM_DIR) PLACE_DB=$(GLOBAL_PLACE_DB) \
+		OUT_DIR=$(SCAN_DIR) $(call pnr_run,flow/scan_stitch.tcl))
+
+# Shift a pattern through every chain of the placed netlist
+scan-check: $(PLACE_DEF)
+	SCAN_SIM=$(SCAN_SIM) SCAN_WORK_DIR=$(SCAN_DIR)/sim tests/scan/run.sh $(PLACE_DIR)/$(TOP).v $(SCAN_DIR)/scan_chains.txt
+
+# Repair and detailed placement
+$(PLACE_DIR)/inputs.sha256: $(SCAN_DB) FORCE
+	$(call stamp,$(SCAN_DB) $(FUNC_SDC) $(SYNTH_SDC) flow/settings.tcl flow/place.tcl,$(PNR_VERSION))
 
 $(PLACE_DEF): $(PLACE_DIR)/inputs.sha256
-	$(call timed,place,$(PLACE_DIR)/log.txt,PLATFORM_DIR=$(PLATFORM_DIR) FLOORPLAN_DB=$(FLOORPLAN_DB) \
+	$(call timed,place,$(PLACE_DIR)/log.txt,PLATFORM_DIR=$(PLATFORM_DIR) STITCHED_DB=$(SCAN_DB) \
 		SDC="$(SYNTH_SDC) $(FUNC_SDC)" OUT_DIR=$(PLACE_DIR) $(call pnr_run,flow/place.tcl))
 
 place: check-floorplan
@@ -139,9 +165,9 @@ cases:
 	$(PYTHON) model/make_cases.py
 
 # Everything that CI runs
-ci: signoff-bench place check-placed check-output-paths equiv signoff-early
+ci: signoff-bench place check-placed check-output-paths scan-check equiv signoff-early
 
 clean-flow:
-	rm -rf $(FLOW_DIR)/synth $(FLOW_DIR)/synth-sweeps* $(FLOORPLAN_DIR) $(PLACE_DIR) $(EQUIV_DIR)
+	rm -rf $(FLOW_DIR)/synth $(FLOW_DIR)/synth-sweeps* $(FLOORPLAN_DIR) $(GLOBAL_PLACE_DIR) $(SCAN_DIR) $(PLACE_DIR) $(EQUIV_DIR)
 
 FORCE:

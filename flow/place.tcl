@@ -5,22 +5,17 @@ source $flow_dir/settings.tcl
 set out_dir $::env(OUT_DIR)
 file mkdir $out_dir
 
-# Load the floorplan at the slow corner
+# Load the stitched placement at the slow corner
 read_lef $tech_lef
 foreach lef $cell_lefs { read_lef $lef }
 foreach lib $slow_libs { read_liberty $lib }
-read_db $::env(FLOORPLAN_DB)
+read_db $::env(STITCHED_DB)
 foreach sdc $::env(SDC) {
     read_sdc $sdc
 }
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
 set_routing_layers -signal [join $signal_layers -]
-
-# Place globally, timing driven
-set start [clock seconds]
-global_placement -timing_driven -density $place_density
-puts "place: global placement took [expr {[clock seconds] - $start}] s"
 
 # Repair slew, load and fanout
 set start [clock seconds]
