@@ -23,35 +23,53 @@ module fft8 (
     // round(2^17 cos(pi / 4)), the magnitude of both parts of W8^1 and W8^3
     localparam logic signed [17:0] ROOT_HALF = 18'sd92682;
 
-    function automatic logic signed [17:0] sat18(input logic signed [19:0] value);
-        if (value > 20'sd131071) begin
-            return 18'sd131071;
-        end
-        if (value < -20'sd131072) begin
-            return -18'sd131072;
-        end
-        return value[17:0];
+    typedef struct packed {
+        logic signed [17:0] re;
+        logic signed [17:0] im;
+    } complex_t;
+
+    // u = (a + b + 1) >>> 1, which always fits
+    function automatic logic signed [17:0] upper(input logic signed [17:0] a, input logic signed [17:0] b);
+        logic signed [18:0] sum;
+        sum = 19'(a) + 19'(b) + 19'sd1;
+        return sum[18:1];
     endfunction
 
-    // The sum of two 18-bit values stays in range after halving, so u needs
-    // no clamp
-    function automatic logic signed [17:0] halve(input logic signed [18:0] value);
-        logic signed [18:0] rounded;
-        rounded = value + 19'sd1;
-        return rounded[18:1];
+    // l = sat18((a - b + 1) >>> 1). Only a difference of 262,143 reaches
+    // 131,072 and needs the clamp.
+    function automatic logic signed [17:0] lower(input logic signed [17:0] a, input logic signed [17:0] b);
+        logic signed [19:0] difference;
+        logic signed [18:0] half;
+        difference = 20'(a) - 20'(b) + 20'sd1;
+        half = difference[19:1];
+        return half > 19'sd131071 ? 18'sd131071 : half[17:0];
     endfunction
 
-    // A difference of 262,143 rounds to 131,072 and must clamp
-    function automatic logic signed [17:0] halve_clamp(input logic signed [18:0] value);
-        logic signed [19:0] rounded;
-        rounded = 20'(value) + 20'sd1;
-        return sat18(rounded >>> 1);
+    function automatic complex_t butterfly_sum(input complex_t a, input complex_t b);
+        return '{re: upper(a.re, b.re), im: upper(a.im, b.im)};
+    endfunction
+
+    function automatic complex_t butterfly_difference(input complex_t a, input complex_t b);
+        return '{re: lower(a.re, b.re), im: lower(a.im, b.im)};
+    endfunction
+
+    // Twiddle -j takes (a.im - b.im, b.re - a.re)
+    function automatic complex_t butterfly_difference_j(input complex_t a, input complex_t b);
+        return '{re: lower(a.im, b.im), im: lower(b.re, a.re)};
     endfunction
 
     function automatic logic signed [17:0] scale_root_half(input logic signed [19:0] value);
         logic signed [37:0] product;
+        logic signed [19:0] rounded;
         product = value * ROOT_HALF + 38'sd131072;
-        return sat18(product[37:18]);
+        rounded = product[37:18];
+        if (rounded > 20'sd131071) begin
+            return 18'sd131071;
+        end
+        if (rounded < -20'sd131072) begin
+            return -18'sd131072;
+        end
+        return rounded[17:0];
     endfunction
 
     // Delay the sideband
@@ -79,13 +97,28 @@ module fft8 (
     assign out_sweep  = sweep_q[5];
     assign out_pass   = pass_q[5];
 
+    // Every stage handles half of the entry in one cycle and the other half
+    // in the next. This relies on in_valid never being high in two
+    // consecutive cycles, which the slot of the bank controller guarantees.
+    // Cycle 0 is the one in which in_valid is high.
+    //
+    //   cycle  stage 1 add   stage 1 scale  stage 2       stage 3
+    //   0      pairs 0, 1
+    //   1      pairs 2, 3    pairs 0, 1
+    //   2                    pairs 2, 3     upper group
+    //   3                                   lower group
+    //   4                                                 upper group, even bins
+    //   5                                                 lower group, odd bins
+
     // Gate the stage clocks
-    logic [5:0] stage_enable;
-    logic [5:0] stage_clk;
+    logic       pair_enable;
+    logic [6:0] stage_enable;
+    logic [6:0] stage_clk;
 
-    assign stage_enable = {valid_q[4:0], in_valid};
+    assign pair_enable = in_valid | valid_q[0];
+    assign stage_enable = {pair_enable, valid_q[4:0], in_valid};
 
-    for (genvar stage = 0; stage < 6; stage++) begin : g_gate
+    for (genvar stage = 0; stage < 7; stage++) begin : g_gate
         clock_gate u_gate (
             .clk        (clk),
             .enable     (stage_enable[stage]),
@@ -94,143 +127,162 @@ module fft8 (
         );
     end
 
-    // Delay the newest sample
+    // Delay the newest sample, each register holding it for two cycles
     logic [31:0] newest_1;
     logic [31:0] newest_2;
-    logic [31:0] newest_3;
-    logic [31:0] newest_4;
-    logic [31:0] newest_5;
 
     always_ff @(posedge stage_clk[0]) newest_1 <= in_newest;
-    always_ff @(posedge stage_clk[1]) newest_2 <= newest_1;
-    always_ff @(posedge stage_clk[2]) newest_3 <= newest_2;
-    always_ff @(posedge stage_clk[3]) newest_4 <= newest_3;
-    always_ff @(posedge stage_clk[4]) newest_5 <= newest_4;
-    always_ff @(posedge stage_clk[5]) out_newest <= newest_5;
+    always_ff @(posedge stage_clk[2]) newest_2 <= newest_1;
+    always_ff @(posedge stage_clk[4]) out_newest <= newest_2;
 
     // Unpack the samples
-    logic signed [17:0] t_re [8];
-    logic signed [17:0] t_im [8];
+    complex_t t [8];
 
     for (genvar n = 0; n < 8; n++) begin : g_input
-        assign t_re[n] = in_t[36*n+18 +: 18];
-        assign t_im[n] = in_t[36*n +: 18];
+        assign t[n] = in_t[36*n +: 36];
     end
 
-    // A sum and a difference of the same two values share bit 0, so each
-    // difference below keeps only bits 18:1 and borrows bit 0 from its sum
-
-    // Add stage 1 pairs (k, k + 4)
-    logic signed [18:0] sum1_re [4];
-    logic signed [18:0] sum1_im [4];
-    logic signed [17:0] diff1_re [2];
-    logic signed [17:0] diff1_im [2];
-    logic signed [19:0] fold1_re [2];
-    logic signed [18:0] fold1_im [2];
+    // Hold pairs 2 and 3 for the second cycle
+    complex_t held [4];
 
     always_ff @(posedge stage_clk[0]) begin
-        for (int k = 0; k < 4; k++) begin
-            sum1_re[k] <= 19'(t_re[k]) + 19'(t_re[k+4]);
-            sum1_im[k] <= 19'(t_im[k]) + 19'(t_im[k+4]);
-        end
-
-        // Rotate pair 0 by 1 and pair 2 by -j
-        diff1_re[0] <= 18'((19'(t_re[0]) - 19'(t_re[4])) >>> 1);
-        diff1_im[0] <= 18'((19'(t_im[0]) - 19'(t_im[4])) >>> 1);
-        diff1_re[1] <= 18'((19'(t_im[2]) - 19'(t_im[6])) >>> 1);
-        diff1_im[1] <= 18'((19'(t_re[6]) - 19'(t_re[2])) >>> 1);
-
-        // Fold pairs 1 and 3 so that one real product per part remains
-        fold1_re[0] <= 20'(t_re[1]) - 20'(t_re[5]) + 20'(t_im[1]) - 20'(t_im[5]);
-        fold1_im[0] <= 19'((20'(t_im[1]) - 20'(t_im[5]) - 20'(t_re[1]) + 20'(t_re[5])) >>> 1);
-        fold1_re[1] <= 20'(t_im[3]) - 20'(t_im[7]) - 20'(t_re[3]) + 20'(t_re[7]);
-        fold1_im[1] <= 19'((20'(t_re[7]) - 20'(t_re[3]) + 20'(t_im[7]) - 20'(t_im[3])) >>> 1);
+        held[0] <= t[2];
+        held[1] <= t[6];
+        held[2] <= t[3];
+        held[3] <= t[7];
     end
 
-    // Scale stage 1
-    logic signed [17:0] u1_re [8];
-    logic signed [17:0] u1_im [8];
+    // Pick pairs 0 and 1, then pairs 2 and 3. Pairs 0 and 2 take the
+    // twiddles 1 and -j, pairs 1 and 3 the twiddles W8^1 and W8^3.
+    logic     late_pairs;
+    complex_t plain_a;
+    complex_t plain_b;
+    complex_t fold_a;
+    complex_t fold_b;
+
+    assign late_pairs = valid_q[0];
+    assign plain_a = late_pairs ? held[0] : t[0];
+    assign plain_b = late_pairs ? held[1] : t[4];
+    assign fold_a = late_pairs ? held[2] : t[1];
+    assign fold_b = late_pairs ? held[3] : t[5];
+
+    // Add stage 1 pairs (k, k + 4) into the upper group
+    complex_t upper1_early [2];
+    complex_t upper1_late [2];
+
+    always_ff @(posedge stage_clk[0]) begin
+        upper1_early[0] <= butterfly_sum(plain_a, plain_b);
+        upper1_early[1] <= butterfly_sum(fold_a, fold_b);
+    end
 
     always_ff @(posedge stage_clk[1]) begin
-        for (int k = 0; k < 4; k++) begin
-            u1_re[k] <= halve(sum1_re[k]);
-            u1_im[k] <= halve(sum1_im[k]);
-        end
-
-        u1_re[4] <= halve_clamp({diff1_re[0], sum1_re[0][0]});
-        u1_im[4] <= halve_clamp({diff1_im[0], sum1_im[0][0]});
-        u1_re[6] <= halve_clamp({diff1_re[1], sum1_im[2][0]});
-        u1_im[6] <= halve_clamp({diff1_im[1], sum1_re[2][0]});
-
-        u1_re[5] <= scale_root_half(fold1_re[0]);
-        u1_im[5] <= scale_root_half({fold1_im[0], fold1_re[0][0]});
-        u1_re[7] <= scale_root_half(fold1_re[1]);
-        u1_im[7] <= scale_root_half({fold1_im[1], fold1_re[1][0]});
+        upper1_late[0] <= butterfly_sum(plain_a, plain_b);
+        upper1_late[1] <= butterfly_sum(fold_a, fold_b);
     end
 
-    // Add stage 2 pairs (b + k, b + k + 2), rotating k = 1 by -j
-    logic signed [18:0] sum2_re [4];
-    logic signed [18:0] sum2_im [4];
-    logic signed [17:0] diff2_re [4];
-    logic signed [17:0] diff2_im [4];
+    // Rotate pair 0 by 1 and pair 2 by -j
+    complex_t plain_lower;
+
+    always_ff @(posedge stage_clk[6]) begin
+        plain_lower <= late_pairs ? butterfly_difference_j(plain_a, plain_b) : butterfly_difference(plain_a, plain_b);
+    end
+
+    // Fold pairs 1 and 3 so that one real product per part remains. W8^1
+    // takes (dr + di, di - dr) and W8^3 takes (di - dr, -dr - di). Both parts
+    // have the same parity, so the second keeps only bits 19:1.
+    logic signed [18:0] fold_dr;
+    logic signed [18:0] fold_di;
+    logic signed [19:0] fold_re;
+    logic signed [19:0] fold_im;
+    logic signed [19:0] fold_re_q;
+    logic signed [18:0] fold_im_q;
+
+    assign fold_dr = 19'(fold_a.re) - 19'(fold_b.re);
+    assign fold_di = 19'(fold_a.im) - 19'(fold_b.im);
+    assign fold_re = late_pairs ? 20'(fold_di) - 20'(fold_dr) : 20'(fold_di) + 20'(fold_dr);
+    assign fold_im = late_pairs ? -20'(fold_di) - 20'(fold_dr) : 20'(fold_di) - 20'(fold_dr);
+
+    always_ff @(posedge stage_clk[6]) begin
+        fold_re_q <= fold_re;
+        fold_im_q <= fold_im[19:1];
+    end
+
+    // Scale the lower group of stage 1, pairs 0 and 1 then pairs 2 and 3
+    complex_t lower1 [2];
+    complex_t lower1_early [2];
+    complex_t lower1_late [2];
+
+    assign lower1[0] = plain_lower;
+    assign lower1[1] = '{re: scale_root_half(fold_re_q), im: scale_root_half({fold_im_q, fold_re_q[0]})};
+
+    always_ff @(posedge stage_clk[1]) begin
+        lower1_early <= lower1;
+    end
 
     always_ff @(posedge stage_clk[2]) begin
-        for (int b = 0; b < 2; b++) begin
-            for (int k = 0; k < 2; k++) begin
-                sum2_re[2*b+k] <= 19'(u1_re[4*b+k]) + 19'(u1_re[4*b+k+2]);
-                sum2_im[2*b+k] <= 19'(u1_im[4*b+k]) + 19'(u1_im[4*b+k+2]);
-            end
-
-            diff2_re[2*b]   <= 18'((19'(u1_re[4*b]) - 19'(u1_re[4*b+2])) >>> 1);
-            diff2_im[2*b]   <= 18'((19'(u1_im[4*b]) - 19'(u1_im[4*b+2])) >>> 1);
-            diff2_re[2*b+1] <= 18'((19'(u1_im[4*b+1]) - 19'(u1_im[4*b+3])) >>> 1);
-            diff2_im[2*b+1] <= 18'((19'(u1_re[4*b+3]) - 19'(u1_re[4*b+1])) >>> 1);
-        end
+        lower1_late <= lower1;
     end
 
-    // Scale stage 2
-    logic signed [17:0] u2_re [8];
-    logic signed [17:0] u2_im [8];
+    // Add stage 2 pairs (k, k + 2) of the upper group, then the lower group,
+    // rotating k = 1 by -j
+    logic     lower_group2;
+    complex_t group2 [4];
+    complex_t stage2 [4];
+    complex_t stage2_upper [4];
+    complex_t stage2_lower [4];
+
+    assign lower_group2 = valid_q[2];
+    assign group2[0] = lower_group2 ? lower1_early[0] : upper1_early[0];
+    assign group2[1] = lower_group2 ? lower1_early[1] : upper1_early[1];
+    assign group2[2] = lower_group2 ? lower1_late[0] : upper1_late[0];
+    assign group2[3] = lower_group2 ? lower1_late[1] : upper1_late[1];
+
+    assign stage2[0] = butterfly_sum(group2[0], group2[2]);
+    assign stage2[1] = butterfly_sum(group2[1], group2[3]);
+    assign stage2[2] = butterfly_difference(group2[0], group2[2]);
+    assign stage2[3] = butterfly_difference_j(group2[1], group2[3]);
+
+    always_ff @(posedge stage_clk[2]) begin
+        stage2_upper <= stage2;
+    end
 
     always_ff @(posedge stage_clk[3]) begin
-        for (int b = 0; b < 2; b++) begin
-            for (int k = 0; k < 2; k++) begin
-                u2_re[4*b+k] <= halve(sum2_re[2*b+k]);
-                u2_im[4*b+k] <= halve(sum2_im[2*b+k]);
-            end
-
-            u2_re[4*b+2] <= halve_clamp({diff2_re[2*b], sum2_re[2*b][0]});
-            u2_im[4*b+2] <= halve_clamp({diff2_im[2*b], sum2_im[2*b][0]});
-            u2_re[4*b+3] <= halve_clamp({diff2_re[2*b+1], sum2_im[2*b+1][0]});
-            u2_im[4*b+3] <= halve_clamp({diff2_im[2*b+1], sum2_re[2*b+1][0]});
-        end
+        stage2_lower <= stage2;
     end
 
-    // Add stage 3 pairs (b, b + 1)
-    logic signed [18:0] sum3_re [4];
-    logic signed [18:0] sum3_im [4];
-    logic signed [17:0] diff3_re [4];
-    logic signed [17:0] diff3_im [4];
+    // Add stage 3 pairs (k, k + 1) of each group. The upper group gives the
+    // even bins and the lower group the odd ones, X[k] = u3[bitrev3(k)].
+    logic     lower_group3;
+    complex_t group3 [4];
+    complex_t stage3 [4];
+
+    assign lower_group3 = valid_q[4];
+
+    for (genvar j = 0; j < 4; j++) begin : g_group3
+        assign group3[j] = lower_group3 ? stage2_lower[j] : stage2_upper[j];
+    end
+
+    assign stage3[0] = butterfly_sum(group3[0], group3[1]);
+    assign stage3[1] = butterfly_difference(group3[0], group3[1]);
+    assign stage3[2] = butterfly_sum(group3[2], group3[3]);
+    assign stage3[3] = butterfly_difference(group3[2], group3[3]);
+
+    complex_t even_bins [4];
+    complex_t odd_bins [4];
 
     always_ff @(posedge stage_clk[4]) begin
-        for (int p = 0; p < 4; p++) begin
-            sum3_re[p]  <= 19'(u2_re[2*p]) + 19'(u2_re[2*p+1]);
-            sum3_im[p]  <= 19'(u2_im[2*p]) + 19'(u2_im[2*p+1]);
-            diff3_re[p] <= 18'((19'(u2_re[2*p]) - 19'(u2_re[2*p+1])) >>> 1);
-            diff3_im[p] <= 18'((19'(u2_im[2*p]) - 19'(u2_im[2*p+1])) >>> 1);
-        end
+        even_bins <= stage3;
     end
 
-    // Scale stage 3 into natural order, X[k] = u3[bitrev3(k)]
-    localparam int BITREV [8] = '{0, 4, 2, 6, 1, 5, 3, 7};
-
     always_ff @(posedge stage_clk[5]) begin
-        for (int p = 0; p < 4; p++) begin
-            out_bins[36*BITREV[2*p]+18 +: 18]   <= halve(sum3_re[p]);
-            out_bins[36*BITREV[2*p] +: 18]      <= halve(sum3_im[p]);
-            out_bins[36*BITREV[2*p+1]+18 +: 18] <= halve_clamp({diff3_re[p], sum3_re[p][0]});
-            out_bins[36*BITREV[2*p+1] +: 18]    <= halve_clamp({diff3_im[p], sum3_im[p][0]});
-        end
+        odd_bins <= stage3;
+    end
+
+    localparam int BIN [4] = '{0, 4, 2, 6};
+
+    for (genvar j = 0; j < 4; j++) begin : g_output
+        assign out_bins[36*BIN[j] +: 36] = even_bins[j];
+        assign out_bins[36*(BIN[j]+1) +: 36] = odd_bins[j];
     end
 
 endmodule

@@ -22,9 +22,6 @@ module taper #(
     output logic [SWEEPS*36-1:0]  out_t
 );
 
-    // Lane j takes in_x[16j +: 16] to out_t[18j +: 18] with coefficient j / 2
-    localparam int LANES = 2 * SWEEPS;
-
     // Delay the sideband
     logic [2:0] valid_q;
     logic [2:0] sample_q;
@@ -50,13 +47,22 @@ module taper #(
     assign out_sweep  = sweep_q[2];
     assign out_pass   = pass_q[2];
 
+    // The multipliers take the I parts in the cycle of the entry and the Q
+    // parts in the next one. This relies on in_valid never being high in two
+    // consecutive cycles, which the slot of the bank controller guarantees.
+    logic second;
+    logic multiply_enable;
+
+    assign second = valid_q[0];
+    assign multiply_enable = in_valid | second;
+
     // Gate the stage clocks
-    logic [2:0] stage_enable;
-    logic [2:0] stage_clk;
+    logic [3:0] stage_enable;
+    logic [3:0] stage_clk;
 
-    assign stage_enable = {valid_q[1:0], in_valid};
+    assign stage_enable = {valid_q[1:0], multiply_enable, in_valid};
 
-    for (genvar stage = 0; stage < 3; stage++) begin : g_gate
+    for (genvar stage = 0; stage < 4; stage++) begin : g_gate
         clock_gate u_gate (
             .clk        (clk),
             .enable     (stage_enable[stage]),
@@ -69,7 +75,6 @@ module taper #(
     logic                 load;
     logic                 coefficient_clk;
     logic [SWEEPS*16-1:0] coefficient;
-    logic [SWEEPS*16-1:0] weight;
 
     assign load = in_valid & in_sweep;
 
@@ -84,63 +89,56 @@ module taper #(
         coefficient <= cfg_taper[SWEEPS*16-1:0];
     end
 
-    // Let the marker entry itself use the new set
-    assign weight = load ? cfg_taper[SWEEPS*16-1:0] : coefficient;
-
-    // Delay the newest sample
-    logic [31:0] newest_1;
-    logic [31:0] newest_2;
+    // Hold the Q parts and the newest I part for the second cycle
+    logic [SWEEPS*16-1:0] held_q;
+    logic [15:0]          newest_i;
 
     always_ff @(posedge stage_clk[0]) begin
-        newest_1 <= in_x[32*(SWEEPS-1) +: 32];
-    end
-
-    always_ff @(posedge stage_clk[1]) begin
-        newest_2 <= newest_1;
+        for (int n = 0; n < SWEEPS; n++) begin
+            held_q[16*n +: 16] <= in_x[32*n +: 16];
+        end
+        newest_i <= in_x[32*SWEEPS-1 -: 16];
     end
 
     always_ff @(posedge stage_clk[2]) begin
-        out_newest <= newest_2;
+        out_newest <= {newest_i, held_q[16*(SWEEPS-1) +: 16]};
     end
 
-    // Multiply and round each lane
-    for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
-        logic signed [15:0] sample;
-        logic        [15:0] factor;
-        logic signed [23:0] upper_product;
-        logic signed [23:0] lower_product;
+    // Multiply and round each sweep, I parts to re and Q parts to im
+    for (genvar n = 0; n < SWEEPS; n++) begin : g_sweep
+        logic signed [15:0] operand;
+        logic        [7:0]  upper_weight;
+        logic signed [15:0] operand_q;
         logic signed [23:0] upper_q;
-        logic signed [15:0] lower_q;
-        logic signed [23:0] product;
-        logic signed [18:0] product_q;
-        logic signed [18:0] rounded;
+        logic signed [31:0] product;
+        logic signed [17:0] re_q;
+        logic signed [17:0] im_q;
 
-        assign sample = in_x[16*lane +: 16];
-        assign factor = weight[16*(lane/2) +: 16];
+        assign operand = second ? held_q[16*n +: 16] : in_x[32*n+16 +: 16];
 
-        // Multiply by each coefficient byte
-        assign upper_product = sample * $signed({1'b0, factor[15:8]});
-        assign lower_product = sample * $signed({1'b0, factor[7:0]});
+        // Let the marker entry itself use the new set, which the register
+        // holds from the second cycle on
+        assign upper_weight = load ? cfg_taper[16*n+8 +: 8] : coefficient[16*n+8 +: 8];
 
-        // Drop the low byte, which never reaches the rounding bit
-        always_ff @(posedge stage_clk[0]) begin
-            upper_q <= upper_product;
-            lower_q <= lower_product[23:8];
-        end
-
-        // Sum to x * w >>> 8 and keep the bits from 2^13 up
-        assign product = upper_q + 24'(lower_q);
-
+        // Multiply by the upper coefficient byte
         always_ff @(posedge stage_clk[1]) begin
-            product_q <= product[23:5];
+            operand_q <= operand;
+            upper_q   <= operand * $signed({1'b0, upper_weight});
         end
 
-        // Round half up at 2^14
-        assign rounded = product_q + 19'sd1;
+        // Add the lower byte's product and round half up at 2^13. The
+        // coefficient register already holds the entry's set here.
+        assign product = operand_q * $signed({1'b0, coefficient[16*n +: 8]}) + (32'(upper_q) <<< 8) + 32'sd8192;
 
         always_ff @(posedge stage_clk[2]) begin
-            out_t[18*lane +: 18] <= rounded[18:1];
+            re_q <= product[31:14];
         end
+
+        always_ff @(posedge stage_clk[3]) begin
+            im_q <= product[31:14];
+        end
+
+        assign out_t[36*n +: 36] = {re_q, im_q};
     end
 
 endmodule
