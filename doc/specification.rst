@@ -245,10 +245,10 @@ starts) take the same path with their sample marked absent.
    * - Rotation into the window registers
      - 4
      - ``bank_ctrl``
-   * - Taper (two multiply stages, one rounding stage)
+   * - Taper (upper-byte products, then lower-byte products with the sum and rounding; I parts, then Q parts)
      - 7
      - ``taper``
-   * - Transform (two cycles a butterfly stage)
+   * - Transform (two cycles a butterfly stage, half the butterflies a cycle)
      - 13
      - ``fft8`` or ``dft_bank``
    * - Magnitude, running sums, compare, vote, newest-sample test
@@ -261,10 +261,14 @@ starts) take the same path with their sample marked absent.
      - edge ending cycle 24
      - ``smp_tx``
 
-The table of the architecture planned 20 cycles with 4 in reserve; the reserve
-went to a third taper stage, the newest-sample test and two nulling stages.
-Each stage's registers take a clock gate enabled by that stage's valid, with
-``scan_en`` as the gate's test enable.
+The first plan had 20 cycles with 4 in reserve. The reserve went to a third
+taper cycle, the newest-sample test and two nulling stages.
+
+Because the core takes an entry every two cycles at most, no unit's input valid
+is high in two consecutive cycles. The taper, transform, detector and nulling
+stage rely on this and use their multipliers and adders twice per entry, once
+in each cycle of the slot. Each stage's registers take a clock gate enabled by
+that stage's valid, with ``scan_en`` as the gate's test enable.
 
 Each cell carries its configuration. ``ENABLE`` is sampled into the pass flag
 at the read. The sweep-start entry carries a load strobe down the pipeline, and
@@ -392,8 +396,42 @@ The core side S is the largest of three figures:
      - about 2,000 um
 
 With the eight macros (1.20 mm^2) and the cell area after scan, the
-utilization rule sets S. The runs record the synthesized area and the outline
-that follows from it.
+utilization rule sets S. The floorplan script takes the synthesized cell area,
+adds the area that the scan flops add over plain flops and 6% for the buffers
+and tie cells of placement repair, and rounds S up to a multiple of 30.24 um, so
+that the core is whole sites (0.48 um) and whole rows (3.78 um). The die side is
+S plus twice the ring margin (17.5 um), the I/O cell (180 um), the bond pad
+(70 um) and the seal-ring space (70 um). The pad pitch then follows from the
+die. The runs record the synthesized area and the outline that follows from it.
+
+Sizes and margins
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 20 55
+
+   * - Size
+     - Value
+     - Reason
+   * - Input FIFO
+     - 16 entries
+     - The core drains one entry per two core cycles (57.5 M/s) against at most 50 M/s in, so the FIFO holds only the synchronizer delay and the phase of the slot, a few entries; 16 leaves room for a 57.5 MHz ``smp_clk``.
+   * - Output FIFO
+     - 32 entries
+     - If ``smp_clk`` stops, the 16 input entries and the 12 entries in the 24-cycle pipeline (one every two cycles) still arrive: 28 fit.
+   * - Latency
+     - 24 cycles
+     - 20 for the planned stages and 4 of the reserve, the requirements' limit.
+   * - Range counter
+     - 11 bits, saturating at 1,024
+     - One bank of 512 words holds 1,024 cells.
+   * - Datapath width
+     - 18 bits
+     - The taper gives 18 bits for a 16-bit sample; each butterfly stage halves, so the bins stay in 18 bits.
+   * - Utilization
+     - at most 53%
+     - Starting utilization of the requirements, left for the clock tree, repair and the ECO's spare cells.
 
 Regions
 ~~~~~~~
