@@ -160,12 +160,16 @@ signoff-early: $(PLACE_DEF)
 signoff-bench:
 	signoff run signoff/$(TOP).toml -j $(THREADS) --only $(BENCH_CHECKS) --out build/signoff/bench
 
+# Fixed latency of every entry at the core
+latency:
+	tests/latency/run.sh
+
 # Regenerate the test cases from the reference model
 cases:
 	$(PYTHON) model/make_cases.py
 
 # Everything that CI runs
-ci: signoff-bench place check-placed check-output-paths scan-check equiv signoff-early
+ci: signoff-bench latency place check-placed check-output-paths scan-check equiv signoff-early
 
 clean-flow:
 	rm -rf $(FLOW_DIR)/synth $(FLOW_DIR)/synth-sweeps* $(FLOORPLAN_DIR) $(GLOBAL_PLACE_DIR) $(SCAN_DIR) $(PLACE_DIR) $(EQUIV_DIR)
