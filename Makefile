@@ -25,7 +25,7 @@ RTL_FILES := $(if $(wildcard design.json),$(shell $(PYTHON) -c \
 SYNTH_SDC := constraints/puccoon_dic.sdc
 FUNC_SDC := constraints/func.sdc
 SHIFT_SDC := constraints/shift.sdc
-BENCH_CHECKS ?= lock,design,bench
+BENCH_CHECKS ?= lock,design,bench,mutants
 SLOW_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	$(PLATFORM_DIR)/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
 	$(PLATFORM_DIR)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
