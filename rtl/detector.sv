@@ -25,6 +25,12 @@ module detector #(
     output logic                   out_flag
 );
 
+    // Lane j takes bin j (or sample j) in the cycle that an entry arrives and
+    // bin j + LANES in the next. Entries are at least two cycles apart, so
+    // each lane is free again when the next entry arrives.
+    localparam int LANES = (SWEEPS + 1) / 2;
+    localparam int SECOND = SWEEPS - LANES;
+    localparam int NEWEST_LANE = SWEEPS - 1 - LANES;
     localparam int SUM_CELLS = 8;
     localparam logic [2:0] OLDER_SWEEPS = 3'(SWEEPS - 1);
     localparam logic [3:0] VOTES = 4'(SWEEPS / 2);
@@ -55,23 +61,22 @@ module detector #(
         return larger + (smaller >> 1);
     endfunction
 
-    // Read some stage registers in their second cycle instead of copying
-    // them again. Entries arrive at most every other cycle, so a register
-    // holds its entry for two cycles.
-
     // Newest-sample test
 
     logic       raw_valid_5;
     logic       raw_valid_6;
-    logic [9:0] newest_delay;
+    logic       raw_valid_7;
+    logic [8:0] newest_delay;
 
     always_ff @(posedge clk or negedge dp_rst_n) begin
         if (!dp_rst_n) begin
             raw_valid_5 <= 1'b0;
             raw_valid_6 <= 1'b0;
+            raw_valid_7 <= 1'b0;
         end else begin
             raw_valid_5 <= raw_valid;
             raw_valid_6 <= raw_valid_5;
+            raw_valid_7 <= raw_valid_6;
         end
     end
 
@@ -90,78 +95,133 @@ module detector #(
         raw_threshold <= cfg_threshold;
     end
 
-    // Take the raw magnitudes
+    // Hold the second half of the window
+    logic                 raw_held_clk;
+    logic [SECOND*32-1:0] raw_held;
+
+    clock_gate u_raw_held_gate (
+        .clk        (clk),
+        .enable     (raw_valid),
+        .test_enable(scan_en),
+        .gclk       (raw_held_clk)
+    );
+
+    always_ff @(posedge raw_held_clk) begin
+        raw_held <= raw_x[SWEEPS*32-1:LANES*32];
+    end
+
+    // Take the magnitudes of each half in turn
     logic        raw_magnitude_clk;
-    logic [15:0] raw_magnitude [SWEEPS];
+    logic [31:0] raw_sample [LANES];
+    logic [15:0] raw_magnitude [LANES];
+
+    always_comb begin
+        for (int j = 0; j < LANES; j++) begin
+            raw_sample[j] = raw_x[32*j+:32];
+            if (j < SECOND && raw_valid_5) begin
+                raw_sample[j] = raw_held[32*j+:32];
+            end
+        end
+    end
 
     clock_gate u_raw_magnitude_gate (
         .clk        (clk),
-        .enable     (raw_valid),
+        .enable     (raw_valid | raw_valid_5),
         .test_enable(scan_en),
         .gclk       (raw_magnitude_clk)
     );
 
     always_ff @(posedge raw_magnitude_clk) begin
-        for (int n = 0; n < SWEEPS; n++) begin
-            raw_magnitude[n] <= sample_magnitude(raw_x[32*n+:32]);
+        for (int j = 0; j < LANES; j++) begin
+            raw_magnitude[j] <= sample_magnitude(raw_sample[j]);
         end
     end
 
-    // Sum the older sweeps
+    // Sum the older sweeps, the first half in the first cycle
+    // The second half puts the partial sum in the place of the newest sample.
+    logic        raw_partial_clk;
     logic        raw_sum_clk;
-    logic [18:0] older_sum;
+    logic [18:0] raw_term [LANES];
+    logic [18:0] lane_sum;
+    logic [18:0] raw_partial;
     logic [18:0] raw_sum;
-    logic [15:0] raw_newest;
+    logic [18:0] raw_scaled;
+    logic [7:0]  sum_threshold;
 
     always_comb begin
-        older_sum = '0;
-        for (int n = 0; n < SWEEPS - 1; n++) begin
-            older_sum = older_sum + 19'(raw_magnitude[n]);
+        lane_sum = '0;
+        for (int j = 0; j < LANES; j++) begin
+            raw_term[j] = 19'(raw_magnitude[j]);
+            if (raw_valid_6 && j == NEWEST_LANE) begin
+                raw_term[j] = raw_partial;
+            end else if (raw_valid_6 && j >= SECOND) begin
+                raw_term[j] = '0;
+            end
+            lane_sum = lane_sum + raw_term[j];
         end
     end
 
-    clock_gate u_raw_sum_gate (
+    clock_gate u_raw_partial_gate (
         .clk        (clk),
         .enable     (raw_valid_5),
+        .test_enable(scan_en),
+        .gclk       (raw_partial_clk)
+    );
+
+    always_ff @(posedge raw_partial_clk) begin
+        raw_partial <= lane_sum;
+    end
+
+    // Copy the threshold along with the sum, because the next sweep start
+    // can replace the first copy at the end of cycle 6.
+    clock_gate u_raw_sum_gate (
+        .clk        (clk),
+        .enable     (raw_valid_6),
         .test_enable(scan_en),
         .gclk       (raw_sum_clk)
     );
 
     always_ff @(posedge raw_sum_clk) begin
-        raw_sum <= older_sum;
-        raw_newest <= raw_magnitude[SWEEPS-1];
+        raw_sum <= lane_sum;
+        raw_scaled <= 19'(OLDER_SWEEPS) * 19'(raw_magnitude[NEWEST_LANE]);
+        sum_threshold <= raw_threshold;
     end
 
-    // Scale both sides
+    // Scale the sum by the threshold, the low nibble first
     // Compare (N-1) m[N-1] with T times the sum over 16, rounded down. The
     // left side is an integer, so this equals the test on 16 (N-1) m[N-1].
-    // Read the threshold copy in cycle 6 at the latest, because the next
-    // sweep start can replace it at the end of that cycle.
-    logic        raw_scale_clk;
-    logic [26:0] raw_product;
+    // The low nibble's share is rounded down on its own, which leaves the
+    // sum with the high nibble's share unchanged. The high nibble is taken
+    // in cycle 8, where raw_valid_7 is low because the next entry is at
+    // least two cycles behind.
+    logic        raw_low_clk;
+    logic [3:0]  nibble;
+    logic [22:0] nibble_product;
+    logic [18:0] raw_low;
     logic [22:0] raw_limit;
-    logic [18:0] raw_scaled;
 
-    assign raw_product = 27'(raw_threshold) * 27'(raw_sum);
+    assign nibble = raw_valid_7 ? sum_threshold[3:0] : sum_threshold[7:4];
+    assign nibble_product = 23'(nibble) * 23'(raw_sum);
 
-    clock_gate u_raw_scale_gate (
+    clock_gate u_raw_low_gate (
         .clk        (clk),
-        .enable     (raw_valid_6),
+        .enable     (raw_valid_7),
         .test_enable(scan_en),
-        .gclk       (raw_scale_clk)
+        .gclk       (raw_low_clk)
     );
 
-    always_ff @(posedge raw_scale_clk) begin
-        raw_limit <= 23'(raw_product >> 4);
-        raw_scaled <= 19'(OLDER_SWEEPS) * 19'(raw_newest);
+    always_ff @(posedge raw_low_clk) begin
+        raw_low <= 19'(nibble_product >> 4);
     end
+
+    assign raw_limit = nibble_product + 23'(raw_low);
 
     // Delay the test result to the flag stage
     always_ff @(posedge clk or negedge dp_rst_n) begin
         if (!dp_rst_n) begin
             newest_delay <= '0;
         end else begin
-            newest_delay <= {newest_delay[8:0], 23'(raw_scaled) > raw_limit};
+            newest_delay <= {newest_delay[7:0], 23'(raw_scaled) > raw_limit};
         end
     end
 
@@ -203,124 +263,176 @@ module detector #(
         bin_threshold <= cfg_threshold;
     end
 
-    // Take the bin magnitudes
-    logic        magnitude_clk;
-    logic [17:0] magnitude [SWEEPS];
-    logic        sample_14;
-    logic        sweep_14;
-    logic        pass_14;
-    logic [31:0] newest_14;
+    // Hold the second half of the bins
+    logic                 entry_clk;
+    logic [SECOND*36-1:0] held_bins;
+    logic                 sample_14;
+    logic                 sweep_14;
+    logic                 pass_14;
+    logic [31:0]          newest_14;
 
-    clock_gate u_magnitude_gate (
+    clock_gate u_entry_gate (
         .clk        (clk),
         .enable     (in_valid),
         .test_enable(scan_en),
-        .gclk       (magnitude_clk)
+        .gclk       (entry_clk)
     );
 
-    always_ff @(posedge magnitude_clk) begin
-        for (int k = 0; k < SWEEPS; k++) begin
-            magnitude[k] <= bin_magnitude(in_bins[36*k+:36]);
-        end
+    always_ff @(posedge entry_clk) begin
+        held_bins <= in_bins[SWEEPS*36-1:LANES*36];
         sample_14 <= in_sample;
         sweep_14 <= in_sweep;
         pass_14 <= in_pass;
         newest_14 <= in_newest;
     end
 
-    // Keep the last eight magnitudes of the sweep
-    logic        history_clk;
-    logic [17:0] history [SWEEPS][SUM_CELLS];
-    logic [20:0] running_sum [SWEEPS];
+    // Take the magnitudes of each half in turn
+    logic        magnitude_clk;
+    logic [35:0] bin [LANES];
+    logic [17:0] magnitude [LANES];
 
-    clock_gate u_history_gate (
-        .clk        (clk),
-        .enable     (valid_14),
-        .test_enable(scan_en),
-        .gclk       (history_clk)
-    );
-
-    always_ff @(posedge history_clk) begin
-        for (int k = 0; k < SWEEPS; k++) begin
-            if (sweep_14) begin
-                for (int age = 1; age < SUM_CELLS; age++) begin
-                    history[k][age] <= '0;
-                end
-                history[k][0] <= sample_14 ? magnitude[k] : '0;
-                running_sum[k] <= sample_14 ? 21'(magnitude[k]) : '0;
-            end else begin
-                for (int age = 1; age < SUM_CELLS; age++) begin
-                    history[k][age] <= history[k][age-1];
-                end
-                history[k][0] <= magnitude[k];
-                running_sum[k] <= running_sum[k] + 21'(magnitude[k]) - 21'(history[k][SUM_CELLS-1]);
+    always_comb begin
+        for (int j = 0; j < LANES; j++) begin
+            bin[j] = in_bins[36*j+:36];
+            if (j < SECOND && valid_14) begin
+                bin[j] = held_bins[36*j+:36];
             end
         end
     end
 
-    // Scale the running sums
-    // Keep T S / 128 rounded down, which against the integer M gives the
-    // same result as 128 M against T S.
-    logic        limit_clk;
-    logic [28:0] product [SWEEPS];
-    logic [21:0] limit [SWEEPS];
+    clock_gate u_magnitude_gate (
+        .clk        (clk),
+        .enable     (in_valid | valid_14),
+        .test_enable(scan_en),
+        .gclk       (magnitude_clk)
+    );
 
-    always_comb begin
-        for (int k = 0; k < SWEEPS; k++) begin
-            product[k] = 29'(bin_threshold) * 29'(running_sum[k]);
+    always_ff @(posedge magnitude_clk) begin
+        for (int j = 0; j < LANES; j++) begin
+            magnitude[j] <= bin_magnitude(bin[j]);
         end
     end
 
-    clock_gate u_limit_gate (
+    // Mark the history cells that belong to the sweep
+    // Update it after the second half, which still reads the old marks.
+    logic                 stage_16_clk;
+    logic [SUM_CELLS-1:0] filled;
+
+    clock_gate u_stage_16_gate (
+        .clk        (clk),
+        .enable     (valid_15),
+        .test_enable(scan_en),
+        .gclk       (stage_16_clk)
+    );
+
+    always_ff @(posedge stage_16_clk) begin
+        if (sweep_14) begin
+            filled <= SUM_CELLS'(sample_14);
+        end else begin
+            filled <= {filled[SUM_CELLS-2:0], 1'b1};
+        end
+    end
+
+    // Keep the history and running sum of each bin
+    // A paired lane interleaves its two bins in one shift register, so the
+    // oldest magnitude of the bin in turn is always at the end, and rotates
+    // its two running sums so that the bin in turn is always at the head.
+    logic [LANES-1:0] rising;
+
+    for (genvar j = 0; j < LANES; j++) begin : g_lane
+        localparam int BINS = (j < SECOND) ? 2 : 1;
+        localparam int DEPTH = BINS * SUM_CELLS;
+
+        logic        lane_clk;
+        logic [17:0] history [DEPTH];
+        logic [20:0] running_sum [BINS];
+        logic [20:0] next_sum;
+        logic [28:0] product;
+
+        if (BINS == 2) begin : g_pair
+            clock_gate u_lane_gate (
+                .clk        (clk),
+                .enable     (valid_14 | valid_15),
+                .test_enable(scan_en),
+                .gclk       (lane_clk)
+            );
+        end else begin : g_single
+            clock_gate u_lane_gate (
+                .clk        (clk),
+                .enable     (valid_14),
+                .test_enable(scan_en),
+                .gclk       (lane_clk)
+            );
+        end
+
+        // Add the new magnitude and drop the oldest
+        always_comb begin
+            if (sweep_14) begin
+                next_sum = sample_14 ? 21'(magnitude[j]) : '0;
+            end else if (filled[SUM_CELLS-1]) begin
+                next_sum = running_sum[0] + 21'(magnitude[j]) - 21'(history[DEPTH-1]);
+            end else begin
+                next_sum = running_sum[0] + 21'(magnitude[j]);
+            end
+        end
+
+        always_ff @(posedge lane_clk) begin
+            history[0] <= magnitude[j];
+            for (int age = 1; age < DEPTH; age++) begin
+                history[age] <= history[age-1];
+            end
+            for (int n = 0; n < BINS - 1; n++) begin
+                running_sum[n] <= running_sum[n+1];
+            end
+            running_sum[BINS-1] <= next_sum;
+        end
+
+        // Compare the magnitude with the earlier cells
+        // A sweep start has no earlier cells, so its test is against zero.
+        assign product = 29'(bin_threshold) * 29'(running_sum[0]);
+        assign rising[j] = sweep_14 ? (magnitude[j] != '0) : (29'({magnitude[j], 7'b0}) > product);
+    end
+
+    // Register the rises of the first half
+    logic             first_clk;
+    logic [LANES-1:0] rise_first;
+
+    clock_gate u_first_gate (
         .clk        (clk),
         .enable     (valid_14),
         .test_enable(scan_en),
-        .gclk       (limit_clk)
+        .gclk       (first_clk)
     );
 
-    always_ff @(posedge limit_clk) begin
-        for (int k = 0; k < SWEEPS; k++) begin
-            limit[k] <= sweep_14 ? '0 : 22'(product[k] >> 7);
-        end
+    always_ff @(posedge first_clk) begin
+        rise_first <= rising;
     end
 
-    // Compare the bins and count the rises
-    logic              vote_clk;
-    logic [SWEEPS-1:0] rise;
-    logic [3:0]        rise_count;
+    // Join the rises of both halves and carry the entry along
     logic [SWEEPS-1:0] rise_16;
-    logic              vote_16;
     logic              sample_16;
     logic              sweep_16;
     logic              pass_16;
     logic [31:0]       newest_16;
 
-    always_comb begin
-        rise_count = '0;
-        for (int k = 0; k < SWEEPS; k++) begin
-            rise[k] = 22'(magnitude[k]) > limit[k];
-            rise_count = rise_count + 4'(rise[k]);
-        end
-    end
-
-    clock_gate u_vote_gate (
-        .clk        (clk),
-        .enable     (valid_15),
-        .test_enable(scan_en),
-        .gclk       (vote_clk)
-    );
-
-    always_ff @(posedge vote_clk) begin
-        rise_16 <= rise;
-        vote_16 <= rise_count > VOTES;
+    always_ff @(posedge stage_16_clk) begin
+        rise_16 <= {rising[SECOND-1:0], rise_first};
         sample_16 <= sample_14;
         sweep_16 <= sweep_14;
         pass_16 <= pass_14;
         newest_16 <= newest_14;
     end
 
-    // Flag the cell
-    logic output_clk;
+    // Count the rises and flag the cell
+    logic       output_clk;
+    logic [3:0] rise_count;
+
+    always_comb begin
+        rise_count = '0;
+        for (int k = 0; k < SWEEPS; k++) begin
+            rise_count = rise_count + 4'(rise_16[k]);
+        end
+    end
 
     clock_gate u_output_gate (
         .clk        (clk),
@@ -331,7 +443,7 @@ module detector #(
 
     always_ff @(posedge output_clk) begin
         out_rise <= rise_16;
-        out_flag <= sample_16 & ~pass_16 & vote_16 & newest_delay[9];
+        out_flag <= sample_16 & ~pass_16 & (rise_count > VOTES) & newest_delay[8];
         out_sample <= sample_16;
         out_sweep <= sweep_16;
         out_pass <= pass_16;

@@ -48,9 +48,9 @@ module nuller #(
         return value[15:0];
     endfunction
 
-    // Read some stage registers in their second cycle instead of copying
-    // them again. Entries arrive at most every other cycle, so a register
-    // holds its entry for two cycles.
+    // Every stage from the rotation on takes the real part in its first cycle
+    // and the imaginary part in the next. Entries are at least two cycles
+    // apart, so each stage is free again when the next entry arrives.
 
     // Bins until the detector result
 
@@ -58,6 +58,7 @@ module nuller #(
     logic bins_valid_15;
     logic bins_valid_16;
     logic bins_valid_17;
+    logic bins_valid_18;
 
     always_ff @(posedge clk or negedge dp_rst_n) begin
         if (!dp_rst_n) begin
@@ -65,15 +66,17 @@ module nuller #(
             bins_valid_15 <= 1'b0;
             bins_valid_16 <= 1'b0;
             bins_valid_17 <= 1'b0;
+            bins_valid_18 <= 1'b0;
         end else begin
             bins_valid_14 <= bins_valid;
             bins_valid_15 <= bins_valid_14;
             bins_valid_16 <= bins_valid_15;
             bins_valid_17 <= bins_valid_16;
+            bins_valid_18 <= bins_valid_17;
         end
     end
 
-    // Hold the bins until the detector result
+    // Hold the bins until the rotation
     logic                  bins_14_clk;
     logic                  bins_16_clk;
     logic [SWEEPS*36-1:0]  bins_14;
@@ -102,15 +105,30 @@ module nuller #(
     end
 
     // Rotate each bin by its twiddle
-    logic               rotated_clk;
-    logic signed [18:0] rotated_re [SWEEPS];
-    logic signed [18:0] rotated_im [SWEEPS];
+    // The imaginary part is x_im W_re + x_re W_im, the real part's form with
+    // the inputs swapped and the second product added. The first result
+    // moves on to the adder stage a cycle later, so it reads the real parts
+    // in cycle 18 and the imaginary parts in cycle 19.
+    logic               rotation_clk;
+    logic               adder_input_clk;
+    logic               rotating_imaginary;
+    logic signed [18:0] rotated_new [SWEEPS];
+    logic signed [18:0] rotated [SWEEPS];
 
-    clock_gate u_rotated_gate (
+    assign rotating_imaginary = bins_valid_17;
+
+    clock_gate u_rotation_gate (
         .clk        (clk),
-        .enable     (bins_valid_17),
+        .enable     (bins_valid_16 | bins_valid_17),
         .test_enable(scan_en),
-        .gclk       (rotated_clk)
+        .gclk       (rotation_clk)
+    );
+
+    clock_gate u_adder_input_gate (
+        .clk        (clk),
+        .enable     (bins_valid_17 | bins_valid_18),
+        .test_enable(scan_en),
+        .gclk       (adder_input_clk)
     );
 
     for (genvar k = 0; k < SWEEPS; k++) begin : g_rotate
@@ -119,17 +137,40 @@ module nuller #(
 
         logic signed [17:0] x_re;
         logic signed [17:0] x_im;
-        logic signed [35:0] product_re;
-        logic signed [35:0] product_im;
+        logic signed [35:0] product;
 
         assign x_re = bins_16[36*k+18+:18];
         assign x_im = bins_16[36*k+:18];
-        assign product_re = x_re * W_RE - x_im * W_IM + HALF_LSB;
-        assign product_im = x_re * W_IM + x_im * W_RE + HALF_LSB;
 
-        always_ff @(posedge rotated_clk) begin
-            rotated_re[k] <= 19'(product_re >>> 17);
-            rotated_im[k] <= 19'(product_im >>> 17);
+        // Add the inputs before the product where both parts of the twiddle
+        // are equal in size
+        if (W_RE != 0 && W_IM == W_RE) begin : g_diagonal
+            logic signed [18:0] combined;
+
+            assign combined = 19'(x_re) + (rotating_imaginary ? 19'(x_im) : -19'(x_im));
+            assign product = combined * W_RE + HALF_LSB;
+        end else if (W_RE != 0 && W_IM == -W_RE) begin : g_antidiagonal
+            logic signed [18:0] combined;
+
+            assign combined = (rotating_imaginary ? -19'(x_re) : 19'(x_re)) + 19'(x_im);
+            assign product = combined * W_RE + HALF_LSB;
+        end else begin : g_general
+            logic signed [17:0] first;
+            logic signed [17:0] second;
+            logic signed [35:0] second_product;
+
+            assign first = rotating_imaginary ? x_im : x_re;
+            assign second = rotating_imaginary ? x_re : x_im;
+            assign second_product = second * W_IM;
+            assign product = first * W_RE + (rotating_imaginary ? second_product : -second_product) + HALF_LSB;
+        end
+
+        always_ff @(posedge rotation_clk) begin
+            rotated_new[k] <= 19'(product >>> 17);
+        end
+
+        always_ff @(posedge adder_input_clk) begin
+            rotated[k] <= rotated_new[k];
         end
     end
 
@@ -172,134 +213,136 @@ module nuller #(
         gain <= cfg_gain;
     end
 
-    // Mask the risen bins and add each half
-    logic               half_clk;
-    logic signed [20:0] kept_re [8];
-    logic signed [20:0] kept_im [8];
-    logic signed [20:0] lower_re;
-    logic signed [20:0] lower_im;
-    logic signed [20:0] upper_re;
-    logic signed [20:0] upper_im;
-    logic               flag_19;
-    logic               sample_19;
-    logic               sweep_19;
-    logic [31:0]        newest_19;
+    // Take the entry and the rises for the imaginary part
+    logic              side_19_clk;
+    logic [SWEEPS-1:0] rise_19;
+    logic              flag_19;
+    logic              sample_19;
+    logic              sweep_19;
+    logic [31:0]       newest_19;
 
-    for (genvar k = 0; k < 8; k++) begin : g_keep
-        if (k < SWEEPS) begin : g_bin
-            assign kept_re[k] = in_rise[k] ? '0 : 21'(rotated_re[k]);
-            assign kept_im[k] = in_rise[k] ? '0 : 21'(rotated_im[k]);
-        end else begin : g_pad
-            assign kept_re[k] = '0;
-            assign kept_im[k] = '0;
-        end
-    end
-
-    clock_gate u_half_gate (
+    clock_gate u_side_19_gate (
         .clk        (clk),
         .enable     (in_valid),
         .test_enable(scan_en),
-        .gclk       (half_clk)
+        .gclk       (side_19_clk)
     );
 
-    always_ff @(posedge half_clk) begin
-        lower_re <= (kept_re[0] + kept_re[1]) + (kept_re[2] + kept_re[3]);
-        lower_im <= (kept_im[0] + kept_im[1]) + (kept_im[2] + kept_im[3]);
-        upper_re <= (kept_re[4] + kept_re[5]) + (kept_re[6] + kept_re[7]);
-        upper_im <= (kept_im[4] + kept_im[5]) + (kept_im[6] + kept_im[7]);
+    always_ff @(posedge side_19_clk) begin
+        rise_19 <= in_rise;
         flag_19 <= in_flag;
         sample_19 <= in_sample;
         sweep_19 <= in_sweep;
         newest_19 <= in_newest;
     end
 
-    // Add the halves
+    // Add the bins that did not rise
     logic               total_clk;
-    logic signed [21:0] total_re;
-    logic signed [21:0] total_im;
+    logic [SWEEPS-1:0]  risen;
+    logic signed [21:0] kept_sum;
+    logic signed [21:0] total;
+
+    assign risen = valid_19 ? rise_19 : in_rise;
+
+    always_comb begin
+        kept_sum = '0;
+        for (int k = 0; k < SWEEPS; k++) begin
+            if (!risen[k]) begin
+                kept_sum = kept_sum + 22'(rotated[k]);
+            end
+        end
+    end
 
     clock_gate u_total_gate (
         .clk        (clk),
-        .enable     (valid_19),
+        .enable     (in_valid | valid_19),
         .test_enable(scan_en),
         .gclk       (total_clk)
     );
 
     always_ff @(posedge total_clk) begin
-        total_re <= 22'(lower_re) + 22'(upper_re);
-        total_im <= 22'(lower_im) + 22'(upper_im);
+        total <= kept_sum;
     end
 
     // Multiply by each byte of the gain
     // Drop the low byte of the lower product here. It can't carry into the
     // sum with the upper product, which has no bits below bit 8.
     logic               partial_clk;
-    logic signed [29:0] partial_high_re;
-    logic signed [29:0] partial_high_im;
-    logic signed [29:0] low_re;
-    logic signed [29:0] low_im;
-    logic signed [21:0] partial_low_re;
-    logic signed [21:0] partial_low_im;
-    logic               flag_21;
-    logic               sample_21;
-    logic               sweep_21;
-    logic [31:0]        newest_21;
+    logic signed [29:0] low_product;
+    logic signed [29:0] partial_high;
+    logic signed [21:0] partial_low;
+
+    assign low_product = total * signed'({1'b0, gain[7:0]});
 
     clock_gate u_partial_gate (
         .clk        (clk),
-        .enable     (valid_20),
+        .enable     (valid_19 | valid_20),
         .test_enable(scan_en),
         .gclk       (partial_clk)
     );
 
-    assign low_re = total_re * signed'({1'b0, gain[7:0]});
-    assign low_im = total_im * signed'({1'b0, gain[7:0]});
-
     always_ff @(posedge partial_clk) begin
-        partial_high_re <= total_re * signed'({1'b0, gain[15:8]});
-        partial_high_im <= total_im * signed'({1'b0, gain[15:8]});
-        partial_low_re <= 22'(low_re >>> 8);
-        partial_low_im <= 22'(low_im >>> 8);
-        flag_21 <= flag_19;
-        sample_21 <= sample_19;
-        sweep_21 <= sweep_19;
-        newest_21 <= newest_19;
+        partial_high <= total * signed'({1'b0, gain[15:8]});
+        partial_low <= 22'(low_product >>> 8);
     end
 
     // Round and saturate
-    logic               scaled_clk;
-    logic signed [30:0] gained_re;
-    logic signed [30:0] gained_im;
-    logic signed [23:0] rounded_re;
-    logic signed [23:0] rounded_im;
-    logic signed [15:0] scaled_re;
-    logic signed [15:0] scaled_im;
+    // Each half of the output word takes the rebuilt part when the cell is
+    // flagged, else the newest sample or zero.
+    logic               upper_clk;
+    logic               lower_clk;
+    logic signed [30:0] gained;
+    logic signed [23:0] rounded;
+    logic signed [15:0] scaled;
+    logic               flag_21;
+    logic               present_21;
+    logic               sweep_21;
+    logic [15:0]        upper_21;
+    logic [15:0]        lower_21;
+    logic [15:0]        lower_22;
 
-    always_comb begin
-        gained_re = 31'(partial_high_re) + 31'(partial_low_re) + GAIN_HALF_LSB;
-        gained_im = 31'(partial_high_im) + 31'(partial_low_im) + GAIN_HALF_LSB;
-        rounded_re = 24'(gained_re >>> 6);
-        rounded_im = 24'(gained_im >>> 6);
+    assign gained = 31'(partial_high) + 31'(partial_low) + GAIN_HALF_LSB;
+    assign rounded = 24'(gained >>> 6);
+    assign scaled = saturate(rounded);
+
+    clock_gate u_upper_gate (
+        .clk        (clk),
+        .enable     (valid_20),
+        .test_enable(scan_en),
+        .gclk       (upper_clk)
+    );
+
+    always_ff @(posedge upper_clk) begin
+        if (flag_19) begin
+            upper_21 <= scaled;
+        end else begin
+            upper_21 <= sample_19 ? newest_19[31:16] : '0;
+        end
+        lower_21 <= sample_19 ? newest_19[15:0] : '0;
+        flag_21 <= flag_19;
+        present_21 <= flag_19 | sample_19;
+        sweep_21 <= sweep_19;
     end
 
-    clock_gate u_scaled_gate (
+    clock_gate u_lower_gate (
         .clk        (clk),
         .enable     (valid_21),
         .test_enable(scan_en),
-        .gclk       (scaled_clk)
+        .gclk       (lower_clk)
     );
 
-    always_ff @(posedge scaled_clk) begin
-        scaled_re <= saturate(rounded_re);
-        scaled_im <= saturate(rounded_im);
+    always_ff @(posedge lower_clk) begin
+        lower_22 <= flag_21 ? scaled : lower_21;
     end
 
-    // Carry the entry along
+    // Carry the upper half along
+    // The next entry replaces upper_21 at the end of cycle 22, while lower_22
+    // holds until the end of cycle 23.
     logic        side_23_clk;
+    logic [15:0] upper_23;
     logic        flag_23;
-    logic        sample_23;
+    logic        present_23;
     logic        sweep_23;
-    logic [31:0] newest_23;
 
     clock_gate u_side_23_gate (
         .clk        (clk),
@@ -309,13 +352,13 @@ module nuller #(
     );
 
     always_ff @(posedge side_23_clk) begin
+        upper_23 <= upper_21;
         flag_23 <= flag_21;
-        sample_23 <= sample_21;
+        present_23 <= present_21;
         sweep_23 <= sweep_21;
-        newest_23 <= newest_21;
     end
 
-    // Select the output
+    // Write the output
     logic output_clk;
 
     clock_gate u_output_gate (
@@ -326,13 +369,7 @@ module nuller #(
     );
 
     always_ff @(posedge output_clk) begin
-        if (flag_23) begin
-            out_entry <= {sweep_23, 1'b1, scaled_re, scaled_im};
-        end else if (sample_23) begin
-            out_entry <= {sweep_23, 1'b1, newest_23};
-        end else begin
-            out_entry <= {sweep_23, 1'b0, 32'h0};
-        end
+        out_entry <= {sweep_23, present_23, upper_23, lower_22};
     end
 
     always_ff @(posedge clk or negedge dp_rst_n) begin
