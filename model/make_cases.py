@@ -1,5 +1,6 @@
 # Test case generator
 
+import bisect
 import cmath
 import math
 import os
@@ -394,7 +395,43 @@ def case_commit(case):
     for index in range(index + 1, index + 4):
         scene.hit(index, 45, 22000)
         case.sweep(scene.values(index, 64))
+
+    # commit inside a sweep and start the next one with its last cells in flight
+    case.leave_sweep()
+    case.idle(GAP)
+    case.configure(threshold=0x20, gain=0x4000, tapers=[0xFFFF - 0x1357 * k for k in range(8)])
+    case.settle(10)
+    inside = []
+    for turn, late in enumerate([[40, 57, 63], [41, 56, 63]]):
+        index += 1
+        early = [26, 31]
+
+        # Weaken the last hit of the second sweep, so that its newest-sample test passes only at the
+        # old threshold.
+        for cell in early + late:
+            scene.hit(index, cell, 26000 if turn == 0 or cell < 63 else 14000)
+        values = scene.values(index, 64)
+        case.sweep(values[:24])
+        case.idle(max(case.last_start + model.COMMIT_MARGIN + 10, case.busy) - case.now)
+        case.commit()
+        committed = case.now
+        if turn == 0:
+            case.configure(threshold=0x60, gain=0x7000)
+            case.write(model.ADDR_TAPER + 4, 0x80FF)
+            case.write(model.ADDR_TAPER + n - 1, 0x9001)
+        for value in values[24:34]:
+            case.sample(value)
+        case.idle(committed + model.COMMIT_MARGIN + 10 - case.now)
+        for value in values[34:]:
+            case.sample(value)
+        inside.append((index, early + late))
+    for index in range(index + 1, index + 3):
+        scene.hit(index, 20, 26000)
+        case.sweep(scene.values(index, 64))
     case.finish()
+    for index, cells in inside:
+        case.check("cells after the commit of sweep %d flagged" % index,
+                   lambda result, index=index, cells=cells: flagged(result, index, cells))
     case.check("hit after the decrease flagged",
                lambda result: flagged(result, decreased, [20]))
     case.check("cells beyond 48 unknown after the increase",
@@ -605,6 +642,27 @@ def random_tapers(rng):
     return [rng.randint(0x1000, 0xFFFF) for _ in range(8)]
 
 
+def rounding_steps(weight):
+    # Take the parts with bits 1:0 set whose taper product sits less than the low byte above a
+    # rounding step. Losing a low bit of such an operand changes the rounded product.
+    low = weight & 0xFF
+    return [part for part in range(-32765, 32768, 4) if (part * weight + (1 << 13)) % (1 << 14) < low]
+
+
+def step_taper(rng, first, last):
+    # draw until the steps lie close together, so that no sample moves far
+    while True:
+        weight = rng.randint(first, last) << 8 | rng.randint(0x80, 0xFF)
+        steps = rounding_steps(weight)
+        if max(above - below for below, above in zip(steps, steps[1:])) <= 1024:
+            return weight, steps
+
+
+def nearest(steps, value):
+    index = bisect.bisect_left(steps, value)
+    return min(steps[max(0, index - 1):index + 1], key=lambda part: abs(part - value))
+
+
 def random_threshold(rng):
     return rng.choice([rng.randint(0, 0x20), rng.randint(0x20, 0x50), rng.randint(0x20, 0x50),
                        rng.randint(0x40, 0x80), rng.randint(0x80, 0xFF)])
@@ -649,9 +707,56 @@ def case_random_cfg(case):
             case.write(model.ADDR_CTRL, 1)
         case.commit()
         case.settle()
+
+    # read the counts of the random blocks
+    for address in status_addresses():
+        case.read(address)
+    case.settle(40)
+
+    # Take tapers with large low bytes, and a large one for the newest sample so that a hit still
+    # stands out over the history moved to the rounding steps below.
+    length = 256
+    drawn = [step_taper(rng, 0x10, 0xFF) for _ in range(8)]
+    drawn[n - 1] = step_taper(rng, 0xC0, 0xFF)
+    tapers = [weight for weight, _ in drawn]
+    case.configure(length=length, threshold=0x40, gain=0x4000, tapers=tapers)
+    case.commit()
+    case.settle()
+    scene = Scene(rng, length, 60)
+    scene.echo(0, length - 1, rng.uniform(1000, 2000))
+    scene.echo(0, length - 1, rng.uniform(1000, 2000), doppler=2 * math.pi * 3 / 8)
+    hits = {}
+    for index in range(n + 1, 3 * n + 1):
+        for cell in range(8 + index % n * 9, length, 9 * n):
+            scene.hit(index, cell, rng.uniform(15000, 30000))
+            hits.setdefault(cell, []).append(index)
+
+    # place every window sample of a hit just above a rounding step of its taper
+    base = case.sweep_count
+    for index in range(1, 3 * n + 1):
+        values = scene.values(index)
+        for cell, later in hits.items():
+            ahead = [hit - index for hit in later if 0 <= hit - index < n]
+            if ahead:
+                steps = drawn[n - 1 - ahead[0]][1]
+                values[cell] = tuple(nearest(steps, part) for part in values[cell])
+        case.sweep(values)
+
+        # clear the counts of the unknown cells
+        if index == n:
+            case.leave_sweep()
+            case.idle(GAP)
+            case.write(model.ADDR_CMD, model.CMD_CNT_CLEAR)
+            case.write(model.ADDR_STATUS_CLEAR, 0x1F)
+            case.settle(40)
     case.finish()
+    planned = {(base + index, cell) for cell, later in hits.items() for index in later}
     case.check("enough cells flagged",
                lambda result: None if sum(entry.flagged for entry in result.entries) >= 15 else "few cells flagged")
+    case.check("hits over rounding steps flagged",
+               lambda result: None if sum(entry.flagged for entry in result.entries
+                                          if (entry.sweep_index, entry.cell) in planned) >= 0.9 * len(planned)
+               else "few hits flagged")
 
 
 CASES_LIST = [
@@ -659,12 +764,14 @@ CASES_LIST = [
     ("throughput", case_throughput, "gapless full-rate 64-cell sweeps with cancellation on"),
     ("interference", case_interference, "steady echoes, noise and single-sweep hits, clean sweeps after each hit"),
     ("newecho", case_newecho, "echoes that appear after the history is built, and a point echo seen once"),
-    ("commit", case_commit, "length decrease and increase, taper, threshold and gain sets, commit order"),
+    ("commit", case_commit, "length decrease and increase, taper, threshold and gain sets, commit order, "
+     "commits inside a sweep with its last cells in flight at the next start"),
     ("blank_short", case_blank_short, "blank and short sweeps, cells beyond the length, drops before the first sweep"),
     ("rst_traffic", case_rst_traffic, "rst_n in the middle of a sweep, reconfiguration and traffic"),
     ("soft_traffic", case_soft_traffic, "soft reset in the middle of a sweep, configuration and counters kept"),
     ("spi", case_spi, "every register, reset values, read-back, clamping, flag and counter clears"),
-    ("random_cfg", case_random_cfg, "random taper, threshold, gain, data and hits"),
+    ("random_cfg", case_random_cfg, "random taper, threshold, gain, data and hits, then hits over history "
+     "samples at taper rounding steps"),
 ]
 
 SEEDS = {"workload": 101, "throughput": 202, "interference": 303, "newecho": 404, "commit": 505,
