@@ -1,0 +1,57 @@
+Runs
+====
+
+Each row is a run that decided something. Slack is the worst setup slack of
+``core_clk`` at the slow corner in ``func`` unless the record says otherwise.
+Hold, overflow and DRC need a clock tree and routing, which these runs did not
+reach.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 14 14 10 10 8 10 8 18
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+   * - `01 <run01_synth_sweeps.rst>`_
+     - cb8eb16, 2292970
+     - synthesis at 6, 7, 8 sweeps
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 1,084,904 then 768,584 (8 sweeps)
+   * - `02 <run02_place_first.rst>`_
+     - cb8eb16
+     - placement
+     - +0.737 (maximum delay -3.699)
+     - -3.699
+     - not run
+     - not run
+     - not run
+     - 1,084,904
+   * - `03 <run03_place_test_inputs.rst>`_
+     - cb8eb16
+     - placement, failed
+     - -1.111 (recovery -1.801)
+     - -230.375
+     - not run
+     - not run
+     - not run
+     - 1,084,904
+   * - `04 <run04_place_shared.rst>`_
+     - 2292970
+     - placement with stitched chains
+     - +0.735
+     - 0.000
+     - not run
+     - not run
+     - not run
+     - 768,809
