@@ -96,3 +96,18 @@ at the pins catches them.
      - The enable would stay high until the next entry, which is cell 0 or 1 and always passes through.
    * - Read enable of the bank being written
      - Write-through keeps the data right, and no lane selects the write bank's read register before cell 0 of the next sweep reloads it.
+
+Planned for the valid-sweep mask
+--------------------------------
+
+The ECO's testbench run will hold these cases, with the model's
+``CNT_MASKED``:
+
+* A length write and commit during sweep n, a longer length loaded at the next
+  sweep start: every bank bit clears at that start, sweep n does not set its
+  bit afterwards, and cells beyond the old length pass through and are counted
+  for the next N - 1 sweeps.
+* A commit eight or more sweeps after the length write: the bits clear at the
+  loading start all the same.
+* A blank sweep: its bank stays not valid, and the cells of the next N - 1
+  sweeps pass through and are counted.
