@@ -25,7 +25,7 @@ RTL_FILES := $(if $(wildcard design.json),$(shell $(PYTHON) -c \
 SYNTH_SDC := constraints/puccoon_dic.sdc
 FUNC_SDC := constraints/func.sdc
 SHIFT_SDC := constraints/shift.sdc
-BENCH_CHECKS ?= lock,design,bench,mutants
+BENCH_CHECKS ?= lock,design,bench,coverage,mutants
 SLOW_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	$(PLATFORM_DIR)/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
 	$(PLATFORM_DIR)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
@@ -164,6 +164,11 @@ signoff-early: $(PLACE_DEF)
 signoff-bench:
 	signoff run signoff/$(TOP).toml -j $(THREADS) --only $(BENCH_CHECKS) --out build/signoff/bench
 
+# Control outputs known after reset, from unknown state, on the RTL and the placed netlist
+xprop: $(PLACE_DEF)
+	tests/xprop/run.sh
+	XPROP_WORK_DIR=$(PLACE_DIR)/xprop tests/xprop/run.sh $(PLACE_DIR)/$(TOP).v
+
 # Fixed latency of every entry at the core
 latency:
 	tests/latency/run.sh
@@ -173,7 +178,7 @@ cases:
 	$(PYTHON) model/make_cases.py
 
 # Everything that CI runs
-ci: signoff-bench latency place check-placed check-output-paths scan-check equiv signoff-early
+ci: signoff-bench latency place check-placed check-output-paths scan-check xprop equiv signoff-early
 
 clean-flow:
 	rm -rf $(FLOW_DIR)/synth $(FLOW_DIR)/synth-sweeps* $(FLOORPLAN_DIR) $(GLOBAL_PLACE_DIR) $(SCAN_DIR) $(PLACE_DIR) $(EQUIV_DIR)

@@ -56,6 +56,8 @@ Own checks
      - What it holds
    * - ``make latency``
      - Every entry takes exactly 24 core cycles from the input FIFO read to the output FIFO write, over random gaps, bursts, blank sweeps, length changes and FIFO overflow
+   * - ``make xprop``
+     - Starting from unknown state, no control output (``smp_out_valid``, ``smp_out_sweep``, ``irq``, ``spi_miso``, ``smp_clk_out``) is unknown from the second ``smp_clk`` edge of reset on, and the output data is known while not valid, on the RTL and on the placed netlist
    * - ``make scan-check``
      - A pattern shifts through every chain of the placed netlist in exactly the chain's length
    * - ``make check-floorplan``
@@ -68,6 +70,7 @@ Own checks
      - The model's arithmetic against floating point
 
 Each was seen to fail on a deliberately broken input: a wrong expected latency,
+an output register without its reset,
 a skipped and a cut scan flop, swapped pads, a flop in the keep-out, a macro
 turned back, an unmatched constraint name, a removed output delay, an
 unconnected SRAM supply pin, and the sample clocks put in separate

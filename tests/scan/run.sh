@@ -16,7 +16,7 @@ fail() {
 }
 
 # Check the inputs
-for file in "$netlist" "$map" tests/scan/scan_tb.sv "$simulator"; do
+for file in "$netlist" "$map" tests/scan/scan_tb.sv tests/netlist/bondpad_70x70.sv "$simulator"; do
     [ -f "$file" ] || fail "missing $file"
 done
 chains=$(awk 'NR > 1 && NF == 9' "$map" | wc -l)
@@ -31,7 +31,7 @@ echo "scan: $netlist holds $flops flops, $map lists $chains chains"
 mkdir -p "$work_dir"
 echo "scan: simulating, log in $log"
 set +e
-"$simulator" scan_tb "$netlist" tests/scan/scan_tb.sv +map="$map" +flops="$flops" 2>&1 | tee "$log"
+"$simulator" scan_tb "$netlist" tests/netlist/bondpad_70x70.sv tests/scan/scan_tb.sv +map="$map" +flops="$flops" 2>&1 | tee "$log"
 status=${PIPESTATUS[0]}
 set -e
 

@@ -240,9 +240,3 @@ module scan_tb;
     end
 
 endmodule
-
-// Bond pads carry no logic
-module bondpad_70x70 (
-    input wire pad
-);
-endmodule
