@@ -59,7 +59,7 @@ set figure(pad_ring) [expr {$pad_sites_per_edge * $pad_width - 2 * $core_margin}
 set usable_share [expr {1.0 - $keepout_fraction * $keepout_fraction}]
 set repair_area [expr {$repair_growth * ($cell_area + $scan_growth)}]
 set figure(utilization) [expr {sqrt(($macro_area + $cell_area + $scan_growth + $repair_area) / ($usable_share * $max_utilization))}]
-set figure(macro_columns) [expr {(2 * $sram_long + 2 * $macro_halo) / $macro_east_limit}]
+set figure(macro_columns) [expr {(2 * $sram_long + $macro_stack_gap + 2 * $macro_halo) / $macro_east_limit}]
 puts [format "floorplan: cell area %.0f um2, scan growth %.0f um2, repair allowance %.0f um2, macro area %.0f um2" \
     $cell_area $scan_growth $repair_area $macro_area]
 set rule pad_ring
@@ -202,14 +202,14 @@ foreach entry $banks {
     set column [expr {$index / 2}]
     set level [expr {$index % 2}]
     set x [lindex $column_x $column]
-    set y [expr {$core_y0 + $level * $sram_long}]
+    set y [expr {$core_y0 + $level * ($sram_long + $macro_stack_gap)}]
     place_macro -macro_name [$inst getName] -location [list $x $y] \
         -orientation [lindex $column_orient $column] -exact
     $inst setPlacementStatus FIRM
     puts [format "floorplan: %s at (%.2f %.2f) %s" [$inst getName] $x $y [lindex $column_orient $column]]
     incr index
 }
-if {[llength $banks] > 0 && $core_y0 + 2 * $sram_long + $macro_halo > $core_y0 + (1 - $keepout_fraction) * $core_side} {
+if {[llength $banks] > 0 && $core_y0 + 2 * $sram_long + $macro_stack_gap + $macro_halo > $core_y0 + (1 - $keepout_fraction) * $core_side} {
     puts "floorplan: warning, the macro columns reach above the keep-out's lower edge"
 }
 

@@ -5,21 +5,17 @@ global_connect
 
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Build the core grid of rails, Metal5 and TopMetal1 straps and a ring fed by the pads
+# Build the core grid of rails, TopMetal1 straps and a ring fed by the pads
+# Metal5 carries no straps. Metal5 runs along the Metal1 rails, so each strap
+# joined to its rail became a via stack the length of the core that walled off
+# Metal2 to Metal4 every few rows, and global routing overflowed.
 define_pdn_grid -name core -voltage_domains CORE -connect_to_pads
 add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths $ring_width -spacings $ring_spacing \
     -core_offsets $ring_core_offset -connect_to_pads
 add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins -extend_to_core_ring
-# Centre each Metal5 strap on a rail of its own net, three and twelve rows up,
-# or the rails' vias up to TopMetal1 cannot pass the strap of the other net.
-add_pdn_stripe -grid core -layer Metal5 -width $metal5_strap_width -pitch $metal5_strap_pitch \
-    -offset [expr {3 * $row_height - $metal5_strap_width / 2}] \
-    -spacing [expr {9 * $row_height - $metal5_strap_width}] -starts_with POWER -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal1 -width $topmetal1_strap_width -pitch $topmetal1_strap_pitch \
     -offset [expr {$topmetal1_strap_pitch / 4}] -extend_to_core_ring
-add_pdn_connect -grid core -layers {Metal1 Metal5}
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
-add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
 # Join the turned SRAMs' Metal4 supply pins to the TopMetal1 straps that cross them

@@ -37,6 +37,8 @@ set core_margin 17.5
 set sram_master RM_IHPSG13_1P_512x64_c2_bm_bist
 set macro_halo 10.0
 set macro_channel 100.0
+# Gap between the two SRAMs of a column, so that their edges keep the kit's spacing
+set macro_stack_gap 22.68
 set macro_east_limit 0.8
 
 # Floorplan: pad order, each edge in its own direction
@@ -84,8 +86,6 @@ set ring_width 5.0
 set ring_spacing 2.0
 set ring_core_offset 4.5
 set rail_width 0.44
-set metal5_strap_width 2.0
-set metal5_strap_pitch 75.6
 set topmetal1_strap_width 2.2
 set topmetal1_strap_pitch 50.4
 
