@@ -35,18 +35,35 @@ foreach from_clock $async_clocks {
 
 # Scan inputs and outputs on the sample pins
 # A pin carries the chain of whichever domain the stitching gave it, so each pin
-# is timed against every shift clock.
-set scan_inputs [get_ports {smp_in_i[*] smp_in_q[*] smp_in_valid smp_in_sweep spi_mosi spi_cs_n}]
-set scan_outputs [get_ports {smp_out_i[*] smp_out_q[*] smp_out_valid smp_out_sweep spi_miso irq}]
+# is timed against every shift clock. The tester holds each scan input for 5 ns
+# after the shift edge, which covers the clock tree's insertion delay.
+set scan_inputs [get_ports {smp_in_i[*] smp_in_q[*] smp_in_valid smp_in_sweep}]
+set scan_outputs [get_ports {smp_out_i[*] smp_out_q[*] smp_out_valid smp_out_sweep}]
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X $scan_inputs
 set_load 10.0 $scan_outputs
 set_load 10.0 [get_ports smp_clk_out]
 foreach shift_clock {core_clk smp_clk spi_sck} {
     set_input_delay -clock $shift_clock -max 10.0 -add_delay $scan_inputs
-    set_input_delay -clock $shift_clock -min 0.0 -add_delay $scan_inputs
+    set_input_delay -clock $shift_clock -min 5.0 -add_delay $scan_inputs
     set_output_delay -clock $shift_clock -max 10.0 -add_delay $scan_outputs
     set_output_delay -clock $shift_clock -min 0.0 -add_delay $scan_outputs
 }
+
+# SPI pins keep their functional timing on the shift clock of spi_sck
+set spi_inputs [get_ports {spi_mosi spi_cs_n}]
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X $spi_inputs
+set_input_delay -clock spi_sck -clock_fall -max 10.0 $spi_inputs
+set_input_delay -clock spi_sck -clock_fall -min 0.0 $spi_inputs
+set_output_delay -clock spi_sck -max 5.0 [get_ports spi_miso]
+set_output_delay -clock spi_sck -min 0.0 [get_ports spi_miso]
+set_load 10.0 [get_ports spi_miso]
+# The chip select enters the core's snapshot synchronizer as in the functional mode
+set_max_delay 18.0 -ignore_clock_latency -from [get_ports spi_cs_n] -to [get_clocks core_clk]
+
+# Interrupt
+set_output_delay -clock core_clk -max 0.0 [get_ports irq]
+set_output_delay -clock core_clk -min 0.0 [get_ports irq]
+set_load 10.0 [get_ports irq]
 
 # Reset
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [get_ports {rst_n core_clk smp_clk spi_sck}]

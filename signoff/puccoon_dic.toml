@@ -55,11 +55,10 @@ modes = ["func"]
 input_ns = [0.0, 10.0]
 driver = "sg13g2_buf_4"
 
-# Interrupt into 10 pF
+# Interrupt into 10 pF, settled within one core cycle
 [[timing.port]]
 name = "irq"
-modes = ["func"]
-output_ns = [0.0, 2.0]
+output_ns = [0.0, 0.0]
 load_ff = 10000
 
 # Forwarded clock into 10 pF
@@ -92,13 +91,20 @@ driver = "sg13g2_buf_4"
 name = "scan_en"
 driver = "sg13g2_buf_4"
 
-# Scan inputs and outputs on the sample and SPI pins in shift
+# Scan inputs and outputs on the sample pins in shift
 [[timing.port]]
 name = "smp_in_*"
 modes = ["shift"]
-input_ns = [0.0, 10.0]
+input_ns = [5.0, 10.0]
 driver = "sg13g2_buf_4"
 
+[[timing.port]]
+name = "smp_out_*"
+modes = ["shift"]
+output_ns = [0.0, 10.0]
+load_ff = 10000
+
+# SPI pins keep their functional budgets in shift
 [[timing.port]]
 name = "spi_cs_n"
 modes = ["shift"]
@@ -112,19 +118,22 @@ input_ns = [0.0, 10.0]
 driver = "sg13g2_buf_4"
 
 [[timing.port]]
-name = "smp_out_*"
-modes = ["shift"]
-output_ns = [0.0, 10.0]
-load_ff = 10000
-
-[[timing.port]]
 name = "spi_miso"
 modes = ["shift"]
-output_ns = [0.0, 10.0]
+output_ns = [0.0, 5.0]
 load_ff = 10000
 
-[[timing.port]]
-name = "irq"
-modes = ["shift"]
-output_ns = [0.0, 10.0]
-load_ff = 10000
+# Every board output drives 10 pF through a 30 mA pad, above the pad's own
+# Liberty limits but inside its tables' range
+[[timing.macro_pin]]
+name = ["u_pad_smp_out_*.u_cell/pad", "u_pad_smp_clk_out.u_cell/pad", "u_pad_spi_miso.u_cell/pad", "u_pad_irq.u_cell/pad"]
+reason = "10 pF board load on the 30 mA output pads, whose tables reach 30 pF"
+
+# Views that the layout reads beside the kit's: I/O cells and bond pads
+[platform]
+lef = [
+    "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef",
+    "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef",
+    "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef",
+    "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef",
+]
