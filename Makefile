@@ -180,6 +180,9 @@ cases:
 # Everything that CI runs
 ci: signoff-bench latency place check-placed check-output-paths scan-check xprop equiv signoff-early
 
+# Clock trees, routing, fill and the GDS
+include flow/backend.mk
+
 clean-flow:
 	rm -rf $(FLOW_DIR)/synth $(FLOW_DIR)/synth-sweeps* $(FLOORPLAN_DIR) $(GLOBAL_PLACE_DIR) $(SCAN_DIR) $(PLACE_DIR) $(EQUIV_DIR)
 

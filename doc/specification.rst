@@ -439,8 +439,9 @@ Regions
 Each SRAM is a 784 x 191 um strip with its signal pins on one long edge,
 blocking Metal1 to Metal4. The macros stand as four vertical columns of two,
 turned 90 degrees. The west pair stands at the west core edge and the east pair
-west of the keep-out's column. In each pair the pin edges face each other across
-a channel of about 100 um, which holds that pair's bank read registers and
+west of the keep-out's column. The two SRAMs of a column stand 22.68 um apart, which keeps
+the kit's Metal1 and n-well spacing between them. In each pair the pin edges
+face each other across a channel of about 100 um, which holds that pair's bank read registers and
 falling-edge SRAM input registers. Read data leaves each channel horizontally on
 Metal5 over the inner column.
 
@@ -465,10 +466,12 @@ Metal5 over the inner column.
 Power
 ~~~~~
 
-The core grid has Metal1 rails, Metal5 and TopMetal1 straps and a
-TopMetal1/TopMetal2 ring fed by the four VDD and four VSS pads. The turned
-macros' supply pins run horizontally on Metal4 and are crossed by the macro
-grid's straps. Signals use Metal2 to Metal5.
+The core grid has Metal1 rails joined to TopMetal1 straps (2.2 um wide at a
+50.4 um pitch) and a TopMetal1/TopMetal2 ring fed by the four VDD and four VSS
+pads. Metal5 carries no supply. It runs along the rails, so a Metal5 strap
+joined to its rail becomes a via stack the length of the core that walls off
+Metal2 to Metal4. The turned macros' supply pins run horizontally on Metal4 and
+join the TopMetal1 straps that cross them. Signals use Metal2 to Metal5.
 
 Valid-sweep mask
 ----------------
