@@ -20,16 +20,22 @@ set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
 
 # Clock domain crossings
-# Chains stay inside one domain, so paths between the pad clocks are only the
-# functional crossings, which keep their bound from the functional mode.
+# Chains stay inside one domain, so register paths between the pad clocks are
+# only the functional crossings, which keep their bound from the functional
+# mode. The bound is set between registers alone: the tester drives every shift
+# clock from one source, so scan pins timed against each clock stay timed.
 set async_clocks {core_clk smp_clk spi_sck}
 foreach from_clock $async_clocks {
     foreach to_clock $async_clocks {
         if {$from_clock eq $to_clock} {
             continue
         }
-        set_max_delay 8.0 -ignore_clock_latency -from [get_clocks $from_clock] -to [get_clocks $to_clock]
-        set_false_path -hold -from [get_clocks $from_clock] -to [get_clocks $to_clock]
+        set from_registers [all_registers -clock $from_clock]
+        set to_registers [all_registers -clock $to_clock]
+        # Crossing registers of two pad clocks pass a synchronizer
+        set_max_delay 8.0 -ignore_clock_latency -from $from_registers -to $to_registers
+        # Synchronized crossings need no hold check
+        set_false_path -hold -from $from_registers -to $to_registers
     }
 }
 
@@ -61,9 +67,9 @@ set_load 10.0 [get_ports spi_miso]
 set_max_delay 18.0 -ignore_clock_latency -from [get_ports spi_cs_n] -to [get_clocks core_clk]
 
 # Interrupt
-set_output_delay -clock core_clk -max 0.0 [get_ports irq]
-set_output_delay -clock core_clk -min 0.0 [get_ports irq]
 set_load 10.0 [get_ports irq]
+# irq is asynchronous to the host, so it is bounded as in the functional mode
+set_max_delay 12.0 -ignore_clock_latency -to [get_ports irq]
 
 # Reset
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [get_ports {rst_n core_clk smp_clk spi_sck}]

@@ -4,8 +4,10 @@ CTS_DIR := $(FLOW_DIR)/cts
 ROUTE_DIR := $(FLOW_DIR)/route
 FINAL_DIR := $(FLOW_DIR)/final
 
-# The flow reads the constraints with scan_en left free, so that shift paths get hold repair
-LAYOUT_SDC ?= $(SYNTH_SDC)
+# The layout reads the functional constraints with their case analysis, as placement does.
+# With test_mode free, the scan multiplexers joined the sample pins to every chain and
+# turned scan paths into crossings that can never meet.
+LAYOUT_SDC ?= $(SYNTH_SDC) $(FUNC_SDC)
 
 CTS_DB := $(CTS_DIR)/$(TOP).odb
 GLOBAL_DB := $(ROUTE_DIR)/global.odb
@@ -19,7 +21,7 @@ KIT_SCRIPTS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
 DIE_SIDE = $(shell sed -n 's/^die_side //p' $(FLOORPLAN_DIR)/floorplan.txt)
 KIT_KLAYOUT = KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout PDK=ihp-sg13g2 klayout -n sg13g2 -zz
 
-layout_env = PLATFORM_DIR=$(PLATFORM_DIR) SDC=$(LAYOUT_SDC)
+layout_env = PLATFORM_DIR=$(PLATFORM_DIR) SDC="$(LAYOUT_SDC)"
 layout_scripts = flow/settings.tcl flow/load.tcl $(LAYOUT_SDC)
 
 .PHONY: cts global-route route finish gds final-picture signoff-slack

@@ -24,12 +24,10 @@ set_dont_use $dont_use_cells
 set_routing_layers -signal [join $signal_layers -]
 
 # Read the flow constraints
-# scan_en and test_mode are constants in every sign-off mode. Timed from their
-# pads against core_clk, they only brought delay cells into the common trunk of
-# the scan_en tree, which placement has already built.
 proc read_constraints {} {
-    read_sdc $::env(SDC)
-    set_false_path -from [get_ports {scan_en test_mode}]
+    foreach sdc $::env(SDC) {
+        read_sdc $sdc
+    }
     if {[info exists ::clock_tree_built] && $::clock_tree_built} { set_propagated_clock [all_clocks] }
 }
 read_constraints

@@ -55,10 +55,9 @@ modes = ["func"]
 input_ns = [0.0, 10.0]
 driver = "sg13g2_buf_4"
 
-# Interrupt into 10 pF, settled within one core cycle
+# Interrupt into 10 pF, bounded as an asynchronous output
 [[timing.port]]
 name = "irq"
-output_ns = [0.0, 0.0]
 load_ff = 10000
 
 # Forwarded clock into 10 pF
@@ -137,3 +136,79 @@ lef = [
     "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef",
     "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef",
 ]
+
+# Clock domain crossings
+
+# In test mode every asynchronous reset comes straight from rst_n
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "test mode takes every asynchronous reset from the rst_n pin, so scan controls it"
+
+# The SPI side has no free-running clock to synchronize a reset with
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_core.u_spi.*"]
+modes = ["func"]
+reason = "spi_sck runs only inside frames, so the holding register, toggle and frame registers take rst_n directly; rst_n rises with spi_cs_n high and the clock still"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "rst_n asserts asynchronously and leaves reset through a two-stage synchronizer in each domain group"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["spi_cs_n"]
+to = ["u_core.u_regfile.u_cs_sync.stage1"]
+reason = "the chip select is synchronized into the core for the status snapshot"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_rx.u_fifo.wr_gray", "u_core.u_rx.u_fifo.rd_gray", "u_core.u_tx.u_fifo.wr_gray", "u_core.u_tx.u_fifo.rd_gray"]
+reason = "Gray-coded FIFO pointers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_rx.drop_gray"]
+reason = "Gray-coded count of dropped samples, added up by the register file"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_rx.u_read_reset.request", "u_core.u_rx.u_read_reset.u_request_sync.q", "u_core.u_rx.u_write_reset.request", "u_core.u_rx.u_write_reset.u_request_sync.q", "u_core.u_tx.u_read_reset.request", "u_core.u_tx.u_read_reset.u_request_sync.q", "u_core.u_tx.u_write_reset.request", "u_core.u_tx.u_write_reset.u_request_sync.q"]
+reason = "FIFO reset requests and their acknowledges"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_spi.wr_toggle"]
+reason = "the SPI write toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_spi.wr_addr", "u_core.u_spi.wr_data"]
+reason = "the SPI holding register, read only after the synchronized toggle changes"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_rx.u_fifo.g_word[*].word"]
+to = ["u_core.u_rx.rd_data"]
+reason = "input FIFO words, read only behind the synchronized write pointer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_tx.u_fifo.g_word[*].word"]
+reason = "output FIFO words, read only behind the synchronized write pointer"
+
+[[crossing]]
+scheme = "static"
+from = ["u_core.u_regfile.ctrl_enable", "u_core.u_regfile.irq_mask", "u_core.u_regfile.shadow_gain", "u_core.u_regfile.shadow_length", "u_core.u_regfile.shadow_taper", "u_core.u_regfile.shadow_threshold", "u_core.u_regfile.snap_*"]
+to = ["u_core.u_spi.miso_bit"]
+reason = "register read data changes only after a write frame or at the snapshot when spi_cs_n falls, so it is still during a frame"
+
+# The kit's extra rules run on one core and take over an hour on this die;
+# they are left to release runs, as the command allows above 10,000 cells.
+[decks]
+extra_rules = false
