@@ -3,8 +3,9 @@ Runs
 
 Each row is a run that decided something. Slack is the worst setup slack of
 ``core_clk`` at the slow corner in ``func`` unless the record says otherwise.
-Hold, overflow and DRC need a clock tree and routing, which these runs did not
-reach.
+Runs 01 to 04 stop before the clock tree, so hold, overflow and DRC do not
+apply to them. Run 05's figures are the router's own, before sign-off's
+extraction.
 
 .. list-table::
    :header-rows: 1
@@ -54,4 +55,13 @@ reach.
      - not run
      - not run
      - not run
+     - 768,809
+   * - `05 <run05_route_grid.rst>`_
+     - 51a5254, e6b7d5b
+     - detailed route
+     - +0.711
+     - 0.000
+     - +0.079 (fast)
+     - 47,830 tracks, then 1
+     - 0 (router)
      - 768,809
