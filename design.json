@@ -4,6 +4,7 @@
     "rtl/clock_gate.sv",
     "rtl/clock_inv.sv",
     "rtl/sync_2ff.sv",
+    "rtl/reset_bypass.sv",
     "rtl/reset_sync.sv",
     "rtl/pad_in.sv",
     "rtl/pad_out.sv",

@@ -59,6 +59,11 @@ module fifo_reset (
     // reset clears its pointer at once, and the jump must not be read here.
     assign ready = released & !acknowledge;
 
-    assign fifo_rst_n = test_mode ? rst_n : released;
+    reset_bypass u_bypass (
+        .test_mode  (test_mode),
+        .rst_n_pin  (rst_n),
+        .rst_n_local(released),
+        .rst_n_out  (fifo_rst_n)
+    );
 
 endmodule

@@ -54,7 +54,12 @@ module puccoon_dic_core #(
     end
 
     // Take the datapath reset from the pin in test mode
-    assign dp_rst_n = test_mode ? rst_n : (core_rst_n && !soft_hold);
+    reset_bypass u_datapath_bypass (
+        .test_mode  (test_mode),
+        .rst_n_pin  (rst_n),
+        .rst_n_local(core_rst_n && !soft_hold),
+        .rst_n_out  (dp_rst_n)
+    );
 
     // Connect the register port
     logic [6:0]  spi_rd_addr;

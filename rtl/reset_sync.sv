@@ -21,6 +21,11 @@ module reset_sync (
     end
 
     // Take the reset straight from the pin in test mode, so scan controls it
-    assign rst_n_sync = test_mode ? rst_n : stage2;
+    reset_bypass u_bypass (
+        .test_mode  (test_mode),
+        .rst_n_pin  (rst_n),
+        .rst_n_local(stage2),
+        .rst_n_out  (rst_n_sync)
+    );
 
 endmodule
