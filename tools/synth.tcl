@@ -40,11 +40,12 @@ link_design
 
 read_sdc $opt(sdc)
 
-# Keep pads, clock gates and SRAMs as instantiated, also supply pads that drive nothing
+# Keep pads, clock gates, reset bypasses and SRAMs as instantiated, also supply pads that drive nothing
 set kept {}
 foreach cell [get_cells -hierarchical *] {
     if {[string match {sg13g2_IOPad*} [get_property $cell ref_name]] ||
         [string match {sg13g2_slgcp_*} [get_property $cell ref_name]] ||
+        [string match {sg13g2_mux2_2} [get_property $cell ref_name]] ||
         [string match {RM_IHPSG13_*} [get_property $cell ref_name]]} {
         lappend kept $cell
     }
