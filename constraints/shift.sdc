@@ -55,10 +55,12 @@ foreach shift_clock {core_clk smp_clk spi_sck} {
     set_output_delay -clock $shift_clock -min 0.0 -add_delay $scan_outputs
 }
 
-# SPI pins keep their functional timing on the shift clock of spi_sck
+# SPI pins on the shift clock of spi_sck
+# The tester drives MOSI and chip select 5 ns after the falling edge, since the
+# 40 ns shift period leaves the chip select's path to MISO 5 ns less than at 50 ns.
 set spi_inputs [get_ports {spi_mosi spi_cs_n}]
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X $spi_inputs
-set_input_delay -clock spi_sck -clock_fall -max 10.0 $spi_inputs
+set_input_delay -clock spi_sck -clock_fall -max 5.0 $spi_inputs
 set_input_delay -clock spi_sck -clock_fall -min 0.0 $spi_inputs
 set_output_delay -clock spi_sck -max 5.0 [get_ports spi_miso]
 set_output_delay -clock spi_sck -min 0.0 [get_ports spi_miso]

@@ -396,7 +396,7 @@ proc q_net {name} {
 set open_q_count 0
 set test_mode_net [[lindex [pad_pin test_mode p2c] 1] getNet]
 set mux_master [$db findMaster sg13g2_mux2_1]
-set gate_master [$db findMaster sg13g2_and2_1]
+set gate_master [$db findMaster sg13g2_and2_2]
 set core_box [$block getCoreArea]
 set margin [expr {2 * $row_height_dbu}]
 set map [open $out_dir/scan_chains.txt w]

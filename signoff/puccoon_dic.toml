@@ -107,13 +107,13 @@ load_ff = 10000
 [[timing.port]]
 name = "spi_cs_n"
 modes = ["shift"]
-input_ns = [0.0, 10.0]
+input_ns = [0.0, 5.0]
 driver = "sg13g2_buf_4"
 
 [[timing.port]]
 name = "spi_mosi"
 modes = ["shift"]
-input_ns = [0.0, 10.0]
+input_ns = [0.0, 5.0]
 driver = "sg13g2_buf_4"
 
 [[timing.port]]
