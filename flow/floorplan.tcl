@@ -182,6 +182,25 @@ foreach inst $pads { lappend pad_names [$inst getName] }
 place_bondpad -bond $bondpad_master -offset [list 5.0 [expr {-$bondpad_size}]] $pad_names
 remove_io_rows
 
+# Put each signal port on Metal5 of its bond pad
+# The bond pad carries the net on every layer from Metal2 up, so the port is the
+# same pad; on TopMetal2 it would count as a signal above Metal5.
+set port_layer [[ord::get_db_tech] findLayer Metal5]
+set moved_ports 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getSigType] ne "SIGNAL"} { continue }
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            if {[[$box getTechLayer] getName] ne "TopMetal2"} { continue }
+            set rect [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            odb::dbBox_destroy $box
+            odb::dbBox_create $bpin $port_layer {*}$rect
+            incr moved_ports
+        }
+    }
+}
+puts "floorplan: $moved_ports signal ports on Metal5"
+
 # Place the macros as four columns of two, pin edges facing across each pair's channel
 set banks {}
 foreach inst $macros {
