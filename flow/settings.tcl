@@ -86,7 +86,7 @@ set ring_width 5.0
 set ring_spacing 2.0
 set ring_core_offset 4.5
 set rail_width 0.44
-set topmetal1_strap_width 2.2
+set topmetal1_strap_width 3.6
 set topmetal1_strap_pitch 50.4
 
 # Scan
