@@ -65,3 +65,21 @@ extraction.
      - 47,830 tracks, then 1
      - 0 (router)
      - 768,809
+   * - `06 <run06_signoff_first.rst>`_
+     - e6b7d5b
+     - whole sign-off, stopped in DRC
+     - see record
+     - 0.000
+     - passed
+     - 1 track
+     - not reached
+     - 768,809
+   * - `07 <run07_signoff_whole.rst>`_
+     - a3f27c3
+     - whole sign-off
+     - +0.715 (shift, slow)
+     - 0.000
+     - +0.044 (fast)
+     - 1 track
+     - 36 (density)
+     - 986,261

@@ -9,49 +9,56 @@ hit, zeroes the affected bins and returns the rebuilt newest sample with a fixed
 delay of 24 core cycles. The core runs at 115 MHz inside a ring of 95 pads. An SPI
 port sets the taper, the threshold scale and the sweep length.
 
-![Placed design](doc/placed.png)
+![Routed chip](doc/routed.png)
 
-The placed chip: four columns of turned SRAMs, the datapath between them, the
-output FIFO below the northeast keep-out, and the 95-pad ring.
+The routed chip: four columns of turned SRAMs, the datapath between them, the
+output FIFO below the northeast keep-out (dark), and the 95-pad ring.
 
 ## Targets and results
 
-Figures come from the runs in `runs/`, at commit 2292970 (RTL, constraints
-and flow) unless a row says otherwise. The design is placed, not yet routed, so
-it is not signed off.
+Unless a row says otherwise, the figures come from the whole sign-off run
+`signoff run signoff/puccoon_dic.toml` of the routed chip at commit a3f27c3
+(run 07 in `runs/`), at the slow, typical and fast corners in both modes, with
+parasitics extracted from the layout. The chip is not signed off: the open
+items are listed under Status and in `signoff/pending`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock | 115 MHz (8.695 ns) | +0.735 ns worst setup slack after placement, slow corner, 5% OCV, 250 ps uncertainty | run 04 |
-| Sample clock paths | 20 ns | +0.656 ns after placement | run 04 |
-| Output bus to `smp_clk_out` | 3.0 ns setup, 1.0 ns hold, 10 pF | all 34 outputs have a setup and a hold path; +0.758 ns after placement | run 04, output path check |
-| Throughput | at most 2.0 core cycles per cell | 2.0 (`FIGURE cycles_per_cell`) | bench, commit 0800d5b |
-| Latency | at most 24 cycles, fixed | exactly 24 for every entry | latency check, commit 0800d5b |
-| Cells | about 32,000, ceiling 64,000 | 42,017 (40,555 logic cells), 9,226 flops | run 01, run 04 |
-| SRAMs | eight 512x64 | 8 (`SWEEPS` = 8) | run 01 |
-| Pads | 95 | 95, in the specified order | floorplan check, run 04 |
-| Utilization | at most 53% | 51.6% of the core less the keep-out | run 04 |
-| Outline | square, pad ring, seal ring | core 2,086.56 um, die 2,767 um, set by utilization | run 04 |
-| Keep-out | S/5 at the northeast core corner | empty of cells | floorplan check, run 04 |
-| Testbench | all runs pass | 12 of 12, 6 s of simulation | bench, commit 0800d5b |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20; survivors in `doc/verification.rst` | mutants, commit 630cffc |
-| Equivalence | placed netlist equal to the RTL | proved, with `scan_en` and `test_mode` at 0 | run 04 |
-| Scan | full scan, chains by domain | 34 chains, 9,226 flops, every chain shifts | run 04 |
-| Hold, IR drop, DRC, LVS, antenna, density | as the limits | not run yet | |
+| Core clock, setup | 115 MHz (8.695 ns), slow corner, 5% OCV, 250 ps uncertainty | +1.011 ns in `func`, +0.715 ns in `shift` | run 07 |
+| Hold | slow and fast corners, 50 ps uncertainty | +0.044 ns (fast), +0.227 ns (slow) | run 07 |
+| Output bus to `smp_clk_out` | 3.0 ns setup, 1.0 ns hold, 10 pF | met at every corner, all 34 outputs timed | run 07, output path check |
+| MISO | valid 20 ns after the falling edge | met | run 07 |
+| Throughput | at most 2.0 core cycles per cell | 2.0 (`FIGURE cycles_per_cell`) | run 07 |
+| Latency | at most 24 cycles, fixed | exactly 24 for every entry | latency check, commit a3f27c3 |
+| Cells | about 32,000, ceiling 64,000 | 41,829 synthesized (40,674 logic cells), 50,921 placed after the clock trees and repair | run 07 |
+| SRAMs, pads | eight 512x64, 95 pads | 8 (`SWEEPS` = 8), 95 in the specified order | run 01, floorplan check |
+| Utilization | at most 53% | 50.2% | run 07 |
+| Outline | square, pad ring, seal ring | core 2,086.56 um, die 2,767 um, set by utilization | run 07 |
+| Keep-out | S/5 at the northeast core corner | no cells, no signal wires | floorplan check |
+| Signal layers | Metal2 to Metal5 | met, ports on Metal5 of their bond pads | run 07 |
+| Static drop | at most 3% | 3.03% (run 07), 2.74% after the wider straps of commit cf667da | run 07, `--only power,ir` at cf667da |
+| DRC | kit deck, no marker | 36 density windows under 25% on Metal1 to Metal5; no other marker | run 07 |
+| LVS, antennas, routing | clean | clean | run 07 |
+| Power | reported | 126.3 mW on the 50 MHz workload | run 07 |
+| Testbench, coverage, mutants | pass, 90%, 26 of 30 and 14 of 20 | 12 of 12 runs; 99.3% lines, 98.8% branches; 28 of 30, 18 of 20 | run 07 |
+| Equivalence, RTL match, crossings, gate simulation | pass | pass | run 07 |
+| Scan | full scan, chains by domain | 34 chains, 9,226 flops, every chain shifts | scan check, commit a3f27c3 |
 
 ## Status
 
-Closed: the specification and interface, the design review table, the
-reference model and its cases, the full RTL, the testbench with its mutants,
-the fixed-latency check, the constraints of both modes, synthesis, and the
-floorplan, power grid, scan and placement stages with their own checks.
+The chip is routed, and the whole sign-off run of commit a3f27c3 passed 27
+checks. It is not signed off. Open:
 
-Open: clock trees, routing, fill, the seal ring, the merged GDS and a whole
-sign-off run in both modes at every corner; coverage in CI; the RTL freeze and
-the valid-sweep mask ECO. `signoff/pending` lists the known misses. The design
-is flat, so flat timing across a hierarchy does not apply.
+* DRC density: 36 windows of 800 um with Metal1 to Metal5 under 25% after the
+  kit's metal fill (`signoff/pending`). An own fill in tiles is not in the flow
+  yet.
+* Static drop: 3.03% in that run. The wider TopMetal1 straps of commit cf667da
+  gave 2.74% in a `power,ir` run; the whole run has not been repeated on it.
+* The kit's extra DRC rules, the electromigration check of the supply segments,
+  the board timing sheet, the RTL freeze and the valid-sweep mask ECO.
 
-The tools that synthesize, place and route, simulate and check equivalence are
+The design is flat, so flat timing across a hierarchy does not apply. The
+tools that synthesize, place and route, simulate and check equivalence are
 described, with their versions, in `tools/README.rst`. The sign-off command
 `signoff` is required, and only its SIGNOFF PASS signs the design off.
 
@@ -91,7 +98,8 @@ sign-off run on the placed DEF, the floorplan check and the output path check.
 | `make signoff-bench` | The sign-off command's lock, design, bench and mutants checks |
 | `make signoff-early` | The sign-off command's early run on the placed DEF |
 | `make cases` | Regenerates `tests/cases/` from the reference model |
-| `make readme-picture` | Redraws `doc/placed.png` from the placed DEF |
+| `make route finish gds` | Clock trees, routing, fill cells and the merged GDS |
+| `make readme-picture` | Redraws `doc/routed.png` from the routed DEF |
 | `make ci` | Everything above, as CI runs it |
 
 The project needs the `signoff` command, OpenROAD, Yosys, Verilator, KLayout and
