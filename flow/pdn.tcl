@@ -15,6 +15,13 @@ add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths $ring_width -spaci
 add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal1 -width $topmetal1_strap_width -pitch $topmetal1_strap_pitch \
     -offset [expr {$topmetal1_strap_pitch / 4}] -extend_to_core_ring
+
+# Cross the TopMetal1 straps with TopMetal2 straps that end on the east and west ring
+# Without them the west and east pads fed the core only along the ring and the
+# Metal1 rails, and the rail between the ring and the first strap carried more
+# than its electromigration limit.
+add_pdn_stripe -grid core -layer TopMetal2 -width $topmetal2_strap_width -pitch $topmetal2_strap_pitch \
+    -offset [expr {$topmetal2_strap_pitch / 2}] -extend_to_core_ring
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 

@@ -88,6 +88,8 @@ set ring_core_offset 4.5
 set rail_width 0.44
 set topmetal1_strap_width 3.6
 set topmetal1_strap_pitch 50.4
+set topmetal2_strap_width 5.0
+set topmetal2_strap_pitch 100.8
 
 # Scan
 set scan_twins {
