@@ -56,7 +56,8 @@ endef
 
 .DELETE_ON_ERROR:
 
-.PHONY: synth synth-sweeps floorplan place check-floorplan picture equiv signoff-early clean-flow FORCE
+.PHONY: synth synth-sweeps floorplan place check-floorplan picture equiv signoff-early clean-flow FORCE \
+	scan-check-final xprop-final em board-timing signoff
 
 # Synthesis
 synth: $(SYNTH_NETLIST)
@@ -182,6 +183,66 @@ ci: signoff-bench latency place check-placed check-output-paths scan-check xprop
 
 # Clock trees, routing, fill and the GDS
 include flow/backend.mk
+
+# Hand-off views: abstract, netlists, constraints, timing models and parasitics
+include flow/views.mk
+
+# Own checks of the final netlist: scan shift and known control outputs after reset
+scan-check-final: $(FINAL_DEF)
+	SCAN_SIM=$(SCAN_SIM) SCAN_WORK_DIR=$(FINAL_DIR)/scan_sim tests/scan/run.sh $(FINAL_DIR)/$(TOP).v $(SCAN_DIR)/scan_chains.txt
+
+xprop-final: $(FINAL_DEF)
+	XPROP_WORK_DIR=$(FINAL_DIR)/xprop tests/xprop/run.sh $(FINAL_DIR)/$(TOP).v
+
+# DC electromigration of the supply grid, from the static currents of the sign-off run
+SIGNOFF_OUT ?= build/signoff/$(TOP)
+
+em: $(FINAL_DEF)
+	$(PYTHON) scripts/check_em.py --current-dir $(SIGNOFF_OUT)/ir --def $(FINAL_DEF) \
+		--lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef \
+		--cell-lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef --cell-lef $(PLATFORM_DIR)/lef/sg13g2_io.lef \
+		--cell-lef $(PLATFORM_DIR)/lef/bondpad_70x70.lef \
+		--cell-lef $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
+		--report $(FINAL_DIR)/em.txt
+
+# Pinout and timing at the pins for the board, one timer session for each corner
+BOARD_DIR ?= build/board_timing/$(notdir $(SIGNOFF_OUT))
+BOARD_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+COMMIT ?= $(shell git rev-parse --short HEAD)
+
+board-timing: $(foreach corner,$(BOARD_CORNERS),$(BOARD_DIR)/$(corner).csv)
+	$(PYTHON) scripts/board_sheet.py --timing $(BOARD_DIR) --signoff $(SIGNOFF_OUT) --commit $(COMMIT) \
+		--lef $(PLATFORM_DIR)/lef/sg13g2_io.lef --output doc/board_timing.rst
+
+$(BOARD_DIR)/%.csv: $(SIGNOFF_OUT)/layout/final.v $(SIGNOFF_OUT)/parasitics/%.spef \
+		scripts/board_timing.tcl flow/settings.tcl $(SYNTH_SDC) $(FUNC_SDC)
+	@mkdir -p $(@D)
+	CORNER=$* SIGNOFF_OUT=$(SIGNOFF_OUT) OUT_DIR=$(@D) PLATFORM_DIR=$(PLATFORM_DIR) SDC="$(SYNTH_SDC) $(FUNC_SDC)" \
+		openroad -no_init -exit scripts/board_timing.tcl 2>&1 | tee $(@D)/$*.log
+
+# Whole sign-off from the sources: layout to GDS, the sign-off command, then the own
+# checks. Every step runs even after a failure, so that one run lists every miss;
+# the time and result are added to runs/make_signoff.csv.
+OWN_CHECKS := latency check-floorplan check-placed check-output-paths scan-check-final xprop xprop-final \
+	em board-timing
+
+signoff:
+	@mkdir -p build; log=build/make_signoff.log; : > $$log; start=$$(date +%s); failed=""; \
+	commit=$$(git rev-parse --short HEAD); \
+	[ -z "$$(git status --porcelain --untracked-files=no)" ] || commit="$$commit+changes"; \
+	echo "signoff: commit $$commit, log in $$log"; \
+	$(MAKE) --no-print-directory gds final-picture views 2>&1 | tee -a $$log || failed="$$failed layout"; \
+	signoff run signoff/$(TOP).toml -j $(THREADS) --record --out $(SIGNOFF_OUT) 2>&1 | tee -a $$log; \
+	verdict=$$(grep -o 'SIGNOFF [A-Z]*' $$log | tail -1); \
+	for check in $(OWN_CHECKS); do \
+		echo "signoff: own check $$check"; \
+		$(MAKE) --no-print-directory $$check SIGNOFF_OUT=$(SIGNOFF_OUT) >> $$log 2>&1 || failed="$$failed $$check"; \
+	done; \
+	minutes=$$(( ($$(date +%s) - start + 59) / 60 )); \
+	[ -f runs/make_signoff.csv ] || echo "date,commit,minutes,threads,verdict,failed" > runs/make_signoff.csv; \
+	echo "$$(date -u +%Y-%m-%dT%H:%MZ),$$commit,$$minutes,$(THREADS),$${verdict:-SIGNOFF none},$${failed:- none}" >> runs/make_signoff.csv; \
+	echo "signoff: $${verdict:-no verdict} in $$minutes min, own checks failed:$${failed:- none}"; \
+	[ -z "$$failed" ] && [ "$$verdict" = "SIGNOFF PASS" ]
 
 clean-flow:
 	rm -rf $(FLOW_DIR)/synth $(FLOW_DIR)/synth-sweeps* $(FLOORPLAN_DIR) $(GLOBAL_PLACE_DIR) $(SCAN_DIR) $(PLACE_DIR) $(EQUIV_DIR)

@@ -404,6 +404,25 @@ S plus twice the ring margin (17.5 um), the I/O cell (180 um), the bond pad
 (70 um) and the seal-ring space (70 um). The pad pitch then follows from the
 die. The runs record the synthesized area and the outline that follows from it.
 
+The RTL was frozen at commit a225967 (tag ``rtl-freeze``). Its outline is
+fixed from then on, and an RTL change needs a reason from a report, a review
+finding or a failing test. The sign-off configuration holds the outline as
+goals.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Frozen value
+   * - Die side
+     - 2,767 um
+   * - Core side S
+     - 2,086.56 um (69 steps of 30.24 um)
+   * - Utilization
+     - 50.2% of the core area, cells and macros after the clock trees and repair (whole sign-off run 07)
+   * - Rule that sets S
+     - utilization (the pad ring needs about 1,885 um, the macro columns about 2,000 um)
+
 Sizes and margins
 ~~~~~~~~~~~~~~~~~
 
@@ -466,9 +485,12 @@ Metal5 over the inner column.
 Power
 ~~~~~
 
-The core grid has Metal1 rails joined to TopMetal1 straps (2.2 um wide at a
-50.4 um pitch) and a TopMetal1/TopMetal2 ring fed by the four VDD and four VSS
-pads. Metal5 carries no supply. It runs along the rails, so a Metal5 strap
+The core grid has Metal1 rails joined to vertical TopMetal1 straps (3.6 um
+wide at a 50.4 um pitch), horizontal TopMetal2 straps (5 um wide at a 100.8 um
+pitch) across them, and a TopMetal1/TopMetal2 ring fed by the four VDD and four
+VSS pads. The TopMetal2 straps end on the east and west sides of the ring, so
+the pads of those sides feed the core directly and not through the ends of the
+Metal1 rails, which would otherwise carry up to their electromigration limit. Metal5 carries no supply. It runs along the rails, so a Metal5 strap
 joined to its rail becomes a via stack the length of the core that walls off
 Metal2 to Metal4. The turned macros' supply pins run horizontally on Metal4 and
 join the TopMetal1 straps that cross them. Signals use Metal2 to Metal5.
