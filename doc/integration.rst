@@ -5,7 +5,8 @@ puccoon_dic replaces the earlier canceller in the same 100-lead package and keep
 its pinout. It sits between the radar's pulse compression in the FPGA and the
 display and tracker, and returns each sample a fixed time after it arrives. This
 page tells you what the board and the FPGA must do. The pins and registers are
-in the interface page.
+in the interface page, and the pad positions and the timing at the pins of the
+signed-off layout are in the board timing page.
 
 Board
 -----
@@ -94,3 +95,33 @@ Recovery
 ``CMD.SOFT_RESET`` clears the datapath, the history and both FIFOs in a few
 hundred nanoseconds and keeps the configuration and counters. Use it after an
 interface error. ``rst_n`` returns the whole chip to its reset state.
+
+Hand-off views
+--------------
+
+``make gds`` writes the merged GDS with seal ring and fill to
+``build/flow/final``. ``make views`` writes the other views of the final layout
+to ``build/flow/views``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Files
+   * - Abstract
+     - ``puccoon_dic.lef``, with the signal pins on Metal5 and the supply pins on TopMetal2 of their bond pads
+   * - Netlist
+     - ``puccoon_dic.v``, and ``puccoon_dic_power.v`` with the supply connections
+   * - Constraints
+     - ``puccoon_dic_func.sdc`` and ``puccoon_dic_shift.sdc``, with propagated clocks
+   * - Timing models
+     - ``puccoon_dic_<corner>.lib`` for ``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m40C``, each written in a session that reads only that corner's libraries
+   * - Parasitics
+     - ``puccoon_dic_<corner>.spef``
+
+The parasitics come from the platform's single extraction model, so the three
+files differ only in rounding. The sign-off run extracts each corner on its own
+(``parasitics/`` of the run). The timing models leave out the maximum delay
+bounds of ``irq``, ``rst_n`` and ``spi_cs_n``, so flat timing of the netlist is
+the reference for those pins. The kit has the SRAM's fast view only at -55 C,
+which the fast corner uses.

@@ -66,6 +66,12 @@ Own checks
      - In each mode, no constraint that matches nothing and no unconstrained endpoint; every macro fixed, turned, on the grid and inside the core; every supply pin on a supply net
    * - ``make check-output-paths``
      - Every sample output has a setup and a hold path from ``smp_clk`` to ``smp_clk_out``
+   * - ``make scan-check-final``, ``make xprop-final``
+     - The scan shift and the four-state check on the final netlist, after the clock trees, repair and routing
+   * - ``make em``
+     - Every supply segment and via of VDD and VSS carries at most the technology LEF's DC limit (``DCCURRENTDENSITY AVERAGE``, mA per um of width or per cut), with the currents of the sign-off run's static drop analysis and the widths and cut counts of the routed DEF
+   * - ``make board-timing``
+     - At each corner, in a timer session of its own, the signed-off netlist and parasitics meet the input window, the FPGA's setup and hold on every output into 10 pF and the MISO delay; writes the board timing page
    * - ``python3 model/test_model.py``
      - The model's arithmetic against floating point
 
@@ -75,6 +81,18 @@ a skipped and a cut scan flop, swapped pads, a flop in the keep-out, a macro
 turned back, an unmatched constraint name, a removed output delay, an
 unconnected SRAM supply pin, and the sample clocks put in separate
 asynchronous groups.
+
+The electromigration check failed on a copy of the DEF with one TopMetal1 strap
+narrowed to 0.2 um (ratio 1.076) and on currents scaled by 50, and it stopped
+with an error on a truncated, garbled, empty or short current file, a node off
+every shape and a LEF without a layer's limit. It matches each via row of the
+current file to the nearest via array and shares the row's current evenly over
+the array's cuts. The board timing check failed on a tighter target (9 ns of
+output setup, 0.8 ns of input hold), a missing corner, a dropped pin, timing
+files from another run and the shift constraints in place of the functional
+ones. Its per-pin slacks agreed with the sign-off run's own port slacks to
+0.1 ps at every corner of the run at commit 36e4b01. It does not cover
+``irq``, the hold of MISO or the shift mode.
 
 Mutants
 -------
