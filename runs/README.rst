@@ -83,3 +83,12 @@ extraction.
      - 1 track
      - 36 (density)
      - 986,261
+   * - `08 <run08_signoff_fill.rst>`_
+     - 36e4b01
+     - whole sign-off
+     - +0.654 (shift, slow)
+     - 0.000
+     - +0.046 (fast)
+     - 5 tracks over the adjusted capacity, none short
+     - 0
+     - 986,854
