@@ -8,6 +8,8 @@ import math
 import os
 import re
 import sys
+
+from def_text import def_statements, die_area
 import textwrap
 
 CORNERS = ("slow_1p08V_125C", "typ_1p20V_25C", "fast_1p32V_m40C")
@@ -125,20 +127,6 @@ def index_corner(rows, path):
     return found, miso
 
 
-def def_statements(handle, section):
-    """Yield the statements of one DEF section, each joined onto one line."""
-    statement = []
-    for line in handle:
-        stripped = line.strip()
-        if stripped.startswith(f"END {section}"):
-            return
-        statement.append(stripped)
-        if stripped.endswith(";"):
-            yield " ".join(statement)
-            statement = []
-    raise DataError(f"DEF section {section} has no end")
-
-
 def net_pins(handle, section, nets):
     """Note the connections of the nets that reach a pin, without their wiring."""
     name = None
@@ -175,8 +163,7 @@ def read_def(path):
             if words[0] == "UNITS":
                 layout["units"] = float(words[3])
             elif words[0] == "DIEAREA":
-                numbers = [float(value) for value in re.findall(r"-?\d+\.?\d*", line)]
-                layout["die"] = (min(numbers[0::2]), min(numbers[1::2]), max(numbers[0::2]), max(numbers[1::2]))
+                layout["die"] = die_area(line)
             elif words[0] == "COMPONENTS":
                 for statement in def_statements(handle, "COMPONENTS"):
                     match = re.match(r"-\s+(\S+)\s+(sg13g2_IOPad\w+)\s.*?\+\s+(?:PLACED|FIXED|FIRM|COVER)"

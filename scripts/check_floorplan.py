@@ -5,6 +5,8 @@ import argparse
 import re
 import sys
 
+from def_text import def_statements, die_area
+
 ORIENTATIONS = {"N": "R0", "W": "R90", "S": "R180", "E": "R270",
                 "FN": "MY", "FW": "MX90", "FS": "MX", "FE": "MY90"}
 PLAIN_FLOP = re.compile(r"^sg13g2_dfrbp")
@@ -89,20 +91,6 @@ def read_lefs(paths):
     return masters
 
 
-def def_statements(handle, section):
-    """Yield the statements of one DEF section, each joined onto one line."""
-    statement = []
-    for line in handle:
-        stripped = line.strip()
-        if stripped.startswith(f"END {section}"):
-            return
-        statement.append(stripped)
-        if stripped.endswith(";"):
-            yield " ".join(statement)
-            statement = []
-    raise CheckError(f"DEF section {section} has no end")
-
-
 def read_net(statement, layout):
     """Note a net's pins and, for signal nets, the boxes of its wires."""
     parts = statement.split(None, 2)
@@ -137,8 +125,7 @@ def read_def(path):
             if words[0] == "UNITS":
                 layout["units"] = float(words[3])
             elif words[0] == "DIEAREA":
-                numbers = [float(value) for value in re.findall(r"-?\d+\.?\d*", line)]
-                layout["die"] = (min(numbers[0::2]), min(numbers[1::2]), max(numbers[0::2]), max(numbers[1::2]))
+                layout["die"] = die_area(line)
             elif words[0] == "ROW":
                 layout["rows"].append(words)
             elif words[0] == "COMPONENTS":
