@@ -99,7 +99,9 @@ Mutants
 
 At commit 630cffc, 27 of 30 mutants drawn over all modules and 18 of 20 in
 control logic were caught. The five survivors are listed here because no test
-at the pins catches them.
+at the pins catches them. In run 09 (commit 5d5fa3c), 29 of 30 and 18 of 20
+were caught, and the three survivors were the soft-reset hold, the gain copy
+enable and the write bank's read enable below.
 
 .. list-table::
    :header-rows: 1

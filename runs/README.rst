@@ -92,3 +92,12 @@ extraction.
      - 5 tracks over the adjusted capacity, none short
      - 0
      - 986,854
+   * - `09 <run09_make_signoff.rst>`_
+     - 5d5fa3c
+     - ``make signoff``, SIGNOFF PASS
+     - +0.864 (shift, slow)
+     - 0.000
+     - +0.046 (fast)
+     - 11 tracks over the adjusted capacity, none short
+     - 0
+     - 986,927

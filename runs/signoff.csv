@@ -1,15 +1,15 @@
 name,figure,value
 puccoon_dic,bench_cycles_per_cell,2
-puccoon_dic,cell_area_um2,986854
+puccoon_dic,cell_area_um2,986927
 puccoon_dic,core_area_um2,4.35373e+06
 puccoon_dic,die_area_um2,7.65629e+06
 puccoon_dic,excepted_endpoints,5174
 puccoon_dic,exceptions,16
-puccoon_dic,hold_slack_ns,0.046058
+puccoon_dic,hold_slack_ns,0.045646
 puccoon_dic,max_delays_ns,73
 puccoon_dic,period_ns,8.695
-puccoon_dic,power_mw,126.462
-puccoon_dic,setup_slack_ns,0.654369
+puccoon_dic,power_mw,126.492
+puccoon_dic,setup_slack_ns,0.864098
 puccoon_dic,synth_cells,41829
 puccoon_dic,timed_endpoints,41619
-puccoon_dic,wire_length_um,3.1906e+06
+puccoon_dic,wire_length_um,3.19023e+06

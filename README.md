@@ -16,46 +16,54 @@ output FIFO below the northeast keep-out (dark), and the 95-pad ring.
 
 ## Targets and results
 
-Unless a row says otherwise, the figures come from the whole sign-off run
-`signoff run signoff/puccoon_dic.toml` of the routed chip at commit a3f27c3
-(run 07 in `runs/`), at the slow, typical and fast corners in both modes, with
-parasitics extracted from the layout. The chip is not signed off: the open
-items are listed under Status and in `signoff/pending`.
+Unless a row says otherwise, the figures come from run 09 in `runs/`: `make
+signoff` on a clean clone of commit 5d5fa3c, which rebuilt the chip from the RTL
+to the GDS and ran `signoff run signoff/puccoon_dic.toml` at the slow, typical
+and fast corners in both modes, with parasitics extracted from the layout, and
+then the own checks. The sign-off command gave SIGNOFF PASS, and every own check
+passed.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup | 115 MHz (8.695 ns), slow corner, 5% OCV, 250 ps uncertainty | +1.011 ns in `func`, +0.715 ns in `shift` | run 07 |
-| Hold | slow and fast corners, 50 ps uncertainty | +0.044 ns (fast), +0.227 ns (slow) | run 07 |
-| Output bus to `smp_clk_out` | 3.0 ns setup, 1.0 ns hold, 10 pF | met at every corner, all 34 outputs timed | run 07, output path check |
-| MISO | valid 20 ns after the falling edge | met | run 07 |
-| Throughput | at most 2.0 core cycles per cell | 2.0 (`FIGURE cycles_per_cell`) | run 07 |
-| Latency | at most 24 cycles, fixed | exactly 24 for every entry | latency check, commit a3f27c3 |
-| Cells | about 32,000, ceiling 64,000 | 41,829 synthesized (40,674 logic cells), 50,921 placed after the clock trees and repair | run 07 |
-| SRAMs, pads | eight 512x64, 95 pads | 8 (`SWEEPS` = 8), 95 in the specified order | run 01, floorplan check |
-| Utilization | at most 53% | 50.2% | run 07 |
-| Outline | square, pad ring, seal ring | core 2,086.56 um, die 2,767 um, set by utilization | run 07 |
-| Keep-out | S/5 at the northeast core corner | no cells, no signal wires | floorplan check |
-| Signal layers | Metal2 to Metal5 | met, ports on Metal5 of their bond pads | run 07 |
-| Static drop | at most 3% | 3.03% (run 07), 2.74% after the wider straps of commit cf667da | run 07, `--only power,ir` at cf667da |
-| DRC | kit deck, no marker | 36 density windows under 25% on Metal1 to Metal5; no other marker | run 07 |
-| LVS, antennas, routing | clean | clean | run 07 |
-| Power | reported | 126.3 mW on the 50 MHz workload | run 07 |
-| Testbench, coverage, mutants | pass, 90%, 26 of 30 and 14 of 20 | 12 of 12 runs; 99.3% lines, 98.8% branches; 28 of 30, 18 of 20 | run 07 |
-| Equivalence, RTL match, crossings, gate simulation | pass | pass | run 07 |
-| Scan | full scan, chains by domain | 34 chains, 9,226 flops, every chain shifts | scan check, commit a3f27c3 |
+| Core clock, setup | 115 MHz (8.695 ns), slow corner, 5% OCV, 250 ps uncertainty | +1.003 ns in `func`, +0.864 ns in `shift` | run 09 |
+| Hold | slow and fast corners, 50 ps uncertainty | +0.046 ns (fast), +0.220 ns (slow) | run 09 |
+| Input bus | valid 2.5 ns before to 1.5 ns after `smp_clk` | the chip needs 0.94 ns of setup and 0.83 ns of hold (slow) | run 09, board timing |
+| Output bus to `smp_clk_out` | 3.0 ns setup, 1.0 ns hold at the FPGA, 10 pF | 8.66 ns setup, 9.18 ns hold (slow, worst pins) | run 09, board timing |
+| MISO | valid 20 ns after the falling edge | 15.89 ns (from `spi_cs_n`), 8.38 ns (from the register), slow | run 09, board timing |
+| Throughput | at most 2.0 core cycles per cell | 2.0 (`FIGURE cycles_per_cell`) | run 09 |
+| Latency | at most 24 cycles, fixed | exactly 24 for every entry | run 09, latency check |
+| Cells | about 32,000, ceiling 64,000 | 41,829 synthesized (40,674 logic cells), 50,989 placed after the clock trees and repair | run 09 |
+| SRAMs, pads | eight 512x64, 95 pads | 8 (`SWEEPS` = 8), 95 in the specified order | run 09, floorplan check |
+| Utilization | at most 53% | 50.2% | run 09 |
+| Outline | square, pad ring, seal ring | core 2,086.56 um, die 2,767 um, set by utilization | run 09 |
+| Keep-out | S/5 at the northeast core corner | no cells, no signal wires | run 09, floorplan check |
+| Signal layers | Metal2 to Metal5 | met, ports on Metal5 of their bond pads | run 09 |
+| Static drop | at most 3% per rail | 0.84% (VDD), 0.56% (VSS) | run 09 |
+| Electromigration | the technology LEF's DC limits | worst 0.35 of the limit (a VDD Metal1 rail), vias 0.14 | run 09, EM check |
+| DRC, LVS, antennas, routing | clean | clean | run 09 |
+| Power | reported | 126.5 mW on the 50 MHz workload | run 09 |
+| Testbench, coverage, mutants | pass, 90%, 26 of 30 and 14 of 20 | 12 of 12 runs; 99.3% lines, 98.8% branches; 29 of 30, 18 of 20 | run 09 |
+| Equivalence, RTL match, crossings, gate simulation | pass | pass | run 09 |
+| Scan | full scan, chains by domain | 34 chains, 9,226 flops, every chain shifts in the final netlist | run 09, scan check |
 
 ## Status
 
-The chip is routed, and the whole sign-off run of commit a3f27c3 passed 27
-checks. It is not signed off. Open:
+The chip is signed off at commit 5d5fa3c: run 09 gave SIGNOFF PASS and every
+own check passed. The pinout and the timing at the pins are in
+`doc/board_timing.rst`, which `make board-timing` generates from the sign-off
+run.
 
-* DRC density: 36 windows of 800 um with Metal1 to Metal5 under 25% after the
-  kit's metal fill (`signoff/pending`). An own fill in tiles is not in the flow
-  yet.
-* Static drop: 3.03% in that run. The wider TopMetal1 straps of commit cf667da
-  gave 2.74% in a `power,ir` run; the whole run has not been repeated on it.
-* The kit's extra DRC rules, the electromigration check of the supply segments,
-  the board timing sheet, the RTL freeze and the valid-sweep mask ECO.
+The RTL is frozen at commit a225967 (tag `rtl-freeze`). Since then an RTL change
+needs a reason from a report, a review finding or a failing test. The frozen
+outline is a die of 2,767 um and a core of 2,086.56 um, at 50.2% utilization;
+the utilization rule sets the core side (see the specification, Outline). The
+sign-off configuration holds the outline as goals.
+
+Not covered by that run: the kit's extra DRC rules (`decks.extra_rules =
+false`), the 1,182 Pad.fR markers where each bond pad meets its I/O cell, which
+the command does not count, the antennas of the pads' inputs, which have no
+antenna data in their LEF, and the IOVDD and IOVSS rails in the drop analysis.
+The valid-sweep mask is not built yet.
 
 The design is flat, so flat timing across a hierarchy does not apply. The
 tools that synthesize, place and route, simulate and check equivalence are
@@ -81,9 +89,11 @@ described, with their versions, in `tools/README.rst`. The sign-off command
 ## Building and testing
 
 The test command is `make ci`, which `.ci/run` calls on a clean checkout. It runs
-the sign-off command's lock, design and bench checks, synthesis and the layout
+the sign-off command's lock, design, bench, coverage and mutants checks, the
+latency check, synthesis and the layout
 through placement, the equivalence check of the placed netlist, the early
-sign-off run on the placed DEF, the floorplan check and the output path check.
+sign-off run on the placed DEF, the floorplan, placed-design, output path,
+scan and four-state checks.
 
 | Target | Does |
 |---|---|
@@ -95,12 +105,17 @@ sign-off run on the placed DEF, the floorplan check and the output path check.
 | `make scan-check` | Shifts a pattern through every scan chain of the placed netlist |
 | `make equiv` | Equivalence of the placed netlist with the RTL |
 | `make latency` | Fixed latency of every entry at the core |
-| `make signoff-bench` | The sign-off command's lock, design, bench and mutants checks |
+| `make signoff-bench` | The sign-off command's lock, design, bench, coverage and mutants checks |
 | `make signoff-early` | The sign-off command's early run on the placed DEF |
 | `make cases` | Regenerates `tests/cases/` from the reference model |
-| `make route finish gds` | Clock trees, routing, fill cells and the merged GDS |
+| `make route finish gds` | Clock trees, routing, fill cells, seal ring, metal fill and the merged GDS |
+| `make views` | Abstract LEF, netlists, SDC of both modes, and Liberty and SPEF at each corner |
+| `make scan-check-final`, `make xprop-final` | The scan and four-state checks on the final netlist |
+| `make em` | Electromigration of every supply segment and via, from a sign-off run's currents |
+| `make board-timing` | Regenerates `doc/board_timing.rst` from a sign-off run |
 | `make readme-picture` | Redraws `doc/routed.png` from the routed DEF |
-| `make ci` | Everything above, as CI runs it |
+| `make ci` | The checks up to placement, as CI runs them |
+| `make signoff` | Everything from the RTL to the GDS, the sign-off command and the own checks; adds its time and result to `runs/make_signoff.csv` |
 
 The project needs the `signoff` command, OpenROAD, Yosys, Verilator, KLayout and
 the IHP SG13G2 PDK in `$PDK_ROOT`, and the tools listed in `tools/README.rst`.
