@@ -53,15 +53,15 @@ Serious findings
    * - 9
      - 10 pF breaks the capacitance and slew limits of the 4 mA and 16 mA output pads.
      - 30 mA pads on every board output, with their outside pins held to the tables' range.
-     - Electrical and slack checks at every corner of the whole sign-off run (run 07).
+     - Electrical and slack checks at every corner of the whole sign-off runs (runs 07 and 09).
    * - 10
      - One balanced ``smp_clk`` tree for the input side in the northwest and the output side in the southeast breaks input hold.
      - Two branches with no timed path between them, each with its own reset synchronizer, FIFO hand-shake and scan chains.
-     - Clock checks and input hold at every corner of the whole sign-off run (run 07). The two branches hang off one root at the pad and are balanced by the tree builder rather than built apart.
+     - Clock checks and input hold at every corner of the whole sign-off run (run 09), and the board timing page: the capture registers need 0.83 ns of the 1.5 ns hold window at the slow corner. The tree builder splits the input branch (79 registers) from the output branch six levels below the pad, and balances both to one latency rather than building them apart.
    * - 11
      - The SRAMs need 0.85 to 1.06 ns of input hold at the slow corner on about 1,100 pins.
      - Falling-edge launch registers beside the pins.
-     - Hold at every corner after the clock tree (run 07: +0.044 ns worst, fast corner).
+     - Hold at every corner after the clock tree (run 09: +0.046 ns worst, fast corner).
 
 Later cases
 -----------
