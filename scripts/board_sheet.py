@@ -9,7 +9,7 @@ import os
 import re
 import sys
 
-from def_text import def_statements, die_area
+from layout_text import def_statements, die_area, read_lef_masters
 import textwrap
 
 CORNERS = ("slow_1p08V_125C", "typ_1p20V_25C", "fast_1p32V_m40C")
@@ -190,22 +190,6 @@ def read_def(path):
     return layout
 
 
-def read_sizes(paths):
-    sizes = {}
-    for path in paths:
-        name = None
-        with open(path) as handle:
-            for line in handle:
-                words = line.split()
-                if words[:1] == ["MACRO"]:
-                    name = words[1]
-                elif name and words[:1] == ["SIZE"]:
-                    sizes[name] = (float(words[1]), float(words[3]))
-                elif name and words[:2] == ["END", name]:
-                    name = None
-    return sizes
-
-
 def pinout(layout, sizes):
     """Return each pad with its pin, direction, side, order and centre."""
     units = layout["units"]
@@ -329,7 +313,8 @@ def build(args):
     # Read the pinout and check its rules
     def_path = args.def_file or os.path.join(run, "layout", "final.def")
     say(f"reading {def_path}")
-    pads, die = pinout(read_def(def_path), read_sizes(args.lef))
+    sizes = {name: master["size"] for name, master in read_lef_masters(args.lef).items()}
+    pads, die = pinout(read_def(def_path), sizes)
     say(f"{len(pads)} pads found")
     check_pinout(pads, die, fail)
 

@@ -5,7 +5,7 @@ import argparse
 import re
 import sys
 
-from def_text import def_statements, die_area
+from layout_text import def_statements, die_area, read_lef_masters
 
 ORIENTATIONS = {"N": "R0", "W": "R90", "S": "R180", "E": "R270",
                 "FN": "MY", "FW": "MX90", "FS": "MX", "FE": "MY90"}
@@ -65,30 +65,6 @@ def read_spec_pad_order(path):
     if sorted(order) != ["east", "north", "south", "west"]:
         raise CheckError(f"{path}: the pad order table gives the edges {sorted(order)}")
     return order
-
-
-def read_lefs(paths):
-    """Return each macro's class and size in microns."""
-    masters = {}
-    for path in paths:
-        name = None
-        with open(path) as handle:
-            for line in handle:
-                words = line.split()
-                if not words:
-                    continue
-                if words[0] == "MACRO" or (words[0] == "SITE" and words[-1] != ";"):
-                    name = words[1]
-                    masters[name] = {"class": "SITE" if words[0] == "SITE" else None, "size": None}
-                elif name and words[0] == "CLASS" and masters[name]["class"] is None:
-                    masters[name]["class"] = words[1].rstrip(";")
-                elif name and words[0] == "SIZE":
-                    masters[name]["size"] = (float(words[1]), float(words[3]))
-                elif name and words[0] == "END" and len(words) > 1 and words[1] == name:
-                    name = None
-    if not masters:
-        raise CheckError("no macro found in the LEF files")
-    return masters
 
 
 def read_net(statement, layout):
@@ -161,7 +137,7 @@ def check(args):
         if pad_order[edge] != spec_order[edge]:
             fail(f"the settings' pad order of the {edge} edge differs from the specification's")
     print(f"check_floorplan: pad order of {args.spec} read, {sum(map(len, spec_order.values()))} sites")
-    masters = read_lefs(args.lef)
+    masters = read_lef_masters(args.lef)
     print(f"check_floorplan: reading {args.def_file}")
     layout = read_def(args.def_file)
     units = layout["units"]
