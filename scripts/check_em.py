@@ -227,7 +227,7 @@ def read_cell_lefs(paths):
     return macros
 
 
-# Geometry helpers
+# Geometry
 
 def normal(x0, y0, x1, y1):
     return (min(x0, x1), min(y0, y1), max(x0, x1), max(y0, y1))
