@@ -119,9 +119,9 @@ exceptions as follows.
    * - Cell beyond the programmed length
      - Passed through unchanged, not stored, counted in ``CNT_LONG``. The range counter saturates at 1,024.
    * - Sweep that ends after 1 to length - 1 cells (short sweep)
-     - Its cells are processed. The sweep is counted in ``CNT_SHORT``. Its bank keeps its earlier valid bit and the rest of its data.
+     - Its cells are processed. The sweep is counted in ``CNT_SHORT``. Its bank keeps its earlier valid bit and the rest of its data. With the valid-sweep mask, its bank holds only its own cells.
    * - Blank sweep
-     - Passed to the output as a sweep start with ``smp_out_valid`` low. Counted in ``CNT_BLANK``. Its bank keeps its earlier valid bit and data.
+     - Passed to the output as a sweep start with ``smp_out_valid`` low. Counted in ``CNT_BLANK``. Its bank keeps its earlier valid bit and data. With the valid-sweep mask, its bank holds no valid cell.
    * - Sweep cut by a reset
      - Neither short nor blank. It sets no valid bit, and the first sweep start after the reset ends no sweep.
 
@@ -299,7 +299,7 @@ listed read 0.
      - ``CNT_MASKED``
      - R
      - 0
-     - Reserved for cells passed through by the valid-sweep mask. Reads 0.
+     - Cells passed through by the valid-sweep mask (specification, "Valid-sweep mask"). Snapshot. Reads 0 on the layout before the ECO.
 
 Counters are 16 bits, stop at 0xFFFF, and are cleared by ``CMD.CNT_CLEAR``. With
 fewer than eight sweeps per window (``SWEEPS`` 6 or 7), ``TAPERn`` for n of

@@ -498,8 +498,25 @@ join the TopMetal1 straps that cross them. Signals use Metal2 to Metal5.
 Valid-sweep mask
 ----------------
 
-The valid-sweep mask is a later change, made as an ECO on the closed layout. It
-clears every bank valid bit at the sweep start that loads a new ``LENGTH``, so
-the ending sweep doesn't set its bit afterwards, and it leaves a blank sweep's
-bank not valid. Cells whose window then holds fewer than N - 1 valid sweeps
-pass through and are counted in ``CNT_MASKED``.
+The valid-sweep mask is a later change, made as an ECO on the closed layout
+(``eco/``). It replaces the bank valid bits with a valid length for each bank,
+which is the number of cells that the bank's sweep stored, 0 to 1,024.
+
+* Both ``rst_n`` and the soft reset set every valid length to 0.
+* At a sweep start, the bank of the ending sweep takes the number of cells that
+  sweep stored, which is the smaller of its cell count and the ``LENGTH`` in
+  force for it. A blank sweep therefore stores 0 and a short sweep its count.
+  The first sweep start after a reset changes nothing, because no sweep ended.
+* Cell c passes through if c is not below the valid length of every one of its
+  N - 1 read banks, in addition to the rules of "Pass-through".
+* ``CNT_MASKED`` counts each cell that passes through for this reason alone,
+  which is a cell of a sample entry with ``CTRL.ENABLE`` at 1, 8 <= c < length,
+  and a read bank that did not store cell c.
+
+After a reset, the cells 8 to length - 1 of the first N - 1 sweeps pass through
+and are counted. After a length increase from L1 to L2, the cells L1 to L2 - 1
+pass through for N - 1 sweeps, while a decrease masks nothing. After a blank
+sweep, every cell from 8 on passes through for the next N - 1 sweeps, and after
+a short sweep of k cells, the cells from k on. The new length takes effect at
+the sweep start that loads it, so the sweep that ends there stores only the old
+length's cells, which closes review case R3.
