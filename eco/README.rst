@@ -1,0 +1,86 @@
+Valid-sweep mask ECO
+====================
+
+The valid-sweep mask (specification, section "Valid-sweep mask") is built as an
+ECO on the closed layout. The sources and scripts of the closed chip stay as they
+are, so ``make`` still rebuilds its database, and the ECO starts from that
+database.
+
+Files
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - File
+     - Contents
+   * - ``valid_sweep_mask_rtl.patch``
+     - The RTL change: valid lengths in the bank controller, ``CNT_MASKED`` in the register file
+   * - ``valid_sweep_mask_tests.patch``
+     - The reference model, the case generator, the testbench and the run list for the mask
+   * - ``mask_logic.sv``
+     - The logic that the ECO adds to the closed netlist, written against its register outputs
+   * - ``../flow/eco.mk``
+     - The make stages of the ECO
+   * - ``../flow/eco_cells.tcl``, ``../flow/eco_timing.tcl``
+     - The edit of the closed database and the hold repair of the routed change
+   * - ``../signoff/puccoon_dic_eco.toml``
+     - Its sign-off configuration, with the limits of the closed chip and a ``[frozen]`` table
+
+``make eco-src`` copies ``rtl/``, ``tb/``, ``model/``, ``tests/`` and
+``design.json`` to ``build/eco/src``, applies the patches there, and generates
+the copy's test cases from its model. The ECO's design description
+(``build/eco/design.json``) points into that copy, and its bench runs read the
+copy's cases through ``+cases=``.
+
+How the change is made
+----------------------
+
+``mask_logic.sv`` holds the same function as the patched RTL, with its inputs
+taken from register outputs of the closed netlist. Synthesis maps it alone, at
+half the core period. ``flow/eco_cells.tcl`` then edits the closed database:
+
+1. It adds the cells of ``mask_logic``, with the register names of the patched
+   RTL, and joins them to the register outputs. A register that synthesis stored
+   inverted gets an inverter first.
+2. It drives the data input of ``pass_c2`` from the new pass decision, and adds
+   the masked count to the data of the MISO register, whose closed logic reads 0
+   at address 0x26.
+3. It removes the eight bank valid flops, joins their scan neighbours, and removes
+   the logic that then drives nothing.
+4. It places the new cells at the mean of the pins they join and legalizes them
+   while every other cell stays locked.
+5. It gives the new flops clock, reset and scan enable buffers of their own, each
+   hung on a net of the existing tree that has room under the fanout limit of 8.
+6. It inserts the new flops into the core scan chains, a clock group at a time,
+   and writes the new chain map.
+7. It routes the changed nets globally.
+
+The closed flow's route stage routes them in detail, ``flow/eco_timing.tcl``
+pads the scan links whose hold the new clock buffers shortened, and the closed
+flow's finish and GDS steps complete the layout.
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Target
+     - Result
+   * - ``make eco-src``
+     - The patched copy of the sources and its cases
+   * - ``make eco-synth``
+     - The patched chip synthesized whole, which the equivalence check compares with
+   * - ``make eco-final``
+     - The ECO database, DEF and netlist in ``build/eco/final``
+   * - ``make eco-gds eco-picture``
+     - Its GDS and picture
+   * - ``make eco-scan-check eco-xprop``
+     - Scan shift through every chain, and known control outputs after reset, on the ECO netlist
+   * - ``make eco-signoff-run``
+     - The sign-off command on the ECO alone
+
+``make signoff`` runs all of them after the closed chip.
