@@ -187,6 +187,9 @@ include flow/backend.mk
 # Hand-off views: abstract, netlists, constraints, timing models and parasitics
 include flow/views.mk
 
+# The valid-sweep mask, as an ECO on the closed layout
+include flow/eco.mk
+
 # Own checks of the final netlist: scan shift and known control outputs after reset
 scan-check-final: $(FINAL_DEF)
 	SCAN_SIM=$(SCAN_SIM) SCAN_WORK_DIR=$(FINAL_DIR)/scan_sim tests/scan/run.sh $(FINAL_DIR)/$(TOP).v $(SCAN_DIR)/scan_chains.txt
@@ -197,22 +200,25 @@ xprop-final: $(FINAL_DEF)
 # DC electromigration of the supply grid, from the static currents of the sign-off run
 SIGNOFF_OUT ?= build/signoff/$(TOP)
 
-em: $(FINAL_DEF)
-	$(PYTHON) scripts/check_em.py --current-dir $(SIGNOFF_OUT)/ir --def $(FINAL_DEF) \
+EM_DIR ?= $(FINAL_DIR)
+
+em: $(EM_DIR)/$(TOP).def
+	$(PYTHON) scripts/check_em.py --current-dir $(SIGNOFF_OUT)/ir --def $(EM_DIR)/$(TOP).def \
 		--lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef \
 		--cell-lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef --cell-lef $(PLATFORM_DIR)/lef/sg13g2_io.lef \
 		--cell-lef $(PLATFORM_DIR)/lef/bondpad_70x70.lef \
 		--cell-lef $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
-		--report $(FINAL_DIR)/em.txt
+		--report $(EM_DIR)/em.txt
 
 # Pinout and timing at the pins for the board, one timer session for each corner
 BOARD_DIR ?= build/board_timing/$(notdir $(SIGNOFF_OUT))
 BOARD_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 COMMIT ?= $(shell git rev-parse --short HEAD)
+BOARD_SHEET ?= doc/board_timing.rst
 
 board-timing: $(foreach corner,$(BOARD_CORNERS),$(BOARD_DIR)/$(corner).csv)
 	$(PYTHON) scripts/board_sheet.py --timing $(BOARD_DIR) --signoff $(SIGNOFF_OUT) --commit $(COMMIT) \
-		--lef $(PLATFORM_DIR)/lef/sg13g2_io.lef --output doc/board_timing.rst
+		--lef $(PLATFORM_DIR)/lef/sg13g2_io.lef --output $(BOARD_SHEET)
 
 $(BOARD_DIR)/%.csv: $(SIGNOFF_OUT)/layout/final.v $(SIGNOFF_OUT)/parasitics/%.spef \
 		scripts/board_timing.tcl flow/settings.tcl $(SYNTH_SDC) $(FUNC_SDC)
@@ -220,11 +226,13 @@ $(BOARD_DIR)/%.csv: $(SIGNOFF_OUT)/layout/final.v $(SIGNOFF_OUT)/parasitics/%.sp
 	CORNER=$* SIGNOFF_OUT=$(SIGNOFF_OUT) OUT_DIR=$(@D) PLATFORM_DIR=$(PLATFORM_DIR) SDC="$(SYNTH_SDC) $(FUNC_SDC)" \
 		openroad -no_init -exit scripts/board_timing.tcl 2>&1 | tee $(@D)/$*.log
 
-# Whole sign-off from the sources: layout to GDS, the sign-off command, then the own
-# checks. Every step runs even after a failure, so that one run lists every miss;
-# the time and result are added to runs/make_signoff.csv.
-OWN_CHECKS := latency check-floorplan check-placed check-output-paths scan-check-final xprop xprop-final \
-	em board-timing
+# Whole sign-off from the sources: the closed chip to GDS, the sign-off command and the
+# own checks, then the same for the ECO on top of it. Every step runs even after a
+# failure, so that one run lists every miss; the time and both results are added to
+# runs/make_signoff.csv. The board sheet in doc/ comes from the ECO, which is the chip
+# that ships.
+OWN_CHECKS := latency check-floorplan check-placed check-output-paths scan-check-final xprop xprop-final em
+ECO_OWN_CHECKS := eco-scan-check eco-xprop
 
 signoff:
 	@mkdir -p build; log=build/make_signoff.log; : > $$log; start=$$(date +%s); failed=""; \
@@ -238,11 +246,22 @@ signoff:
 		echo "signoff: own check $$check"; \
 		$(MAKE) --no-print-directory $$check SIGNOFF_OUT=$(SIGNOFF_OUT) >> $$log 2>&1 || failed="$$failed $$check"; \
 	done; \
+	$(MAKE) --no-print-directory board-timing SIGNOFF_OUT=$(SIGNOFF_OUT) \
+		BOARD_SHEET=build/board_timing/closed.rst >> $$log 2>&1 || failed="$$failed board-timing"; \
+	$(MAKE) --no-print-directory eco-src eco-synth eco-gds eco-picture 2>&1 | tee -a $$log || failed="$$failed eco-layout"; \
+	signoff run signoff/$(TOP)_eco.toml -j $(THREADS) --record --out $(ECO_SIGNOFF_OUT) 2>&1 | tee -a $$log; \
+	eco_verdict=$$(grep -o 'SIGNOFF [A-Z]*' $$log | tail -1); \
+	for check in $(ECO_OWN_CHECKS); do \
+		echo "signoff: own check $$check"; \
+		$(MAKE) --no-print-directory $$check >> $$log 2>&1 || failed="$$failed $$check"; \
+	done; \
+	$(MAKE) --no-print-directory em SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) EM_DIR=$(ECO_FINAL_DIR) >> $$log 2>&1 || failed="$$failed eco-em"; \
+	$(MAKE) --no-print-directory board-timing SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) >> $$log 2>&1 || failed="$$failed eco-board-timing"; \
 	minutes=$$(( ($$(date +%s) - start + 59) / 60 )); \
 	[ -f runs/make_signoff.csv ] || echo "date,commit,minutes,threads,verdict,failed" > runs/make_signoff.csv; \
-	echo "$$(date -u +%Y-%m-%dT%H:%MZ),$$commit,$$minutes,$(THREADS),$${verdict:-SIGNOFF none},$${failed:- none}" >> runs/make_signoff.csv; \
-	echo "signoff: $${verdict:-no verdict} in $$minutes min, own checks failed:$${failed:- none}"; \
-	[ -z "$$failed" ] && [ "$$verdict" = "SIGNOFF PASS" ]
+	echo "$$(date -u +%Y-%m-%dT%H:%MZ),$$commit,$$minutes,$(THREADS),$${verdict:-SIGNOFF none} / ECO $${eco_verdict:-SIGNOFF none},$${failed:- none}" >> runs/make_signoff.csv; \
+	echo "signoff: $${verdict:-no verdict}, ECO $${eco_verdict:-no verdict}, in $$minutes min, own checks failed:$${failed:- none}"; \
+	[ -z "$$failed" ] && [ "$$verdict" = "SIGNOFF PASS" ] && [ "$$eco_verdict" = "SIGNOFF PASS" ]
 
 clean-flow:
 	rm -rf $(FLOW_DIR)/synth $(FLOW_DIR)/synth-sweeps* $(FLOORPLAN_DIR) $(GLOBAL_PLACE_DIR) $(SCAN_DIR) $(PLACE_DIR) $(EQUIV_DIR)

@@ -68,19 +68,23 @@ $(FINAL_DEF): $(FINAL_DIR)/inputs.sha256
 
 # GDS: cells merged into the routed design, then the seal ring and fill in its top cell
 # Activ and GatPoly fill first, then metal fill in tiles; both keep off the cell outlines
-# that the final DEF gives.
+# that the final DEF gives. $(1) folder, $(2) final DEF, $(3) GDS
+define gds_steps
+	$(call timed,gds merge,$(1)/gds_log.txt,klayout -zz -r flow/merge_gds.py -rd def_file=$(2) \
+		-rd gds_file=$(1)/merged.gds -rd platform_dir=$(PLATFORM_DIR))
+	$(call timed,seal ring,$(1)/seal_log.txt,$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/sealring.py \
+		-rd width=$(DIE_SIDE) -rd height=$(DIE_SIDE) -rd input=$(1)/merged.gds -rd output=$(1)/sealed.gds)
+	$(call timed,active fill,$(1)/active_fill_log.txt,klayout -zz -r flow/fill_active.py \
+		-rd input=$(1)/sealed.gds -rd output=$(1)/active_fill.gds)
+	$(call timed,metal fill,$(1)/metal_fill_log.txt,klayout -zz -r flow/fill_metal.py \
+		-rd input=$(1)/active_fill.gds -rd output=$(3) -rd def_file=$(2) -rd threads=$(THREADS))
+	rm -f $(1)/merged.gds $(1)/sealed.gds $(1)/active_fill.gds
+endef
+
 gds: $(FINAL_GDS)
 
 $(FINAL_GDS): $(FINAL_DEF) flow/merge_gds.py flow/fill_active.py flow/fill_metal.py
-	$(call timed,gds merge,$(FINAL_DIR)/gds_log.txt,klayout -zz -r flow/merge_gds.py -rd def_file=$(FINAL_DEF) \
-		-rd gds_file=$(FINAL_DIR)/merged.gds -rd platform_dir=$(PLATFORM_DIR))
-	$(call timed,seal ring,$(FINAL_DIR)/seal_log.txt,$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/sealring.py \
-		-rd width=$(DIE_SIDE) -rd height=$(DIE_SIDE) -rd input=$(FINAL_DIR)/merged.gds -rd output=$(FINAL_DIR)/sealed.gds)
-	$(call timed,active fill,$(FINAL_DIR)/active_fill_log.txt,klayout -zz -r flow/fill_active.py \
-		-rd input=$(FINAL_DIR)/sealed.gds -rd output=$(FINAL_DIR)/active_fill.gds)
-	$(call timed,metal fill,$(FINAL_DIR)/metal_fill_log.txt,klayout -zz -r flow/fill_metal.py \
-		-rd input=$(FINAL_DIR)/active_fill.gds -rd output=$@ -rd def_file=$(FINAL_DEF) -rd threads=$(THREADS))
-	rm -f $(FINAL_DIR)/merged.gds $(FINAL_DIR)/sealed.gds $(FINAL_DIR)/active_fill.gds
+	$(call gds_steps,$(FINAL_DIR),$(FINAL_DEF),$@)
 
 # Picture of the routed chip
 final-picture: $(FINAL_PICTURE)

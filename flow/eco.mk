@@ -1,0 +1,110 @@
+# ECO: the valid-sweep mask on the closed layout
+# The closed chip's sources and scripts stay as they are. make applies the patches in
+# eco/ to a copy of the sources, and the ECO stages start from the closed database.
+
+ECO_DIR ?= build/eco
+ECO_SRC := $(ECO_DIR)/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_DESIGN := $(ECO_DIR)/design.json
+ECO_SYNTH_DIR := $(ECO_DIR)/synth
+ECO_CELLS_DIR := $(ECO_DIR)/cells
+ECO_ROUTE_DIR := $(ECO_DIR)/route
+ECO_TIMING_DIR := $(ECO_DIR)/timing
+ECO_FINAL_DIR := $(ECO_DIR)/final
+ECO_CELLS := $(ECO_CELLS_DIR)/mask_logic.v
+ECO_FINAL_DEF := $(ECO_FINAL_DIR)/$(TOP).def
+ECO_FINAL_GDS := $(ECO_FINAL_DIR)/$(TOP).gds
+ECO_SIGNOFF_OUT ?= build/signoff/$(TOP)_eco
+ECO_SOURCES := $(shell find rtl tb model tests -type f -not -path '*/__pycache__/*' 2>/dev/null | sort)
+
+.PHONY: eco-src eco-synth eco-cells eco-route eco-timing eco-final eco-gds eco-picture \
+	eco-scan-check eco-xprop eco-signoff-run
+
+# Patched copy of the sources, with the cases that its model generates
+eco-src: $(ECO_DESIGN)
+
+$(ECO_DIR)/src.sha256: FORCE
+	$(call stamp,$(ECO_PATCHES) $(ECO_SOURCES) design.json scripts/eco_design.py,eco sources)
+
+$(ECO_DESIGN): $(ECO_DIR)/src.sha256
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb model tests design.json $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do echo "eco: applying $$patch"; patch -p1 --no-backup-if-mismatch -d $(ECO_SRC) < $$patch; done
+	cd $(ECO_SRC) && $(PYTHON) model/make_cases.py
+	$(PYTHON) scripts/eco_design.py --source $(ECO_SRC) --output $@
+
+# The patched chip synthesized whole, which the equivalence checks compare with
+eco-synth: $(ECO_DESIGN)
+	$(MAKE) --no-print-directory synth SYNTH_DIR=$(ECO_SYNTH_DIR) SYNTH_STAGES=$(ECO_SYNTH_DIR)/stages \
+		RTL_FILES="$(addprefix $(ECO_SRC)/,$(RTL_FILES))"
+
+# The cells of the change, synthesized alone
+$(ECO_CELLS): eco/mask_logic.sv tools/synth_eco.tcl
+	$(call timed,eco cell synthesis,$(ECO_CELLS_DIR)/synth_log.txt,$(call synth_eco_run,$(ECO_CELLS_DIR),eco/mask_logic.sv,mask_logic))
+
+# The cells joined to the closed database, placed, and globally routed
+eco-cells: $(ECO_CELLS_DIR)/$(TOP).odb
+
+$(ECO_CELLS_DIR)/inputs.sha256: $(FINAL_DEF) $(ECO_CELLS) FORCE
+	$(call stamp,$(FINAL_DB) $(ECO_CELLS) $(SCAN_DIR)/scan_chains.txt $(SCAN_DIR)/scan_order.txt $(SYNTH_DIR)/registers.tsv \
+		$(layout_scripts) flow/eco_cells.tcl,$(PNR_VERSION))
+
+$(ECO_CELLS_DIR)/$(TOP).odb: $(ECO_CELLS_DIR)/inputs.sha256
+	$(call timed,eco cells,$(ECO_CELLS_DIR)/log.txt,$(layout_env) INPUT_DB=$(FINAL_DB) ECO_CELLS=$(ECO_CELLS) \
+		SCAN_MAP=$(SCAN_DIR)/scan_chains.txt SCAN_ORDER=$(SCAN_DIR)/scan_order.txt REGISTERS=$(SYNTH_DIR)/registers.tsv \
+		OUT_DIR=$(ECO_CELLS_DIR) \
+		$(call pnr_run,flow/eco_cells.tcl))
+
+# Detailed route of the changed nets, with the closed flow's route stage
+eco-route: $(ECO_ROUTE_DIR)/$(TOP).odb
+
+$(ECO_ROUTE_DIR)/inputs.sha256: $(ECO_CELLS_DIR)/$(TOP).odb FORCE
+	$(call stamp,$(ECO_CELLS_DIR)/$(TOP).odb $(layout_scripts) flow/route.tcl,$(PNR_VERSION))
+
+$(ECO_ROUTE_DIR)/$(TOP).odb: $(ECO_ROUTE_DIR)/inputs.sha256
+	$(call timed,eco route,$(ECO_ROUTE_DIR)/log.txt,$(layout_env) INPUT_DB=$(ECO_CELLS_DIR)/$(TOP).odb \
+		OUT_DIR=$(ECO_ROUTE_DIR) $(call pnr_run,flow/route.tcl))
+
+# Hold repair on the extracted routes
+eco-timing: $(ECO_TIMING_DIR)/$(TOP).odb
+
+$(ECO_TIMING_DIR)/inputs.sha256: $(ECO_ROUTE_DIR)/$(TOP).odb FORCE
+	$(call stamp,$(ECO_ROUTE_DIR)/$(TOP).odb $(layout_scripts) flow/eco_timing.tcl,$(PNR_VERSION))
+
+$(ECO_TIMING_DIR)/$(TOP).odb: $(ECO_TIMING_DIR)/inputs.sha256
+	$(call timed,eco timing,$(ECO_TIMING_DIR)/log.txt,$(layout_env) INPUT_DB=$(ECO_ROUTE_DIR)/$(TOP).odb \
+		INPUT_SPEF=$(ECO_ROUTE_DIR)/$(TOP).spef OUT_DIR=$(ECO_TIMING_DIR) $(call pnr_run,flow/eco_timing.tcl))
+
+# Fill cells, then the GDS and picture as for the closed chip
+eco-final: $(ECO_FINAL_DEF)
+
+$(ECO_FINAL_DIR)/inputs.sha256: $(ECO_TIMING_DIR)/$(TOP).odb FORCE
+	$(call stamp,$(ECO_TIMING_DIR)/$(TOP).odb $(layout_scripts) flow/finish.tcl,$(PNR_VERSION))
+
+$(ECO_FINAL_DEF): $(ECO_FINAL_DIR)/inputs.sha256
+	$(call timed,eco finish,$(ECO_FINAL_DIR)/log.txt,$(layout_env) INPUT_DB=$(ECO_TIMING_DIR)/$(TOP).odb \
+		OUT_DIR=$(ECO_FINAL_DIR) $(call pnr_run,flow/finish.tcl))
+
+eco-gds: $(ECO_FINAL_GDS)
+
+$(ECO_FINAL_GDS): $(ECO_FINAL_DEF) flow/merge_gds.py flow/fill_active.py flow/fill_metal.py
+	$(call gds_steps,$(ECO_FINAL_DIR),$(ECO_FINAL_DEF),$@)
+
+eco-picture: $(ECO_FINAL_DIR)/$(TOP).png
+
+$(ECO_FINAL_DIR)/$(TOP).png: $(ECO_FINAL_DEF) flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF_FILE=$(ECO_FINAL_DEF) IMAGE_FILE=$@ \
+		openroad -no_init -exit flow/picture.tcl
+
+# Own checks of the ECO netlist: scan shift through the changed chains, known outputs after reset
+eco-scan-check: $(ECO_FINAL_DEF)
+	SCAN_SIM=$(SCAN_SIM) SCAN_WORK_DIR=$(ECO_FINAL_DIR)/scan_sim tests/scan/run.sh $(ECO_FINAL_DIR)/$(TOP).v \
+		$(ECO_CELLS_DIR)/scan_chains.txt
+
+eco-xprop: $(ECO_FINAL_DEF)
+	XPROP_WORK_DIR=$(ECO_FINAL_DIR)/xprop tests/xprop/run.sh $(ECO_FINAL_DIR)/$(TOP).v
+
+# Sign-off of the ECO, the layout and both netlists first
+eco-signoff-run: eco-synth eco-gds eco-picture
+	signoff run signoff/$(TOP)_eco.toml -j $(THREADS) --record --out $(ECO_SIGNOFF_OUT)

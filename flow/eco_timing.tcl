@@ -1,0 +1,110 @@
+# ECO: hold repair on the routed change
+
+set ::clock_tree_built 1
+source [file join [file dirname [info script]] load.tcl]
+set block [ord::get_db_block]
+read_spef $::env(INPUT_SPEF)
+report_stage eco_routed
+
+# Note the pins of every net, to find the nets that the repair changes
+proc net_pins {} {
+    set pins {}
+    foreach net [[ord::get_db_block] getNets] {
+        set names {}
+        foreach iterm [$net getITerms] {
+            lappend names [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+        }
+        dict set pins [$net getName] [lsort $names]
+    }
+    return $pins
+}
+
+set before [net_pins]
+set old_insts {}
+foreach inst [$block getInsts] { dict set old_insts [$inst getName] 1 }
+
+# Pad the hold paths that the change left short
+# These are scan links between new and frozen flops, whose clocks now arrive through
+# different buffers. A delay cell goes on each such scan input; any other end that
+# misses goes to the repair, which pads only the ends that miss.
+global_route -start_incremental
+set hold_margin 0.02
+set delay_count 0
+for {set round 0} {$round < 3} {incr round} {
+    set ends {}
+    foreach corner $corners {
+        foreach path [find_timing_paths -path_delay min -corner $corner -slack_max $hold_margin \
+                -group_path_count 1000 -endpoint_path_count 1] {
+            dict set ends [get_full_name [get_property $path endpoint]] 1
+        }
+    }
+    if {[dict size $ends] == 0} { break }
+    set others 0
+    foreach end [dict keys $ends] {
+        if {![string match */SCD $end]} {
+            incr others
+            continue
+        }
+        insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins [get_pins $end] \
+            -buffer_name eco_hold_$delay_count -net_name eco_hold_net_$delay_count
+        incr delay_count
+    }
+    puts "eco: round $round, [dict size $ends] ends under $hold_margin ns of hold, $others of them not scan inputs"
+    if {$others > 0} { repair_timing -hold -hold_margin $hold_margin -hold_missed_only -verbose }
+}
+puts "eco: $delay_count delay cells on scan inputs"
+
+# Legalize the new buffers while every other cell stays locked
+set locked {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $old_insts [$inst getName]]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement -max_displacement {100 20}
+foreach inst $locked { $inst setPlacementStatus PLACED }
+check_placement
+
+# Route the nets whose pins changed
+set after [net_pins]
+set changed 0
+dict for {name pins} $after {
+    if {[dict exists $before $name] && [dict get $before $name] eq $pins} { continue }
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    incr changed
+}
+puts "eco: $changed nets changed by the hold repair"
+global_route -end_incremental -congestion_report_file $out_dir/congestion.rpt
+detailed_route -output_drc $out_dir/drc.rpt -droute_end_iter 64 -verbose 1
+
+# Repair the antennas of the new wires
+set antennas [check_antennas -report_file $out_dir/antenna.rpt]
+puts "eco: $antennas antenna violations"
+if {$antennas > 0} {
+    repair_antennas sg13g2_antennanp
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $old_insts [$inst getName]]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked { $inst setPlacementStatus PLACED }
+    check_placement
+    detailed_route -output_drc $out_dir/drc.rpt -droute_end_iter 64 -verbose 1
+    set antennas [check_antennas -report_file $out_dir/antenna.rpt]
+    puts "eco: $antennas antenna violations left"
+}
+
+# Save the repaired design, then time it extracted
+global_connect
+write_db $out_dir/$design_top.odb
+write_def $out_dir/$design_top.def
+puts "eco: written to $out_dir"
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $out_dir/$design_top.spef
+read_spef $out_dir/$design_top.spef
+report_stage eco_repaired
