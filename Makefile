@@ -179,7 +179,7 @@ cases:
 	$(PYTHON) model/make_cases.py
 
 # Everything that CI runs
-ci: signoff-bench latency place check-placed check-output-paths scan-check xprop equiv signoff-early
+ci: signoff-bench eco-bench latency place check-placed check-output-paths scan-check xprop equiv signoff-early
 
 # Clock trees, routing, fill and the GDS
 include flow/backend.mk

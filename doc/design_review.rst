@@ -66,8 +66,7 @@ Serious findings
 Later cases
 -----------
 
-A second reading of the plan found the cases below. R2 and the ECO part of R3
-hold for a part that is checked by a timing run or not built yet.
+A second reading of the plan found the cases below.
 
 .. list-table::
    :header-rows: 1
@@ -80,7 +79,7 @@ hold for a part that is checked by a timing run or not built yet.
    * - R1
      - With the cleaned sample written back, a new steady echo of 4,000 over noise is flagged in full at its first sweep, written back as 0, and so is flagged again in every later sweep. Real echoes are erased for good.
      - The raw sample is written into the oldest bank at the read, and the newest-sample test stops flagging once the echo has a history.
-     - ``newecho``: the echo returns within two sweeps and stays.
+     - ``newecho``: the echo returns within two sweeps and stays. In the ECO's bench this scene is the second part of ``interference``.
    * - R2
      - With all clocks asynchronous, ``smp_clk`` and ``smp_clk_out`` fall into separate groups and every ``smp_out_*`` path is cut while the ports still look constrained.
      - The pad clocks are bounded pairwise by maximum delays. ``smp_clk_out`` is a generated clock of ``smp_clk`` and is timed with it.
@@ -88,7 +87,7 @@ hold for a part that is checked by a timing run or not built yet.
    * - R3
      - A length write clears the valid bits, but the new length loads only at a later sweep start, so the ending sweep sets its bit over a bank that holds only the old length.
      - The valid-sweep mask clears the bits at the sweep start that loads the new length and keeps the ending sweep from setting its bit.
-     - Not built yet: the ECO and its testbench run.
+     - The ECO's ``mask`` run: a length increase loaded at the start that ends a sweep of which only the old length is stored, and a commit nine sweeps after the write.
    * - R4
      - After a reset in mid-sweep, cells 310 to 1,023 are stored at addresses 0 to 713 and a short sweep can mark a misaligned bank valid.
      - Samples are dropped and counted until the first sweep start after every reset. A cleared valid bit is set only by a sweep that wrote every cell of its length.
@@ -122,7 +121,7 @@ Minor findings
    * - Status flags could tear, and a short chip-select high time is missed.
      - Every flag and counter is in the snapshot; ``spi_cs_n`` stays high for at least 50 ns.
    * - The ECO needs spare resources beside the register file.
-     - Spare cells there and in the bank channels (placed with the ECO work).
+     - No spare cells were placed. The core is about half full, and the ECO puts its cells into free sites beside the bank controller and the register file.
    * - The output FIFO overflows with ``smp_clk`` stopped.
      - 32 entries.
    * - Bin 0 grows eightfold in the FFT.

@@ -123,7 +123,7 @@ exceptions as follows.
    * - Blank sweep
      - Passed to the output as a sweep start with ``smp_out_valid`` low. Counted in ``CNT_BLANK``. Its bank keeps its earlier valid bit and data. With the valid-sweep mask, its bank holds no valid cell.
    * - Sweep cut by a reset
-     - Neither short nor blank. It sets no valid bit, and the first sweep start after the reset ends no sweep.
+     - Neither short nor blank. It sets no valid bit, and the first sweep start after the reset ends no sweep. With the valid-sweep mask, it sets no valid length either.
 
 Sample output
 -------------
@@ -375,7 +375,7 @@ Resets
 ------
 
 ``rst_n`` resets the whole chip: every register, counter and the configuration
-return to their reset values, all bank valid bits clear, and samples are dropped
+return to their reset values, all bank valid bits (with the mask, valid lengths) clear, and samples are dropped
 until the first sweep start after reset. Each clock domain leaves reset through
 its own two-stage synchronizer, two edges of its own clock after ``rst_n`` rises.
 The table gives what a reset of each domain alone does.
@@ -389,7 +389,7 @@ The table gives what a reset of each domain alone does.
    * - ``rst_n`` with only ``core_clk`` running
      - The core, register file and both FIFOs are reset. The FIFO sides whose clock is stopped stay in reset until their clock runs, and nothing is accepted until both sides have seen the reset.
    * - Soft reset (``CMD.SOFT_RESET``)
-     - The datapath, the bank valid bits and both FIFOs are reset at once. The register file, counters and SPI slave are not. The input side drops and counts samples until the FIFO reset ends and the next sweep start arrives, and ``smp_out_valid`` stays low until new entries leave the core. The input reopens within 20 ``core_clk`` plus 4 ``smp_clk`` cycles of the write taking effect. Up to 3 entries that reach the input in the ``smp_clk`` cycles before it sees the reset are discarded without being counted, and the output may still send up to 3 older entries. A commit that is pending stays pending and loads at the first sweep start after the soft reset.
+     - The datapath, the bank valid bits (with the mask, valid lengths) and both FIFOs are reset at once. The register file, counters and SPI slave are not. The input side drops and counts samples until the FIFO reset ends and the next sweep start arrives, and ``smp_out_valid`` stays low until new entries leave the core. The input reopens within 20 ``core_clk`` plus 4 ``smp_clk`` cycles of the write taking effect. Up to 3 entries that reach the input in the ``smp_clk`` cycles before it sees the reset are discarded without being counted, and the output may still send up to 3 older entries. A commit that is pending stays pending and loads at the first sweep start after the soft reset.
    * - Input side (``smp_clk`` input group)
      - Entered only with ``rst_n``. Samples are dropped until the FIFO reset hand-shake is done and a sweep start arrives. With both clocks running, a sweep start is accepted at any ``smp_clk`` edge that comes 11 ``smp_clk`` plus 9 ``core_clk`` cycles or more after ``rst_n`` rises.
    * - Output side (``smp_clk`` output group)

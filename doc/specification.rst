@@ -84,7 +84,8 @@ the other banks are read, into the oldest bank, which that sweep doesn't read.
 Bank valid bits
 ~~~~~~~~~~~~~~~
 
-Each bank has a valid bit. Both ``rst_n`` and the soft reset clear all of them.
+Each bank has a valid bit, which the valid-sweep mask ECO replaces with a valid
+length (see "Valid-sweep mask"). Both ``rst_n`` and the soft reset clear all of them.
 At a sweep start the bit of the bank of the ending sweep is set if that sweep
 wrote every cell of its programmed length; otherwise the bit is left as it was.
 A short or blank sweep therefore never sets a cleared bit. A cell passes through

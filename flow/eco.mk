@@ -17,7 +17,7 @@ ECO_FINAL_GDS := $(ECO_FINAL_DIR)/$(TOP).gds
 ECO_SIGNOFF_OUT ?= build/signoff/$(TOP)_eco
 ECO_SOURCES := $(shell find rtl tb model tests -type f -not -path '*/__pycache__/*' 2>/dev/null | sort)
 
-.PHONY: eco-src eco-synth eco-cells eco-route eco-timing eco-final eco-gds eco-picture \
+.PHONY: eco-src eco-bench eco-synth eco-cells eco-route eco-timing eco-final eco-gds eco-picture \
 	eco-scan-check eco-xprop eco-signoff-run
 
 # Patched copy of the sources, with the cases that its model generates
@@ -33,6 +33,10 @@ $(ECO_DESIGN): $(ECO_DIR)/src.sha256
 	for patch in $(ECO_PATCHES); do echo "eco: applying $$patch"; patch -p1 --no-backup-if-mismatch -d $(ECO_SRC) < $$patch; done
 	cd $(ECO_SRC) && $(PYTHON) model/make_cases.py
 	$(PYTHON) scripts/eco_design.py --source $(ECO_SRC) --output $@
+
+# Sign-off checks of the patched sources, which CI runs
+eco-bench: $(ECO_DESIGN)
+	signoff run signoff/$(TOP)_eco.toml -j $(THREADS) --only design,bench,coverage,mutants --out build/signoff/eco_bench
 
 # The patched chip synthesized whole, which the equivalence checks compare with
 eco-synth: $(ECO_DESIGN)

@@ -25,3 +25,9 @@ except = [
     "rebuffer6133", "rebuffer6863"
 ]
 reason = "the valid-sweep mask replaces the bank valid bits with valid lengths"
+
+# The change stays under 3% of the placed cells
+[[goal]]
+figure = "eco_changed_cells_pct"
+value = "(cells_added + cells_removed + cells_resized + cells_moved) * 100 / placed_cells"
+max = 3
