@@ -248,7 +248,7 @@ signoff:
 	done; \
 	$(MAKE) --no-print-directory board-timing SIGNOFF_OUT=$(SIGNOFF_OUT) \
 		BOARD_SHEET=build/board_timing/closed.rst >> $$log 2>&1 || failed="$$failed board-timing"; \
-	$(MAKE) --no-print-directory eco-src eco-synth eco-gds eco-picture 2>&1 | tee -a $$log || failed="$$failed eco-layout"; \
+	$(MAKE) --no-print-directory eco-src eco-synth eco-gds eco-picture eco-views 2>&1 | tee -a $$log || failed="$$failed eco-layout"; \
 	signoff run signoff/$(TOP)_eco.toml -j $(THREADS) --record --out $(ECO_SIGNOFF_OUT) 2>&1 | tee -a $$log; \
 	eco_verdict=$$(grep -o 'SIGNOFF [A-Z]*' $$log | tail -1); \
 	for check in $(ECO_OWN_CHECKS); do \

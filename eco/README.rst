@@ -38,8 +38,10 @@ How the change is made
 ----------------------
 
 ``mask_logic.sv`` holds the same function as the patched RTL, with its inputs
-taken from register outputs of the closed netlist. Synthesis maps it alone, at
-half the core period. ``flow/eco_cells.tcl`` then edits the closed database:
+taken from register outputs of the closed netlist and from the data input of the
+MISO register. Synthesis maps it alone, at half the core period. The equivalence
+check of the sign-off run proves the result equal to the patched chip
+synthesized whole. ``flow/eco_cells.tcl`` then edits the closed database:
 
 1. It adds the cells of ``mask_logic``, with the register names of the patched
    RTL, and joins them to the register outputs. A register that synthesis stored
@@ -53,13 +55,21 @@ half the core period. ``flow/eco_cells.tcl`` then edits the closed database:
    while every other cell stays locked.
 5. It gives the new flops clock, reset and scan enable buffers of their own, each
    hung on a net of the existing tree that has room under the fanout limit of 8.
+   The clock buffers join only the free-running ``core_clk`` tree of ``pass_c2``,
+   behind no clock gate. The reset buffers join the tree of the datapath reset
+   (that of ``started``) or of the core reset (that of ``count_flagged``), as
+   ``mask_logic.sv`` names them, so the soft reset clears the valid lengths and
+   not the count.
 6. It inserts the new flops into the core scan chains, a clock group at a time,
    and writes the new chain map.
 7. It routes the changed nets globally.
 
-The closed flow's route stage routes them in detail, ``flow/eco_timing.tcl``
-pads the scan links whose hold the new clock buffers shortened, and the closed
-flow's finish and GDS steps complete the layout.
+The closed flow's route stage routes them in detail. ``flow/eco_timing.tcl``
+then times the extracted layout at both corners and pads every end whose hold
+slack is under 0.02 ns: a delay cell goes on each such scan input, and the
+repair takes any other end. The closed flow's finish and GDS steps complete the
+layout. Setup, slew and capacitance of the changed nets are left to the
+sign-off run, which judges every path.
 
 Targets
 -------
@@ -76,8 +86,10 @@ Targets
      - The patched chip synthesized whole, which the equivalence check compares with
    * - ``make eco-final``
      - The ECO database, DEF and netlist in ``build/eco/final``
-   * - ``make eco-gds eco-picture``
-     - Its GDS and picture
+   * - ``make eco-gds eco-picture eco-views``
+     - Its GDS, picture and hand-off views (``build/eco/views``)
+   * - ``make eco-bench``
+     - The sign-off command's bench, coverage and mutant checks on the patched sources, as CI runs them
    * - ``make eco-scan-check eco-xprop``
      - Scan shift through every chain, and known control outputs after reset, on the ECO netlist
    * - ``make eco-signoff-run``

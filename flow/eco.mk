@@ -101,6 +101,9 @@ $(ECO_FINAL_DIR)/$(TOP).png: $(ECO_FINAL_DEF) flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF_FILE=$(ECO_FINAL_DEF) IMAGE_FILE=$@ \
 		openroad -no_init -exit flow/picture.tcl
 
+# Hand-off views of the ECO, as for the closed chip
+$(eval $(call views_rules,eco-views,$(ECO_DIR)/views,$(ECO_FINAL_DIR)/$(TOP).odb,$(ECO_FINAL_DEF)))
+
 # Own checks of the ECO netlist: scan shift through the changed chains, known outputs after reset
 eco-scan-check: $(ECO_FINAL_DEF)
 	SCAN_SIM=$(SCAN_SIM) SCAN_WORK_DIR=$(ECO_FINAL_DIR)/scan_sim tests/scan/run.sh $(ECO_FINAL_DIR)/$(TOP).v \

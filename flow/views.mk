@@ -16,34 +16,35 @@ corner_libs_fast_1p32V_m40C := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40
 	$(IO_LIB_DIR)/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
 	$(PLATFORM_DIR)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib
 
-VIEWS_LAYOUT := $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP)_power.v \
-	$(VIEWS_DIR)/$(TOP)_func.sdc $(VIEWS_DIR)/$(TOP)_shift.sdc
-VIEWS_TIMING := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).lib $(VIEWS_DIR)/$(TOP)_$(corner).spef)
-
 # The timing models read the functional constraints without set_driving_cell,
 # since a port's driving cell would count into every arc of the model.
-MODEL_SDC := $(patsubst constraints/%,$(VIEWS_DIR)/model/%,$(SYNTH_SDC) $(FUNC_SDC))
+MODEL_SDC_DIR := $(VIEWS_DIR)/model
+MODEL_SDC := $(patsubst constraints/%,$(MODEL_SDC_DIR)/%,$(SYNTH_SDC) $(FUNC_SDC))
 
-.PHONY: views
-
-views: $(VIEWS_LAYOUT) $(VIEWS_TIMING)
-
-$(VIEWS_DIR)/inputs.sha256: $(FINAL_DEF) FORCE
-	$(call stamp,$(FINAL_DB) flow/settings.tcl flow/views.tcl $(SYNTH_SDC) $(FUNC_SDC) $(SHIFT_SDC),$(PLATFORM_DIR) $(PDK_ROOT) $(PNR_VERSION))
-
-# Abstract, netlists and the constraints of both modes
-$(VIEWS_LAYOUT) &: $(VIEWS_DIR)/inputs.sha256
-	$(call timed,views,$(VIEWS_DIR)/log.txt,PLATFORM_DIR=$(PLATFORM_DIR) INPUT_DB=$(FINAL_DB) \
-		LIBERTY="$(corner_libs_slow_1p08V_125C)" FUNC_SDC="$(SYNTH_SDC) $(FUNC_SDC)" SHIFT_SDC="$(SHIFT_SDC)" \
-		OUT_DIR=$(VIEWS_DIR) $(call pnr_run,flow/views.tcl))
-
-# Constraints of the timing models
-$(VIEWS_DIR)/model/%.sdc: constraints/%.sdc
+$(MODEL_SDC_DIR)/%.sdc: constraints/%.sdc
 	@mkdir -p $(@D)
 	grep -v '^ *set_driving_cell' $< > $@
 
+# Views of one layout: $(1) target, $(2) folder, $(3) database, $(4) its DEF
+define views_rules
+.PHONY: $(1)
+
+$(1): $(2)/$(TOP).lef $(foreach corner,$(VIEW_CORNERS),$(2)/$(TOP)_$(corner).lib)
+
+$(2)/inputs.sha256: $(4) FORCE
+	$$(call stamp,$(3) flow/settings.tcl flow/views.tcl $(SYNTH_SDC) $(FUNC_SDC) $(SHIFT_SDC),$(PLATFORM_DIR) $(PDK_ROOT) $(PNR_VERSION))
+
+# Abstract, netlists and the constraints of both modes
+$(2)/$(TOP).lef $(2)/$(TOP).v $(2)/$(TOP)_power.v $(2)/$(TOP)_func.sdc $(2)/$(TOP)_shift.sdc &: $(2)/inputs.sha256
+	$$(call timed,views,$(2)/log.txt,PLATFORM_DIR=$(PLATFORM_DIR) INPUT_DB=$(3) \
+		LIBERTY="$(corner_libs_slow_1p08V_125C)" FUNC_SDC="$(SYNTH_SDC) $(FUNC_SDC)" SHIFT_SDC="$(SHIFT_SDC)" \
+		OUT_DIR=$(2) $$(call pnr_run,flow/views.tcl))
+
 # Timing model and parasitics, one session a corner
-$(VIEWS_DIR)/$(TOP)_%.lib $(VIEWS_DIR)/$(TOP)_%.spef: $(VIEWS_DIR)/inputs.sha256 $(MODEL_SDC)
-	$(call timed,views $*,$(VIEWS_DIR)/$*_log.txt,PLATFORM_DIR=$(PLATFORM_DIR) INPUT_DB=$(FINAL_DB) \
-		LIBERTY="$(corner_libs_$*)" SDC="$(MODEL_SDC)" CORNER=$* OUT_DIR=$(VIEWS_DIR) \
-		$(call pnr_run,flow/views.tcl))
+$(2)/$(TOP)_%.lib $(2)/$(TOP)_%.spef: $(2)/inputs.sha256 $(MODEL_SDC)
+	$$(call timed,views $$*,$(2)/$$*_log.txt,PLATFORM_DIR=$(PLATFORM_DIR) INPUT_DB=$(3) \
+		LIBERTY="$$(corner_libs_$$*)" SDC="$(MODEL_SDC)" CORNER=$$* OUT_DIR=$(2) \
+		$$(call pnr_run,flow/views.tcl))
+endef
+
+$(eval $(call views_rules,views,$(VIEWS_DIR),$(FINAL_DB),$(FINAL_DEF)))
