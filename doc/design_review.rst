@@ -97,6 +97,53 @@ A second reading of the plan found the cases below.
      - The commit copies the whole shadow set into a pending set, which loads at the next sweep start. Later writes need another commit.
      - ``commit``: shadow writes after a commit.
 
+ECO cases
+---------
+
+The valid-sweep mask and the way the ECO builds it were read again in the same
+way, from the requirement and the plan (specification, "Valid-sweep mask";
+``eco/README.rst``; ``eco/mask_logic.sv``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 28 26
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - E1
+     - A new clock buffer hung on a gated branch of ``core_clk``: the compare register keeps the count of cell L1 - 1 after a length increase, so cell L1 is cancelled against a bank that never stored it.
+     - Medium
+     - The clock buffers join only the free-running tree of ``pass_c2``, found by tracing each net to its root through buffers.
+     - The equivalence check's clock item in the ECO's sign-off run, which compares each register's clock source and edge.
+   * - E2
+     - Reset buffers hung on the wrong reset tree: the soft reset clears ``CNT_MASKED``, or the valid lengths survive it.
+     - Medium
+     - Each reset buffer joins the tree that ``mask_logic.sv`` names for its flops (datapath reset of ``started``, core reset of ``count_flagged``).
+     - The equivalence check's reset item in the ECO's sign-off run, and the ``port`` run's soft resets.
+   * - E3
+     - Functional paths between new and frozen flops cross clock buffers of different depth, and only scan links were padded.
+     - Medium
+     - Every end under 0.02 ns of hold at either corner is padded. Setup, slew and capacitance rest on the sign-off run.
+     - Slack and electrical checks of the ECO's sign-off run.
+   * - E4
+     - The new ``snap_masked`` bits reach the ``spi_sck`` MISO register across domains, which the cells' own synthesis does not time.
+     - Low
+     - They match the existing static crossing ``snap_*`` to ``miso_bit``, and the chip's timing covers the ``spi_sck`` paths.
+     - Crossings and slack checks of the ECO's sign-off run.
+   * - E5
+     - Cells 0 to 7 and cells read with ``CTRL.ENABLE`` at 0 after a blank sweep pass through but are not counted.
+     - Low
+     - Kept. These cells pass whatever their window holds, so ``CNT_MASKED`` counts only the cells that the mask alone passes. The specification says so.
+     - ``mask`` run, with ``ENABLE`` at 0 after a blank sweep.
+   * - E6
+     - "Not below the valid length of every read bank" reads as "every bank lacks the cell".
+     - Low
+     - The specification and the interface say "any read bank".
+     - Wording.
+
 Minor findings
 --------------
 

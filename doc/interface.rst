@@ -162,7 +162,9 @@ Each output sample is one of the following.
 A cell passes through when any of these holds at the time its entry is read from
 the input FIFO: ``CTRL.ENABLE`` is 0, the cell is one of cells 0 to 7 of its sweep,
 the cell is beyond the programmed length, or one of the banks that hold its seven
-older sweeps is not valid.
+older sweeps is not valid. With the valid-sweep mask, the last condition becomes
+that one of those banks did not store the cell, and such cells are counted in
+``CNT_MASKED``.
 
 Register port
 -------------

@@ -506,13 +506,17 @@ which is the number of cells that the bank's sweep stored, 0 to 1,024.
 * Both ``rst_n`` and the soft reset set every valid length to 0.
 * At a sweep start, the bank of the ending sweep takes the number of cells that
   sweep stored, which is the smaller of its cell count and the ``LENGTH`` in
-  force for it. A blank sweep therefore stores 0 and a short sweep its count.
+  force for it. In the cycle of the sweep start, the count, the write bank and
+  the length still hold the ending sweep's values, since a new length loads at
+  the end of that cycle. A blank sweep therefore stores 0 and a short sweep its count.
   The first sweep start after a reset changes nothing, because no sweep ended.
-* Cell c passes through if c is not below the valid length of every one of its
-  N - 1 read banks, in addition to the rules of "Pass-through".
+* Cell c passes through if any of its N - 1 read banks has a valid length of c
+  or less, in addition to the rules of "Pass-through".
 * ``CNT_MASKED`` counts each cell that passes through for this reason alone,
   which is a cell of a sample entry with ``CTRL.ENABLE`` at 1, 8 <= c < length,
-  and a read bank that did not store cell c.
+  and a read bank that did not store cell c. Cells 0 to 7, cells beyond the
+  length and cells read with ``CTRL.ENABLE`` at 0 pass through whatever their
+  window holds, so the mask changes nothing for them and they are not counted.
 
 After a reset, the cells 8 to length - 1 of the first N - 1 sweeps pass through
 and are counted. After a length increase from L1 to L2, the cells L1 to L2 - 1
