@@ -78,7 +78,8 @@ $(ECO_TIMING_DIR)/inputs.sha256: $(ECO_ROUTE_DIR)/$(TOP).odb FORCE
 
 $(ECO_TIMING_DIR)/$(TOP).odb: $(ECO_TIMING_DIR)/inputs.sha256
 	$(call timed,eco timing,$(ECO_TIMING_DIR)/log.txt,$(layout_env) INPUT_DB=$(ECO_ROUTE_DIR)/$(TOP).odb \
-		INPUT_SPEF=$(ECO_ROUTE_DIR)/$(TOP).spef OUT_DIR=$(ECO_TIMING_DIR) $(call pnr_run,flow/eco_timing.tcl))
+		INPUT_SPEF=$(ECO_ROUTE_DIR)/$(TOP).spef ECO_CHANGES=$(ECO_CELLS_DIR)/changes.txt OUT_DIR=$(ECO_TIMING_DIR) \
+		$(call pnr_run,flow/eco_timing.tcl))
 
 # Fill cells, then the GDS and picture as for the closed chip
 eco-final: $(ECO_FINAL_DEF)

@@ -370,20 +370,18 @@ proc attach {iterm candidates_name} {
     return $best_distance
 }
 
-set clock_nets [candidate_nets $pass_register CLK 1 buf]
 set bank_reset_nets [candidate_nets [register_inst u_core.u_bank.started] RESET_B 64]
 set core_reset_nets [candidate_nets [register_inst u_core.u_regfile.count_flagged\[0\]] RESET_B 64]
 set enable_nets [candidate_nets $pass_register SCE 64]
-puts "eco: [dict size $clock_nets] clock, [dict size $bank_reset_nets] + [dict size $core_reset_nets] reset and\
-      [dict size $enable_nets] scan enable nets to join"
+puts "eco: [dict size $bank_reset_nets] + [dict size $core_reset_nets] reset and [dict size $enable_nets] scan enable nets to join"
+
 # Feed the clock, reset and scan enable pins of the new flops through buffers of their own
 # The nets of those trees are full, so each buffer takes one load of the nearest net
-# that has room and drives up to eight nearby flops. A clock buffer joins the net that
-# drives the leaf buffers, so its flops see the latency of their neighbours.
+# that has room and drives up to eight nearby flops.
 set buffer_master [[ord::get_db] findMaster sg13g2_buf_2]
 set buffer_count 0
 proc buffer_pins {pins candidates_name {master ""}} {
-    upvar 1 $candidates_name candidates
+    if {$candidates_name ne ""} { upvar 1 $candidates_name candidates }
     global block buffer_master buffer_count new_insts touched
     if {$master eq ""} { set master $buffer_master }
     set groups {}
@@ -419,28 +417,32 @@ proc buffer_pins {pins candidates_name {master ""}} {
         $buffer setPlacementStatus PLACED
         set ::spot([$buffer getName]) [center $buffer]
         [$buffer findITerm X] connect $net
-        attach [$buffer findITerm A] candidates
+        if {$candidates_name ne ""} { attach [$buffer findITerm A] candidates }
         lappend new_insts $buffer
         dict set touched [$net getName] $net
     }
     return $groups
 }
-set leaf_master ""
-set parent_nets {}
-dict for {name entry} $clock_nets {
-    set net [lindex $entry 0]
-    foreach iterm [$net getITerms] {
-        if {![$iterm isOutputSignal]} { continue }
-        set driver [$iterm getInst]
-        set leaf_master [$driver getMaster]
-        set parent [pin_net $driver A]
-        if {![dict exists $parent_nets [$parent getName]]} {
-            dict set parent_nets [$parent getName] [list $parent {*}[driver_point $parent] [input_loads $parent]]
-        }
-    }
+# Build the new clock branch beside that of cell_count, which feeds most of the new logic
+# Latency differs by over 1 ns across the leaves of the tree, so the new flops take
+# the same number of buffer stages from one net as the count: branch buffers on the
+# net above the count's parent, then leaf buffers of eight flops each.
+set anchor_leaf [pin_net [register_inst u_core.u_bank.cell_count\[0\]] CLK]
+set anchor_driver [lindex [lmap iterm [$anchor_leaf getITerms] {
+    if {[$iterm isOutputSignal]} { $iterm getInst } else { continue }
+}] 0]
+set parent_driver [lindex [lmap iterm [[pin_net $anchor_driver A] getITerms] {
+    if {[$iterm isOutputSignal]} { $iterm getInst } else { continue }
+}] 0]
+set branch_net [pin_net $parent_driver A]
+set branch_nets [dict create [$branch_net getName] [list $branch_net {*}[driver_point $branch_net] [input_loads $branch_net]]]
+puts "eco: clock branches on [$branch_net getName], leaves of [[$anchor_driver getMaster] getName]"
+set clock_groups [buffer_pins $special_pins(clk) "" [$anchor_driver getMaster]]
+set leaf_inputs {}
+foreach inst $new_insts {
+    if {[string match eco_mask_tree_* [$inst getName]]} { lappend leaf_inputs [$inst findITerm A] }
 }
-puts "eco: [dict size $parent_nets] nets drive the clock leaves, with [$leaf_master getName]"
-set clock_groups [buffer_pins $special_pins(clk) parent_nets $leaf_master]
+buffer_pins $leaf_inputs branch_nets [$parent_driver getMaster]
 buffer_pins $special_pins(bank_rst_n) bank_reset_nets
 buffer_pins $special_pins(core_rst_n) core_reset_nets
 
@@ -596,6 +598,7 @@ foreach inst [$block getInsts] {
     }
 }
 detailed_placement -max_displacement {500 100}
+improve_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement
 

@@ -24,18 +24,32 @@ set old_insts {}
 foreach inst [$block getInsts] { dict set old_insts [$inst getName] 1 }
 
 # Pad the hold paths that the change left short
-# These are scan links between new and frozen flops, whose clocks now arrive through
-# different buffers. A delay cell goes on each such scan input; any other end that
-# misses goes to the repair, which pads only the ends that miss.
+# These are mostly scan links between new and frozen flops, whose clocks arrive
+# through different buffers. Every end under the margin whose path starts or ends
+# at a new cell is padded: a delay cell goes on a scan input, and the repair takes
+# any other end. Frozen paths keep the hold that the closed chip signed off.
+set added {}
+set changes [open $::env(ECO_CHANGES)]
+foreach line [split [read $changes] \n] {
+    if {[lindex $line 0] eq "added"} { dict set added [string map {\\ {}} [lindex $line 1]] 1 }
+}
+close $changes
+proc is_added {pin} {
+    return [dict exists $::added [file dirname [string map {\\ {}} [get_full_name $pin]]]]
+}
+
 global_route -start_incremental
-set hold_margin 0.02
+set hold_margin 0.05
 set delay_count 0
 for {set round 0} {$round < 3} {incr round} {
     set ends {}
     foreach corner $corners {
         foreach path [find_timing_paths -path_delay min -corner $corner -slack_max $hold_margin \
                 -group_path_count 1000 -endpoint_path_count 1] {
-            dict set ends [get_full_name [get_property $path endpoint]] 1
+            set end [get_property $path endpoint]
+            if {[get_property $path slack] < 0 || [is_added $end] || [is_added [get_property $path startpoint]]} {
+                dict set ends [get_full_name $end] 1
+            }
         }
     }
     if {[dict size $ends] == 0} { break }
@@ -49,7 +63,7 @@ for {set round 0} {$round < 3} {incr round} {
             -buffer_name eco_hold_$delay_count -net_name eco_hold_net_$delay_count
         incr delay_count
     }
-    puts "eco: round $round, [dict size $ends] ends under $hold_margin ns of hold, $others of them not scan inputs"
+    puts "eco: round $round, [dict size $ends] ends of the change under $hold_margin ns of hold, $others of them not scan inputs"
     if {$others > 0} { repair_timing -hold -hold_margin $hold_margin -hold_missed_only -verbose }
 }
 puts "eco: $delay_count delay cells on scan inputs"
