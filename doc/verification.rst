@@ -12,7 +12,9 @@ Testbench runs
 --------------
 
 The sign-off command runs each entry of ``design.json`` in Verilator. Every run
-ends with ``BENCH PASS`` or fails.
+ends with ``BENCH PASS`` or fails. A file-driven run reads its case from
+``tests/cases/``. The ECO's testbench also takes ``+cases=DIR``, so that the
+patched copy of the sources runs against its own cases.
 
 .. list-table::
    :header-rows: 1
@@ -25,13 +27,13 @@ ends with ``BENCH PASS`` or fails.
    * - ``throughput``
      - ``smp_clk`` at twice the core period, gapless across sweep starts, no sample lost; prints ``FIGURE cycles_per_cell``
    * - ``interference``
-     - Steady echoes, noise and single-sweep hits, with eight clean sweeps after each hit (review finding 2)
+     - Steady echoes, noise and single-sweep hits, with eight clean sweeps after each hit (review finding 2). In the ECO's bench, after an ``rst_n`` pulse, also the scene of ``newecho``
    * - ``newecho``
-     - Echoes that appear after the history is built and must return within two sweeps (case R1)
+     - Echoes that appear after the history is built and must return within two sweeps (case R1). Closed chip only
    * - ``commit``
      - Length decrease and increase, taper, threshold and gain sets, writes after a commit, commits in mid-sweep with flagged cells in flight (case R5)
    * - ``blank_short``
-     - Blank and short sweeps, cells beyond the length, drops before the first sweep start, a short sweep into a never-written bank after reset (finding 7, case R4)
+     - Blank and short sweeps, cells beyond the length, drops before the first sweep start, a short sweep into a never-written bank after reset, whose cells beyond its own count stay masked for N - 1 sweeps (finding 7, case R4)
    * - ``rst_traffic``
      - ``rst_n`` in mid-sweep, then reconfiguration and traffic (finding 1)
    * - ``soft_traffic``
@@ -40,10 +42,20 @@ ends with ``BENCH PASS`` or fails.
      - Every register, reset values, read-back, clamping, flag and counter clears
    * - ``random_cfg``
      - Random taper, threshold, gain, data and hits, and hits placed on each lane's taper rounding steps
+   * - ``mask``
+     - The valid-sweep mask and ``CNT_MASKED`` (case R3), listed under Valid-sweep mask below. ECO only
    * - ``port``
-     - SPI frames with the earliest ``spi_cs_n`` rise and at the 50 ns gap, MISO timing, aborted frames, ``irq``, counter saturation, output zeroing, the forwarded clock (finding 3)
+     - SPI frames with the earliest ``spi_cs_n`` rise and at the 50 ns gap, MISO timing, aborted frames, ``irq``, counter saturation, output zeroing, the forwarded clock (finding 3), ``CNT_MASKED`` after soft resets, from the snapshot and across a core reset
    * - ``resets``
      - Each reset alone in mid-traffic with an access in the first cycle after it, a write while the core is held in reset (finding 4), ``rst_n`` with ``smp_clk`` stopped
+
+The closed chip's bench has the twelve runs of ``design.json``. The ECO's bench
+is the same testbench with ``eco/valid_sweep_mask_tests.patch`` applied, and its
+design description is ``build/eco/design.json``. The sign-off command takes
+twelve runs at most, so the ECO's ``newecho`` scene is the second part of
+``interference``, with its seed and property checks unchanged, and ``mask`` takes
+its place. The ``blank_short`` and ``port`` entries above describe the ECO's
+cases, and the closed chip's cases are the same without the mask.
 
 Own checks
 ----------
@@ -73,7 +85,7 @@ Own checks
    * - ``make board-timing``
      - At each corner, in a timer session of its own, the signed-off netlist and parasitics meet the input window, the FPGA's setup and hold on every output into 10 pF and the MISO delay; writes the board timing page
    * - ``python3 model/test_model.py``
-     - The model's arithmetic against floating point
+     - The model's arithmetic against floating point, and the valid-sweep mask on short streams for 6, 7 and 8 sweeps
 
 Each was seen to fail on a deliberately broken input: a wrong expected latency,
 an output register without its reset,
@@ -103,6 +115,19 @@ at the pins catches them. In run 09 (commit 5d5fa3c), 29 of 30 and 18 of 20
 were caught, and the three survivors were the soft-reset hold, the gain copy
 enable and the write bank's read enable below.
 
+On the RTL with the valid-sweep mask, 29 of 30 and 18 of 20 were caught, with
+99.3% of lines and 98.8% of branches covered. The survivors are the same three,
+and this time the rounding constant was proved equivalent. The first draw on this RTL left
+``snap_masked`` without its reset, and the review draw with ``--seed 3`` left
+the snapshot enable of ``snap_masked``. The ``port`` run catches both since it
+reads ``CNT_MASKED`` in a frame during which the core leaves reset, and in a
+frame that starts just before a masked sweep. The review draws with ``--seed 2``
+and ``--seed 3`` leave no other survivor in the logic of the mask. The draw with
+``--seed 3`` catches only 23 of 30 over all modules, however. Its survivors lie in
+logic that the ECO does not touch (the FIFO reset hand-shakes, the output
+overflow flag, the Gray count of drops, the test-mode reset bypass and a
+saturation constant of the FFT), and they have no better test yet.
+
 .. list-table::
    :header-rows: 1
    :widths: 35 65
@@ -120,17 +145,73 @@ enable and the write bank's read enable below.
    * - Read enable of the bank being written
      - Write-through keeps the data right, and no lane selects the write bank's read register before cell 0 of the next sweep reloads it.
 
-Planned for the valid-sweep mask
---------------------------------
+Valid-sweep mask
+----------------
 
-The ECO's testbench run will hold these cases, with the model's
-``CNT_MASKED``:
+The ``mask`` run holds the rule of the specification's section Valid-sweep mask
+at the pins, for the chip's eight sweeps. Its case uses sweeps of 64 cells
+unless the table says otherwise. In each part, the last sweep that masks a
+cell range carries hits of about 12,000 in that range, which must leave
+unchanged, and the next sweep carries hits of about 24,000 in the same cells,
+which must be cancelled. A mask that ends one sweep early or late therefore
+changes the output as well as the count. The generator checks the set of masked
+cells of every sweep in the table, and the testbench compares every output entry
+and every ``CNT_MASKED`` read with the model.
 
-* A length write and commit during sweep n, a longer length loaded at the next
-  sweep start: every bank bit clears at that start, sweep n does not set its
-  bit afterwards, and cells beyond the old length pass through and are counted
-  for the next N - 1 sweeps.
-* A commit eight or more sweeps after the length write: the bits clear at the
-  loading start all the same.
-* A blank sweep: its bank stays not valid, and the cells of the next N - 1
-  sweeps pass through and are counted.
+.. list-table::
+   :header-rows: 1
+   :widths: 44 34 22
+
+   * - Part
+     - Cells that pass and are counted
+     - ``CNT_MASKED`` read
+   * - First sweeps after the opening commit, 40 cells, with four cells beyond the length in the second sweep
+     - 8 to 39 of sweeps 1 to 7
+     - 224
+   * - Length increase from 40 to 64, loaded at the start that ends a sweep of 64 cells, of which only 40 are stored (case R3)
+     - 40 to 63 for 7 sweeps. Cell 39 is cancelled in the first of them.
+     - 392
+   * - Length decrease from 64 to 48, with 64 written to ``LENGTH`` right after its commit
+     - None for 9 sweeps. Hits in cells 30 and 47 of the first are cancelled.
+     -
+   * - Commit of the length 64 nine sweeps after its write
+     - 48 to 63 for 7 sweeps
+     -
+   * - Blank sweep
+     - 8 to 63 for 7 sweeps
+     -
+   * - Blank sweep with ``CTRL.ENABLE`` at 0 for the first three sweeps after it
+     - None while ``ENABLE`` is 0, then 8 to 63 for the remaining 4 sweeps
+     - 1,120
+   * - Short sweep of 20 cells
+     - 20 to 63 for 7 sweeps. Cell 19 is cancelled in the first of them.
+     - 1,428
+   * - ``CMD.CNT_CLEAR``, then a soft reset
+     - 8 to 63 for 7 sweeps
+     - 0 after the clear, then 392
+   * - 65 sweeps of 1,024 cells, each after a blank sweep (66,040 cells)
+     - 8 to 1,023 of each
+     - 0xFFFF
+
+The rule also changes the expected data of other runs, since every case reads
+``CNT_MASKED`` at its end with the other counters:
+
+* In ``commit``, cells 32 to 63 pass for seven sweeps after the increase from 32
+  to 64. Before the ECO these cells read unknown bank contents, and their
+  outputs and ``CNT_FLAGGED`` were not compared.
+* In ``blank_short``, the short sweep of 20 cells after the reset keeps cells 20
+  to 31 masked in sweeps 8 to 10, while cells 8 to 19 are processed from sweep 8.
+* In ``port``, ``CNT_MASKED`` reads 0 while ``ENABLE`` is 0, then 1,232 (cells
+  8 to 95 of seven sweeps after each of two soft resets). It stays at 1,232
+  over twelve more sweeps with a full history. After a third soft reset, a read
+  whose frame starts just before a masked sweep must return 1,232 from the
+  snapshot, and 1,320 after the sweep. After an ``rst_n`` pulse with
+  ``core_clk`` stopped, a read whose frame starts before the clock returns must
+  give 0, because the core never saw that frame's ``spi_cs_n`` fall.
+
+With the mask, a cell that is processed reads only bank cells that were stored
+after the last reset, so no case has a don't-care output any more and
+``CNT_FLAGGED`` is compared everywhere. ``make_cases.py`` also writes every case
+for 6 and 7 sweeps (``_n6``, ``_n7``) and checks their masked cells with the
+model. The testbench can't override ``SWEEPS``, so these cases are not
+simulated.
