@@ -17,7 +17,7 @@ ECO_FINAL_GDS := $(ECO_FINAL_DIR)/$(TOP).gds
 ECO_SIGNOFF_OUT ?= build/signoff/$(TOP)_eco
 ECO_SOURCES := $(shell find rtl tb model tests -type f -not -path '*/__pycache__/*' 2>/dev/null | sort)
 
-.PHONY: eco-src eco-bench eco-synth eco-cells eco-route eco-timing eco-final eco-gds eco-picture \
+.PHONY: eco-src eco-bench eco-synth eco-cells eco-route eco-timing eco-final eco-gds eco-picture eco-cells-picture \
 	eco-scan-check eco-xprop eco-signoff-run
 
 # Patched copy of the sources, with the cases that its model generates
@@ -101,6 +101,14 @@ eco-picture: $(ECO_FINAL_DIR)/$(TOP).png
 $(ECO_FINAL_DIR)/$(TOP).png: $(ECO_FINAL_DEF) flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF_FILE=$(ECO_FINAL_DEF) IMAGE_FILE=$@ \
 		openroad -no_init -exit flow/picture.tcl
+
+# The new cells highlighted where they lie, and a small copy for the documents
+$(ECO_FINAL_DIR)/$(TOP)_cells.png: $(ECO_FINAL_DEF) flow/eco_picture.tcl
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF_FILE=$(ECO_FINAL_DEF) IMAGE_FILE=$@ \
+		openroad -no_init -gui -exit flow/eco_picture.tcl
+
+eco-cells-picture: $(ECO_FINAL_DIR)/$(TOP)_cells.png
+	convert $< -resize 600x600 -colors 64 doc/eco_cells.png
 
 # Hand-off views of the ECO, as for the closed chip
 $(eval $(call views_rules,eco-views,$(ECO_DIR)/views,$(ECO_FINAL_DIR)/$(TOP).odb,$(ECO_FINAL_DEF)))
