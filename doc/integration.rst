@@ -99,9 +99,11 @@ interface error. ``rst_n`` returns the whole chip to its reset state.
 Hand-off views
 --------------
 
-``make gds`` writes the merged GDS with seal ring and fill to
-``build/flow/final``. ``make views`` writes the other views of the final layout
-to ``build/flow/views``:
+The chip that ships is the ECO's layout, which adds the valid-sweep mask to the
+closed one (``eco/README.rst``). Its pins, outline and pad order are those of the
+closed chip. ``make eco-gds eco-views`` writes its GDS to ``build/eco/final`` and
+its other views to ``build/eco/views``. ``make gds views`` writes the same views of
+the closed chip to ``build/flow/final`` and ``build/flow/views``:
 
 .. list-table::
    :header-rows: 1

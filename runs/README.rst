@@ -101,3 +101,21 @@ extraction.
      - 11 tracks over the adjusted capacity, none short
      - 0
      - 986,927
+   * - `10 <run10_eco_first.rst>`_
+     - f827c83 and later
+     - first ECO layouts, FAIL, then the clock branch
+     - -0.240, -0.146, then +0.862
+     - -0.269 in the first
+     - +0.033 (fast), then +0.012
+     - none short
+     - 0
+     - 999,300 in the first
+   * - `11 <run11_eco_signoff.rst>`_
+     - 8b6c711
+     - ECO, SIGNOFF PASS
+     - +0.862 (shift, slow)
+     - 0.000
+     - +0.012 (fast)
+     - none short
+     - 0
+     - 1,000,100
