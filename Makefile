@@ -232,7 +232,7 @@ $(BOARD_DIR)/%.csv: $(SIGNOFF_OUT)/layout/final.v $(SIGNOFF_OUT)/parasitics/%.sp
 # runs/make_signoff.csv. The board sheet in doc/ comes from the ECO, which is the chip
 # that ships.
 OWN_CHECKS := latency check-floorplan check-placed check-output-paths scan-check-final xprop xprop-final em
-ECO_OWN_CHECKS := eco-scan-check eco-xprop
+ECO_OWN_CHECKS := eco-latency eco-scan-check eco-xprop
 
 signoff:
 	@mkdir -p build; log=build/make_signoff.log; : > $$log; start=$$(date +%s); failed=""; \

@@ -85,7 +85,11 @@ Own checks
    * - ``make board-timing``
      - At each corner, in a timer session of its own, the signed-off netlist and parasitics meet the input window, the FPGA's setup and hold on every output into 10 pF and the MISO delay; writes the board timing page
    * - ``python3 model/test_model.py``
-     - The model's arithmetic against floating point, and the valid-sweep mask on short streams for 6, 7 and 8 sweeps
+     - The model's arithmetic against floating point, and in the ECO's copy the valid-sweep mask on short streams for 6, 7 and 8 sweeps
+   * - ``make eco-bench``
+     - The sign-off command's design, bench, coverage and mutants checks on the ECO's patched sources (in CI)
+   * - ``make eco-latency``, ``make eco-scan-check``, ``make eco-xprop``
+     - The latency check on the patched RTL, the scan shift through the ECO's chain map on its final netlist, and the four-state check on both
 
 Each was seen to fail on a deliberately broken input: a wrong expected latency,
 an output register without its reset,

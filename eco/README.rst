@@ -90,8 +90,8 @@ Targets
      - Its GDS, picture and hand-off views (``build/eco/views``)
    * - ``make eco-bench``
      - The sign-off command's bench, coverage and mutant checks on the patched sources, as CI runs them
-   * - ``make eco-scan-check eco-xprop``
-     - Scan shift through every chain, and known control outputs after reset, on the ECO netlist
+   * - ``make eco-latency eco-scan-check eco-xprop``
+     - The latency check on the patched RTL, scan shift through every chain of the ECO netlist, and known control outputs after reset on both
    * - ``make eco-signoff-run``
      - The sign-off command on the ECO alone
 

@@ -18,7 +18,7 @@ ECO_SIGNOFF_OUT ?= build/signoff/$(TOP)_eco
 ECO_SOURCES := $(shell find rtl tb model tests -type f -not -path '*/__pycache__/*' 2>/dev/null | sort)
 
 .PHONY: eco-src eco-bench eco-synth eco-cells eco-route eco-timing eco-final eco-gds eco-picture eco-cells-picture \
-	eco-scan-check eco-xprop eco-signoff-run
+	eco-latency eco-scan-check eco-xprop eco-signoff-run
 
 # Patched copy of the sources, with the cases that its model generates
 eco-src: $(ECO_DESIGN)
@@ -113,12 +113,17 @@ eco-cells-picture: $(ECO_FINAL_DIR)/$(TOP)_cells.png
 # Hand-off views of the ECO, as for the closed chip
 $(eval $(call views_rules,eco-views,$(ECO_DIR)/views,$(ECO_FINAL_DIR)/$(TOP).odb,$(ECO_FINAL_DEF)))
 
-# Own checks of the ECO netlist: scan shift through the changed chains, known outputs after reset
+# Own checks of the ECO: fixed latency on the patched RTL, scan shift through the changed
+# chains and known outputs after reset on its netlist
 eco-scan-check: $(ECO_FINAL_DEF)
 	SCAN_SIM=$(SCAN_SIM) SCAN_WORK_DIR=$(ECO_FINAL_DIR)/scan_sim tests/scan/run.sh $(ECO_FINAL_DIR)/$(TOP).v \
 		$(ECO_CELLS_DIR)/scan_chains.txt
 
+eco-latency: $(ECO_DESIGN)
+	SIM_RUN=$(CURDIR)/tools/sim_run.sh $(ECO_SRC)/tests/latency/run.sh
+
 eco-xprop: $(ECO_FINAL_DEF)
+	SIM_RUN=$(CURDIR)/tools/sim_run.sh $(ECO_SRC)/tests/xprop/run.sh
 	XPROP_WORK_DIR=$(ECO_FINAL_DIR)/xprop tests/xprop/run.sh $(ECO_FINAL_DIR)/$(TOP).v
 
 # Sign-off of the ECO, the layout and both netlists first

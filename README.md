@@ -12,58 +12,67 @@ port sets the taper, the threshold scale and the sweep length.
 ![Routed chip](doc/routed.png)
 
 The routed chip: four columns of turned SRAMs, the datapath between them, the
-output FIFO below the northeast keep-out (dark), and the 95-pad ring.
+output FIFO below the northeast keep-out (dark), and the 95-pad ring. The ECO's
+cells, highlighted in `doc/eco_cells.png`, lie in a column beside the bank
+controller's SRAMs and do not change the picture at this scale.
 
 ## Targets and results
 
-Unless a row says otherwise, the figures come from run 09 in `runs/`: `make
-signoff` on a clean clone of commit 5d5fa3c, which rebuilt the chip from the RTL
-to the GDS and ran `signoff run signoff/puccoon_dic.toml` at the slow, typical
-and fast corners in both modes, with parasitics extracted from the layout, and
-then the own checks. The sign-off command gave SIGNOFF PASS, and every own check
-passed.
+The chip that ships is the closed layout with the valid-sweep mask added as an
+ECO (`eco/README.rst`). The closed chip's figures come from run 09 in `runs/`:
+`make signoff` on a clean clone of commit 5d5fa3c, which rebuilt the chip from
+the RTL to the GDS, ran `signoff run signoff/puccoon_dic.toml` at the slow,
+typical and fast corners in both modes, with parasitics extracted from the
+layout, and then the own checks. The ECO's figures come from run 11:
+`make eco-signoff-run` with the scripts of commit 8b6c711, which rebuilt the
+ECO on that closed database and ran `signoff run signoff/puccoon_dic_eco.toml`,
+followed by its scan, four-state and electromigration checks. Both runs gave
+SIGNOFF PASS, and every own check passed.
 
-| Target | Limit | Measured | Run |
+| Target | Limit | Closed chip, run 09 | With the ECO, run 11 |
 |---|---|---|---|
-| Core clock, setup | 115 MHz (8.695 ns), slow corner, 5% OCV, 250 ps uncertainty | +1.003 ns in `func`, +0.864 ns in `shift` | run 09 |
-| Hold | slow and fast corners, 50 ps uncertainty | +0.046 ns (fast), +0.220 ns (slow) | run 09 |
-| Input bus | valid 2.5 ns before to 1.5 ns after `smp_clk` | the chip needs 0.94 ns of setup and 0.83 ns of hold (slow) | run 09, board timing |
-| Output bus to `smp_clk_out` | 3.0 ns setup, 1.0 ns hold at the FPGA, 10 pF | 8.66 ns setup, 9.18 ns hold (slow, worst pins) | run 09, board timing |
-| MISO | valid 20 ns after the falling edge | 15.89 ns (from `spi_cs_n`), 8.38 ns (from the register), slow | run 09, board timing |
-| Throughput | at most 2.0 core cycles per cell | 2.0 (`FIGURE cycles_per_cell`) | run 09 |
-| Latency | at most 24 cycles, fixed | exactly 24 for every entry | run 09, latency check |
-| Cells | about 32,000, ceiling 64,000 | 41,829 synthesized (40,674 logic cells), 50,989 placed after the clock trees and repair | run 09 |
-| SRAMs, pads | eight 512x64, 95 pads | 8 (`SWEEPS` = 8), 95 in the specified order | run 09, floorplan check |
-| Utilization | at most 53% | 50.2% | run 09 |
-| Outline | square, pad ring, seal ring | core 2,086.56 um, die 2,767 um, set by utilization | run 09 |
-| Keep-out | S/5 at the northeast core corner | no cells, no signal wires | run 09, floorplan check |
-| Signal layers | Metal2 to Metal5 | met, ports on Metal5 of their bond pads | run 09 |
-| Static drop | at most 3% per rail | 0.84% (VDD), 0.56% (VSS) | run 09 |
-| Electromigration | the technology LEF's DC limits | worst 0.35 of the limit (a VDD Metal1 rail), vias 0.14 | run 09, EM check |
-| DRC, LVS, antennas, routing | clean | clean | run 09 |
-| Power | reported | 126.5 mW on the 50 MHz workload | run 09 |
-| Testbench, coverage, mutants | pass, 90%, 26 of 30 and 14 of 20 | 12 of 12 runs; 99.3% lines, 98.8% branches; 29 of 30, 18 of 20 | run 09 |
-| Equivalence, RTL match, crossings, gate simulation | pass | pass | run 09 |
-| Scan | full scan, chains by domain | 34 chains, 9,226 flops, every chain shifts in the final netlist | run 09, scan check |
+| Core clock, setup | 115 MHz (8.695 ns), slow corner, 5% OCV, 250 ps uncertainty | +1.003 ns in `func`, +0.864 ns in `shift` | +0.948 ns in `func`, +0.862 ns in `shift` |
+| Hold | slow and fast corners, 50 ps uncertainty | +0.046 ns (fast), +0.220 ns (slow) | +0.012 ns (fast), +0.023 ns (slow) |
+| Input bus | valid 2.5 ns before to 1.5 ns after `smp_clk` | the chip needs 0.94 ns of setup and 0.83 ns of hold (slow) | see `doc/board_timing.rst` |
+| Output bus to `smp_clk_out` | 3.0 ns setup, 1.0 ns hold at the FPGA, 10 pF | 8.66 ns setup, 9.18 ns hold (slow, worst pins) | see `doc/board_timing.rst` |
+| MISO | valid 20 ns after the falling edge | 15.89 ns (from `spi_cs_n`), 8.38 ns (from the register), slow | see `doc/board_timing.rst` |
+| Throughput | at most 2.0 core cycles per cell | 2.0 (`FIGURE cycles_per_cell`) | 2.0 |
+| Latency | at most 24 cycles, fixed | exactly 24 for every entry | exactly 24 on the patched RTL (`make eco-latency`) |
+| Cells | about 32,000, ceiling 64,000 | 41,829 synthesized, 50,989 placed | 42,332 synthesized, 51,698 placed |
+| ECO size | under 3% of the instances | n/a | 745 added, 36 removed, none resized or moved (1.51%) |
+| ECO outline | die, pads, macros and keep-out unchanged | n/a | every cell of the closed chip in place, pins and outline unchanged (frozen check) |
+| SRAMs, pads | eight 512x64, 95 pads | 8 (`SWEEPS` = 8), 95 in the specified order | unchanged |
+| Utilization | at most 53% | 50.2% | 50.6% |
+| Outline | square, pad ring, seal ring | core 2,086.56 um, die 2,767 um, set by utilization | unchanged |
+| Keep-out | S/5 at the northeast core corner | no cells, no signal wires | unchanged |
+| Signal layers | Metal2 to Metal5 | met, ports on Metal5 of their bond pads | met |
+| Static drop | at most 3% per rail | 0.84% (VDD), 0.56% (VSS) | 0.88% (worst rail) |
+| Electromigration | the technology LEF's DC limits | worst 0.35 of the limit (a VDD Metal1 rail), vias 0.14 | worst 0.355 (a VDD Metal1 rail) |
+| DRC, LVS, antennas, routing | clean | clean | clean |
+| Power | reported | 126.5 mW on the 50 MHz workload | 127.5 mW |
+| Testbench, coverage, mutants | pass, 90%, 26 of 30 and 14 of 20 | 12 of 12 runs; 99.3% lines, 98.8% branches; 29 of 30, 18 of 20 | 12 of 12 runs with `mask`; 29 of 30, 18 of 20 |
+| Equivalence, RTL match, crossings, gate simulation | pass | pass | pass |
+| Scan | full scan, chains by domain | 34 chains, 9,226 flops, every chain shifts | 34 chains, 9,347 flops, every chain shifts |
 
 ## Status
 
-The chip is signed off at commit 5d5fa3c: run 09 gave SIGNOFF PASS and every
-own check passed. The pinout and the timing at the pins are in
-`doc/board_timing.rst`, which `make board-timing` generates from the sign-off
-run.
+Both the closed chip (commit 5d5fa3c, run 09) and the ECO (commit 8b6c711, run
+11) are signed off: each run gave SIGNOFF PASS and every own check passed. The
+pinout and the timing at the pins are in `doc/board_timing.rst`, which `make
+board-timing` generates from a sign-off run.
 
-The RTL is frozen at commit a225967 (tag `rtl-freeze`). Since then an RTL change
-needs a reason from a report, a review finding or a failing test. The frozen
-outline is a die of 2,767 um and a core of 2,086.56 um, at 50.2% utilization;
-the utilization rule sets the core side (see the specification, Outline). The
-sign-off configuration holds the outline as goals.
+The RTL is frozen at commit a225967 (tag `rtl-freeze`). The valid-sweep mask
+changes it only through the patches in `eco/`, which make applies to a copy, so
+the closed chip still rebuilds from `rtl/`. The frozen outline is a die of 2,767
+um and a core of 2,086.56 um, at 50.2% utilization; the utilization rule sets
+the core side (see the specification, Outline). Both sign-off configurations hold
+the outline as goals.
 
-Not covered by that run: the kit's extra DRC rules (`decks.extra_rules =
+Not covered by these runs: the kit's extra DRC rules (`decks.extra_rules =
 false`), the 1,182 Pad.fR markers where each bond pad meets its I/O cell, which
 the command does not count, the antennas of the pads' inputs, which have no
 antenna data in their LEF, and the IOVDD and IOVSS rails in the drop analysis.
-The valid-sweep mask is not built yet.
+The ECO thins the hold margin at the fast corner to 12 ps (run 11).
 
 The design is flat, so flat timing across a hierarchy does not apply. The
 tools that synthesize, place and route, simulate and check equivalence are
@@ -82,7 +91,8 @@ described, with their versions, in `tools/README.rst`. The sign-off command
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | Floorplan, scan, power grid, placement and later layout stages |
 | `scripts/` | The project's own checks of the layout |
-| `signoff/` | Sign-off configuration, locked limits and the pending list |
+| `eco/` | The valid-sweep mask ECO: RTL and test patches, the cells it adds, and how make applies them |
+| `signoff/` | Sign-off configurations of the closed chip and of the ECO, and the locked limits |
 | `tools/` | Everything specific to the synthesis, layout, simulation and equivalence tools, with their versions |
 | `runs/` | Table and records of the runs that decided something |
 
@@ -90,7 +100,7 @@ described, with their versions, in `tools/README.rst`. The sign-off command
 
 The test command is `make ci`, which `.ci/run` calls on a clean checkout. It runs
 the sign-off command's lock, design, bench, coverage and mutants checks, the
-latency check, synthesis and the layout
+same checks on the ECO's patched sources, the latency check, synthesis and the layout
 through placement, the equivalence check of the placed netlist, the early
 sign-off run on the placed DEF, the floorplan, placed-design, output path,
 scan and four-state checks.
@@ -114,8 +124,12 @@ scan and four-state checks.
 | `make em` | Electromigration of every supply segment and via, from a sign-off run's currents |
 | `make board-timing` | Regenerates `doc/board_timing.rst` from a sign-off run |
 | `make readme-picture` | Redraws `doc/routed.png` from the routed DEF |
+| `make eco-src`, `make eco-bench` | The ECO's patched sources and their bench, coverage and mutants checks |
+| `make eco-final eco-gds eco-views` | The ECO on the closed database, its GDS and hand-off views |
+| `make eco-signoff-run` | The sign-off command on the ECO |
+| `make eco-latency`, `make eco-scan-check`, `make eco-xprop` | The latency check on the patched RTL, the scan check on the ECO's netlist, and the four-state check on both |
 | `make ci` | The checks up to placement, as CI runs them |
-| `make signoff` | Everything from the RTL to the GDS, the sign-off command and the own checks; adds its time and result to `runs/make_signoff.csv` |
+| `make signoff` | Everything from the RTL to the GDS, the sign-off command and the own checks, for the closed chip and then the ECO; adds its time and results to `runs/make_signoff.csv` |
 
 The project needs the `signoff` command, OpenROAD, Yosys, Verilator, KLayout and
 the IHP SG13G2 PDK in `$PDK_ROOT`, and the tools listed in `tools/README.rst`.
