@@ -69,16 +69,19 @@ for {set round 0} {$round < 3} {incr round} {
 puts "eco: $delay_count delay cells on scan inputs"
 
 # Legalize the new buffers while every other cell stays locked
-set locked {}
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $old_insts [$inst getName]]} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
+proc place_new_cells {args} {
+    set locked {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $::old_insts [$inst getName]]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
     }
+    detailed_placement {*}$args
+    foreach inst $locked { $inst setPlacementStatus PLACED }
+    check_placement
 }
-detailed_placement -max_displacement {100 20}
-foreach inst $locked { $inst setPlacementStatus PLACED }
-check_placement
+place_new_cells -max_displacement {100 20}
 
 # Route the nets whose pins changed
 set after [net_pins]
@@ -98,16 +101,7 @@ set antennas [check_antennas -report_file $out_dir/antenna.rpt]
 puts "eco: $antennas antenna violations"
 if {$antennas > 0} {
     repair_antennas sg13g2_antennanp
-    set locked {}
-    foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $old_insts [$inst getName]]} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
-        }
-    }
-    detailed_placement
-    foreach inst $locked { $inst setPlacementStatus PLACED }
-    check_placement
+    place_new_cells
     detailed_route -output_drc $out_dir/drc.rpt -droute_end_iter 64 -verbose 1
     set antennas [check_antennas -report_file $out_dir/antenna.rpt]
     puts "eco: $antennas antenna violations left"
