@@ -696,3 +696,16 @@ index 915f4dc..80e3299 100644
      if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
      verbose = $test$plusargs("verbose");
      if ($value$plusargs("period_ns=%s", text)) core_period_ns = text.atoreal();
+diff --git a/tests/cases/README.rst b/tests/cases/README.rst
+index 32f601c..afd3c3e 100644
+--- a/tests/cases/README.rst
++++ b/tests/cases/README.rst
+@@ -146,5 +146,6 @@ oldest-bank pointer does not place older contents in the new rotation. A cell
+ that is not passed through, and whose window or whose eight preceding cells
+ read an unknown sample, has a don't-care output. From then on, ``CNT_FLAGGED``
+ is not compared until ``CNT_CLEAR`` or ``rst_n`` clears it, nor ``STATUS`` bit 4
+-until ``STATUS_CLEAR`` clears it. In these cases this happens only after a
+-length increase, for the cells beyond the old length.
++until ``STATUS_CLEAR`` clears it. With the valid-sweep mask, a cell that is
++processed reads only bank cells stored after the last reset, so no case has a
++don't-care output.
