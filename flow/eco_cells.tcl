@@ -70,6 +70,7 @@ foreach {port width register_name} {
         lappend tap_table "$port\[$bit\]" "$register_name\[$bit\]"
     }
 }
+
 # Note the registers that synthesis stored inverted, for want of a set flop
 set record [open $::env(REGISTERS)]
 foreach line [split [read $record] \n] {
