@@ -119,3 +119,12 @@ extraction.
      - none short
      - 0
      - 1,000,100
+   * - `12 <run12_make_signoff.rst>`_
+     - 2bdc1c5
+     - ``make signoff`` of both, SIGNOFF PASS twice
+     - +0.864 closed, +0.862 ECO (shift, slow)
+     - 0.000
+     - +0.046 closed, +0.012 ECO (fast)
+     - none short
+     - 0
+     - 986,927 closed, 1,000,100 ECO
