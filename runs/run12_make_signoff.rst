@@ -1,5 +1,5 @@
 Run 12: make signoff of the closed chip and the ECO from a clean clone
-=====================================================================
+======================================================================
 
 ``make signoff THREADS=8`` on a fresh clone of commit 2bdc1c5 rebuilt the closed
 chip from the RTL to the GDS and its views, ran ``signoff run
