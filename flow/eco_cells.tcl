@@ -41,6 +41,17 @@ proc center {inst} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+proc mean_center {iterms} {
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $iterms {
+        lassign [center [$iterm getInst]] x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    return [list [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]]
+}
+
 # Map the ports of the new cells onto the closed design
 # Every input is a register output, apart from the data of the MISO register, whose
 # frozen logic reads 0 at the new address and is kept.
@@ -406,15 +417,8 @@ proc buffer_pins {pins candidates_name {master ""}} {
         set buffer [odb::dbInst_create $block $master eco_mask_tree_$buffer_count]
         set net [odb::dbNet_create $block eco_mask_tree_net_$buffer_count]
         incr buffer_count
-        set sum_x 0
-        set sum_y 0
-        foreach iterm $group {
-            $iterm connect $net
-            lassign [center [$iterm getInst]] x y
-            incr sum_x $x
-            incr sum_y $y
-        }
-        $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+        foreach iterm $group { $iterm connect $net }
+        $buffer setLocation {*}[mean_center $group]
         $buffer setPlacementStatus PLACED
         set ::spot([$buffer getName]) [center $buffer]
         [$buffer findITerm X] connect $net
@@ -468,20 +472,15 @@ foreach chain $core_chains {
 }
 foreach group $clock_groups {
     set run {}
-    set sum_x 0
-    set sum_y 0
     foreach iterm $group {
         set inst [$iterm getInst]
         if {[[$inst getMaster] getName] ne "sg13g2_sdfrbpq_1"} { error "eco: [$inst getName] is no scan flop" }
         lappend enable_pins [$inst findITerm SCE]
         lassign [center $inst] x y
         lappend run [list [expr {$x + $y}] $inst]
-        incr sum_x $x
-        incr sum_y $y
     }
     set run [lmap entry [lsort -integer -index 0 $run] {lindex $entry 1}]
-    set x [expr {$sum_x / [llength $group]}]
-    set y [expr {$sum_y / [llength $group]}]
+    lassign [mean_center $group] x y
     set shortest [tcl::mathfunc::min {*}[lmap chain $core_chains {llength $chain_order($chain)}]]
     set best ""
     foreach target $targets {
@@ -533,15 +532,7 @@ foreach name [dict keys $touched] {
             # Move the frozen loads nearest to the new ones behind the buffer too
             set host $net
             set extra [expr {[input_loads $net] - [llength $moved] + 1 - $max_fanout}]
-            set sum_x 0
-            set sum_y 0
-            foreach iterm $moved {
-                lassign [center [$iterm getInst]] x y
-                incr sum_x $x
-                incr sum_y $y
-            }
-            set mean_x [expr {$sum_x / [llength $moved]}]
-            set mean_y [expr {$sum_y / [llength $moved]}]
+            lassign [mean_center $moved] mean_x mean_y
             set frozen {}
             foreach iterm [$net getITerms] {
                 if {[$iterm isInputSignal] && [lsearch -exact $moved $iterm] < 0} {
@@ -570,21 +561,15 @@ foreach name [dict keys $touched] {
     set buffer [odb::dbInst_create $block $buffer_master eco_mask_split_$buffer_count]
     set split [odb::dbNet_create $block eco_mask_split_net_$buffer_count]
     incr buffer_count
-    set sum_x 0
-    set sum_y 0
-    foreach iterm $moved {
-        $iterm connect $split
-        lassign [center [$iterm getInst]] x y
-        incr sum_x $x
-        incr sum_y $y
-    }
+    set split_center [mean_center $moved]
+    foreach iterm $moved { $iterm connect $split }
     [$buffer findITerm A] connect $host
     [$buffer findITerm X] connect $split
     dict set touched [$host getName] $host
-    $buffer setLocation [expr {$sum_x / [llength $moved]}] [expr {$sum_y / [llength $moved]}]
+    $buffer setLocation {*}$split_center
     $buffer setPlacementStatus PLACED
     lappend new_insts $buffer
-    set spot([$buffer getName]) [list $sum_x $sum_y]
+    set spot([$buffer getName]) $split_center
     dict set touched [$split getName] $split
     puts "eco: split $name"
 }
