@@ -451,7 +451,7 @@ Sizes and margins
      - The taper gives 18 bits for a 16-bit sample; each butterfly stage halves, so the bins stay in 18 bits.
    * - Utilization
      - at most 53%
-     - Starting utilization of the requirements, left for the clock tree, repair and the ECO's spare cells.
+     - Starting utilization of the requirements, left for the clock tree, repair and the ECO's cells (50.6% after the ECO).
 
 Regions
 ~~~~~~~

@@ -119,18 +119,20 @@ at the pins catches them. In run 09 (commit 5d5fa3c), 29 of 30 and 18 of 20
 were caught, and the three survivors were the soft-reset hold, the gain copy
 enable and the write bank's read enable below.
 
-On the RTL with the valid-sweep mask, 29 of 30 and 18 of 20 were caught, with
-99.3% of lines and 98.8% of branches covered. The survivors are the same three,
-and this time the rounding constant was proved equivalent. The first draw on this RTL left
-``snap_masked`` without its reset, and the review draw with ``--seed 3`` left
-the snapshot enable of ``snap_masked``. The ``port`` run catches both since it
-reads ``CNT_MASKED`` in a frame during which the core leaves reset, and in a
-frame that starts just before a masked sweep. The review draws with ``--seed 2``
-and ``--seed 3`` leave no other survivor in the logic of the mask. The draw with
-``--seed 3`` catches only 23 of 30 over all modules, however. Its survivors lie in
-logic that the ECO does not touch (the FIFO reset hand-shakes, the output
-overflow flag, the Gray count of drops, the test-mode reset bypass and a
-saturation constant of the FFT), and they have no better test yet.
+On the RTL with the valid-sweep mask, 29 of 30 and 18 of 20 were caught in the
+ECO's sign-off runs (runs 11 and 12), with 99.3% of lines and 98.8% of branches
+covered, and the survivors were the same three. CI's draw on the ECO's sources
+(``make eco-bench``) catches 28 of 30, since the rounding constant of bin 0
+below survives there too. The first draw on this RTL left ``snap_masked``
+without its reset, and a review draw with ``--seed 3`` left the snapshot enable
+of ``snap_masked``. The ``port`` run catches both, since it reads ``CNT_MASKED``
+in a frame during which the core leaves reset, and in a frame that starts just
+before a masked sweep. The review draws with ``--seed 2`` and ``--seed 3`` leave
+no other survivor in the logic of the mask. The draw with ``--seed 3`` catches
+only 23 of 30 over all modules, however. Its survivors lie in logic that the ECO
+does not touch (the FIFO reset hand-shakes, the output overflow flag, the Gray
+count of drops, the test-mode reset bypass and a saturation constant of the
+FFT), and they have no better test yet.
 
 .. list-table::
    :header-rows: 1
