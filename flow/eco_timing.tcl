@@ -26,8 +26,9 @@ foreach inst [$block getInsts] { dict set old_insts [$inst getName] 1 }
 # Pad the hold paths that the change left short
 # These are mostly scan links between new and frozen flops, whose clocks arrive
 # through different buffers. Every end under the margin whose path starts or ends
-# at a new cell is padded: a delay cell goes on a scan input, and the repair takes
-# any other end. Frozen paths keep the hold that the closed chip signed off.
+# at a new cell is padded, and so is every scan input under it, since the new clock
+# branch loads nets that also clock frozen flops. A delay cell goes on a scan input,
+# and the repair takes any other end.
 set added {}
 set changes [open $::env(ECO_CHANGES)]
 foreach line [split [read $changes] \n] {
@@ -47,7 +48,8 @@ for {set round 0} {$round < 3} {incr round} {
         foreach path [find_timing_paths -path_delay min -corner $corner -slack_max $hold_margin \
                 -group_path_count 1000 -endpoint_path_count 1] {
             set end [get_property $path endpoint]
-            if {[get_property $path slack] < 0 || [is_added $end] || [is_added [get_property $path startpoint]]} {
+            if {[get_property $path slack] < 0 || [string match */SCD [get_full_name $end]] ||
+                [is_added $end] || [is_added [get_property $path startpoint]]} {
                 dict set ends [get_full_name $end] 1
             }
         }
