@@ -65,9 +65,10 @@ synthesized whole. ``flow/eco_cells.tcl`` then edits the closed database:
 7. It routes the changed nets globally.
 
 The closed flow's route stage routes them in detail. ``flow/eco_timing.tcl``
-then times the extracted layout at both corners and pads every end whose hold
-slack is under 0.02 ns: a delay cell goes on each such scan input, and the
-repair takes any other end. The closed flow's finish and GDS steps complete the
+then times the extracted layout at both corners and pads every end under 0.05 ns
+of hold whose path starts or ends at a new cell, and every scan input under that
+margin, since the new clock branch delays some frozen capture clocks. A delay
+cell goes on each such scan input, and the repair takes any other end. The closed flow's finish and GDS steps complete the
 layout. Setup, slew and capacitance of the changed nets are left to the
 sign-off run, which judges every path.
 
