@@ -126,7 +126,7 @@ way, from the requirement and the plan (specification, "Valid-sweep mask";
    * - E3
      - Functional paths between new and frozen flops cross clock buffers of different depth, and only scan links were padded.
      - Medium
-     - Every end under 0.02 ns of hold at either corner is padded. Setup, slew and capacitance rest on the sign-off run.
+     - Every end of the change under 0.05 ns of hold at either corner is padded, and every scan input under that margin. Setup, slew and capacitance rest on the sign-off run.
      - Slack and electrical checks of the ECO's sign-off run.
    * - E4
      - The new ``snap_masked`` bits reach the ``spi_sck`` MISO register across domains, which the cells' own synthesis does not time.
