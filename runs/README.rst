@@ -128,3 +128,12 @@ extraction.
      - none short
      - 0
      - 986,927 closed, 1,000,100 ECO
+   * - `13 <run13_eco_hold.rst>`_
+     - 924a839
+     - ECO with scan inputs padded, SIGNOFF PASS
+     - +0.862 (shift, slow)
+     - 0.000
+     - +0.046 (fast)
+     - none short
+     - 0
+     - 1,000,300

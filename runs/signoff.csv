@@ -14,17 +14,17 @@ puccoon_dic,synth_cells,41829
 puccoon_dic,timed_endpoints,41619
 puccoon_dic,wire_length_um,3.19023e+06
 puccoon_dic_eco,bench_cycles_per_cell,2
-puccoon_dic_eco,cell_area_um2,1.00012e+06
+puccoon_dic_eco,cell_area_um2,1.0003e+06
 puccoon_dic_eco,core_area_um2,4.35373e+06
 puccoon_dic_eco,die_area_um2,7.65629e+06
-puccoon_dic_eco,eco_changed_cells_pct,1.5107
+puccoon_dic_eco,eco_changed_cells_pct,1.53165
 puccoon_dic_eco,excepted_endpoints,5480
 puccoon_dic_eco,exceptions,16
-puccoon_dic_eco,hold_slack_ns,0.012473
+puccoon_dic_eco,hold_slack_ns,0.045833
 puccoon_dic_eco,max_delays_ns,73
 puccoon_dic_eco,period_ns,8.695
-puccoon_dic_eco,power_mw,127.507
+puccoon_dic_eco,power_mw,127.509
 puccoon_dic_eco,setup_slack_ns,0.861739
 puccoon_dic_eco,synth_cells,42332
 puccoon_dic_eco,timed_endpoints,42345
-puccoon_dic_eco,wire_length_um,3.31414e+06
+puccoon_dic_eco,wire_length_um,3.3142e+06
