@@ -119,11 +119,11 @@ at the pins catches them. In run 09 (commit 5d5fa3c), 29 of 30 and 18 of 20
 were caught, and the three survivors were the soft-reset hold, the gain copy
 enable and the write bank's read enable below.
 
-On the RTL with the valid-sweep mask, 29 of 30 and 18 of 20 were caught in the
-ECO's sign-off runs (runs 11 and 12), with 99.3% of lines and 98.8% of branches
-covered, and the survivors were the same three. CI's draw on the ECO's sources
-(``make eco-bench``) catches 28 of 30, since the rounding constant of bin 0
-below survives there too. The first draw on this RTL left ``snap_masked``
+On the RTL with the valid-sweep mask, with 99.3% of lines and 98.8% of branches
+covered, the ECO's sign-off runs caught 29 of 30 and 18 of 20 in runs 11 and 12
+and 28 of 30 and 18 of 20 in runs 13 and 14. The draw follows the path of the
+sources, and where it is 28 of 30 (also in CI's ``make eco-bench``), the
+rounding constant of bin 0 below survives besides the same three. The first draw on this RTL left ``snap_masked``
 without its reset, and a review draw with ``--seed 3`` left the snapshot enable
 of ``snap_masked``. The ``port`` run catches both, since it reads ``CNT_MASKED``
 in a frame during which the core leaves reset, and in a frame that starts just

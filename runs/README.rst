@@ -137,3 +137,12 @@ extraction.
      - none short
      - 0
      - 1,000,300
+   * - `14 <run14_make_signoff.rst>`_
+     - 924a839
+     - ``make signoff`` of both, SIGNOFF PASS twice
+     - +0.864 closed, +0.862 ECO (shift, slow)
+     - 0.000
+     - +0.046 closed, +0.046 ECO (fast)
+     - none short
+     - 0
+     - 986,927 closed, 1,000,300 ECO

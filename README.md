@@ -19,26 +19,26 @@ controller's SRAMs and do not change the picture at this scale.
 ## Targets and results
 
 The chip that ships is the closed layout with the valid-sweep mask added as an
-ECO (`eco/README.rst`). The figures come from run 12 in `runs/`: `make signoff`
-on a clean clone of commit 2bdc1c5, which rebuilt the closed chip from the RTL
+ECO (`eco/README.rst`). The figures come from run 14 in `runs/`: `make signoff`
+on a clean clone of commit 924a839, which rebuilt the closed chip from the RTL
 to the GDS, ran `signoff run signoff/puccoon_dic.toml` at the slow, typical and
 fast corners in both modes, with parasitics extracted from the layout, and its
 own checks, then built the ECO on that database and ran `signoff run
 signoff/puccoon_dic_eco.toml` and the ECO's own checks. Both runs gave SIGNOFF
-PASS, and every own check passed, in 91 minutes. The closed chip's figures equal
-those of run 09 and the ECO's those of run 11.
+PASS, and every own check passed, in 91 minutes. The closed chip's figures
+equal those of run 09, and the ECO's those of run 13.
 
 | Target | Limit | Closed chip | With the ECO |
 |---|---|---|---|
 | Core clock, setup | 115 MHz (8.695 ns), slow corner, 5% OCV, 250 ps uncertainty | +1.003 ns in `func`, +0.864 ns in `shift` | +0.948 ns in `func`, +0.862 ns in `shift` |
-| Hold | slow and fast corners, 50 ps uncertainty | +0.046 ns (fast), +0.220 ns (slow) | +0.012 ns (fast), +0.023 ns (slow) |
+| Hold | slow and fast corners, 50 ps uncertainty | +0.046 ns (fast), +0.220 ns (slow) | +0.046 ns (fast), +0.169 ns (slow) |
 | Input bus | valid 2.5 ns before to 1.5 ns after `smp_clk` | the chip needs 0.94 ns of setup and 0.83 ns of hold (slow) | the same (`doc/board_timing.rst`) |
 | Output bus to `smp_clk_out` | 3.0 ns setup, 1.0 ns hold at the FPGA, 10 pF | 8.66 ns setup, 9.18 ns hold (slow, worst pins) | the same |
 | MISO | valid 20 ns after the falling edge | 15.89 ns (from `spi_cs_n`), 8.38 ns (from the register), slow | 15.89 ns, 8.53 ns |
 | Throughput | at most 2.0 core cycles per cell | 2.0 (`FIGURE cycles_per_cell`) | 2.0 |
 | Latency | at most 24 cycles, fixed | exactly 24 for every entry | exactly 24 on the patched RTL (`make eco-latency`) |
-| Cells | about 32,000, ceiling 64,000 | 41,829 synthesized, 50,989 placed | 42,332 synthesized, 51,698 placed |
-| ECO size | under 3% of the instances | n/a | 745 added, 36 removed, none resized or moved (1.51%) |
+| Cells | about 32,000, ceiling 64,000 | 41,829 synthesized, 50,989 placed | 42,332 synthesized, 51,709 placed |
+| ECO size | under 3% of the instances | n/a | 756 added, 36 removed, none resized or moved (1.53%) |
 | ECO outline | die, pads, macros and keep-out unchanged | n/a | every cell of the closed chip in place, pins and outline unchanged (frozen check) |
 | SRAMs, pads | eight 512x64, 95 pads | 8 (`SWEEPS` = 8), 95 in the specified order | unchanged |
 | Utilization | at most 53% | 50.2% | 50.6% |
@@ -49,13 +49,13 @@ those of run 09 and the ECO's those of run 11.
 | Electromigration | the technology LEF's DC limits | worst 0.35 of the limit (a VDD Metal1 rail), vias 0.14 | worst 0.355 (a VDD Metal1 rail) |
 | DRC, LVS, antennas, routing | clean | clean | clean |
 | Power | reported | 126.5 mW on the 50 MHz workload | 127.5 mW |
-| Testbench, coverage, mutants | pass, 90%, 26 of 30 and 14 of 20 | 12 of 12 runs; 99.3% lines, 98.8% branches; 29 of 30, 18 of 20 | 12 of 12 runs with `mask`; 29 of 30, 18 of 20 |
+| Testbench, coverage, mutants | pass, 90%, 26 of 30 and 14 of 20 | 12 of 12 runs; 99.3% lines, 98.8% branches; 29 of 30, 18 of 20 | 12 of 12 runs with `mask`; 99.3% lines, 98.8% branches; 28 of 30, 18 of 20 |
 | Equivalence, RTL match, crossings, gate simulation | pass | pass | pass |
 | Scan | full scan, chains by domain | 34 chains, 9,226 flops, every chain shifts | 34 chains, 9,347 flops, every chain shifts |
 
 ## Status
 
-Both the closed chip and the ECO are signed off at commit 2bdc1c5: run 12 gave
+Both the closed chip and the ECO are signed off at commit 924a839: run 14 gave
 SIGNOFF PASS for each and every own check passed. The pinout and the timing at
 the pins of the ECO's layout are in `doc/board_timing.rst`, which `make
 board-timing` generates from a sign-off run.
@@ -71,9 +71,8 @@ Not covered by these runs: the kit's extra DRC rules (`decks.extra_rules =
 false`), the 1,182 Pad.fR markers where each bond pad meets its I/O cell, which
 the command does not count, the antennas of the pads' inputs, which have no
 antenna data in their LEF, and the IOVDD and IOVSS rails in the drop analysis.
-The ECO thins the hold margin at the fast corner to 12 ps. Run 12 did not
-include the latency check and the four-state check on the patched RTL, which
-were added after it and pass (`make eco-latency eco-xprop`).
+The ECO's hold step pads the scan inputs that its clock branch left under 0.05
+ns, so its fast-corner hold equals the closed chip's (run 13).
 
 The design is flat, so flat timing across a hierarchy does not apply. The
 tools that synthesize, place and route, simulate and check equivalence are
