@@ -227,9 +227,10 @@ $(BOARD_DIR)/%.csv: $(SIGNOFF_OUT)/layout/final.v $(SIGNOFF_OUT)/parasitics/%.sp
 		openroad -no_init -exit scripts/board_timing.tcl 2>&1 | tee $(@D)/$*.log
 
 # Whole sign-off from the sources: the closed chip to GDS, the sign-off command and the
-# own checks, then the same for the ECO on top of it. Every step runs even after a
-# failure, so that one run lists every miss; the time and both results are added to
-# runs/make_signoff.csv. The board sheet in doc/ comes from the ECO, which is the chip
+# own checks, then the same for the ECO on top of it. Each verdict is read from that
+# run's own console, so a run that prints none counts as no verdict. Every step runs
+# even after a failure, so that one run lists every miss; the time and both results
+# are added to runs/make_signoff.csv. The board sheet in doc/ comes from the ECO, which is the chip
 # that ships.
 OWN_CHECKS := latency check-floorplan check-placed check-output-paths scan-check-final xprop xprop-final em
 ECO_OWN_CHECKS := eco-latency eco-scan-check eco-xprop
@@ -240,8 +241,9 @@ signoff:
 	[ -z "$$(git status --porcelain --untracked-files=no)" ] || commit="$$commit+changes"; \
 	echo "signoff: commit $$commit, log in $$log"; \
 	$(MAKE) --no-print-directory gds final-picture views 2>&1 | tee -a $$log || failed="$$failed layout"; \
-	signoff run signoff/$(TOP).toml -j $(THREADS) --record --out $(SIGNOFF_OUT) 2>&1 | tee -a $$log; \
-	verdict=$$(grep -o 'SIGNOFF [A-Z]*' $$log | tail -1); \
+	console=build/make_signoff_closed.txt; : > $$console; \
+	signoff run signoff/$(TOP).toml -j $(THREADS) --record --out $(SIGNOFF_OUT) 2>&1 | tee -a $$log $$console; \
+	verdict=$$(grep -o '^SIGNOFF [A-Z]*' $$console | tail -1); \
 	for check in $(OWN_CHECKS); do \
 		echo "signoff: own check $$check"; \
 		$(MAKE) --no-print-directory $$check SIGNOFF_OUT=$(SIGNOFF_OUT) >> $$log 2>&1 || failed="$$failed $$check"; \
@@ -249,8 +251,9 @@ signoff:
 	$(MAKE) --no-print-directory board-timing SIGNOFF_OUT=$(SIGNOFF_OUT) \
 		BOARD_SHEET=build/board_timing/closed.rst >> $$log 2>&1 || failed="$$failed board-timing"; \
 	$(MAKE) --no-print-directory eco-src eco-synth eco-gds eco-picture eco-views 2>&1 | tee -a $$log || failed="$$failed eco-layout"; \
-	signoff run signoff/$(TOP)_eco.toml -j $(THREADS) --record --out $(ECO_SIGNOFF_OUT) 2>&1 | tee -a $$log; \
-	eco_verdict=$$(grep -o 'SIGNOFF [A-Z]*' $$log | tail -1); \
+	console=build/make_signoff_eco.txt; : > $$console; \
+	signoff run signoff/$(TOP)_eco.toml -j $(THREADS) --record --out $(ECO_SIGNOFF_OUT) 2>&1 | tee -a $$log $$console; \
+	eco_verdict=$$(grep -o '^SIGNOFF [A-Z]*' $$console | tail -1); \
 	for check in $(ECO_OWN_CHECKS); do \
 		echo "signoff: own check $$check"; \
 		$(MAKE) --no-print-directory $$check >> $$log 2>&1 || failed="$$failed $$check"; \
