@@ -230,8 +230,8 @@ $(BOARD_DIR)/%.csv: $(SIGNOFF_OUT)/layout/final.v $(SIGNOFF_OUT)/parasitics/%.sp
 # own checks, then the same for the ECO on top of it. Each verdict is read from that
 # run's own console, so a run that prints none counts as no verdict. Every step runs
 # even after a failure, so that one run lists every miss; the time and both results
-# are added to runs/make_signoff.csv. The board sheet in doc/ comes from the ECO, which is the chip
-# that ships.
+# are added to runs/make_signoff.csv. The board sheet in doc/ comes from the ECO,
+# which is the chip that ships.
 OWN_CHECKS := latency check-floorplan check-placed check-output-paths scan-check-final xprop xprop-final em
 ECO_OWN_CHECKS := eco-latency eco-scan-check eco-xprop
 
