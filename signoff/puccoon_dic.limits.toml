@@ -75,3 +75,8 @@ against = "pin"
 [[goal]]
 figure = "bench_cycles_per_cell"
 max = 2.0
+
+# outline frozen at the RTL freeze: a square die of 2,767 um, its core set by the 53% utilization cap
+[[goal]]
+figure = "die_area_um2"
+max = 7656289
