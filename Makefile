@@ -190,6 +190,9 @@ include flow/views.mk
 # The valid-sweep mask, as an ECO on the closed layout
 include flow/eco.mk
 
+# Release checks of both GDS files: stricter antennas and the extra DRC rules
+include flow/checks.mk
+
 # Own checks of the final netlist: scan shift and known control outputs after reset
 scan-check-final: $(FINAL_DEF)
 	SCAN_SIM=$(SCAN_SIM) SCAN_WORK_DIR=$(FINAL_DIR)/scan_sim tests/scan/run.sh $(FINAL_DIR)/$(TOP).v $(SCAN_DIR)/scan_chains.txt
@@ -231,18 +234,31 @@ $(BOARD_DIR)/%.csv: $(SIGNOFF_OUT)/layout/final.v $(SIGNOFF_OUT)/parasitics/%.sp
 # run's own console, so a run that prints none counts as no verdict. Every step runs
 # even after a failure, so that one run lists every miss; the time and both results
 # are added to runs/make_signoff.csv. The board sheet in doc/ comes from the ECO,
-# which is the chip that ships.
+# which is the chip that ships. The stricter antenna deck runs beside each sign-off
+# run, on cores of its own, because it takes about 45 minutes a GDS.
+# make signoff records its figures in runs/signoff.csv. make release applies the
+# release bars instead and compares with the recorded figures.
 OWN_CHECKS := latency check-floorplan check-placed check-output-paths scan-check-final xprop xprop-final em
 ECO_OWN_CHECKS := eco-latency eco-scan-check eco-xprop
+ANTENNA_THREADS ?= 4
+SIGNOFF_FORM ?= working
+SIGNOFF_FLAGS_working := --record
+SIGNOFF_FLAGS_release := --release
+
+.PHONY: release
+
+release:
+	$(MAKE) --no-print-directory signoff SIGNOFF_FORM=release
 
 signoff:
 	@mkdir -p build; log=build/make_signoff.log; : > $$log; start=$$(date +%s); failed=""; \
 	commit=$$(git rev-parse --short HEAD); \
 	[ -z "$$(git status --porcelain --untracked-files=no)" ] || commit="$$commit+changes"; \
-	echo "signoff: commit $$commit, log in $$log"; \
+	echo "signoff: $(SIGNOFF_FORM) run of commit $$commit, log in $$log"; \
 	$(MAKE) --no-print-directory gds final-picture views 2>&1 | tee -a $$log || failed="$$failed layout"; \
+	$(MAKE) --no-print-directory antenna-gds THREADS=$(ANTENNA_THREADS) ANTENNA_LAYOUT= > build/make_signoff_antenna.txt 2>&1 & antenna=$$!; \
 	console=build/make_signoff_closed.txt; : > $$console; \
-	signoff run signoff/$(TOP).toml -j $(THREADS) --record --out $(SIGNOFF_OUT) 2>&1 | tee -a $$log $$console; \
+	signoff run signoff/$(TOP).toml -j $(THREADS) $(SIGNOFF_FLAGS_$(SIGNOFF_FORM)) --out $(SIGNOFF_OUT) 2>&1 | tee -a $$log $$console; \
 	verdict=$$(grep -o '^SIGNOFF [A-Z]*' $$console | tail -1); \
 	for check in $(OWN_CHECKS); do \
 		echo "signoff: own check $$check"; \
@@ -251,8 +267,9 @@ signoff:
 	$(MAKE) --no-print-directory board-timing SIGNOFF_OUT=$(SIGNOFF_OUT) \
 		BOARD_SHEET=build/board_timing/closed.rst >> $$log 2>&1 || failed="$$failed board-timing"; \
 	$(MAKE) --no-print-directory eco-src eco-synth eco-gds eco-picture eco-views 2>&1 | tee -a $$log || failed="$$failed eco-layout"; \
+	$(MAKE) --no-print-directory eco-antenna-gds THREADS=$(ANTENNA_THREADS) ECO_ANTENNA_LAYOUT= > build/make_signoff_eco_antenna.txt 2>&1 & eco_antenna=$$!; \
 	console=build/make_signoff_eco.txt; : > $$console; \
-	signoff run signoff/$(TOP)_eco.toml -j $(THREADS) --record --out $(ECO_SIGNOFF_OUT) 2>&1 | tee -a $$log $$console; \
+	signoff run signoff/$(TOP)_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS_$(SIGNOFF_FORM)) --out $(ECO_SIGNOFF_OUT) 2>&1 | tee -a $$log $$console; \
 	eco_verdict=$$(grep -o '^SIGNOFF [A-Z]*' $$console | tail -1); \
 	for check in $(ECO_OWN_CHECKS); do \
 		echo "signoff: own check $$check"; \
@@ -260,10 +277,14 @@ signoff:
 	done; \
 	$(MAKE) --no-print-directory em SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) EM_DIR=$(ECO_FINAL_DIR) >> $$log 2>&1 || failed="$$failed eco-em"; \
 	$(MAKE) --no-print-directory board-timing SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) >> $$log 2>&1 || failed="$$failed eco-board-timing"; \
+	echo "signoff: waiting for the antenna runs"; \
+	wait $$antenna || failed="$$failed antenna-gds"; \
+	wait $$eco_antenna || failed="$$failed eco-antenna-gds"; \
+	cat build/make_signoff_antenna.txt build/make_signoff_eco_antenna.txt >> $$log; \
 	minutes=$$(( ($$(date +%s) - start + 59) / 60 )); \
-	[ -f runs/make_signoff.csv ] || echo "date,commit,minutes,threads,verdict,failed" > runs/make_signoff.csv; \
-	echo "$$(date -u +%Y-%m-%dT%H:%MZ),$$commit,$$minutes,$(THREADS),$${verdict:-SIGNOFF none} / ECO $${eco_verdict:-SIGNOFF none},$${failed:- none}" >> runs/make_signoff.csv; \
-	echo "signoff: $${verdict:-no verdict}, ECO $${eco_verdict:-no verdict}, in $$minutes min, own checks failed:$${failed:- none}"; \
+	[ -f runs/make_signoff.csv ] || echo "date,commit,minutes,threads,verdict,failed,form" > runs/make_signoff.csv; \
+	echo "$$(date -u +%Y-%m-%dT%H:%MZ),$$commit,$$minutes,$(THREADS),$${verdict:-SIGNOFF none} / ECO $${eco_verdict:-SIGNOFF none},$${failed:- none},$(SIGNOFF_FORM)" >> runs/make_signoff.csv; \
+	echo "signoff: $(SIGNOFF_FORM) run, $${verdict:-no verdict}, ECO $${eco_verdict:-no verdict}, in $$minutes min, own checks failed:$${failed:- none}"; \
 	[ -z "$$failed" ] && [ "$$verdict" = "SIGNOFF PASS" ] && [ "$$eco_verdict" = "SIGNOFF PASS" ]
 
 clean-flow:
