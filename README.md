@@ -42,7 +42,7 @@ equal those of run 09, and the ECO's those of run 13.
 | ECO outline | die, pads, macros and keep-out unchanged | n/a | every cell of the closed chip in place, pins and outline unchanged (frozen check) |
 | SRAMs, pads | eight 512x64, 95 pads | 8 (`SWEEPS` = 8), 95 in the specified order | unchanged |
 | Utilization | at most 53% | 50.2% | 50.6% |
-| Outline | square, pad ring, seal ring | core 2,086.56 um, die 2,767 um, set by utilization | unchanged |
+| Outline | square and pad-limited, seal ring | not met: die 2,767 um (core 2,086.56 um), set by the 53% utilization cap; the pad ring alone needs a 2,560 um die with a 1,885 um core, which at 53% holds about 0.61 mm2 of cells beside the macros, against 0.99 mm2 after scan and repair (41,829 synthesized cells, estimate 32,000) | unchanged |
 | Keep-out | S/5 at the northeast core corner | no cells, no signal wires | unchanged |
 | Signal layers | Metal2 to Metal5 | met, ports on Metal5 of their bond pads | met |
 | Static drop | at most 3% per rail | 0.84% (VDD), 0.56% (VSS) | 0.88% (worst rail) |
