@@ -36,6 +36,7 @@ GLOBAL_PLACE_DB := $(GLOBAL_PLACE_DIR)/$(TOP).odb
 SCAN_DB := $(SCAN_DIR)/$(TOP).odb
 PLACE_DB := $(PLACE_DIR)/$(TOP).odb
 PLACE_DEF := $(PLACE_DIR)/$(TOP).def
+SIGNOFF_OUT ?= build/signoff/$(TOP)
 
 include tools/tools.mk
 
@@ -201,8 +202,6 @@ xprop-final: $(FINAL_DEF)
 	XPROP_WORK_DIR=$(FINAL_DIR)/xprop tests/xprop/run.sh $(FINAL_DIR)/$(TOP).v
 
 # DC electromigration of the supply grid, from the static currents of the sign-off run
-SIGNOFF_OUT ?= build/signoff/$(TOP)
-
 EM_DIR ?= $(FINAL_DIR)
 
 em: $(EM_DIR)/$(TOP).def
@@ -255,22 +254,24 @@ signoff:
 	commit=$$(git rev-parse --short HEAD); \
 	[ -z "$$(git status --porcelain --untracked-files=no)" ] || commit="$$commit+changes"; \
 	echo "signoff: $(SIGNOFF_FORM) run of commit $$commit, log in $$log"; \
-	$(MAKE) --no-print-directory gds final-picture views 2>&1 | tee -a $$log || failed="$$failed layout"; \
+	$(MAKE) --no-print-directory gds final-picture 2>&1 | tee -a $$log || failed="$$failed layout"; \
 	$(MAKE) --no-print-directory antenna-gds THREADS=$(ANTENNA_THREADS) ANTENNA_LAYOUT= > build/make_signoff_antenna.txt 2>&1 & antenna=$$!; \
 	console=build/make_signoff_closed.txt; : > $$console; \
 	signoff run signoff/$(TOP).toml -j $(THREADS) $(SIGNOFF_FLAGS_$(SIGNOFF_FORM)) --out $(SIGNOFF_OUT) 2>&1 | tee -a $$log $$console; \
 	verdict=$$(grep -o '^SIGNOFF [A-Z]*' $$console | tail -1); \
+	$(MAKE) --no-print-directory views SIGNOFF_OUT=$(SIGNOFF_OUT) 2>&1 | tee -a $$log || failed="$$failed views"; \
 	for check in $(OWN_CHECKS); do \
 		echo "signoff: own check $$check"; \
 		$(MAKE) --no-print-directory $$check SIGNOFF_OUT=$(SIGNOFF_OUT) >> $$log 2>&1 || failed="$$failed $$check"; \
 	done; \
 	$(MAKE) --no-print-directory board-timing SIGNOFF_OUT=$(SIGNOFF_OUT) \
 		BOARD_SHEET=build/board_timing/closed.rst >> $$log 2>&1 || failed="$$failed board-timing"; \
-	$(MAKE) --no-print-directory eco-src eco-synth eco-gds eco-picture eco-views 2>&1 | tee -a $$log || failed="$$failed eco-layout"; \
+	$(MAKE) --no-print-directory eco-src eco-synth eco-gds eco-picture 2>&1 | tee -a $$log || failed="$$failed eco-layout"; \
 	$(MAKE) --no-print-directory eco-antenna-gds THREADS=$(ANTENNA_THREADS) ECO_ANTENNA_LAYOUT= > build/make_signoff_eco_antenna.txt 2>&1 & eco_antenna=$$!; \
 	console=build/make_signoff_eco.txt; : > $$console; \
 	signoff run signoff/$(TOP)_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS_$(SIGNOFF_FORM)) --out $(ECO_SIGNOFF_OUT) 2>&1 | tee -a $$log $$console; \
 	eco_verdict=$$(grep -o '^SIGNOFF [A-Z]*' $$console | tail -1); \
+	$(MAKE) --no-print-directory eco-views 2>&1 | tee -a $$log || failed="$$failed eco-views"; \
 	for check in $(ECO_OWN_CHECKS); do \
 		echo "signoff: own check $$check"; \
 		$(MAKE) --no-print-directory $$check >> $$log 2>&1 || failed="$$failed $$check"; \

@@ -111,7 +111,7 @@ eco-cells-picture: $(ECO_FINAL_DIR)/$(TOP)_cells.png
 	convert $< -resize 600x600 -colors 64 doc/eco_cells.png
 
 # Hand-off views of the ECO, as for the closed chip
-$(eval $(call views_rules,eco-views,$(ECO_DIR)/views,$(ECO_FINAL_DIR)/$(TOP).odb,$(ECO_FINAL_DEF)))
+$(eval $(call views_rules,eco-views,$(ECO_DIR)/views,$(ECO_FINAL_DIR)/$(TOP).odb,$(ECO_FINAL_DEF),$(ECO_SIGNOFF_OUT)))
 
 # Own checks of the ECO: fixed latency on the patched RTL, scan shift through the changed
 # chains and known outputs after reset on its netlist

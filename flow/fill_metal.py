@@ -275,5 +275,8 @@ for name, number, kind in LAYERS:
 
 options = pya.SaveLayoutOptions()
 options.write_context_info = False
+
+# Write no dates, so that a rebuilt GDS equals the signed-off one byte for byte
+options.gds2_write_timestamps = False
 layout.write(output, options)  # noqa: F821
 log(f"wrote {output}")  # noqa: F821

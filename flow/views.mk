@@ -25,7 +25,8 @@ $(MODEL_SDC_DIR)/%.sdc: constraints/%.sdc
 	@mkdir -p $(@D)
 	grep -v '^ *set_driving_cell' $< > $@
 
-# Views of one layout: $(1) target, $(2) folder, $(3) database, $(4) its DEF
+# Views of one layout: $(1) target, $(2) folder, $(3) database, $(4) its DEF,
+# $(5) the sign-off run whose parasitics the timing models and SPEF files take
 define views_rules
 .PHONY: $(1)
 
@@ -41,10 +42,11 @@ $(2)/$(TOP).lef $(2)/$(TOP).v $(2)/$(TOP)_power.v $(2)/$(TOP)_func.sdc $(2)/$(TO
 		OUT_DIR=$(2) $$(call pnr_run,flow/views.tcl))
 
 # Timing model and parasitics, one session a corner
-$(2)/$(TOP)_%.lib $(2)/$(TOP)_%.spef: $(2)/inputs.sha256 $(MODEL_SDC)
+$(2)/$(TOP)_%.lib $(2)/$(TOP)_%.spef: $(2)/inputs.sha256 $(MODEL_SDC) $(5)/parasitics/%.spef
+	cp $(5)/parasitics/$$*.spef $(2)/$(TOP)_$$*.spef
 	$$(call timed,views $$*,$(2)/$$*_log.txt,PLATFORM_DIR=$(PLATFORM_DIR) INPUT_DB=$(3) \
-		LIBERTY="$$(corner_libs_$$*)" SDC="$(MODEL_SDC)" CORNER=$$* OUT_DIR=$(2) \
+		LIBERTY="$$(corner_libs_$$*)" SDC="$(MODEL_SDC)" CORNER=$$* SPEF=$(2)/$(TOP)_$$*.spef OUT_DIR=$(2) \
 		$$(call pnr_run,flow/views.tcl))
 endef
 
-$(eval $(call views_rules,views,$(VIEWS_DIR),$(FINAL_DB),$(FINAL_DEF)))
+$(eval $(call views_rules,views,$(VIEWS_DIR),$(FINAL_DB),$(FINAL_DEF),$(SIGNOFF_OUT)))

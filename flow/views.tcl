@@ -9,7 +9,6 @@ read_lef $tech_lef
 foreach lef $cell_lefs { read_lef $lef }
 foreach lib $::env(LIBERTY) { read_liberty $lib }
 read_db $::env(INPUT_DB)
-source $platform_dir/setRC.tcl
 
 if {[info exists ::env(CORNER)]} {
     # Time the functional mode at this corner alone
@@ -19,12 +18,10 @@ if {[info exists ::env(CORNER)]} {
     foreach sdc $::env(SDC) { read_sdc $sdc }
     set_propagated_clock [all_clocks]
 
-    # Extract the routes
-    set start [clock seconds]
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-    write_spef $out_dir/${design_top}_$corner.spef
-    read_spef $out_dir/${design_top}_$corner.spef
-    puts "views: $corner extraction took [expr {[clock seconds] - $start}] s"
+    # Read the sign-off run's parasitics of this corner
+    # Its extraction takes the via resistance of the technology LEF and scales
+    # the capacitance to the corner, which a fresh extraction here would not.
+    read_spef $::env(SPEF)
     report_worst_slack -max -digits 3
     report_worst_slack -min -digits 3
 
