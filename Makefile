@@ -190,6 +190,9 @@ include flow/views.mk
 # The valid-sweep mask, as an ECO on the closed layout
 include flow/eco.mk
 
+# Hand-off packages of both chips, from their views and sign-off runs
+include flow/handoff.mk
+
 # Own checks of the final netlist: scan shift and known control outputs after reset
 scan-check-final: $(FINAL_DEF)
 	SCAN_SIM=$(SCAN_SIM) SCAN_WORK_DIR=$(FINAL_DIR)/scan_sim tests/scan/run.sh $(FINAL_DIR)/$(TOP).v $(SCAN_DIR)/scan_chains.txt
@@ -249,7 +252,7 @@ signoff:
 		$(MAKE) --no-print-directory $$check SIGNOFF_OUT=$(SIGNOFF_OUT) >> $$log 2>&1 || failed="$$failed $$check"; \
 	done; \
 	$(MAKE) --no-print-directory board-timing SIGNOFF_OUT=$(SIGNOFF_OUT) \
-		BOARD_SHEET=build/board_timing/closed.rst >> $$log 2>&1 || failed="$$failed board-timing"; \
+		BOARD_SHEET=$(CLOSED_BOARD_SHEET) >> $$log 2>&1 || failed="$$failed board-timing"; \
 	$(MAKE) --no-print-directory eco-src eco-synth eco-gds eco-picture eco-views 2>&1 | tee -a $$log || failed="$$failed eco-layout"; \
 	console=build/make_signoff_eco.txt; : > $$console; \
 	signoff run signoff/$(TOP)_eco.toml -j $(THREADS) --record --out $(ECO_SIGNOFF_OUT) 2>&1 | tee -a $$log $$console; \
