@@ -96,34 +96,149 @@ Recovery
 hundred nanoseconds and keeps the configuration and counters. Use it after an
 interface error. ``rst_n`` returns the whole chip to its reset state.
 
-Hand-off views
---------------
+Hand-off package
+----------------
 
-The chip that ships is the ECO's layout, which adds the valid-sweep mask to the
-closed one (``eco/README.rst``). Its pins, outline and pad order are those of the
-closed chip. ``make eco-gds eco-views`` writes its GDS to ``build/eco/final`` and
-its other views to ``build/eco/views``. ``make gds views`` writes the same views of
-the closed chip to ``build/flow/final`` and ``build/flow/views``:
+Two packages are built from the layouts, each from its own sign-off run. The
+shipping chip is the ECO's layout, which adds the valid-sweep mask to the closed
+one (``eco/README.rst``). Its pins, outline and pad order are those of the closed
+chip, so you can lay out the board from either package. Take the views of the
+shipping chip unless you are asked for the closed one.
 
 .. list-table::
    :header-rows: 1
+   :widths: 22 34 22 22
 
-   * - View
-     - Files
-   * - Abstract
-     - ``puccoon_dic.lef``, with the signal pins on Metal5 and the supply pins on TopMetal2 of their bond pads
-   * - Netlist
-     - ``puccoon_dic.v``, and ``puccoon_dic_power.v`` with the supply connections
-   * - Constraints
-     - ``puccoon_dic_func.sdc`` and ``puccoon_dic_shift.sdc``, with propagated clocks
-   * - Timing models
-     - ``puccoon_dic_<corner>.lib`` for ``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m40C``, each written in a session that reads only that corner's libraries
-   * - Parasitics
-     - ``puccoon_dic_<corner>.spef``
+   * - Package
+     - Chip
+     - Sign-off run
+     - Board timing page
+   * - ``build/handoff/puccoon_dic_eco``
+     - Shipping chip, the closed layout with the ECO
+     - ``build/signoff/puccoon_dic_eco``
+     - ``doc/board_timing.rst``
+   * - ``build/handoff/puccoon_dic``
+     - Closed chip, without the ECO
+     - ``build/signoff/puccoon_dic``
+     - ``build/board_timing/closed.rst``
 
-The parasitics come from the platform's single extraction model, so the three
-files differ only in rounding. The sign-off run extracts each corner on its own
-(``parasitics/`` of the run). The timing models leave out the maximum delay
-bounds of ``irq``, ``rst_n`` and ``spi_cs_n``, so flat timing of the netlist is
-the reference for those pins. The kit has the SRAM's fast view only at -55 C,
-which the fast corner uses.
+Building the package
+~~~~~~~~~~~~~~~~~~~~
+
+Run ``make signoff`` and then ``make handoff``. The second command builds
+nothing that ``make signoff`` has not already built. It copies the views
+into both packages and writes a manifest for each. ``make handoff-eco`` and
+``make handoff-closed`` build one package alone. Neither command starts a
+sign-off run.
+
+``make handoff`` stops with an error that names the file, and leaves no
+package behind, in these cases:
+
+* The sign-off run's ``report.json`` or its board timing page is missing. Run
+  ``make signoff`` first.
+* The run's verdict is not PASS.
+* The final DEF, the GDS or one of the three constraint files differs from the
+  file that the sign-off run read. The GDS writer records the time in the file,
+  so a GDS that was rebuilt after the run never matches it. Run ``make
+  signoff`` again.
+* A view is missing or empty, or changed while it was copied.
+
+Contents
+~~~~~~~~
+
+Every path is relative to the package's folder.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 44 22
+
+   * - File
+     - Contents
+     - Corner, mode
+   * - ``gds/puccoon_dic.gds``
+     - Final layout with the seal ring and fill, as the sign-off run checked it
+     - All
+   * - ``lef/puccoon_dic.lef``
+     - Abstract, with the signal pins on Metal5 and the supply pins on TopMetal2 of their bond pads
+     - All
+   * - ``netlist/puccoon_dic.v``
+     - Final netlist without supply connections
+     - All
+   * - ``netlist/puccoon_dic_power.v``
+     - Final netlist with the supply connections
+     - All
+   * - ``sdc/puccoon_dic_func.sdc``
+     - Constraints of the functional mode, with propagated clocks and ``test_mode`` and ``scan_en`` held at 0
+     - All corners, ``func``
+   * - ``sdc/puccoon_dic_shift.sdc``
+     - Constraints of scan shift, with ``test_mode`` and ``scan_en`` held at 1
+     - All corners, ``shift``
+   * - ``lib/puccoon_dic_slow_1p08V_125C.lib``
+     - Timing model
+     - ``slow_1p08V_125C``, ``func``
+   * - ``lib/puccoon_dic_typ_1p20V_25C.lib``
+     - Timing model
+     - ``typ_1p20V_25C``, ``func``
+   * - ``lib/puccoon_dic_fast_1p32V_m40C.lib``
+     - Timing model, with the SRAM's view at -55 C
+     - ``fast_1p32V_m40C``, ``func``
+   * - ``spef/puccoon_dic_<corner>.spef``
+     - Parasitics of the routes, one file named for each corner
+     - Nominal RC for each corner
+   * - ``signoff/report.json``
+     - Report of the sign-off run, with its verdict, figures, checks and the hashes of its input files
+     - All
+   * - ``board_timing.rst``
+     - Pinout and the timing at the pins, from the same sign-off run
+     - Each corner, ``func``
+   * - ``MANIFEST.txt``
+     - Commit, sign-off run, and the size, SHA-256 and source of every file
+     -
+   * - ``SHA256SUMS``
+     - The hashes alone
+     -
+
+The manifest names the commit of the repository, with ``+changes`` when the
+working tree had uncommitted changes, and the sign-off run: its name, the
+version of the sign-off command, its verdict, whether it was a release run,
+the tally of its checks and the row of ``runs/make_signoff.csv`` for the commit,
+if there is one. It also lists the inputs of the run that have changed since
+it was made. To check a copy of the package, run ``sha256sum -c SHA256SUMS`` in
+its folder.
+
+Known limits of the views
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Note these limits before you time the chip at the board or at a higher level.
+
+* The timing models cover the functional mode alone. For scan shift you have the
+  shift constraints, which you use with the netlist and parasitics.
+* The timing models leave out the exceptions with ``-to`` or
+  ``-ignore_clock_latency``. These are the 8.0 ns bounds between ``core_clk``,
+  ``smp_clk`` and ``spi_sck``, which lie inside the chip and do not show at the
+  pins, and three bounds at the pins. The models time ``irq`` from the
+  ``core_clk`` edge, in place of the 12.0 ns bound from its register to the pin,
+  and ``spi_cs_n`` with setup and hold against ``core_clk``, in place of the
+  18.0 ns bound to the synchronizer. They time ``rst_n`` with setup against each
+  of the three clocks, in place of the 15.0 ns bound. The cut hold paths from
+  ``rst_n`` stay cut. For these three pins, use flat timing of the netlist with
+  the constraints.
+* The kit has the SRAM's fast view only at 1.32 V and -55 C, not -40 C, so the
+  fast timing model uses it beside the cells and pads at -40 C.
+* The three SPEF files come from one extraction with the kit's nominal
+  extraction rules, so they differ only in rounding. The sign-off run extracts
+  the same rules again and scales the capacitance by 1.12 at the slow corner and
+  by 0.88 at the fast corner, through the ``*C_UNIT`` line of its SPEF. It keeps
+  the nominal capacitance at the typical corner and the nominal resistance at
+  every corner.
+* The package's extraction takes its via resistance from the layout platform's
+  RC settings, which give 2 ohms a cut on Via1 to Via4, 0.4 on TopVia1 and 0.22
+  on TopVia2. That is a tenth of the technology LEF's values (20, 4.0 and 2.2
+  ohms), which the sign-off run uses, so the package's SPEF understates the
+  resistance of every net with vias. The timing models were written with the
+  same parasitics. For flat timing at integration, use the scaled SPEF files
+  of the sign-off run (``parasitics/`` in its folder) in place of the
+  package's.
+* Each package holds the views of one layout. Never mix the files of the two
+  packages, since the netlists, parasitics and timing models of the shipping
+  chip differ from those of the closed chip.
