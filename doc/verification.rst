@@ -90,6 +90,8 @@ Own checks
      - The sign-off command's design, bench, coverage and mutants checks on the ECO's patched sources (in CI)
    * - ``make eco-latency``, ``make eco-scan-check``, ``make eco-xprop``
      - The latency check on the patched RTL, the scan shift through the ECO's chain map on its final netlist, and the four-state check on both
+   * - ``make handoff``
+     - Each hand-off package holds every view, none of them empty, with the ``report.json`` of a sign-off run that passed, and the GDS, final DEF and constraints that this run read
 
 Each was seen to fail on a deliberately broken input: a wrong expected latency,
 an output register without its reset,
@@ -109,6 +111,12 @@ files from another run and the shift constraints in place of the functional
 ones. Its per-pin slacks agreed with the sign-off run's own port slacks to
 0.1 ps at every corner of the run at commit 36e4b01. It does not cover
 ``irq``, the hold of MISO or the shift mode.
+
+The hand-off script, run at commit ba44f5c on a scratch copy of the ECO's
+views, stopped with an error that named the file on a removed and on an empty
+timing model, on a missing, a truncated and a failing ``report.json``, and on a
+GDS rebuilt after the sign-off run. Each time it left no package behind. It was
+not tried on a file that changes while it is copied.
 
 Mutants
 -------
