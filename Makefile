@@ -194,6 +194,9 @@ include flow/eco.mk
 # Release checks of both GDS files: stricter antennas and the extra DRC rules
 include flow/checks.mk
 
+# Hand-off packages of both chips, from their views and sign-off runs
+include flow/handoff.mk
+
 # Own checks of the final netlist: scan shift and known control outputs after reset
 scan-check-final: $(FINAL_DEF)
 	SCAN_SIM=$(SCAN_SIM) SCAN_WORK_DIR=$(FINAL_DIR)/scan_sim tests/scan/run.sh $(FINAL_DIR)/$(TOP).v $(SCAN_DIR)/scan_chains.txt
@@ -265,7 +268,7 @@ signoff:
 		$(MAKE) --no-print-directory $$check SIGNOFF_OUT=$(SIGNOFF_OUT) >> $$log 2>&1 || failed="$$failed $$check"; \
 	done; \
 	$(MAKE) --no-print-directory board-timing SIGNOFF_OUT=$(SIGNOFF_OUT) \
-		BOARD_SHEET=build/board_timing/closed.rst >> $$log 2>&1 || failed="$$failed board-timing"; \
+		BOARD_SHEET=$(CLOSED_BOARD_SHEET) >> $$log 2>&1 || failed="$$failed board-timing"; \
 	$(MAKE) --no-print-directory eco-src eco-synth eco-gds eco-picture 2>&1 | tee -a $$log || failed="$$failed eco-layout"; \
 	$(MAKE) --no-print-directory eco-antenna-gds THREADS=$(ANTENNA_THREADS) ECO_ANTENNA_LAYOUT= > build/make_signoff_eco_antenna.txt 2>&1 & eco_antenna=$$!; \
 	console=build/make_signoff_eco.txt; : > $$console; \
