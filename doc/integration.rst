@@ -229,8 +229,9 @@ Note these limits before you time the chip at the board or at a higher level.
   at the fast corner through the ``*C_UNIT`` line. The typical corner keeps the
   nominal capacitance, and every corner keeps the nominal resistance. The timing
   models were written from the same files.
-* The timing models see no parasitics on 79 nets, for which the extraction
-  writes none (the same as in the sign-off run).
+* When these files are read, the timer reports 79 nets without parasitics.
+  The sign-off run finds parasitics on every one of the 52,262 nets that drive
+  a load, so these 79 drive none.
 * Each package holds the views of one layout. Never mix the files of the two
   packages, since the netlists, parasitics and timing models of the shipping
   chip differ from those of the closed chip.
