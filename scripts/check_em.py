@@ -103,7 +103,7 @@ class Technology:
 
 
 def read_layer(tokens, name, technology):
-    layer = {"type": None, "limit": None}
+    layer = {"type": None, "limit": None, "resistance": None}
     for word, line_number in tokens:
         if word == "END" and tokens.block_end(name):
             technology.layers[name] = layer
@@ -111,6 +111,15 @@ def read_layer(tokens, name, technology):
             return
         if word == "TYPE":
             layer["type"] = tokens.take()
+        elif word == "RESISTANCE":
+            # Ohms per square on a routing layer, ohms per cut on a cut layer
+            words, line_number = tokens.statement()
+            if words[:1] == ["RPERSQ"]:
+                words = words[1:]
+            if len(words) != 1:
+                raise CheckError(f"{tokens.path}:{line_number}: layer {name} gives its resistance as "
+                                 f"'{' '.join(words)}', a form this check does not read")
+            layer["resistance"] = number(words[0], f"{tokens.path}:{line_number}")
         elif word == "DCCURRENTDENSITY":
             words, line_number = tokens.statement()
             if words[:1] != ["AVERAGE"]:
@@ -180,11 +189,13 @@ def read_tech_lef(path):
 # Cell and macro LEFs
 
 def read_macro(tokens, name):
-    macro = {"size": None, "origin": (0.0, 0.0), "pins": {}}
+    macro = {"size": None, "origin": (0.0, 0.0), "pins": {}, "class": None}
     for word, line_number in tokens:
         if word == "END" and tokens.block_end(name):
             return macro
-        if word in ("SIZE", "ORIGIN"):
+        if word == "CLASS":
+            macro["class"] = " ".join(tokens.statement()[0])
+        elif word in ("SIZE", "ORIGIN"):
             words, line_number = tokens.statement()
             values = [number(value, f"{tokens.path}:{line_number}") for value in words if value != "BY"]
             macro["size" if word == "SIZE" else "origin"] = tuple(values)
