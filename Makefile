@@ -190,6 +190,9 @@ include flow/views.mk
 # The valid-sweep mask, as an ECO on the closed layout
 include flow/eco.mk
 
+# Static drop and electromigration of the I/O supply ring
+include flow/io_rails.mk
+
 # Own checks of the final netlist: scan shift and known control outputs after reset
 scan-check-final: $(FINAL_DEF)
 	SCAN_SIM=$(SCAN_SIM) SCAN_WORK_DIR=$(FINAL_DIR)/scan_sim tests/scan/run.sh $(FINAL_DIR)/$(TOP).v $(SCAN_DIR)/scan_chains.txt
