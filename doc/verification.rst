@@ -82,6 +82,8 @@ Own checks
      - The scan shift and the four-state check on the final netlist, after the clock trees, repair and routing
    * - ``make em``
      - Every supply segment and via of VDD and VSS carries at most the technology LEF's DC limit (``DCCURRENTDENSITY AVERAGE``, mA per um of width or per cut), with the currents of the sign-off run's static drop analysis and the widths and cut counts of the routed DEF
+   * - ``make io-rails``, ``make eco-io-rails``
+     - IOVDD and IOVSS, solved as resistive networks of the I/O cells' rail pins, drop at most the locked ``ir_drop_pct`` of 3.3 V and every rail segment, via and pad feed within the technology LEF's DC limit, in the workload and in a worst case (below)
    * - ``make board-timing``
      - At each corner, in a timer session of its own, the signed-off netlist and parasitics meet the input window, the FPGA's setup and hold on every output into 10 pF and the MISO delay; writes the board timing page
    * - ``python3 model/test_model.py``
@@ -109,6 +111,168 @@ files from another run and the shift constraints in place of the functional
 ones. Its per-pin slacks agreed with the sign-off run's own port slacks to
 0.1 ps at every corner of the run at commit 36e4b01. It does not cover
 ``irq``, the hold of MISO or the shift mode.
+
+I/O supply ring
+~~~~~~~~~~~~~~~
+
+The sign-off command's drop analysis leaves out IOVDD and IOVSS, because they
+feed no logic cell, and it leaves out the pads' own current. ``make io-rails``
+estimates both rails of the closed chip and ``make eco-io-rails`` those of the
+ECO. Run them after the sign-off run, since they read its activity
+(``activity/activity.tcl``). Each writes ``io_rails.txt``, whose last line is
+``RESULT PASS`` or ``RESULT FAIL``. The check exits with 1 on a miss and with 2
+on an input that is missing or cannot be read.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 32 40
+
+   * - Variable
+     - Default
+     - Meaning
+   * - ``FINAL_DIR``, ``SIGNOFF_OUT``
+     - ``build/flow/final``, ``build/signoff/puccoon_dic``
+     - Layout and sign-off run of ``io-rails``
+   * - ``ECO_FINAL_DIR``, ``ECO_SIGNOFF_OUT``
+     - ``build/eco/final``, ``build/signoff/puccoon_dic_eco``
+     - Layout and sign-off run of ``eco-io-rails``
+   * - ``IO_RAILS_DIR``, ``ECO_IO_RAILS_DIR``
+     - the layout's folder
+     - Folder of the report
+   * - ``IO_RAILS_LOAD_PF``
+     - 10
+     - Board load of every output (integration notes, Board)
+   * - ``IO_RAILS_WORST_MHZ``
+     - 25
+     - Toggle rate of every output in the worst case
+   * - ``IO_RAILS_LIB``
+     - the kit's ``sg13g2_io_typ_1p2V_3p3V_25C.lib``
+     - The pads' own current and the rail voltage (3.3 V)
+   * - ``IO_RAILS_CUTS``, ``IO_RAILS_CUT_LAYERS``
+     - ``build/io_cells/cuts.tsv``, Via2 to TopVia2
+     - Cut table of the I/O cells, which KLayout writes once from the kit's GDS
+
+The rail pins of every I/O cell are placed as the DEF places the cell, and they
+are kept layer by layer from Metal3 to TopMetal2, in two bands for IOVDD and
+three for IOVSS. The I/O cells' LEF shows no vias. In the kit's GDS the pads and
+the 50 um filler have cuts between the layers of each band, and the other
+fillers and the corner have none, so the layers are joined only in those cells.
+Each cell's cuts are lumped at the middle of the overlap they sit in, at the
+technology LEF's resistance per cut. The corner's LEF shows only stubs at its two
+inner edges, while its GDS carries the bands around the turn, so each pair of
+stubs is joined as an L of the stub's width. The bands of one pin in a pad are
+joined there without resistance, and the pad's current is drawn at that point.
+A supply pad is fed from its bond pad, which must touch the net's pin in the
+DEF, through its 70 um TopMetal2 port to the nearest band, at 3.3 V on IOVDD and
+0 V on IOVSS.
+
+An output pad draws C·V from IOVDD at each rising edge of its pad pin, with C =
+10 pF and V = 3.3 V, so it draws C·V·D/2 for D transitions per second in the
+activity of its pad pin, which equals that of its port. The pad's own current
+adds (E\ :sub:`rise` + E\ :sub:`fall`)·D/2/V, from the Liberty internal power of
+its ``iovdd`` pin at 10 pF and the largest over the input slews, and its leakage
+over V. Input and supply pads draw only their own current. The same current
+returns into IOVSS at the same pad. In the worst case every output toggles at 25
+MHz (D = 5·10\ :sup:`7` per second), or at its workload rate where that is
+higher, as it is for ``smp_clk_out`` alone.
+
+The figures below come from both targets at commit e269001, on the layouts and
+sign-off runs built at commit 93669f4, whose layout is that of commit 924a839.
+A ratio is the current over the width (or the number of cuts) over the
+technology LEF's limit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 11 19 16 15 15
+
+   * - Rail
+     - Case
+     - Current
+     - Worst drop
+     - Rail segment
+     - Via
+     - Pad feed
+   * - IOVDD
+     - workload
+     - 19.28 mA
+     - 1.162 mV (0.035%)
+     - 0.008, TopMetal2
+     - 0.010, Via4
+     - 0.009
+   * - IOVDD
+     - worst case
+     - 45.66 mA
+     - 2.576 mV (0.078%)
+     - 0.018, TopMetal2
+     - 0.022, Via4
+     - 0.019
+   * - IOVSS
+     - workload
+     - 19.28 mA
+     - 0.919 mV (0.028%)
+     - 0.008, TopMetal2
+     - 0.012, Via4
+     - 0.009
+   * - IOVSS
+     - worst case
+     - 45.66 mA
+     - 2.025 mV (0.061%)
+     - 0.018, TopMetal2
+     - 0.027, Via4
+     - 0.019
+
+The worst drop lies at ``smp_clk_out`` in the workload and at ``smp_out_i[0]``
+in the worst case, both at the south end of the east edge. The south supply pads
+carry the most current, 9.8 mA in the workload and 21.6 to 21.7 mA in the worst
+case, and the worst segment and via lie beside and in them. The ECO gives the
+same figures to every digit shown, because its ring is the closed chip's and
+only the activity of ``spi_miso`` differs (59,535 against 37,210 transitions per
+second).
+
+Two figures were checked once outside the check. The pads' currents agree with the
+sign-off run's power of each pad (internal and switching power over 3.3 V) to
+within 0.3%, 19.28 mA against 19.25 mA in all. With only the south IOVDD pad
+feeding and 1 A drawn at the east one, the network gives 0.35 Ω, against 0.28 Ω
+for every layer in parallel along the ring. The difference is the via stacks
+at the two pads.
+
+The figures are an estimate. The check leaves out the pads' peak switching
+current and simultaneous switching noise, the inductance of bond wires, package
+and board, the pads' wiring below Metal3, and the pads' VDD current, which the
+core grid carries. The LEF's resistances and limits are taken as they stand, at
+no particular temperature. ``make signoff`` does not call the targets yet, so no
+whole sign-off run has included them.
+
+The check failed on each of these inputs:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Input
+     - What it printed
+   * - DEF without ``u_pad_iovdd_west``
+     - ``FAIL IOVDD: the ring is open on the west side between u_pad_iovss_west.u_cell and u_pad_vss_west.u_cell``, and the same for IOVSS, whose bands also run through that pad (exit 1)
+   * - DEF without the four IOVSS pads
+     - The IOVDD ring open in four places, since the IOVss cells also carry IOVDD, and 28 lines such as ``FAIL IOVDD: u_pad_smp_clk_out.u_cell draws current but has no path to a pad of IOVDD``, then ``ERROR cannot check: ... no pad of IOVSS found`` (exit 2)
+   * - I/O LEF with the IOVDD bands of ``sg13g2_Filler1000`` narrowed to 0.1 um
+     - ``FAIL rail ratio 1.5881: 0.318 mA in 0.1 um of Metal5 against 2 mA/um``, 3.4907 in the worst case, with the drop at 12.6 mV (exit 1)
+   * - Limits with ``ir_drop_pct = 0.05``
+     - ``FAIL drop 2.576 mV, 0.0781% of 3.3 V (at most 0.05%)`` for IOVDD and 0.0614% for IOVSS in the worst case, while the workload passed (exit 1)
+   * - Activity entry without its duty
+     - ``ERROR cannot check: ...:189929: cannot read the activity entry`` (exit 2)
+   * - Activity cut after 189,000 lines
+     - ``ERROR cannot check: ... ends without the code after its entries, so it may be cut short`` (exit 2)
+   * - Technology LEF without the resistance of TopMetal2
+     - ``ERROR cannot check: layer TopMetal2 has no resistance in the technology LEF`` (exit 2)
+   * - Liberty without ``sg13g2_IOPadOut30mA``
+     - ``ERROR cannot check: u_pad_irq.u_cell (sg13g2_IOPadOut30mA, class PAD OUTPUT) has no cell in ...`` (exit 2)
+   * - Cut table without ``sg13g2_IOPadIOVdd``
+     - ``ERROR cannot check: the cut table has no cell sg13g2_IOPadIOVdd`` (exit 2)
+   * - No activity file, no cut table
+     - ``ERROR cannot check: ... does not exist`` (exit 2)
+   * - Cut layer ``Via9`` asked of the cut table
+     - ``io_cell_cuts: ERROR ... gives no VIA layer for Via9`` (exit 1)
 
 Mutants
 -------

@@ -71,6 +71,9 @@ Not covered by these runs: the kit's extra DRC rules (`decks.extra_rules =
 false`), the 1,182 Pad.fR markers where each bond pad meets its I/O cell, which
 the command does not count, the antennas of the pads' inputs, which have no
 antenna data in their LEF, and the IOVDD and IOVSS rails in the drop analysis.
+The own check `make io-rails` estimates those rails apart from these runs. At
+commit e269001 it gives a worst static drop of 0.08% of 3.3 V on the layout of
+commit 924a839 (verification page, I/O supply ring).
 The ECO's hold step pads the scan inputs that its clock branch left under 0.05
 ns, so its fast-corner hold equals the closed chip's (run 13).
 
@@ -122,6 +125,7 @@ scan and four-state checks.
 | `make views` | Abstract LEF, netlists, SDC of both modes, and Liberty and SPEF at each corner |
 | `make scan-check-final`, `make xprop-final` | The scan and four-state checks on the final netlist |
 | `make em` | Electromigration of every supply segment and via, from a sign-off run's currents |
+| `make io-rails`, `make eco-io-rails` | Static drop and electromigration of IOVDD and IOVSS around the pad ring, from a sign-off run's activity, for the closed chip and the ECO |
 | `make board-timing` | Regenerates `doc/board_timing.rst` from a sign-off run |
 | `make readme-picture` | Redraws `doc/routed.png` from the routed DEF |
 | `make eco-src`, `make eco-bench` | The ECO's patched sources and their bench, coverage and mutants checks |
