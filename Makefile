@@ -197,6 +197,9 @@ include flow/checks.mk
 # Hand-off packages of both chips, from their views and sign-off runs
 include flow/handoff.mk
 
+# Static drop and electromigration of the I/O supply ring
+include flow/io_rails.mk
+
 # Own checks of the final netlist: scan shift and known control outputs after reset
 scan-check-final: $(FINAL_DEF)
 	SCAN_SIM=$(SCAN_SIM) SCAN_WORK_DIR=$(FINAL_DIR)/scan_sim tests/scan/run.sh $(FINAL_DIR)/$(TOP).v $(SCAN_DIR)/scan_chains.txt
@@ -240,8 +243,8 @@ $(BOARD_DIR)/%.csv: $(SIGNOFF_OUT)/layout/final.v $(SIGNOFF_OUT)/parasitics/%.sp
 # run, on cores of its own, because it takes about 45 minutes a GDS.
 # make signoff records its figures in runs/signoff.csv. make release applies the
 # release bars instead and compares with the recorded figures.
-OWN_CHECKS := latency check-floorplan check-placed check-output-paths scan-check-final xprop xprop-final em
-ECO_OWN_CHECKS := eco-latency eco-scan-check eco-xprop
+OWN_CHECKS := latency check-floorplan check-placed check-output-paths scan-check-final xprop xprop-final em io-rails
+ECO_OWN_CHECKS := eco-latency eco-scan-check eco-xprop eco-io-rails
 ANTENNA_THREADS ?= 4
 SIGNOFF_FORM ?= working
 SIGNOFF_FLAGS_working := --record
