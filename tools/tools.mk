@@ -5,6 +5,7 @@ PNR ?= laypnr
 EQUIV ?= eqcheck
 THREADS ?= 8
 SCAN_SIM ?= tools/scan_sim.sh
+SIM_RUN ?= tools/sim_run.sh
 
 # Versions, which the stage stamps hold
 SYNTH_VERSION = $(shell $(SYNTH) --version 2>/dev/null | head -1)
