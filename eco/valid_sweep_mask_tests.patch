@@ -539,22 +539,21 @@ index 8d93f43..d63be4e 100644
  
  def test_timing_rules_refuse_bad_stimulus():
 diff --git a/tb/puccoon_dic_tb.sv b/tb/puccoon_dic_tb.sv
-index 915f4dc..80e3299 100644
+index d749dba..48993e1 100644
 --- a/tb/puccoon_dic_tb.sv
 +++ b/tb/puccoon_dic_tb.sv
-@@ -51,6 +51,11 @@ module puccoon_dic_tb;
+@@ -55,6 +55,10 @@ module puccoon_dic_tb #(
    // 8.695 ns that is 298.3 ns, so the 15th rising edge of smp_clk after the rise is the first.
    localparam int RESET_SWEEP_EDGE = 15;
  
 +  // Masked cells of the port run: cells 8 to 95 of the first SWEEPS - 1 sweeps after each soft reset
-+  localparam int SWEEPS = 8;
 +  localparam int MASKED_PER_SWEEP = 96 - 8;
 +  localparam logic [15:0] MASKED_AFTER_RESETS = 16'(2 * (SWEEPS - 1) * MASKED_PER_SWEEP);
 +
    // Scoreboard margins
    localparam int IN_FLIGHT_CYCLES = 32;
    localparam int SOFT_OVERLAP_CYCLES = 20;
-@@ -101,6 +106,7 @@ module puccoon_dic_tb;
+@@ -105,6 +109,7 @@ module puccoon_dic_tb #(
  
    // Run settings
    string test_name = "";
@@ -562,7 +561,7 @@ index 915f4dc..80e3299 100644
    int seed = 1;
    real core_period_ns = 8.695;
    real smp_period_ns = 20.0;
-@@ -460,7 +466,7 @@ module puccoon_dic_tb;
+@@ -487,7 +492,7 @@ module puccoon_dic_tb #(
      register_model[ADDR_GAIN] = 16'h1000;
      for (int n = 0; n < 8; n++) register_model[ADDR_TAPER + n] = 16'hFFFF;
      register_known[ADDR_STATUS] = 1'b0;
@@ -571,16 +570,16 @@ index 915f4dc..80e3299 100644
      irq_mask_model = 5'd0;
      irq_mask_edge = core_edges - IRQ_CYCLES - 1;
    endfunction
-@@ -707,7 +713,7 @@ module puccoon_dic_tb;
+@@ -734,7 +739,7 @@ module puccoon_dic_tb #(
      words_t words;
      int file;
      logic [63:0] word;
--    string path = {"tests/cases/", test_name, name};
-+    string path = {cases_dir, test_name, name};
+-    string path = {"tests/cases/", test_name, SWEEPS == 8 ? "" : $sformatf("_n%0d", SWEEPS), name};
++    string path = {cases_dir, test_name, SWEEPS == 8 ? "" : $sformatf("_n%0d", SWEEPS), name};
      file = $fopen(path, "r");
      if (file == 0) begin
        if (required) fail($sformatf("cannot open %s", path));
-@@ -742,7 +748,8 @@ module puccoon_dic_tb;
+@@ -769,7 +774,8 @@ module puccoon_dic_tb #(
    function automatic string case_finding(string name);
      case (name)
        "rst_traffic": return ", finding 1: rst_n in mid-traffic";
@@ -590,7 +589,7 @@ index 915f4dc..80e3299 100644
        "spi": return ", finding 3: every frame with the earliest cs_n rise";
        "soft_traffic": return ", finding 5: soft reset in mid-traffic";
        "throughput": return ", finding 6: gapless sweeps at twice the core period";
-@@ -813,7 +820,7 @@ module puccoon_dic_tb;
+@@ -840,7 +846,7 @@ module puccoon_dic_tb #(
      logic [23:0] reply;
      logic [15:0] value;
      logic [15:0] lengths[10] = '{16'd5, 16'd1000, 16'd1025, 16'h07FF, 16'd17, 16'd15, 16'd16, 16'd0, 16'd1023, 16'd1024};
@@ -599,7 +598,7 @@ index 915f4dc..80e3299 100644
                                  7'h06, 7'h41, 7'h49, 7'h53, 7'h7F};
      int cuts[6] = '{1, 7, 8, 9, 16, 23};
      status_quiet = 1'b1;
-@@ -823,7 +830,7 @@ module puccoon_dic_tb;
+@@ -850,7 +856,7 @@ module puccoon_dic_tb #(
        if (register_known[address] && (address < 8'h28 || address == 8'h30 || address == 8'h40 || address == 8'h7F))
          expect_model(7'(address), "reset value");
      expect_read(ADDR_STATUS, 16'h0000, "reset value");
@@ -608,7 +607,7 @@ index 915f4dc..80e3299 100644
        expect_read(7'(address), 16'h0000, "reset value");
  
      $display("port: write, read back and the value before each write");
-@@ -862,6 +869,7 @@ module puccoon_dic_tb;
+@@ -889,6 +895,7 @@ module puccoon_dic_tb #(
      expect_model(7'(ADDR_TAPER + 3), "TAPER3 after a write to its alias");
      expect_read(ADDR_STATUS, 16'h0000, "STATUS after an ignored write");
      expect_read(ADDR_CNT_SWEEP, 16'h0000, "CNT_SWEEP after an ignored write");
@@ -616,7 +615,7 @@ index 915f4dc..80e3299 100644
  
      $display("port: frame variants");
      spi_write(ADDR_GAIN, 16'h1357, "finding 3: back-to-back write");
-@@ -913,7 +921,7 @@ module puccoon_dic_tb;
+@@ -940,7 +947,7 @@ module puccoon_dic_tb #(
      expect_read(ADDR_CNT_BLANK, 16'd2, "finding 7: CNT_BLANK");
      expect_read(ADDR_CNT_LONG, 16'd4, "CNT_LONG");
      expect_read(ADDR_CNT_FLAGGED, 16'd0, "CNT_FLAGGED");
@@ -625,7 +624,7 @@ index 915f4dc..80e3299 100644
      spi_write(ADDR_CMD, CMD_CNT_CLEAR, "CNT_CLEAR");
      for (int address = ADDR_CNT_SWEEP; address <= ADDR_CNT_MASKED; address++)
        expect_read(7'(address), 16'h0000, "after CNT_CLEAR");
-@@ -988,6 +996,7 @@ module puccoon_dic_tb;
+@@ -1015,6 +1022,7 @@ module puccoon_dic_tb #(
      status_quiet = 1'b1;
      expect_read(ADDR_CNT_FLAGGED, 16'd1, "finding 2: exactly one cell cancelled");
      expect_read(ADDR_STATUS, 16'h0010, "FLAGGED");
@@ -633,7 +632,7 @@ index 915f4dc..80e3299 100644
      if (irq !== 1'b1) fail("irq low with FLAGGED set and unmasked");
  
      // Cancelled cells rebuild to r * GAIN / 2^14, so a GAIN of 0x4000 returns r and 0x8000 returns 2r.
-@@ -1012,6 +1021,52 @@ module puccoon_dic_tb;
+@@ -1039,6 +1047,52 @@ module puccoon_dic_tb #(
      wait_lines();
      wait_drained(200, "gain sweeps");
      status_quiet = 1'b1;
@@ -686,7 +685,7 @@ index 915f4dc..80e3299 100644
    endtask
  
    // Push a gapless sweep at a constant level with up to two raised cells. A raised cell over a clean
-@@ -1193,6 +1248,9 @@ module puccoon_dic_tb;
+@@ -1221,6 +1275,9 @@ module puccoon_dic_tb #(
      string text;
      int period_ps;
      if (!$value$plusargs("test=%s", test_name)) test_name = "";

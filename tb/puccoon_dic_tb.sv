@@ -2,7 +2,11 @@
 
 `timescale 1ns/1ps
 
-module puccoon_dic_tb;
+module puccoon_dic_tb #(
+  // Sweeps per window of the design. The sign-off bench must leave the design's parameters alone, so a
+  // run at 6 or 7 sweeps adds a top that sets the design's SWEEPS to the same value.
+  parameter int SWEEPS = 8
+);
 
   // Register addresses
   localparam logic [6:0] ADDR_ID = 7'h00;
@@ -448,6 +452,29 @@ module puccoon_dic_tb;
       fail("irq high while IRQ_MASK is zero");
   end
 
+  // Check the bench's own release of rst_n against the board's duty: spi_cs_n high and spi_sck still
+  // for RESET_QUIET_NS before the rise. spi_cs_n may fall at the instant of the rise.
+  localparam real RESET_QUIET_NS = 50.0;
+  real sck_edge_ns = -1.0e6;
+  real cs_fall_ns = -1.0e6;
+  real cs_rise_ns = -1.0e6;
+
+  always @(spi_sck) sck_edge_ns = $realtime;
+  always @(negedge spi_cs_n) cs_fall_ns = $realtime;
+  always @(posedge spi_cs_n) cs_rise_ns = $realtime;
+
+  // Judge 1 ps after the rise, so that every edge of the same instant has been noted whatever the order.
+  always @(posedge rst_n) begin
+    real rise_ns;
+    rise_ns = $realtime;
+    #0.001;
+    if (sck_edge_ns > rise_ns - RESET_QUIET_NS)
+      fail($sformatf("rst_n rose %0.3f ns after an edge of spi_sck, less than %0.0f ns", rise_ns - sck_edge_ns,
+                     RESET_QUIET_NS));
+    if ((spi_cs_n !== 1'b1 && cs_fall_ns < rise_ns) || cs_rise_ns > rise_ns - RESET_QUIET_NS)
+      fail($sformatf("rst_n rose with spi_cs_n low in the %0.0f ns before", RESET_QUIET_NS));
+  end
+
   // Model the register values
   function automatic void registers_reset();
     for (int address = 0; address < 128; address++) begin
@@ -707,7 +734,7 @@ module puccoon_dic_tb;
     words_t words;
     int file;
     logic [63:0] word;
-    string path = {"tests/cases/", test_name, name};
+    string path = {"tests/cases/", test_name, SWEEPS == 8 ? "" : $sformatf("_n%0d", SWEEPS), name};
     file = $fopen(path, "r");
     if (file == 0) begin
       if (required) fail($sformatf("cannot open %s", path));
@@ -1077,6 +1104,7 @@ module puccoon_dic_tb;
     spi_write(ADDR_CTRL, 16'h0001, "write in reset");
     spi_write(ADDR_IRQ_MASK, 16'h001F, "write in reset");
     spi_write(ADDR_CMD, CMD_COMMIT, "commit in reset");
+    wait_until(spi_cs_rise_ns + RESET_QUIET_NS);
     after_fall();
     rst_n = 1'b1;
     repeat (4) after_fall();
