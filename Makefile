@@ -57,7 +57,7 @@ endef
 .DELETE_ON_ERROR:
 
 .PHONY: synth synth-sweeps floorplan place check-floorplan picture equiv signoff-early clean-flow FORCE \
-	scan-check-final xprop-final em board-timing signoff
+	crossing-sim sweeps-sim scan-check-final xprop-final em board-timing signoff
 
 # Synthesis
 synth: $(SYNTH_NETLIST)
@@ -170,6 +170,17 @@ xprop: $(PLACE_DEF)
 	tests/xprop/run.sh
 	XPROP_WORK_DIR=$(PLACE_DIR)/xprop tests/xprop/run.sh $(PLACE_DIR)/$(TOP).v
 
+# The bench's runs in the simulator with the static crossing check, which reaches inside the design
+# and so stays out of the sign-off bench
+crossing-sim:
+	THREADS=$(THREADS) SIM_RUN=$(SIM_RUN) tests/bench/run.sh --sweeps 8
+
+# The bench's file-driven runs at 6 and 7 sweeps, on the RTL alone
+sweeps-sim:
+	status=0; for sweeps in 6 7; do \
+		THREADS=$(THREADS) SIM_RUN=$(SIM_RUN) tests/bench/run.sh --sweeps $$sweeps --with-cases || status=1; \
+	done; exit $$status
+
 # Fixed latency of every entry at the core
 latency:
 	tests/latency/run.sh
@@ -179,7 +190,7 @@ cases:
 	$(PYTHON) model/make_cases.py
 
 # Everything that CI runs
-ci: signoff-bench eco-bench latency place check-placed check-output-paths scan-check xprop equiv signoff-early
+ci: signoff-bench eco-bench crossing-sim eco-crossing-sim sweeps-sim latency place check-placed check-output-paths scan-check xprop equiv signoff-early
 
 # Clock trees, routing, fill and the GDS
 include flow/backend.mk

@@ -695,6 +695,33 @@ index d749dba..48993e1 100644
      if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
      verbose = $test$plusargs("verbose");
      if ($value$plusargs("period_ns=%s", text)) core_period_ns = text.atoreal();
+diff --git a/tests/bench/static_crossing_check.sv b/tests/bench/static_crossing_check.sv
+index 08fc971..1abb39b 100644
+--- a/tests/bench/static_crossing_check.sv
++++ b/tests/bench/static_crossing_check.sv
+@@ -7,12 +7,12 @@
+ module static_crossing_check;
+ 
+   // Sources of the static crossing, as the sign-off configuration lists them
+-  localparam int SOURCES = 14;
++  localparam int SOURCES = 15;
+ 
+   logic [127:0] source [SOURCES];
+   string name [SOURCES] = '{"ctrl_enable", "irq_mask", "shadow_gain", "shadow_length", "shadow_taper",
+                             "shadow_threshold", "snap_flags", "snap_commit_pending", "snap_sweep", "snap_drop",
+-                            "snap_short", "snap_blank", "snap_long", "snap_flagged"};
++                            "snap_short", "snap_blank", "snap_long", "snap_flagged", "snap_masked"};
+ 
+   assign source[0] = 128'(`REGFILE.ctrl_enable);
+   assign source[1] = 128'(`REGFILE.irq_mask);
+@@ -28,6 +28,7 @@ module static_crossing_check;
+   assign source[11] = 128'(`REGFILE.snap_blank);
+   assign source[12] = 128'(`REGFILE.snap_long);
+   assign source[13] = 128'(`REGFILE.snap_flagged);
++  assign source[14] = 128'(`REGFILE.snap_masked);
+ 
+   wire spi_sck = puccoon_dic_tb.spi_sck;
+   wire spi_cs_n = puccoon_dic_tb.spi_cs_n;
 diff --git a/tests/cases/README.rst b/tests/cases/README.rst
 index 32f601c..afd3c3e 100644
 --- a/tests/cases/README.rst

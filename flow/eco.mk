@@ -17,7 +17,7 @@ ECO_FINAL_GDS := $(ECO_FINAL_DIR)/$(TOP).gds
 ECO_SIGNOFF_OUT ?= build/signoff/$(TOP)_eco
 ECO_SOURCES := $(shell find rtl tb model tests -type f -not -path '*/__pycache__/*' 2>/dev/null | sort)
 
-.PHONY: eco-src eco-bench eco-synth eco-cells eco-route eco-timing eco-final eco-gds eco-picture eco-cells-picture \
+.PHONY: eco-src eco-bench eco-crossing-sim eco-synth eco-cells eco-route eco-timing eco-final eco-gds eco-picture eco-cells-picture \
 	eco-latency eco-scan-check eco-xprop eco-signoff-run
 
 # Patched copy of the sources, with the cases that its model generates
@@ -37,6 +37,11 @@ $(ECO_DESIGN): $(ECO_DIR)/src.sha256
 # Sign-off checks of the patched sources, which CI runs
 eco-bench: $(ECO_DESIGN)
 	signoff run signoff/$(TOP)_eco.toml -j $(THREADS) --only design,bench,coverage,mutants --out build/signoff/eco_bench
+
+# The bench's runs on the patched sources with the static crossing check, snap_masked included
+eco-crossing-sim: $(ECO_DESIGN)
+	THREADS=$(THREADS) SIM_RUN=$(SIM_RUN) tests/bench/run.sh --design $(ECO_DESIGN) --source $(ECO_SRC) \
+		--work $(ECO_DIR)/bench
 
 # The patched chip synthesized whole, which the equivalence checks compare with
 eco-synth: $(ECO_DESIGN)

@@ -1,0 +1,115 @@
+#!/usr/bin/env bash
+# Testbench runs with the static crossing check
+set -euo pipefail
+cd "$(dirname "$0")/../.."
+
+usage() {
+    echo "usage: tests/bench/run.sh [--design FILE] [--source DIR] [--sweeps N] [--work DIR] [--with-cases] [RUN...]" >&2
+    echo "  RUN is one entry of plusargs, such as '+test=rst_traffic +seed=2'; none runs every entry of FILE" >&2
+    echo "  --with-cases keeps the runs that read a case file for N sweeps" >&2
+    exit 2
+}
+
+# Read the options
+design=design.json
+source=.
+sweeps=8
+work=
+with_cases=0
+while [ $# -gt 0 ]; do
+    case $1 in
+        --design) design=$2; shift 2 ;;
+        --source) source=$2; shift 2 ;;
+        --sweeps) sweeps=$2; shift 2 ;;
+        --work) work=$2; shift 2 ;;
+        --with-cases) with_cases=1; shift ;;
+        -h|--help) usage ;;
+        -*) usage ;;
+        *) break ;;
+    esac
+done
+work=${work:-build/bench/sweeps$sweeps}
+sim_run=${SIM_RUN:-tools/sim_run.sh}
+kit=${PDK_ROOT:?PDK_ROOT is not set}/ihp-sg13g2/libs.ref
+
+if [ ! -x "$sim_run" ]; then
+    echo "bench: no simulator wrapper at $sim_run" >&2
+    exit 1
+fi
+[ -f "$design" ] || { echo "bench: missing $design" >&2; exit 1; }
+case $sweeps in
+    6|7|8) ;;
+    *) echo "bench: SWEEPS must be 6, 7 or 8, not $sweeps" >&2; exit 1 ;;
+esac
+
+# Collect the RTL, the bench, the runs and the first clock's period from the design description
+mapfile -t rtl < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$design")
+mapfile -t bench < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["files"]))' "$design")
+period=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' "$design")
+if [ $# -gt 0 ]; then
+    runs=("$@")
+else
+    mapfile -t runs < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' "$design")
+fi
+
+# Keep the file-driven runs, whose case for this SWEEPS exists
+if [ $with_cases -eq 1 ]; then
+    suffix=$([ "$sweeps" -eq 8 ] || echo "_n$sweeps")
+    kept=()
+    for run in "${runs[@]}"; do
+        test=$(echo "$run" | sed -n 's/.*+test=\([^ ]*\).*/\1/p')
+        cases=$(echo "$run" | sed -n 's/.*+cases=\([^ ]*\).*/\1/p')
+        cases=${cases:-$source/tests/cases/}
+        if [ -f "${cases%/}/$test$suffix.stim.hex" ]; then
+            kept+=("$run")
+        fi
+    done
+    runs=("${kept[@]}")
+fi
+[ ${#runs[@]} -gt 0 ] || { echo "bench: no run to do" >&2; exit 1; }
+
+checks=("$source/tests/bench/sweeps_top.sv" "$source/tests/bench/static_crossing_check.sv")
+for file in "${rtl[@]}" "${bench[@]}" "${checks[@]}"; do
+    [ -f "$file" ] || { echo "bench: missing $file" >&2; exit 1; }
+done
+models=(
+    "$kit/sg13g2_stdcell/verilog/sg13g2_udp.v"
+    "$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v"
+    "$kit/sg13g2_io/verilog/sg13g2_io.v"
+    "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
+    "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v"
+)
+
+# Pass a run on exit 0, BENCH PASS as its last verdict and at least one frame held
+echo "bench: SWEEPS=$sweeps, ${#runs[@]} runs of $design, logs in $work"
+mkdir -p "$work"
+failed=()
+for run in "${runs[@]}"; do
+    name=$(echo "$run" | sed 's/+cases=[^ ]*//; s/^ *+//; s/ *$//; s/ +/,/g')
+    log=$work/${name//\//_}.log
+    start=$(date +%s%N)
+    status=0
+    "$sim_run" "$work" puccoon_dic_tb,bench_sweeps,static_crossing_check "SWEEPS=$sweeps" "${models[@]}" "${rtl[@]}" \
+        "${bench[@]}" "${checks[@]}" $run "+period_ns=$period" > "$log" 2>&1 || status=$?
+    tenths=$(( ($(date +%s%N) - start) / 100000000 ))
+    seconds=$(( tenths / 10 )).$(( tenths % 10 ))
+    verdict=$(grep -E "^BENCH (PASS|FAIL)" "$log" | tail -1 || true)
+    held=$(grep -E "^static crossing: [0-9]+ frames held" "$log" | tail -1 || true)
+    if [ $status -eq 0 ] && [ "$verdict" = "BENCH PASS" ] && ! grep -q "^BENCH FAIL" "$log" \
+        && [ -n "$held" ] && ! echo "$held" | grep -q "^static crossing: 0 frames"; then
+        printf 'bench: %-32s pass  %5s s  %s\n' "$name" "$seconds" "${held#static crossing: }"
+    else
+        printf 'bench: %-32s FAIL  %5s s  exit %d, %s, see %s\n' "$name" "$seconds" "$status" \
+            "${verdict:-no verdict}" "$log"
+        grep -E "^ERROR|static crossing:|[Ee]rror" "$log" | head -5 | sed 's/^/  /' || true
+        failed+=("$name")
+    fi
+done
+
+# Report the verdict
+if [ ${#failed[@]} -eq 0 ]; then
+    echo "bench: PASS, ${#runs[@]} runs at SWEEPS=$sweeps"
+else
+    echo "bench: FAIL at SWEEPS=$sweeps: ${failed[*]}"
+    exit 1
+fi
