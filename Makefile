@@ -178,7 +178,7 @@ crossing-sim:
 # The bench's file-driven runs at 6 and 7 sweeps, on the RTL alone
 sweeps-sim:
 	status=0; for sweeps in 6 7; do \
-		THREADS=$(THREADS) SIM_RUN=$(SIM_RUN) tests/bench/run.sh --sweeps $$sweeps --with-cases || status=1; \
+		THREADS=$(THREADS) SIM_RUN=$(SIM_RUN) tests/bench/run.sh --sweeps $$sweeps --file-driven || status=1; \
 	done; exit $$status
 
 # Fixed latency of every entry at the core

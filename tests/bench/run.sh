@@ -4,9 +4,9 @@ set -euo pipefail
 cd "$(dirname "$0")/../.."
 
 usage() {
-    echo "usage: tests/bench/run.sh [--design FILE] [--source DIR] [--sweeps N] [--work DIR] [--with-cases] [RUN...]" >&2
+    echo "usage: tests/bench/run.sh [--design FILE] [--source DIR] [--sweeps N] [--work DIR] [--file-driven] [RUN...]" >&2
     echo "  RUN is one entry of plusargs, such as '+test=rst_traffic +seed=2'; none runs every entry of FILE" >&2
-    echo "  --with-cases keeps the runs that read a case file for N sweeps" >&2
+    echo "  --file-driven keeps the runs that read a case file" >&2
     exit 2
 }
 
@@ -15,14 +15,14 @@ design=design.json
 source=.
 sweeps=8
 work=
-with_cases=0
+file_driven=0
 while [ $# -gt 0 ]; do
     case $1 in
         --design) design=$2; shift 2 ;;
         --source) source=$2; shift 2 ;;
         --sweeps) sweeps=$2; shift 2 ;;
         --work) work=$2; shift 2 ;;
-        --with-cases) with_cases=1; shift ;;
+        --file-driven) file_driven=1; shift ;;
         -h|--help) usage ;;
         -*) usage ;;
         *) break ;;
@@ -52,15 +52,15 @@ else
     mapfile -t runs < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' "$design")
 fi
 
-# Keep the file-driven runs, whose case for this SWEEPS exists
-if [ $with_cases -eq 1 ]; then
-    suffix=$([ "$sweeps" -eq 8 ] || echo "_n$sweeps")
+# Keep the runs whose test has a case file at 8 sweeps. The bench fails a run whose case for this
+# SWEEPS is missing, so none is skipped for want of a file.
+if [ $file_driven -eq 1 ]; then
     kept=()
     for run in "${runs[@]}"; do
         test=$(echo "$run" | sed -n 's/.*+test=\([^ ]*\).*/\1/p')
         cases=$(echo "$run" | sed -n 's/.*+cases=\([^ ]*\).*/\1/p')
         cases=${cases:-$source/tests/cases/}
-        if [ -f "${cases%/}/$test$suffix.stim.hex" ]; then
+        if [ -f "${cases%/}/$test.stim.hex" ]; then
             kept+=("$run")
         fi
     done
