@@ -1,8 +1,8 @@
 Design review
 =============
 
-The plan was reviewed before design work by readers who had only the
-requirements and the plan, and again later from the plan alone. Each row gives
+The plan was reviewed before design work against the requirements and the
+plan alone, and again later against the plan alone. Each row gives
 the failing case that was shown, its severity, what changed, and the test or run
 that covers it. Test names are runs of the top-level testbench (``+test=NAME``)
 unless another check is named.

@@ -5,8 +5,7 @@ The chip is verified against the bit-accurate reference model
 (``model/puccoon_model.py``), which was written from the specification before
 the RTL. The model generates every expected output of the file-driven runs into
 ``tests/cases/``. The top-level testbench (``tb/puccoon_dic_tb.sv``) was written
-from the specification by an engineer who did not write the RTL, and it drives
-only the chip's pins.
+from the specification, apart from the RTL, and it drives only the chip's pins.
 
 Testbench runs
 --------------

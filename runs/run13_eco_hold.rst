@@ -50,5 +50,5 @@ constant of the nulling stage survived as well, as it does in CI's draw; it is
 one of the survivors listed in ``doc/verification.rst``.
 
 The kit's antenna deck in the stricter form of the ``closing`` notes found no
-marker in the GDS of runs 11 and 12, nor in this run's (run by hand outside the
-project, 47 minutes each).
+marker in the GDS of runs 11 and 12, nor in this run's (run outside the project's
+targets, 47 minutes each).

@@ -17,6 +17,6 @@ the latency and four-state checks of the patched RTL. The board timing page
 was regenerated from the ECO's run and differs from run 12's only in its commit.
 
 The kit's antenna deck in the stricter form of the ``closing`` notes found no
-marker in the ECO's GDS of run 13, which this run rebuilt the same (run by hand
-outside the project, 47 minutes). The lock check reads as not applicable in a
+marker in the ECO's GDS of run 13, which this run rebuilt the same (run outside
+the project's targets, 47 minutes). The lock check reads as not applicable in a
 clone outside the project's folder; ``signoff lock`` passes in the project.
