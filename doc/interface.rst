@@ -198,9 +198,10 @@ must stay high for at least 50 ns between frames, and its rise may follow the
 24th rising edge by as little as the SPI clock's half period. While ``spi_cs_n``
 is high, ``spi_miso`` is driven low, so MISO can't be shared with another slave.
 
-Read data comes from registers that do not change during a frame. Configuration
-registers change only after a write frame. Status flags and counters are read
-from a snapshot that the core takes when it sees ``spi_cs_n`` fall.
+Read data comes from registers that do not change while MISO sends them.
+Configuration registers change only after the 24th rising edge of a write frame.
+Status flags and counters are read from a snapshot that the core takes when it
+sees ``spi_cs_n`` fall.
 
 Registers
 ---------
@@ -381,6 +382,12 @@ return to their reset values, all bank valid bits (with the mask, valid lengths)
 until the first sweep start after reset. Each clock domain leaves reset through
 its own two-stage synchronizer, two edges of its own clock after ``rst_n`` rises.
 The table gives what a reset of each domain alone does.
+
+The SPI side has no free-running clock to synchronize the release with, so its
+registers leave reset straight from ``rst_n``. The board must therefore release
+``rst_n`` while ``spi_cs_n`` is high and ``spi_sck`` is still, with neither
+changing in the 50 ns before ``rst_n`` rises. A frame may start at the instant
+of the rise.
 
 .. list-table::
    :header-rows: 1

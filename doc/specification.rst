@@ -54,9 +54,13 @@ Window and banks
 ~~~~~~~~~~~~~~~~
 
 ``SWEEPS`` (N, 6 to 8, 8 in this chip) is the number of sweeps in a window and
-the number of banks. Bank k holds one sweep. Word w of a bank holds range cells
-2w (bits 31:0) and 2w + 1 (bits 63:32), each with I in the upper and Q in the
-lower 16 bits. A 512-word bank holds 1,024 cells.
+the number of banks. The testbench simulates the RTL at 6, 7 and 8 (at 6 and 7
+its file-driven runs only). Only 8 is laid out and signed off, and 6 and 7 are
+synthesized for their cell counts alone (``make synth-sweeps``).
+
+Bank k holds one sweep. Word w of a bank holds range cells 2w (bits 31:0) and
+2w + 1 (bits 63:32), each with I in the upper and Q in the lower 16 bits. A
+512-word bank holds 1,024 cells.
 
 The core reads an input FIFO entry only on the even phase of a free-running
 two-cycle slot, so it takes at most one entry every two cycles (57.5 Mentries/s
@@ -319,8 +323,10 @@ side of each FIFO hand-shake and its own scan chains.
 Crossings are Gray-coded FIFO pointers through two-stage synchronizers, a
 toggle hand-shake for SPI writes, a synchronized ``spi_cs_n`` for the status
 snapshot, a Gray-coded drop counter from the input side, and reset hand-shakes
-for the FIFOs. Register read data crosses to the SPI side as held data: it does
-not change during a frame.
+for the FIFOs. Register read data crosses to the SPI side as held data. It does
+not change from the second to the 24th rising edge of ``spi_sck`` in a frame,
+which covers every bit that MISO loads. The snapshot can land just after the
+first rising edge, and a frame's own write can land before ``spi_cs_n`` rises.
 
 ``rst_n`` asserts asynchronously everywhere and leaves reset through a
 two-stage synchronizer in each domain group: core, input side, output side.

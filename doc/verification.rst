@@ -13,7 +13,13 @@ Testbench runs
 The sign-off command runs each entry of ``design.json`` in Verilator. Every run
 ends with ``BENCH PASS`` or fails. A file-driven run reads its case from
 ``tests/cases/``. The ECO's testbench also takes ``+cases=DIR``, so that the
-patched copy of the sources runs against its own cases.
+patched copy of the sources runs against its own cases. The bench's parameter
+``SWEEPS`` (8 by default) names the case that a file-driven run reads, with the
+suffix ``_n6`` or ``_n7`` at 6 or 7 sweeps.
+
+Every run also checks that the bench's own release of ``rst_n`` meets the
+board's duty in the interface page (section Resets). In ``rst_traffic`` and
+``resets`` a frame starts at the instant of a release, which the duty allows.
 
 .. list-table::
    :header-rows: 1
@@ -89,6 +95,10 @@ Own checks
      - The sign-off command's design, bench, coverage and mutants checks on the ECO's patched sources (in CI)
    * - ``make eco-latency``, ``make eco-scan-check``, ``make eco-xprop``
      - The latency check on the patched RTL, the scan shift through the ECO's chain map on its final netlist, and the four-state check on both
+   * - ``make crossing-sim``, ``make eco-crossing-sim``
+     - Every run of the closed chip's bench, and of the ECO's, in the simulator with the static crossing check (below) (in CI)
+   * - ``make sweeps-sim``
+     - The ten file-driven runs at 6 and at 7 sweeps, with the static crossing check (in CI)
 
 Each was seen to fail on a deliberately broken input: a wrong expected latency,
 an output register without its reset,
@@ -108,6 +118,105 @@ files from another run and the shift constraints in place of the functional
 ones. Its per-pin slacks agreed with the sign-off run's own port slacks to
 0.1 ps at every corner of the run at commit 36e4b01. It does not cover
 ``irq``, the hold of MISO or the shift mode.
+
+Static crossing check
+---------------------
+
+The sign-off configuration lists the register read data as a static crossing
+into the MISO register (``u_core.u_spi.miso_bit``). Its sources are
+``ctrl_enable``, ``irq_mask``, the four shadow registers and every ``snap_*``
+register of the register file, and the ECO adds ``snap_masked``. The check in
+``tests/bench/static_crossing_check.sv`` holds each of them from the second to
+the 24th rising edge of ``spi_sck`` in every frame while ``rst_n`` is high, and
+a change in that window is an ``$error`` that fails the run. MISO loads
+register bits at the falling edges after rises 8 to 23, so the window covers
+every load.
+
+The window is shorter than the frame because the design changes two kinds of
+source inside a frame, neither of which reaches MISO. A frame's own write lands
+two to three core cycles after its 24th rising edge, which is before
+``spi_cs_n`` rises in a frame that ends at the earliest rise allowed. The
+snapshot lands up to three core cycles (26.1 ns) after ``spi_cs_n`` falls, which
+can be after the first rising edge at 20 MHz. In the bench's twelve runs at
+commit 93669f4, 207 writes landed 17.4 to 25.0 ns after the 24th rising edge, and
+13 snapshots 0.01 to 0.97 ns after the first.
+
+The check reads registers inside the design, and the sign-off command's design
+check refuses a bench that does so (``bench/inside``). It therefore runs as a
+second top beside the bench in the simulator, outside the sign-off command.
+A run passes on exit 0, with ``BENCH PASS`` as its last verdict and at least one
+frame held.
+
+Six and seven sweeps
+--------------------
+
+``make sweeps-sim`` runs every file-driven entry of ``design.json`` at 6 and at 7
+sweeps on the RTL, with the cases that ``make_cases.py`` writes for them. The
+bench cannot pass its ``SWEEPS`` to the design, because the sign-off command's
+design check also refuses a bench that sets the design's parameters
+(``bench/parameters``). The runs therefore add a third top
+(``tests/bench/sweeps_top.sv``) that sets the design's ``SWEEPS`` to the bench's.
+The ``port`` and ``resets`` runs are left out, since their own traffic counts on
+eight sweeps per window. All twenty runs pass, so there is no listed miss.
+
+Results
+-------
+
+The bench changes were run at commit ebf4cad, and ``make sweeps-sim`` again at
+fbe57c5, each with three threads. The sign-off command's figures come from
+``make signoff-bench`` and ``make eco-bench``. The same mutant draw on the bench
+of commit 93669f4, in the same folder, left the same four survivors, so the
+changes to the bench neither gained nor lost a mutant. The crossing check is
+not part of the sign-off command's own runs (bench, gate-level and mutants), and
+it is not run on netlists, whose register names differ.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Target
+     - Result
+     - Time
+   * - ``make signoff-bench``
+     - 12 of 12 runs pass, 4.8 s of simulation; 99.3% lines, 98.8% branches; mutants 28 of 30 and 18 of 20
+     - 5 min 41 s
+   * - ``make eco-bench``
+     - 12 of 12 runs pass, 8.2 s of simulation; 99.3% lines, 98.8% branches; mutants 28 of 30 and 18 of 20
+     - 6 min 20 s
+   * - ``make crossing-sim``
+     - 12 of 12 runs pass, 10 to 201 frames held in each, no change inside a frame
+     - 19 s
+   * - ``make eco-crossing-sim``
+     - 12 of 12 runs pass, 10 to 208 frames held in each, no change inside a frame
+     - 26 s, after 21 s of ``make eco-src``
+   * - ``make sweeps-sim``
+     - 10 of 10 runs pass at 6 sweeps and 10 of 10 at 7
+     - 22 s
+
+Each new check was seen to fail on a scratch copy that was not committed:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 24 40
+
+   * - Change
+     - Run
+     - Result
+   * - Line 200 of ``interference_n6.expect.hex`` with Q 79 in place of 78
+     - ``make sweeps-sim``
+     - ``FAIL at SWEEPS=6: test=interference``, with ``entry 199: expected ... Q 79, seen ... Q 78``
+   * - ``commit_n7.stim.hex`` removed
+     - ``make sweeps-sim``
+     - ``FAIL at SWEEPS=7: test=commit``, with ``cannot open tests/cases/commit_n7.stim.hex``
+   * - The SPI holding register loaded at the 23rd rising edge, one edge early
+     - ``spi``, ``port``, ``commit`` with the crossing check
+     - All three fail on ``static crossing: u_core.u_regfile.ctrl_enable changed from 0 to 1 after rising edge 23 of spi_sck`` (``shadow_length`` in ``commit``). The bench also sees wrong MISO data.
+   * - The snapshot delayed by eight core cycles
+     - ``spi``, ``port``, ``soft_traffic``, ``workload`` with the crossing check
+     - All four fail on the check alone, for example ``snap_flags changed from 0 to 10 after rising edge 2 of spi_sck``, while the bench prints ``BENCH PASS``
+   * - The ``resets`` run without its 50 ns wait before releasing ``rst_n``
+     - ``resets`` in the simulator and in the sign-off command's bench
+     - ``BENCH FAIL`` on ``rst_n rose 20.000 ns after an edge of spi_sck, less than 50 ns``
 
 Mutants
 -------
@@ -218,5 +327,7 @@ With the mask, a cell that is processed reads only bank cells that were stored
 after the last reset, so no case has a don't-care output any more and
 ``CNT_FLAGGED`` is compared everywhere. ``make_cases.py`` also writes every case
 for 6 and 7 sweeps (``_n6``, ``_n7``) and checks their masked cells with the
-model. The testbench can't override ``SWEEPS``, so these cases are not
-simulated.
+model. ``make sweeps-sim`` runs the closed chip's cases at 6 and 7 sweeps. The
+ECO's ten file-driven runs, ``mask`` among them, passed at 6 and at 7 sweeps once
+at commit fbe57c5 (``tests/bench/run.sh --design build/eco/design.json --source
+build/eco/src --sweeps N --file-driven``), and CI does not repeat them.

@@ -18,7 +18,7 @@ Files
    * - ``valid_sweep_mask_rtl.patch``
      - The RTL change: valid lengths in the bank controller, ``CNT_MASKED`` in the register file
    * - ``valid_sweep_mask_tests.patch``
-     - The reference model, the case generator, the testbench and the run list for the mask
+     - The reference model, the case generator, the testbench and the run list for the mask, and ``snap_masked`` in the static crossing check
    * - ``mask_logic.sv``
      - The logic that the ECO adds to the closed netlist, written against its register outputs
    * - ``../flow/eco.mk``
@@ -91,6 +91,8 @@ Targets
      - Its GDS, picture and hand-off views (``build/eco/views``)
    * - ``make eco-bench``
      - The sign-off command's bench, coverage and mutant checks on the patched sources, as CI runs them
+   * - ``make eco-crossing-sim``
+     - Every bench run on the patched sources in the simulator, with the static crossing check, as CI runs it
    * - ``make eco-latency eco-scan-check eco-xprop``
      - The latency check on the patched RTL, scan shift through every chain of the ECO netlist, and known control outputs after reset on both
    * - ``make eco-signoff-run``
