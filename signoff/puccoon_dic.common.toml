@@ -222,7 +222,7 @@ reason = "output FIFO words, read only behind the synchronized write pointer"
 scheme = "static"
 from = ["u_core.u_regfile.ctrl_enable", "u_core.u_regfile.irq_mask", "u_core.u_regfile.shadow_gain", "u_core.u_regfile.shadow_length", "u_core.u_regfile.shadow_taper", "u_core.u_regfile.shadow_threshold", "u_core.u_regfile.snap_*"]
 to = ["u_core.u_spi.miso_bit"]
-reason = "register read data changes only after a write frame or at the snapshot when spi_cs_n falls, so it is still during a frame"
+reason = "register read data changes only at the end of a write, after the 24th spi_sck rise, or at the snapshot within three core cycles of the fall of spi_cs_n; MISO loads it only after rises 8 to 23, and the crossing check of the bench runs (make crossing-sim) holds it from the 2nd to the 24th rise"
 
 # The kit's extra rules run on one core and take over an hour on this die;
 # they are left to release runs, as the command allows above 10,000 cells.
