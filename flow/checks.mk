@@ -17,11 +17,12 @@ $(ANTENNA_DIR)/strict.drc: $(KIT_DRC_DECKS)/antenna.drc
 	@grep -q '"d" => diode' $@ || { echo "antenna: the deck's diode rule was not rewritten"; rm -f $@; exit 1; }
 
 # $(1) GDS, $(2) output folder
+# The deck takes a relative report path from the GDS's folder, so both are absolute.
 define strict_antenna
 	@mkdir -p $(2)
 	rm -f $(2)/antenna.lyrdb $(2)/markers.txt
-	klayout -b -r $(ANTENNA_DIR)/strict.drc -rd input=$(1) -rd topcell=$(TOP) \
-		-rd report=$(2)/antenna.lyrdb -rd threads=$(THREADS) > $(2)/log.txt 2>&1
+	klayout -b -r $(ANTENNA_DIR)/strict.drc -rd input=$(abspath $(1)) -rd topcell=$(TOP) \
+		-rd report=$(abspath $(2))/antenna.lyrdb -rd threads=$(THREADS) > $(2)/log.txt 2>&1
 	$(PYTHON) scripts/count_markers.py $(2)/antenna.lyrdb --summary $(2)/markers.txt
 endef
 
