@@ -52,7 +52,8 @@ Start-up
 --------
 
 1. Hold ``rst_n`` low while the supplies and ``core_clk`` come up, then release
-   it. Keep ``smp_clk`` running.
+   it with ``spi_cs_n`` high and ``spi_sck`` still, as the interface page's
+   reset section requires. Keep ``smp_clk`` running.
 2. Over SPI, read ``ID`` (0x0D1C) to check the link.
 3. Write ``LENGTH``, ``THRESHOLD``, ``GAIN`` and ``TAPER0`` to ``TAPER7``, then
    write ``CMD.COMMIT``. The set loads at the next sweep start.
