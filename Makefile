@@ -254,8 +254,8 @@ $(BOARD_DIR)/%.csv: $(SIGNOFF_OUT)/layout/final.v $(SIGNOFF_OUT)/parasitics/%.sp
 # run, on cores of its own, because it takes about 45 minutes a GDS.
 # make signoff records its figures in runs/signoff.csv. make release applies the
 # release bars instead and compares with the recorded figures.
-OWN_CHECKS := latency check-floorplan check-placed check-output-paths scan-check-final xprop xprop-final em io-rails
-ECO_OWN_CHECKS := eco-latency eco-scan-check eco-xprop eco-io-rails
+OWN_CHECKS := latency crossing-sim sweeps-sim check-floorplan check-placed check-output-paths scan-check-final xprop xprop-final em io-rails
+ECO_OWN_CHECKS := eco-latency eco-crossing-sim eco-scan-check eco-xprop eco-io-rails
 ANTENNA_THREADS ?= 4
 SIGNOFF_FORM ?= working
 SIGNOFF_FLAGS_working := --record
