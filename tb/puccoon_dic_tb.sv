@@ -1188,6 +1188,367 @@ module puccoon_dic_tb;
     wait_drained(100, "sweep after smp_clk restarts");
   endtask
 
+  // Push samples that the closed input drops and counts
+  task automatic push_drops(input int count);
+    for (int index = 0; index < count; index++) begin
+      if ($urandom_range(0, 3) == 0) manual_lines.push_back(idle_line());
+      manual_lines.push_back(make_line(1'b0, 1'b1, 16'($urandom), 16'($urandom), 1'b0));
+    end
+  endtask
+
+  task automatic expect_drops(input logic [15:0] want, input string label);
+    wait_lines();
+    repeat (20) after_fall();
+    expect_read(ADDR_CNT_DROP, want, label);
+  endtask
+
+  task automatic wait_soft_reset();
+    wait_until(spi_edge24_ns + SOFT_RESET_CORE_CYCLES * core_period_ns + SOFT_RESET_SMP_CYCLES * smp_period_ns);
+    repeat (2) after_fall();
+  endtask
+
+  // Apply resets in the orders that run_resets leaves out
+  task automatic run_reset_orders();
+    $display("resets: rst_n while a soft reset is in progress, then a frame and a sweep start at once");
+    status_quiet = 1'b0;
+    start_traffic(smp_edges + 1);
+    repeat ($urandom_range(60, 90)) after_fall();
+    spi_write(ADDR_CMD, CMD_SOFT_RESET, "soft reset in traffic");
+    wait_until(spi_edge24_ns + (WRITE_EFFECT_CYCLES + 1) * core_period_ns);
+    rst_n = 1'b0;
+    on_reset_fall();
+    repeat (3) after_fall();
+    rst_n = 1'b1;
+    start_traffic(smp_edges + RESET_SWEEP_EDGE);
+    spi_write(ADDR_THRESHOLD, 16'h0066, "frame started as rst_n rises");
+    expect_model(ADDR_THRESHOLD, "read after rst_n ended a soft reset");
+    repeat (100) after_fall();
+    traffic_on = 1'b0;
+    wait_drained(100, "sweep started right after rst_n ended a soft reset");
+
+    $display("resets: drops counted across a soft reset and a count clear");
+    status_quiet = 1'b1;
+    pulse_reset(4);
+    repeat (RESET_SWEEP_EDGE) after_fall();
+    push_drops(37);
+    expect_drops(16'd37, "drops before the first sweep start");
+    spi_write(ADDR_CMD, CMD_SOFT_RESET, "soft reset");
+    wait_soft_reset();
+    push_drops(19);
+    expect_drops(16'd56, "drops across a soft reset");
+    spi_write(ADDR_CMD, CMD_CNT_CLEAR, "CNT_CLEAR");
+    repeat (4) after_fall();
+    push_drops(23);
+    expect_drops(16'd23, "drops after CNT_CLEAR");
+
+    $display("resets: irq falls with rst_n while core_clk is stopped");
+    spi_write(ADDR_IRQ_MASK, 16'h0001, "IRQ_MASK");
+    expect_irq(1'b1, "DROP unmasked");
+    core_running = 1'b0;
+    #(3 * core_period_ns);
+    rst_n = 1'b0;
+    on_reset_fall();
+    #2;
+    if (irq !== 1'b0) fail("irq still high with rst_n low and core_clk stopped");
+    #(3 * smp_period_ns);
+    rst_n = 1'b1;
+    core_held = 1'b1;
+    after_fall();
+    core_running = 1'b1;
+    repeat (2) @(posedge core_clk);
+    core_held = 1'b0;
+    repeat (RESET_SWEEP_EDGE) after_fall();
+    push_drops(5);
+    expect_drops(16'd5, "drops after rst_n");
+
+    $display("resets: drop count across rst_n with smp_clk stopped");
+    smp_running = 1'b0;
+    #(3 * smp_period_ns);
+    rst_n = 1'b0;
+    on_reset_fall();
+    #(5 * smp_period_ns);
+    rst_n = 1'b1;
+    repeat (8) @(posedge core_clk);
+    expect_read(ADDR_CNT_DROP, 16'd0, "CNT_DROP after rst_n with smp_clk stopped");
+    smp_running = 1'b1;
+    repeat (RESET_SWEEP_EDGE) after_fall();
+    push_drops(21);
+    expect_drops(16'd21, "drops after smp_clk restarts");
+
+    $display("resets: output bus low as soon as rst_n falls with smp_clk stopped");
+    status_quiet = 1'b0;
+    start_traffic(smp_edges + 1);
+    repeat (60) after_fall();
+    do begin
+      @(posedge smp_clk);
+      #1;
+    end while (smp_out_valid !== 1'b1);
+    smp_running = 1'b0;
+    #(smp_period_ns);
+    rst_n = 1'b0;
+    on_reset_fall();
+    #2;
+    if ({smp_out_valid, smp_out_sweep, smp_out_i, smp_out_q} !== '0)
+      fail($sformatf("output bus not low with rst_n low and smp_clk stopped: valid %b sweep %b I %04h Q %04h",
+                     smp_out_valid, smp_out_sweep, smp_out_i, smp_out_q));
+    #(3 * smp_period_ns);
+    rst_n = 1'b1;
+    smp_running = 1'b1;
+    after_fall();
+    start_traffic(smp_edges + RESET_SWEEP_EDGE - 1);
+    repeat (100) after_fall();
+    traffic_on = 1'b0;
+    wait_drained(100, "sweep after smp_clk restarts");
+  endtask
+
+  // In test mode every reset comes from rst_n, so the input side counts drops from the first edge after it
+  task automatic run_test_mode();
+    logic [15:0] value;
+
+    $display("resets: test_mode: drops counted from the first smp_clk edge after rst_n rises");
+    status_quiet = 1'b1;
+    wait_drained(100, "before test_mode");
+
+    // Stop checking the sample outputs, which carry scan data in test mode on the netlist
+    monitor_on = 1'b0;
+    rst_n = 1'b0;
+    on_reset_fall();
+    test_mode = 1'b1;
+    repeat (4) after_fall();
+    push_drops(21);
+
+    // Raise rst_n just after the first line is driven, so that the next edge captures it
+    @(negedge smp_clk);
+    #1;
+    rst_n = 1'b1;
+    wait_lines();
+    repeat (20) after_fall();
+
+    // The SPI frame reset also comes from rst_n, so one frame is left until the next pulse
+    spi_read(ADDR_CNT_DROP, value);
+    if (value !== 16'd21)
+      fail($sformatf("test_mode: CNT_DROP reads %0d after 21 drops from the first edge after rst_n", value));
+
+    $display("resets: leave test_mode under rst_n");
+    rst_n = 1'b0;
+    on_reset_fall();
+    test_mode = 1'b0;
+    repeat (4) after_fall();
+    monitor_on = 1'b1;
+    rst_n = 1'b1;
+    repeat (RESET_SWEEP_EDGE) after_fall();
+    expect_model(ADDR_ID, "first frame after test_mode");
+    expect_read(ADDR_CNT_DROP, 16'd0, "CNT_DROP after leaving test_mode");
+    status_quiet = 1'b0;
+    start_traffic(smp_edges + 1);
+    repeat (100) after_fall();
+    traffic_on = 1'b0;
+    wait_drained(100, "sweep after test_mode");
+  endtask
+
+  // Lines that arrive during a read frame
+  line_t burst[$];
+
+  // Read a register in the frame in which the burst arrives. The read must return the value from before.
+
+  task automatic read_across(input logic [6:0] address, input string label, output logic [15:0] earlier,
+                             output logic [15:0] later);
+    logic [15:0] during;
+    spi_read(address, earlier);
+    fork
+      spi_read(address, during);
+      begin
+        wait (spi_cs_n === 1'b0);
+        #100;
+        while (burst.size() > 0) manual_lines.push_back(burst.pop_front());
+      end
+    join
+    wait_lines();
+    wait_drained(200, label);
+    spi_read(address, later);
+    if (during !== earlier)
+      fail($sformatf("snapshot: %s reads %04h in the frame in which it changed, %04h before it", label, during, earlier));
+  endtask
+
+  task automatic count_across(input logic [6:0] address, input logic [15:0] change, input string label);
+    logic [15:0] earlier;
+    logic [15:0] later;
+    read_across(address, label, earlier, later);
+    if (later !== earlier + change)
+      fail($sformatf("%s reads %04h after the burst, %04h before it, expected %0d more", label, later, earlier, change));
+  endtask
+
+  task automatic flag_across(input logic [15:0] flag, input string label);
+    logic [15:0] earlier;
+    logic [15:0] later;
+    spi_write(ADDR_STATUS_CLEAR, 16'h001F, "STATUS_CLEAR");
+    read_across(ADDR_STATUS, label, earlier, later);
+    if ((earlier & flag) !== 16'h0 || (later & flag) !== flag)
+      fail($sformatf("%s: STATUS reads %04h before the burst and %04h after it", label, earlier, later));
+  endtask
+
+  // Queue a sweep of zeros with an optional spike
+  function automatic void burst_sweep(input int cells, input int hit_cell, input bit cancelled);
+    line_t line;
+    for (int index = 0; index < cells; index++) begin
+      line = make_line(index == 0, 1'b1, 16'h0, 16'h0, 1'b1);
+      if (index == hit_cell) begin
+        line.i = 16'h2000;
+        line.q = 16'hF000;
+        line.flagged = cancelled;
+      end
+      burst.push_back(line);
+    end
+  endfunction
+
+  // Read each counter and STATUS in a frame during which its event arrives
+  task automatic run_snapshots();
+    logic [15:0] earlier;
+    logic [15:0] later;
+
+    $display("port: counters and STATUS from the snapshot while their events arrive in the frame");
+    status_quiet = 1'b0;
+    pulse_reset(4);
+    repeat (RESET_SWEEP_EDGE) after_fall();
+    spi_write(ADDR_CTRL, 16'h0001, "ENABLE");
+    spi_write(ADDR_LENGTH, 16'd32, "LENGTH");
+    spi_write(ADDR_CMD, CMD_COMMIT, "commit");
+    burst_sweep(32, -1, 1'b0);
+    read_across(ADDR_STATUS, "COMMIT_PENDING", earlier, later);
+    if (earlier !== 16'h0100 || later !== 16'h0000)
+      fail($sformatf("COMMIT_PENDING: STATUS reads %04h before the sweep start and %04h after it", earlier, later));
+    burst_sweep(32, -1, 1'b0);
+    count_across(ADDR_CNT_SWEEP, 16'd1, "CNT_SWEEP");
+    burst_sweep(36, -1, 1'b0);
+    count_across(ADDR_CNT_LONG, 16'd4, "CNT_LONG");
+    burst_sweep(33, -1, 1'b0);
+    flag_across(16'h0004, "LONG");
+
+    // Build the history, so that a spike in the ninth sweep is cancelled
+    repeat (4) push_hit_sweep(32, -1, 1'b0);
+    wait_lines();
+    burst_sweep(32, 8, 1'b1);
+    count_across(ADDR_CNT_FLAGGED, 16'd1, "CNT_FLAGGED");
+    burst_sweep(32, 17, 1'b1);
+    flag_across(16'h0010, "FLAGGED");
+
+    // Blank and short sweeps are counted at the next sweep start
+    burst_sweep(5, -1, 1'b0);
+    burst_sweep(32, -1, 1'b0);
+    count_across(ADDR_CNT_SHORT, 16'd1, "CNT_SHORT");
+    burst_sweep(5, -1, 1'b0);
+    burst_sweep(32, -1, 1'b0);
+    flag_across(16'h0002, "SHORT");
+    burst.push_back(make_line(1'b1, 1'b0, 16'h0, 16'h0, 1'b1));
+    burst_sweep(32, -1, 1'b0);
+    count_across(ADDR_CNT_BLANK, 16'd1, "CNT_BLANK");
+
+    spi_write(ADDR_CMD, CMD_SOFT_RESET, "soft reset");
+    wait_soft_reset();
+    for (int index = 0; index < 3; index++) burst.push_back(make_line(1'b0, 1'b1, 16'(index), 16'h0, 1'b0));
+    count_across(ADDR_CNT_DROP, 16'd3, "CNT_DROP");
+  endtask
+
+  // Push a level sweep with one raised cell, checked by its tag
+  task automatic push_raised_sweep(input int cells, input int raised_cell, input tag_t tag);
+    line_t line;
+    for (int index = 0; index < cells; index++) begin
+      line = make_line(index == 0, 1'b1, 16'd1000, 16'd0, 1'b1);
+      if (index == raised_cell) begin
+        line.i = 16'd11000;
+        line.tag = tag;
+        line.flagged = tag == EXACT;
+      end
+      manual_lines.push_back(line);
+    end
+  endtask
+
+  // Time a commit so that its 24th rising edge comes offset_ns after the capture of line start_line of
+  // the total_lines last pushed
+  task automatic commit_at(input int start_line, input int total_lines, input real offset_ns);
+    int ahead;
+    real capture_ns;
+    real frame_ns;
+    after_fall();
+    ahead = start_line - (total_lines - manual_lines.size());
+    capture_ns = $realtime - 1.0 + (ahead + 1) * smp_period_ns + smp_low_ns;
+    frame_ns = capture_ns + offset_ns - SPI_HALF_NS - 23 * 2 * SPI_HALF_NS;
+    if (frame_ns < $realtime || frame_ns < spi_cs_rise_ns + SPI_GAP_NS)
+      fail($sformatf("commit %0.0f ns around a sweep start can't start in time", offset_ns));
+    wait_until(frame_ns);
+    spi_write(ADDR_CMD, CMD_COMMIT, $sformatf("commit %0.0f ns around a sweep start", offset_ns));
+  endtask
+
+  // Commits around sweep starts load the whole set at that start or the next. Set A (TAPER7 0xFFFF,
+  // GAIN 0x1000) and set B (TAPER7 0x8000, GAIN 5898) rebuild the raised cell to the same value,
+  // while a sweep that took the taper of one and the gain of the other would not.
+  task automatic run_commit_flight();
+    int cells = 256;
+    int commits = 18;
+    int total;
+    int starts[$];
+
+    $display("port: commits around a sweep start load the whole set at that start or the next");
+    status_quiet = 1'b0;
+    pulse_reset(4);
+    repeat (RESET_SWEEP_EDGE) after_fall();
+    spi_write(ADDR_CTRL, 16'h0001, "ENABLE");
+    spi_write(ADDR_LENGTH, 16'(cells), "LENGTH");
+    spi_write(ADDR_CMD, CMD_COMMIT, "commit");
+    repeat (8) push_level_sweep(cells, -1, EXACT, -1, EXACT);
+    wait_lines();
+
+    total = 0;
+    for (int sweep = 0; sweep <= commits + 1; sweep++) begin
+      starts.push_back(total);
+      push_raised_sweep(cells, 12 + 10 * (sweep % 8), sweep == 0 ? REFERENCE : SAME);
+      total += cells;
+    end
+
+    // Step the commit's 24th edge from 10 ns before the capture of a sweep start to 75 ns after it
+    for (int commit = 1; commit <= commits; commit++) begin
+      wait (total - manual_lines.size() >= starts[commit - 1] + 4);
+      spi_write(7'(ADDR_TAPER + 7), commit % 2 ? 16'h8000 : 16'hFFFF, "TAPER7");
+      spi_write(ADDR_GAIN, commit % 2 ? 16'd5898 : 16'h1000, "GAIN");
+      commit_at(starts[commit], total, -10.0 + 5.0 * (commit - 1));
+    end
+
+    // A threshold that raises bin 0 too, committed after the core has read the sweep start and
+    // before its threshold reaches the bin test, must wait for the next sweep
+    wait (total - manual_lines.size() >= starts[commits] + 4);
+    spi_write(ADDR_THRESHOLD, 16'h0018, "THRESHOLD");
+    commit_at(starts[commits + 1], total, 90.0);
+    wait_lines();
+    push_raised_sweep(cells, 12 + 10 * ((commits + 2) % 8), EXACT);
+    wait_lines();
+    wait_drained(200, "commits around sweep starts");
+  endtask
+
+  // After a soft reset a blank sweep leaves its bank unread until a full sweep rewrites it. Blank each
+  // position in turn, with a spike in every sweep that is cancelled only when every read bank is valid.
+  task automatic run_blank_banks();
+    int cells = 80;
+    bit processed;
+
+    $display("port: a blank sweep at each position after a soft reset");
+    status_quiet = 1'b0;
+    spi_write(ADDR_LENGTH, 16'(cells), "LENGTH");
+    spi_write(ADDR_THRESHOLD, 16'h0040, "THRESHOLD");
+    spi_write(ADDR_CMD, CMD_COMMIT, "commit");
+    for (int blank = 1; blank <= 8; blank++) begin
+      spi_write(ADDR_CMD, CMD_SOFT_RESET, "soft reset");
+      wait_soft_reset();
+      for (int sweep = 1; sweep <= blank + 8; sweep++) begin
+        // Process a sweep only when its seven older sweeps since the reset were full
+        processed = sweep >= 8 && (blank < sweep - 7 || blank > sweep);
+        if (sweep == blank) manual_lines.push_back(make_line(1'b1, 1'b0, 16'h0, 16'h0, 1'b1));
+        else push_hit_sweep(cells, 8 + 9 * (sweep % 8), processed);
+      end
+      wait_lines();
+      wait_drained(200, $sformatf("blank sweep %0d after a soft reset", blank));
+    end
+  endtask
+
   // Run the test
   initial begin : main
     string text;
@@ -1240,8 +1601,17 @@ module puccoon_dic_tb;
     rst_n = 1'b1;
     repeat (20) @(negedge smp_clk);
 
-    if (test_name == "port") run_port();
-    else if (test_name == "resets") run_resets();
+    if (test_name == "port") begin
+      run_port();
+      run_snapshots();
+      run_commit_flight();
+      run_blank_banks();
+    end
+    else if (test_name == "resets") begin
+      run_resets();
+      run_reset_orders();
+      run_test_mode();
+    end
     else play_case();
 
     settle_segments();
