@@ -18,7 +18,7 @@ index f4b89a9..c7f3ea1 100644
        "+test=resets +seed=4"
      ]
 diff --git a/model/make_cases.py b/model/make_cases.py
-index bcc89f1..a2903e7 100644
+index d47377c..e546137 100644
 --- a/model/make_cases.py
 +++ b/model/make_cases.py
 @@ -131,7 +131,7 @@ class Case:
@@ -130,7 +130,7 @@ index bcc89f1..a2903e7 100644
      unlisted = [0x06, 0x07, 0x0B, 0x0F, 0x18, 0x1F, 0x27, 0x30, 0x40, 0x7F]
  
      # read reset values
-@@ -742,7 +764,7 @@ def case_random_cfg(case):
+@@ -798,7 +820,7 @@ def case_random_cfg(case):
                  values[cell] = tuple(nearest(steps, part) for part in values[cell])
          case.sweep(values)
  
@@ -139,7 +139,7 @@ index bcc89f1..a2903e7 100644
          if index == n:
              case.leave_sweep()
              case.idle(GAP)
-@@ -759,11 +781,139 @@ def case_random_cfg(case):
+@@ -819,11 +841,139 @@ def case_random_cfg(case):
                 else "few hits flagged")
  
  
@@ -281,10 +281,10 @@ index bcc89f1..a2903e7 100644
      ("commit", case_commit, "length decrease and increase, taper, threshold and gain sets, commit order, "
       "commits inside a sweep with its last cells in flight at the next start"),
      ("blank_short", case_blank_short, "blank and short sweeps, cells beyond the length, drops before the first sweep"),
-@@ -772,10 +922,13 @@ CASES_LIST = [
-     ("spi", case_spi, "every register, reset values, read-back, clamping, flag and counter clears"),
+@@ -833,10 +983,13 @@ CASES_LIST = [
      ("random_cfg", case_random_cfg, "random taper, threshold, gain, data and hits, then hits over history "
-      "samples at taper rounding steps"),
+      "samples at taper rounding steps, then full-scale windows that saturate the transform and windows at "
+      "the boundary of the newest-sample test"),
 +    ("mask", case_mask, "valid-sweep mask after resets, a length increase and decrease, a late commit, blank and "
 +     "short sweeps, cancellation off, and the masked count read, cleared and saturated"),
  ]
@@ -296,7 +296,7 @@ index bcc89f1..a2903e7 100644
  
  
  def write_lines(path, lines):
-@@ -835,6 +988,13 @@ def main():
+@@ -896,6 +1049,13 @@ def main():
                       summary["dont_care"], summary["skipped"], summary["checks"], time.time() - started))
              sys.stdout.flush()
      write_lines(os.path.join(CASES, "cases.txt"), descriptions)
@@ -539,7 +539,7 @@ index 8d93f43..d63be4e 100644
  
  def test_timing_rules_refuse_bad_stimulus():
 diff --git a/tb/puccoon_dic_tb.sv b/tb/puccoon_dic_tb.sv
-index 915f4dc..80e3299 100644
+index 7316a33..af3f742 100644
 --- a/tb/puccoon_dic_tb.sv
 +++ b/tb/puccoon_dic_tb.sv
 @@ -51,6 +51,11 @@ module puccoon_dic_tb;
@@ -686,7 +686,7 @@ index 915f4dc..80e3299 100644
    endtask
  
    // Push a gapless sweep at a constant level with up to two raised cells. A raised cell over a clean
-@@ -1193,6 +1248,9 @@ module puccoon_dic_tb;
+@@ -1554,6 +1609,9 @@ module puccoon_dic_tb;
      string text;
      int period_ps;
      if (!$value$plusargs("test=%s", test_name)) test_name = "";

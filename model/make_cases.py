@@ -668,6 +668,62 @@ def random_threshold(rng):
                        rng.randint(0x40, 0x80), rng.randint(0x80, 0xFF)])
 
 
+# Full-scale samples in lanes 1, 3 and 5 and in the newest sample saturate the rotation of stage 1
+# pairs 1 and 3 and then the difference of that group in stage 2, in re for the first window and in
+# im for the second. The eight cells below each test cell carry the same window, so that bins 3 and 7
+# do not rise and enter the rebuild of the test cell, whose other lanes raise the remaining bins.
+FULL_SCALE = [
+    ({1: (-32768, 32767), 3: (32767, 32767), 5: (32767, -32768), 7: (-32768, -32768)}, 12, 20,
+     {0: (7500, 2675), 2: (7885, 7172), 4: (-6310, 4034), 6: (1057, 3125)}),
+    ({1: (-32768, -32768), 3: (-32768, 32767), 5: (32767, 32767), 7: (32767, -32768)}, 32, 40,
+     {0: (-1125, 5679), 2: (3004, 4142), 4: (-6057, -3653), 6: (3215, -3433)}),
+]
+
+
+def full_scale(case):
+    case.leave_sweep()
+    case.configure(length=48, threshold=17, gain=0x1000, tapers=[0xFFFF] * 8, enable=1)
+    case.commit()
+    case.settle()
+    for lane in range(8):
+        values = [(0, 0)] * 48
+        for window, first, cell, extra in FULL_SCALE:
+            for index in range(first, cell + 1):
+                values[index] = window.get(lane, (0, 0))
+            values[cell] = extra.get(lane, values[cell])
+        last = case.sweep(values)
+    if case.sweeps == 8:
+        cells = [cell for _, _, cell, _ in FULL_SCALE]
+        case.check("full-scale windows cancelled", lambda result: flagged(result, last, cells))
+
+
+# At the threshold 4.0 the newest-sample test compares 7 times the newest magnitude with 4 times the
+# sum of the older ones. Older lanes of magnitude q and a newest one of 4q fail it by nothing, and 4q + 1
+# passes it by the smallest step. The magnitudes have their low bits all clear or all set, in either part.
+BOUNDARY = [(part, q, passes) for part in (0, 1) for q in (2048, -2047) for passes in (False, True)]
+
+
+def newest_boundary(case):
+    case.leave_sweep()
+    case.configure(length=96, threshold=0x40)
+    case.commit()
+    case.settle()
+    cells = [10 + 10 * index for index in range(len(BOUNDARY))]
+    for lane in range(8):
+        values = [(0, 0)] * 96
+        for cell, (part, q, passes) in zip(cells, BOUNDARY):
+            step = (1 if q > 0 else -1) if passes else 0
+            level = q if lane < 7 else 4 * q + step
+            values[cell] = (level, 0) if part else (0, level)
+        last = case.sweep(values)
+    if case.sweeps == 8:
+        passing = [cell for cell, (_, _, passes) in zip(cells, BOUNDARY) if passes]
+        failing = [cell for cell in cells if cell not in passing]
+        case.check("windows that pass the newest-sample test by one step cancelled",
+                   lambda result: flagged(result, last, passing))
+        case.check("windows that fail it by nothing unchanged", lambda result: unchanged(result, [last], failing))
+
+
 def case_random_cfg(case):
     rng = case.rng
     n = case.sweeps
@@ -749,6 +805,10 @@ def case_random_cfg(case):
             case.write(model.ADDR_CMD, model.CMD_CNT_CLEAR)
             case.write(model.ADDR_STATUS_CLEAR, 0x1F)
             case.settle(40)
+
+    # saturate the transform, then meet the newest-sample test at its boundary
+    full_scale(case)
+    newest_boundary(case)
     case.finish()
     planned = {(base + index, cell) for cell, later in hits.items() for index in later}
     case.check("enough cells flagged",
@@ -771,7 +831,8 @@ CASES_LIST = [
     ("soft_traffic", case_soft_traffic, "soft reset in the middle of a sweep, configuration and counters kept"),
     ("spi", case_spi, "every register, reset values, read-back, clamping, flag and counter clears"),
     ("random_cfg", case_random_cfg, "random taper, threshold, gain, data and hits, then hits over history "
-     "samples at taper rounding steps"),
+     "samples at taper rounding steps, then full-scale windows that saturate the transform and windows at "
+     "the boundary of the newest-sample test"),
 ]
 
 SEEDS = {"workload": 101, "throughput": 202, "interference": 303, "newecho": 404, "commit": 505,
