@@ -18,7 +18,7 @@ index f4b89a9..c7f3ea1 100644
        "+test=resets +seed=4"
      ]
 diff --git a/model/make_cases.py b/model/make_cases.py
-index d47377c..e546137 100644
+index 9ea3ad5..0652e60 100644
 --- a/model/make_cases.py
 +++ b/model/make_cases.py
 @@ -131,7 +131,7 @@ class Case:
@@ -130,7 +130,7 @@ index d47377c..e546137 100644
      unlisted = [0x06, 0x07, 0x0B, 0x0F, 0x18, 0x1F, 0x27, 0x30, 0x40, 0x7F]
  
      # read reset values
-@@ -798,7 +820,7 @@ def case_random_cfg(case):
+@@ -823,7 +845,7 @@ def case_random_cfg(case):
                  values[cell] = tuple(nearest(steps, part) for part in values[cell])
          case.sweep(values)
  
@@ -139,7 +139,7 @@ index d47377c..e546137 100644
          if index == n:
              case.leave_sweep()
              case.idle(GAP)
-@@ -819,11 +841,139 @@ def case_random_cfg(case):
+@@ -845,11 +867,139 @@ def case_random_cfg(case):
                 else "few hits flagged")
  
  
@@ -281,10 +281,14 @@ index d47377c..e546137 100644
      ("commit", case_commit, "length decrease and increase, taper, threshold and gain sets, commit order, "
       "commits inside a sweep with its last cells in flight at the next start"),
      ("blank_short", case_blank_short, "blank and short sweeps, cells beyond the length, drops before the first sweep"),
-@@ -833,10 +983,13 @@ CASES_LIST = [
+@@ -857,12 +1007,15 @@ CASES_LIST = [
+     ("soft_traffic", case_soft_traffic, "soft reset in the middle of a sweep, configuration and counters kept"),
+     ("spi", case_spi, "every register, reset values, read-back, clamping, flag and counter clears"),
      ("random_cfg", case_random_cfg, "random taper, threshold, gain, data and hits, then hits over history "
-      "samples at taper rounding steps, then full-scale windows that saturate the transform and windows at "
-      "the boundary of the newest-sample test"),
+-     "samples at taper rounding steps, then full-scale windows that saturate the transform, windows at "
+-     "the boundary of the newest-sample test and a changed cell 0 under the running sums of cell 8"),
++     "samples at taper rounding steps, then full-scale windows that saturate the transform and windows at "
++     "the boundary of the newest-sample test"),
 +    ("mask", case_mask, "valid-sweep mask after resets, a length increase and decrease, a late commit, blank and "
 +     "short sweeps, cancellation off, and the masked count read, cleared and saturated"),
  ]
@@ -296,7 +300,7 @@ index d47377c..e546137 100644
  
  
  def write_lines(path, lines):
-@@ -896,6 +1049,13 @@ def main():
+@@ -922,6 +1075,13 @@ def main():
                       summary["dont_care"], summary["skipped"], summary["checks"], time.time() - started))
              sys.stdout.flush()
      write_lines(os.path.join(CASES, "cases.txt"), descriptions)

@@ -724,6 +724,31 @@ def newest_boundary(case):
         case.check("windows that fail it by nothing unchanged", lambda result: unchanged(result, [last], failing))
 
 
+# Cell 0 always passes through, but its bins enter the running sums of cell 8. Cell 0 holds one sample
+# in every sweep but two, which bring another, and cell 8 of those two carries a spike that is cancelled
+# only while exactly one lane of cell 0's window holds the other sample. The two sweeps are nine apart,
+# so that each bank is read by one of them.
+def cell_zero(case):
+    case.leave_sweep()
+    case.configure(length=16, threshold=0x80)
+    case.commit()
+    case.settle()
+    tests = []
+    for index in range(18):
+        values = [(0, 0)] * 16
+        if index in (8, 17):
+            values[0] = (-25706, 9688)
+            values[8] = (-29138, 29560)
+            tests.append(case.sweep(values))
+        else:
+            values[0] = (11007, 8066)
+            case.sweep(values)
+    if case.sweeps == 8:
+        for index in tests:
+            case.check("spike of sweep %d cancelled over the changed cell 0" % index,
+                       lambda result, index=index: flagged(result, index, [8]))
+
+
 def case_random_cfg(case):
     rng = case.rng
     n = case.sweeps
@@ -806,9 +831,10 @@ def case_random_cfg(case):
             case.write(model.ADDR_STATUS_CLEAR, 0x1F)
             case.settle(40)
 
-    # saturate the transform, then meet the newest-sample test at its boundary
+    # saturate the transform, meet the newest-sample test at its boundary and change cell 0
     full_scale(case)
     newest_boundary(case)
+    cell_zero(case)
     case.finish()
     planned = {(base + index, cell) for cell, later in hits.items() for index in later}
     case.check("enough cells flagged",
@@ -831,8 +857,8 @@ CASES_LIST = [
     ("soft_traffic", case_soft_traffic, "soft reset in the middle of a sweep, configuration and counters kept"),
     ("spi", case_spi, "every register, reset values, read-back, clamping, flag and counter clears"),
     ("random_cfg", case_random_cfg, "random taper, threshold, gain, data and hits, then hits over history "
-     "samples at taper rounding steps, then full-scale windows that saturate the transform and windows at "
-     "the boundary of the newest-sample test"),
+     "samples at taper rounding steps, then full-scale windows that saturate the transform, windows at "
+     "the boundary of the newest-sample test and a changed cell 0 under the running sums of cell 8"),
 ]
 
 SEEDS = {"workload": 101, "throughput": 202, "interference": 303, "newecho": 404, "commit": 505,
