@@ -360,6 +360,8 @@ Where requests meet
      - The commit's pending set is loaded at that sweep start.
    * - Commit and a sweep start that meet within the synchronizer's delay
      - The order is free: the set loads at this sweep start or the next one.
+   * - Commit whose 24th rising edge comes 90 ns or more after the ``smp_clk`` edge that captures a sweep start, with input at up to 50 Msps
+     - The core has read the sweep start, so the set loads at the next one.
    * - Flag or counter event and ``STATUS_CLEAR`` or ``CNT_CLEAR`` in the same cycle
      - The clear wins; the event is lost.
    * - Status event and the snapshot in the same cycle
