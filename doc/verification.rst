@@ -41,20 +41,21 @@ patched copy of the sources runs against its own cases.
    * - ``spi``
      - Every register, reset values, read-back, clamping, flag and counter clears
    * - ``random_cfg``
-     - Random taper, threshold, gain, data and hits, and hits placed on each lane's taper rounding steps
+     - Random taper, threshold, gain, data and hits, and hits placed on each lane's taper rounding steps. Then full-scale windows that saturate the transform, windows at the boundary of the newest-sample test, and a changed cell 0 under the running sums of cell 8
    * - ``mask``
      - The valid-sweep mask and ``CNT_MASKED`` (case R3), listed under Valid-sweep mask below. ECO only
    * - ``port``
-     - SPI frames with the earliest ``spi_cs_n`` rise and at the 50 ns gap, MISO timing, aborted frames, ``irq``, counter saturation, output zeroing, the forwarded clock (finding 3), ``CNT_MASKED`` after soft resets, from the snapshot and across a core reset
+     - SPI frames with the earliest ``spi_cs_n`` rise and at the 50 ns gap, MISO timing, aborted frames, ``irq``, counter saturation, output zeroing, the forwarded clock (finding 3), ``CNT_MASKED`` after soft resets, from the snapshot and across a core reset. Then each counter and ``STATUS`` read in the frame in which its event arrives, commits stepped around sweep starts, and a blank sweep at each position after a soft reset
    * - ``resets``
-     - Each reset alone in mid-traffic with an access in the first cycle after it, a write while the core is held in reset (finding 4), ``rst_n`` with ``smp_clk`` stopped
+     - Each reset alone in mid-traffic with an access in the first cycle after it, a write while the core is held in reset (finding 4), ``rst_n`` with ``smp_clk`` stopped. Then ``rst_n`` during a soft reset, exact drop counts across resets, ``irq`` and the output bus with a clock stopped, and drops counted in test mode
 
-The closed chip's bench has the twelve runs of ``design.json``. The ECO's bench
-is the same testbench with ``eco/valid_sweep_mask_tests.patch`` applied, and its
-design description is ``build/eco/design.json``. The sign-off command takes
-twelve runs at most, so the ECO's ``newecho`` scene is the second part of
-``interference``, with its seed and property checks unchanged, and ``mask`` takes
-its place. The ``blank_short`` and ``port`` entries above describe the ECO's
+The closed chip's bench has the twelve runs of ``design.json``, which is as
+many as the sign-off command takes, so the tests added for the mutants below
+extend the ``port``, ``resets`` and ``random_cfg`` runs. The ECO's bench is the
+same testbench with ``eco/valid_sweep_mask_tests.patch`` applied, and its design
+description is ``build/eco/design.json``. For the same limit the ECO's
+``newecho`` scene is the second part of ``interference``, with its seed and
+property checks unchanged, and ``mask`` takes its place. The ``blank_short`` and ``port`` entries above describe the ECO's
 cases, and the closed chip's cases are the same without the mask.
 
 Own checks
@@ -113,43 +114,200 @@ ones. Its per-pin slacks agreed with the sign-off run's own port slacks to
 Mutants
 -------
 
-At commit 630cffc, 27 of 30 mutants drawn over all modules and 18 of 20 in
-control logic were caught. The five survivors are listed here because no test
-at the pins catches them. In run 09 (commit 5d5fa3c), 29 of 30 and 18 of 20
-were caught, and the three survivors were the soft-reset hold, the gain copy
-enable and the write bank's read enable below.
+The sign-off command draws 30 mutants over all modules and 20 more in control
+logic, and the bench must catch 26 and 14 of them. A draw follows the text and
+the path of the sources and the seed, so the ECO's patched copy, a clone in
+another folder and each ``--seed`` draw other mutants. You can repeat a draw
+with ``signoff run CONFIG --only mutants --seed N --out FOLDER``, and
+``FOLDER/mutants/mutants.csv`` gives each mutant's place, change and verdict.
+``make signoff-bench`` and ``make eco-bench`` make the default draw.
 
-On the RTL with the valid-sweep mask, with 99.3% of lines and 98.8% of branches
-covered, the ECO's sign-off runs caught 29 of 30 and 18 of 20 in runs 11 and 12
-and 28 of 30 and 18 of 20 in runs 13 and 14. The draw follows the path of the
-sources, and where it is 28 of 30 (also in CI's ``make eco-bench``), the
-rounding constant of bin 0 below survives besides the same three. The first draw on this RTL left ``snap_masked``
-without its reset, and a review draw with ``--seed 3`` left the snapshot enable
-of ``snap_masked``. The ``port`` run catches both, since it reads ``CNT_MASKED``
-in a frame during which the core leaves reset, and in a frame that starts just
-before a masked sweep. The review draws with ``--seed 2`` and ``--seed 3`` leave
-no other survivor in the logic of the mask. The draw with ``--seed 3`` catches
-only 23 of 30 over all modules, however. Its survivors lie in logic that the ECO
-does not touch (the FIFO reset hand-shakes, the output overflow flag, the Gray
-count of drops, the test-mode reset bypass and a saturation constant of the
-FFT), and they have no better test yet.
+The table gives the draws with seeds 1, 2 and 3 and the default draw of both
+configurations, before the tests below (commit 93669f4) and with them (commit
+4fdd1a9). All ran with ``-j 4`` from the same folder. The bin-0 rounding
+constant of the default draw was proved equivalent in the ECO's run at
+4fdd1a9 and redrawn, which gives its 29 of 30. Run 14 (commit 924a839), made in
+a clean clone, drew 29 of 30 and 18 of 20 for the closed chip and 28 of 30 and
+18 of 20 for the ECO.
+
+On the RTL with the valid-sweep mask, the first draw left ``snap_masked``
+without its reset, and a draw with ``--seed 3`` left the snapshot enable of
+``snap_masked``. The ``port`` run catches both, since it reads ``CNT_MASKED`` in
+a frame during which the core leaves reset, and in a frame that starts just
+before a masked sweep. No draw leaves a survivor in the logic of the mask.
 
 .. list-table::
    :header-rows: 1
-   :widths: 35 65
+
+   * - Configuration
+     - Seed
+     - Caught of 30, 93669f4
+     - Caught of 20, 93669f4
+     - Caught of 30, 4fdd1a9
+     - Caught of 20, 4fdd1a9
+   * - Closed chip
+     - 1
+     - 26
+     - 18
+     - 28
+     - 19
+   * - Closed chip
+     - 2
+     - 27
+     - 15
+     - 28
+     - 16
+   * - Closed chip
+     - 3
+     - 22
+     - 14
+     - 26
+     - 17
+   * - Closed chip
+     - default
+     - 28
+     - 18
+     - 28
+     - 18
+   * - ECO
+     - 1
+     - 26
+     - 18
+     - 28
+     - 19
+   * - ECO
+     - 2
+     - 27
+     - 16
+     - 28
+     - 17
+   * - ECO
+     - 3
+     - 23
+     - 15
+     - 26
+     - 18
+   * - ECO
+     - default
+     - 28
+     - 18
+     - 29
+     - 18
+
+Tests added for the survivors
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tests drive only the pins, and their expected values come from the
+specification, the interface page and the reference model. Each was seen to
+fail on a copy of the RTL with the mutant it aims at, before the draws above
+confirmed it. The two without a catch were seen to fail on an output-side reset
+synchronizer without reset and on a sweep start nine edges early.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 12 48 20
+
+   * - Test
+     - Run
+     - What it shows
+     - Catches (draw)
+   * - Drops across resets
+     - ``resets``
+     - ``CNT_DROP`` reads exactly 37 drops after ``rst_n``, 56 after 19 more across a soft reset, 23 after ``CNT_CLEAR``, 5 after ``rst_n`` with ``core_clk`` stopped, 0 after ``rst_n`` with ``smp_clk`` stopped, and then 21. Counts above 8 and 16 reach every bit of the Gray count, and a count that survives ``rst_n`` on the input side shows up while ``smp_clk`` is stopped
+     - Gray count of drops (seed 3)
+   * - ``irq`` with ``core_clk`` stopped
+     - ``resets``
+     - ``irq`` falls as soon as ``rst_n`` falls, with ``core_clk`` stopped, because the reset asserts asynchronously everywhere
+     - Core reset synchronizer without reset (seed 1)
+   * - Output bus with ``smp_clk`` stopped
+     - ``resets``
+     - With ``smp_clk`` stopped just after a valid output, the output bus falls to zero when ``rst_n`` falls
+     -
+   * - ``rst_n`` during a soft reset
+     - ``resets``
+     - ``rst_n`` about 60 ns after the soft reset's write ends, then a frame at once and a sweep start at the interface's bound, both served
+     -
+   * - Test mode
+     - ``resets``
+     - With ``test_mode`` high the input side leaves reset with ``rst_n``, so 21 samples from the first ``smp_clk`` edge after it are all counted. The SPI frame reset also comes from ``rst_n``, so the count is read in the one frame that is left, and test mode is left under ``rst_n``
+     - Input side's test-mode reset bypass (seeds 1 and 3)
+   * - Snapshots
+     - ``port``
+     - ``STATUS`` (``COMMIT_PENDING``, ``LONG``, ``FLAGGED``, ``SHORT``), ``CNT_SWEEP``, ``CNT_LONG``, ``CNT_FLAGGED``, ``CNT_SHORT``, ``CNT_BLANK`` and ``CNT_DROP``, each read in the frame in which its event arrives, return the value from before the frame, and the next read shows the event
+     - Snapshot enables of ``CNT_FLAGGED`` (seed 1) and ``COMMIT_PENDING`` (seed 2)
+   * - Commits around sweep starts
+     - ``port``
+     - 18 commits whose 24th rising edge steps by 5 ns from 10 ns before to 75 ns after the capture of a sweep start. They switch between two sets (``TAPER7`` 0xFFFF with ``GAIN`` 0x1000, and 0x8000 with 5898) that rebuild the raised cell of a level sweep to the same value, so a sweep that takes the taper of one set and the gain of the other fails. A threshold committed 90 ns after the capture must wait for the next sweep
+     - Loads of the active taper and threshold (seed 3)
+   * - Blank sweep at each position
+     - ``port``
+     - After a soft reset, a blank sweep at position 1 to 8, with a spike in every sweep. A spike is cancelled only in a sweep whose seven older sweeps since the reset were full
+     - A bank taken as valid, or as not valid, in the pass decision (seed 3, closed chip)
+   * - Full-scale windows
+     - ``random_cfg``
+     - Full-scale samples in lanes 1, 3, 5 and 7 saturate the stage 1 rotation of pairs 1 and 3 and the stage 2 difference of that group, in re for one window and im for the other. Bins 3 and 7 stand still over the eight cells below, so they enter the rebuild of the cancelled test cell
+     - Saturation constant of the transform (seed 3)
+   * - Newest-sample boundary
+     - ``random_cfg``
+     - Windows that fail the newest-sample test by nothing or pass it by one step, with the low bits of every lane's magnitude all clear or all set, in the I or the Q part
+     - Magnitude bit of a raw sample (seed 2)
+   * - Changed cell 0
+     - ``random_cfg``
+     - Cell 0 changes in two sweeps nine apart, and a spike in cell 8 of each is cancelled only while one lane of cell 0's window holds the changed sample
+     - Write enable of a bank at a sweep start (seed 3)
+
+The commit test relies on the row of the interface's table "Where requests
+meet" for a commit 90 ns or more after a sweep start's capture. The tests made
+the ``port`` run about 1.5 times longer, and the twelve runs now take 7.8 s of
+simulation for the closed chip and 7.3 s for the ECO (``make signoff-bench``
+and ``make eco-bench`` at 4fdd1a9), against 40 s allowed. Lines and branches
+are covered in full in both, 728 and 246 points for the closed chip and 750 and
+256 for the ECO.
+
+Survivors
+~~~~~~~~~
+
+These survivors of the draws at 4fdd1a9 have no test at the pins. Each is either
+equivalent, sits in logic that no sequence at the pins reaches, or changes only
+what the interface leaves open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 14 58
 
    * - Survivor
+     - Draw
      - Reason
-   * - Soft-reset hold counter cleared at once
-     - The datapath and FIFOs are still cleared, and the FIFO hand-shake holds its own request. The input only reopens earlier, and the interface gives an upper bound alone.
+   * - Output overflow flag never set, its write term stuck at 0, and the output FIFO's word enable without its write term
+     - Seeds 1 and 3, the word enable in the ECO's seed 3
+     - The output FIFO never fills. It holds 32 entries, and at most the 16 of the input FIFO and the 12 in the pipeline can be in it when ``smp_clk`` stops (specification, Sizes and margins). While ``smp_clk`` runs, the output side sends an entry in each cycle in which the input takes one. A trial run that filled the input FIFO at ``smp_clk`` periods of 6 to 19.5 ns and stopped ``smp_clk`` at 40 points saw at most 28 entries. So ``OUT_OVERFLOW`` is never set, and the word at the write pointer is never one that the output side has still to read.
+   * - Release of the output FIFO's core side without waiting for the acknowledge or the grant, and of its ``smp_clk`` side without the grant
+     - Seeds 1 and 3
+     - The core side is reset only with the datapath, and its first write comes 24 cycles after the core reads an entry, which needs the input FIFO's own hand-shake on the same clocks. By then the other side has cleared its pointer, because it sees the request within the 16-cycle hold. The ``smp_clk`` side has nothing to read before the core side writes.
+   * - Input side's ready without the acknowledge
+     - Seed 3
+     - At a soft reset it decides only whether the sample that arrives in the cycle in which the input side sees the reset is counted in ``CNT_DROP``. The sample is lost either way, and the interface allows up to 3 uncounted.
+   * - Bank valid bit with ``!count_zero`` stuck at 1, and set with the sweep start stuck at 1
+     - Seed 3 and seed 2, closed chip
+     - Both are equivalent. A sweep with no cell always sees its count below the length, which is at least 16. A bit set as soon as the count reaches the length belongs to the write bank, which its own sweep does not read, and the next sweep start would set it anyway, because the count only grows and the length changes only at a sweep start.
+   * - Soft-reset hold counter with a bit stuck at 1, or cleared at once
+     - Seed 2, default
+     - The hold is shorter. The datapath and both FIFOs are still reset at once and the hand-shakes still complete, and the interface bounds only the latest time at which the input reopens.
+   * - Soft-reset hold never reset
+     - Seed 3, closed chip
+     - After ``rst_n`` during a soft reset the datapath stays in reset for up to 16 more core cycles. The first sweep start is still accepted inside the interface's bound of 11 ``smp_clk`` plus 9 ``core_clk`` cycles. A trial that stepped the start's edge at ``smp_clk`` periods of 20 and 17.39 ns found it accepted no later than the bound allows.
+   * - Window stage's sample bit, the detector's ``valid_16`` and the input FIFO grant's synchronizer, never reset
+     - Seeds 2 and 3
+     - Each is loaded in every ``core_clk`` cycle from a register that the reset clears, and the registers that read it stay in reset for at least two more edges (the core's reset synchronizer or the 16-cycle hold). With ``core_clk`` stopped in test mode a stale ``valid_16`` would carry an entry with neither sample nor sweep bit, which leaves no output cycle.
+   * - Read enable of a bank stuck at 1, and a bank's read register loaded in every cycle
+     - Seeds 2 and 3, default
+     - Write-through keeps the data right, and a bank's read register changes only while the bank is written, when no lane selects it. Cell 0 of the next sweep reloads it before it is read.
    * - Rounding constant of bin 0's rotation in the nulling stage
-     - Bin 0's twiddle is exactly 2^17, so the changed constant never reaches the shifted result. It is equivalent, but the proof did not finish in time.
-   * - Reset bypass of the output side's synchronizer in test mode
-     - Shows only with ``test_mode`` high, which the functional bench and the gate-level runs hold low.
+     - Default
+     - Bin 0's twiddle is exactly 2^17, so the changed constant never reaches the shifted result. The proof finished in one of the runs and not in the others.
    * - Gain copy enable of the nulling stage
+     - Default
      - The enable would stay high until the next entry, which is cell 0 or 1 and always passes through.
-   * - Read enable of the bank being written
-     - Write-through keeps the data right, and no lane selects the write bank's read register before cell 0 of the next sweep reloads it.
 
 Valid-sweep mask
 ----------------
