@@ -18,7 +18,7 @@ index f4b89a9..c7f3ea1 100644
        "+test=resets +seed=4"
      ]
 diff --git a/model/make_cases.py b/model/make_cases.py
-index bcc89f1..a2903e7 100644
+index 9ea3ad5..0652e60 100644
 --- a/model/make_cases.py
 +++ b/model/make_cases.py
 @@ -131,7 +131,7 @@ class Case:
@@ -130,7 +130,7 @@ index bcc89f1..a2903e7 100644
      unlisted = [0x06, 0x07, 0x0B, 0x0F, 0x18, 0x1F, 0x27, 0x30, 0x40, 0x7F]
  
      # read reset values
-@@ -742,7 +764,7 @@ def case_random_cfg(case):
+@@ -823,7 +845,7 @@ def case_random_cfg(case):
                  values[cell] = tuple(nearest(steps, part) for part in values[cell])
          case.sweep(values)
  
@@ -139,7 +139,7 @@ index bcc89f1..a2903e7 100644
          if index == n:
              case.leave_sweep()
              case.idle(GAP)
-@@ -759,11 +781,139 @@ def case_random_cfg(case):
+@@ -845,11 +867,139 @@ def case_random_cfg(case):
                 else "few hits flagged")
  
  
@@ -281,10 +281,14 @@ index bcc89f1..a2903e7 100644
      ("commit", case_commit, "length decrease and increase, taper, threshold and gain sets, commit order, "
       "commits inside a sweep with its last cells in flight at the next start"),
      ("blank_short", case_blank_short, "blank and short sweeps, cells beyond the length, drops before the first sweep"),
-@@ -772,10 +922,13 @@ CASES_LIST = [
+@@ -857,12 +1007,15 @@ CASES_LIST = [
+     ("soft_traffic", case_soft_traffic, "soft reset in the middle of a sweep, configuration and counters kept"),
      ("spi", case_spi, "every register, reset values, read-back, clamping, flag and counter clears"),
      ("random_cfg", case_random_cfg, "random taper, threshold, gain, data and hits, then hits over history "
-      "samples at taper rounding steps"),
+-     "samples at taper rounding steps, then full-scale windows that saturate the transform, windows at "
+-     "the boundary of the newest-sample test and a changed cell 0 under the running sums of cell 8"),
++     "samples at taper rounding steps, then full-scale windows that saturate the transform and windows at "
++     "the boundary of the newest-sample test"),
 +    ("mask", case_mask, "valid-sweep mask after resets, a length increase and decrease, a late commit, blank and "
 +     "short sweeps, cancellation off, and the masked count read, cleared and saturated"),
  ]
@@ -296,7 +300,7 @@ index bcc89f1..a2903e7 100644
  
  
  def write_lines(path, lines):
-@@ -835,6 +988,13 @@ def main():
+@@ -922,6 +1075,13 @@ def main():
                       summary["dont_care"], summary["skipped"], summary["checks"], time.time() - started))
              sys.stdout.flush()
      write_lines(os.path.join(CASES, "cases.txt"), descriptions)
@@ -539,7 +543,7 @@ index 8d93f43..d63be4e 100644
  
  def test_timing_rules_refuse_bad_stimulus():
 diff --git a/tb/puccoon_dic_tb.sv b/tb/puccoon_dic_tb.sv
-index d749dba..48993e1 100644
+index 615530c..2279f7f 100644
 --- a/tb/puccoon_dic_tb.sv
 +++ b/tb/puccoon_dic_tb.sv
 @@ -55,6 +55,10 @@ module puccoon_dic_tb #(
@@ -685,7 +689,7 @@ index d749dba..48993e1 100644
    endtask
  
    // Push a gapless sweep at a constant level with up to two raised cells. A raised cell over a clean
-@@ -1221,6 +1275,9 @@ module puccoon_dic_tb #(
+@@ -1582,6 +1636,9 @@ module puccoon_dic_tb #(
      string text;
      int period_ps;
      if (!$value$plusargs("test=%s", test_name)) test_name = "";
