@@ -246,7 +246,7 @@ log("tiles done")
 tile_area = um(TILE) * um(TILE)
 for name, number, kind in LAYERS:
     added = 0
-    for (column, row), region in pieces[name].tiles.items():
+    for (column, row), region in sorted(pieces[name].tiles.items()):
         box = pya.Box(column * um(TILE), row * um(TILE), (column + 1) * um(TILE), (row + 1) * um(TILE))
         usable = (inside & pya.Region(box)).area()
         lacking = TARGET * usable - covered[name].tiles.get((column, row), 0)
@@ -269,7 +269,10 @@ for name, number, kind in LAYERS:
 # Add the fill to the design's top cell
 die_area = die.area() * dbu * dbu / 1e6
 for name, number, kind in LAYERS:
-    top.shapes(layout.layer(number, FILLER)).insert(fill[name])
+    # Tiles finish in any order across threads: insert the shapes sorted
+    target = top.shapes(layout.layer(number, FILLER))
+    for polygon in sorted(fill[name].each(), key=lambda polygon: (polygon.bbox().bottom, polygon.bbox().left, str(polygon))):
+        target.insert(polygon)
     area = fill[name].area() * dbu * dbu / 1e6
     log(f"{name}: {fill[name].count()} shapes, {area:.3f} mm2, {100 * area / die_area:.1f}% of the die")
 
