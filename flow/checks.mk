@@ -53,5 +53,5 @@ endef
 extra-rules: $(FINAL_GDS)
 	$(call extra_rules,$(TOP))
 
-eco-extra-rules: $(ECO_FINAL_GDS)
+eco-extra-rules: $(ECO_FINAL_GDS) $(ECO_DESIGN)
 	$(call extra_rules,$(TOP)_eco)
