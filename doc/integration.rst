@@ -205,6 +205,13 @@ if there is one. It also lists the inputs of the run that have changed since
 it was made. To check a copy of the package, run ``sha256sum -c SHA256SUMS`` in
 its folder.
 
+The GDS files rebuild byte for byte from the same commit; this was seen at 3, 6
+and 8 threads.
+A release run adds its own row to ``runs/make_signoff.csv`` and rewrites the
+commit in ``doc/board_timing.rst``, so a package built in its clone names the
+commit with ``+changes``. Release 1.0's packages name ``aea31c8+changes``, for
+these two files alone.
+
 Known limits of the views
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
