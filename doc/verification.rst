@@ -408,7 +408,10 @@ configurations, before the tests below (commit 93669f4) and with them (commit
 constant of the default draw was proved equivalent in the ECO's run at
 4fdd1a9 and redrawn, which gives its 29 of 30. Run 14 (commit 924a839), made in
 a clean clone, drew 29 of 30 and 18 of 20 for the closed chip and 28 of 30 and
-18 of 20 for the ECO.
+18 of 20 for the ECO. Run 16 (commit aea31c8), the release run in a clean
+clone, drew 29 of 30 and 18 of 20 for each chip, and its bench covered 100% of
+the 728 lines and 246 branches of the closed chip's RTL, and of the 750 lines
+and 256 branches of the ECO's.
 
 On the RTL with the valid-sweep mask, the first draw left ``snap_masked``
 without its reset, and a draw with ``--seed 3`` left the snapshot enable of
