@@ -258,8 +258,9 @@ The figures are an estimate. The check leaves out the pads' peak switching
 current and simultaneous switching noise, the inductance of bond wires, package
 and board, the pads' wiring below Metal3, and the pads' VDD current, which the
 core grid carries. The LEF's resistances and limits are taken as they stand, at
-no particular temperature. ``make signoff`` does not call the targets yet, so no
-whole sign-off run has included them.
+no particular temperature. ``make signoff`` and ``make release`` run both
+targets; the release run 16 (commit aea31c8) gave the figures above again, to
+every digit shown.
 
 The check failed on each of these inputs:
 
