@@ -146,3 +146,21 @@ extraction.
      - none short
      - 0
      - 986,927 closed, 1,000,300 ECO
+   * - `15 <run15_release_checks.rst>`_
+     - a312a89, aea31c8, 4be6a7b
+     - stricter antenna deck and the kit's extra DRC rules on both GDS files
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 outside the kit's cells
+     - n/a
+   * - `16 <run16_release.rst>`_
+     - aea31c8
+     - ``make release`` of both, SIGNOFF PASS twice
+     - +0.864 closed, +0.862 ECO (shift, slow)
+     - 0.000
+     - +0.046 closed, +0.046 ECO (fast)
+     - none short
+     - 0
+     - 986,927 closed, 1,000,295 ECO

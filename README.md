@@ -19,14 +19,13 @@ controller's SRAMs and do not change the picture at this scale.
 ## Targets and results
 
 The chip that ships is the closed layout with the valid-sweep mask added as an
-ECO (`eco/README.rst`). The figures come from run 14 in `runs/`: `make signoff`
-on a clean clone of commit 924a839, which rebuilt the closed chip from the RTL
-to the GDS, ran `signoff run signoff/puccoon_dic.toml` at the slow, typical and
-fast corners in both modes, with parasitics extracted from the layout, and its
-own checks, then built the ECO on that database and ran `signoff run
-signoff/puccoon_dic_eco.toml` and the ECO's own checks. Both runs gave SIGNOFF
-PASS, and every own check passed, in 91 minutes. The closed chip's figures
-equal those of run 09, and the ECO's those of run 13.
+ECO (`eco/README.rst`). The figures come from run 16 in `runs/`: `make release`
+on a clean clone of commit aea31c8, which rebuilt the closed chip and the ECO
+from the RTL to the GDS, ran `signoff run --release` on both configurations at
+the slow, typical and fast corners in both modes, with parasitics extracted
+from the layout, and every own check. Both runs gave SIGNOFF PASS, and every own
+check passed, in 68 minutes. Rows marked run 15 come from the runs of the kit's
+extra DRC rules on the same GDS files.
 
 | Target | Limit | Closed chip | With the ECO |
 |---|---|---|---|
@@ -36,51 +35,58 @@ equal those of run 09, and the ECO's those of run 13.
 | Output bus to `smp_clk_out` | 3.0 ns setup, 1.0 ns hold at the FPGA, 10 pF | 8.66 ns setup, 9.18 ns hold (slow, worst pins) | the same |
 | MISO | valid 20 ns after the falling edge | 15.89 ns (from `spi_cs_n`), 8.38 ns (from the register), slow | 15.89 ns, 8.53 ns |
 | Throughput | at most 2.0 core cycles per cell | 2.0 (`FIGURE cycles_per_cell`) | 2.0 |
-| Latency | at most 24 cycles, fixed | exactly 24 for every entry | exactly 24 on the patched RTL (`make eco-latency`) |
+| Latency | at most 24 cycles, fixed | exactly 24 for every entry | exactly 24 on the patched RTL |
 | Cells | about 32,000, ceiling 64,000 | 41,829 synthesized, 50,989 placed | 42,332 synthesized, 51,709 placed |
 | ECO size | under 3% of the instances | n/a | 756 added, 36 removed, none resized or moved (1.53%) |
 | ECO outline | die, pads, macros and keep-out unchanged | n/a | every cell of the closed chip in place, pins and outline unchanged (frozen check) |
 | SRAMs, pads | eight 512x64, 95 pads | 8 (`SWEEPS` = 8), 95 in the specified order | unchanged |
 | Utilization | at most 53% | 50.2% | 50.6% |
-| Outline | square and pad-limited, seal ring | not met: die 2,767 um (core 2,086.56 um), set by the 53% utilization cap; the pad ring alone needs a 2,560 um die with a 1,885 um core, which at 53% holds about 0.61 mm2 of cells beside the macros, against 0.99 mm2 after scan and repair (41,829 synthesized cells, estimate 32,000) | unchanged |
+| Outline | square and pad-limited, seal ring | **not met** (pending `outline_pad_limited`): die 2,767 um (core 2,086.56 um), set by the 53% utilization cap; the pad ring alone needs a 2,560 um die with a 1,885 um core, which at 53% holds about 0.61 mm2 of cells beside the macros, against 0.99 mm2 after scan and repair (41,829 synthesized cells, estimate 32,000) | unchanged |
 | Keep-out | S/5 at the northeast core corner | no cells, no signal wires | unchanged |
 | Signal layers | Metal2 to Metal5 | met, ports on Metal5 of their bond pads | met |
-| Static drop | at most 3% per rail | 0.84% (VDD), 0.56% (VSS) | 0.88% (worst rail) |
-| Electromigration | the technology LEF's DC limits | worst 0.35 of the limit (a VDD Metal1 rail), vias 0.14 | worst 0.355 (a VDD Metal1 rail) |
+| Static drop, core | at most 3% per rail | 0.84% (VDD), 0.56% (VSS) | 0.88% (worst rail) |
+| Static drop, I/O ring (own estimate) | at most 3% per rail | IOVDD 0.035%, IOVSS 0.028% on the workload; 0.078% and 0.061% with every output at 25 MHz | the same |
+| Electromigration | the technology LEF's DC limits | worst 0.350 of the limit (a VDD Metal1 rail); I/O ring 0.027 (Via4) | worst 0.355; I/O ring 0.027 |
 | DRC, LVS, antennas, routing | clean | clean | clean |
+| Antennas at the pads' inputs | the kit's deck, stricter form | 0 markers (`make antenna-gds`) | 0 markers |
+| The kit's extra DRC rules (run 15) | clean | 0 markers of 272 rules | 0 markers of 272 rules |
 | Power | reported | 126.5 mW on the 50 MHz workload | 127.5 mW |
-| Testbench, coverage, mutants | pass, 90%, 26 of 30 and 14 of 20 | 12 of 12 runs; 99.3% lines, 98.8% branches; 29 of 30, 18 of 20 | 12 of 12 runs with `mask`; 99.3% lines, 98.8% branches; 28 of 30, 18 of 20 |
+| Testbench, coverage, mutants | pass, 90%, 26 of 30 and 14 of 20 | 12 of 12 runs; 100% of lines and branches; 29 of 30, 18 of 20 | 12 of 12 runs with `mask`; 100%; 29 of 30, 18 of 20 |
+| `SWEEPS` 6 and 7 | simulated | 10 of 10 runs at each (`make sweeps-sim`); synthesized and laid out at 8 only | n/a |
 | Equivalence, RTL match, crossings, gate simulation | pass | pass | pass |
 | Scan | full scan, chains by domain | 34 chains, 9,226 flops, every chain shifts | 34 chains, 9,347 flops, every chain shifts |
 
 ## Status
 
-Both the closed chip and the ECO are signed off at commit 924a839: run 14 gave
-SIGNOFF PASS for each and every own check passed. The pinout and the timing at
-the pins of the ECO's layout are in `doc/board_timing.rst`, which `make
-board-timing` generates from a sign-off run.
+**Release 1.0 is commit aea31c8.** Run 16, `make release` on a clean clone of
+that commit, gave SIGNOFF PASS for the closed chip (`puccoon_dic`) and for the
+shipping chip with the ECO (`puccoon_dic_eco`), with `--release`, and every own
+check passed. Later commits change only the documents and the make target of
+the extra-rule run (`make eco-extra-rules`), none of what the release run built or
+checked. The pinout and the timing at the pins of the shipping chip are in
+`doc/board_timing.rst`, generated from run 16.
+
+What stays open:
+
+| Item | Status |
+|---|---|
+| `outline_pad_limited` (`signoff/pending`) | Not met: the die is 2,767 um, set by the 53% utilization cap, against the 2,560 um that the pad ring needs; 0.99 mm2 of cells against 0.61 mm2 that a 1,885 um core holds at 53% |
+| Pad.fR markers | 1,182 markers of `Pad.fR_M2` to `Pad.fR_TM2` where each bond pad meets its I/O cell, inside the kit's cells; the sign-off command counts none, and the project's drawing adds none |
+| The kit's extra DRC rules | Not part of a release above 10,000 cells; run apart on the release's GDS files (run 15): 0 markers in both, beside the Pad.fR markers above |
+| I/O supply rails | Not analysed by the sign-off command; the own estimate (`make io-rails`) gives average currents only: it leaves out peak switching current and simultaneous switching noise, the bond wire, package and board inductance, the pads' wiring below Metal3, and the pads' VDD current, which the core grid carries |
+| Static crossing of the SPI registers | The assertion holds each source from the 2nd to the 24th `spi_sck` rise of a frame, which covers every MISO load, not from the 1st rise to `spi_cs_n` rising: the snapshot can land just after the 1st rise and a frame's own write after the 24th; it runs beside the bench, outside the sign-off command, which refuses a bench that reads inside the design (verification page) |
+| `rst_n` | Its two schemes rely on the board releasing `rst_n` with `spi_cs_n` high and `spi_sck` still (integration notes, Start-up); the bench checks its own drive |
+| Mutant survivors | Listed with their draws and reasons in the verification page |
+| `SWEEPS` 6 and 7 | Simulated on the RTL only; synthesized and laid out at 8 only |
+| Hand-off views | Timing models in `func` only, the SRAM's fast view at -55 C, one extraction scaled to the corners, and the bounds that the models leave out (integration notes, Known limits of the views) |
 
 The RTL is frozen at commit a225967 (tag `rtl-freeze`). The valid-sweep mask
 changes it only through the patches in `eco/`, which make applies to a copy, so
-the closed chip still rebuilds from `rtl/`. The frozen outline is a die of 2,767
-um and a core of 2,086.56 um, at 50.2% utilization; the utilization rule sets
-the core side (see the specification, Outline). Both sign-off configurations hold
-the outline as goals.
-
-Not covered by these runs: the kit's extra DRC rules (`decks.extra_rules =
-false`), the 1,182 Pad.fR markers where each bond pad meets its I/O cell, which
-the command does not count, the antennas of the pads' inputs, which have no
-antenna data in their LEF, and the IOVDD and IOVSS rails in the drop analysis.
-The own check `make io-rails` estimates those rails apart from these runs. At
-commit e269001 it gives a worst static drop of 0.08% of 3.3 V on the layout of
-commit 924a839 (verification page, I/O supply ring).
-The ECO's hold step pads the scan inputs that its clock branch left under 0.05
-ns, so its fast-corner hold equals the closed chip's (run 13).
-
-The design is flat, so flat timing across a hierarchy does not apply. The
-tools that synthesize, place and route, simulate and check equivalence are
-described, with their versions, in `tools/README.rst`. The sign-off command
-`signoff` is required, and only its SIGNOFF PASS signs the design off.
+the closed chip still rebuilds from `rtl/`. The design is flat, so flat timing
+across a hierarchy does not apply. The tools that synthesize, place and route,
+simulate and check equivalence are described, with their versions, in
+`tools/README.rst`. The sign-off command `signoff` is required, and only its
+SIGNOFF PASS signs the design off.
 
 ## Layout of the repository
 
@@ -103,7 +109,8 @@ described, with their versions, in `tools/README.rst`. The sign-off command
 
 The test command is `make ci`, which `.ci/run` calls on a clean checkout. It runs
 the sign-off command's lock, design, bench, coverage and mutants checks, the
-same checks on the ECO's patched sources, the latency check, synthesis and the layout
+same checks on the ECO's patched sources, the static crossing assertion on both
+benches, the runs at `SWEEPS` 6 and 7, the latency check, synthesis and the layout
 through placement, the equivalence check of the placed netlist, the early
 sign-off run on the placed DEF, the floorplan, placed-design, output path,
 scan and four-state checks.
@@ -134,6 +141,17 @@ scan and four-state checks.
 | `make eco-latency`, `make eco-scan-check`, `make eco-xprop` | The latency check on the patched RTL, the scan check on the ECO's netlist, and the four-state check on both |
 | `make ci` | The checks up to placement, as CI runs them |
 | `make signoff` | Everything from the RTL to the GDS, the sign-off command and the own checks, for the closed chip and then the ECO; adds its time and results to `runs/make_signoff.csv` |
+| `make release` | `make signoff` with `signoff run --release`, whose figures are compared with `runs/signoff.csv` and not recorded |
+| `make handoff` | After `make signoff` or `make release`: the hand-off packages of both chips in `build/handoff/`, each with a manifest of sizes, SHA-256 and the sign-off run (integration notes, Hand-off package) |
+| `make crossing-sim`, `make eco-crossing-sim` | The bench with the static crossing assertion on the SPI registers |
+| `make sweeps-sim` | The file-driven runs of the bench at `SWEEPS` 6 and 7 |
+| `make antenna-gds`, `make eco-antenna-gds` | The kit's antenna deck in its stricter form on each merged GDS, pads and their inputs included |
+| `make extra-rules`, `make eco-extra-rules` | The sign-off command's drc check with the kit's extra rules, on each GDS (32 minutes at `THREADS=4`, 78 at 2) |
+
+To build the hand-off, run `make release THREADS=8` (or `make signoff`) and then
+`make handoff`. The packages land in `build/handoff/puccoon_dic_eco` (the
+shipping chip) and `build/handoff/puccoon_dic`; `doc/integration.rst` says
+which file is which.
 
 The project needs the `signoff` command, OpenROAD, Yosys, Verilator, KLayout and
 the IHP SG13G2 PDK in `$PDK_ROOT`, and the tools listed in `tools/README.rst`.
