@@ -555,6 +555,11 @@ These survivors of the draws at 4fdd1a9 have no test at the pins. Each is either
 equivalent, sits in logic that no sequence at the pins reaches, or changes only
 what the interface leaves open.
 
+Run 16 (commit aea31c8) left three survivors in each chip, all of them rows
+below: the soft-reset hold cleared at once (``puccoon_dic_core.sv`` line 50), the
+gain copy enable of the nulling stage stuck at 1 (``nuller.sv`` line 207), and
+the read enable of bank 0 stuck at 1 (``bank_ctrl.sv``).
+
 .. list-table::
    :header-rows: 1
    :widths: 28 14 58
