@@ -13,8 +13,7 @@ then built both hand-off packages in the same clone. The excerpt is
     SIGNOFF PASS puccoon_dic_eco: 31 passed; not applicable: rebuilt, levels, faults
     signoff: release run, SIGNOFF PASS, ECO SIGNOFF PASS, in 68 min, own checks failed: none
 
-The clone lay beside the locked limits, so the lock check ran and passed in
-both runs. The record check compared the figures with ``runs/signoff.csv`` and
+The lock check ran and passed in both runs. The record check compared the figures with ``runs/signoff.csv`` and
 passed (16 and 17 figures), so nothing was recorded.
 
 Results
