@@ -249,8 +249,8 @@ $(BOARD_DIR)/%.csv: $(SIGNOFF_OUT)/layout/final.v $(SIGNOFF_OUT)/parasitics/%.sp
 # own checks, then the same for the ECO on top of it. Each verdict is read from that
 # run's own console, so a run that prints none counts as no verdict. Every step runs
 # even after a failure, so that one run lists every miss; the time and both results
-# are added to runs/make_signoff.csv. The board sheet in doc/ comes from the ECO,
-# which is the chip that ships. The stricter antenna deck runs beside each sign-off
+# are added to the runs table. The board sheet comes from the ECO, which is the chip
+# that ships. The stricter antenna deck runs beside each sign-off
 # run, on cores of its own, because it takes about 45 minutes a GDS.
 # make signoff records its figures in runs/signoff.csv. make release applies the
 # release bars instead and compares with the recorded figures.
@@ -261,10 +261,26 @@ SIGNOFF_FORM ?= working
 SIGNOFF_FLAGS_working := --record
 SIGNOFF_FLAGS_release := --release
 
-.PHONY: release
+# A working run adds its row to runs/ and writes the board page into doc/. A
+# release run keeps both in the build folder, so that its clone stays as checked
+# out and its packages name the commit alone; make release-record copies them in.
+RELEASE_DIR := build/release
+SIGNOFF_RUNS_working := runs/make_signoff.csv
+SIGNOFF_RUNS_release := $(RELEASE_DIR)/make_signoff.csv
+BOARD_SHEET_working := doc/board_timing.rst
+BOARD_SHEET_release := $(RELEASE_DIR)/board_timing.rst
+
+.PHONY: release release-record
 
 release:
 	$(MAKE) --no-print-directory signoff SIGNOFF_FORM=release
+
+# Copy the release run's row and board page into the tracked files
+release-record:
+	@for file in $(SIGNOFF_RUNS_release) $(BOARD_SHEET_release); do \
+		[ -s $$file ] || { echo "release-record: $$file is missing; run make release first" >&2; exit 1; }; done
+	tail -n +2 $(SIGNOFF_RUNS_release) >> $(SIGNOFF_RUNS_working)
+	cp $(BOARD_SHEET_release) $(BOARD_SHEET_working)
 
 signoff:
 	@mkdir -p build; log=build/make_signoff.log; : > $$log; start=$$(date +%s); failed=""; \
@@ -294,14 +310,16 @@ signoff:
 		$(MAKE) --no-print-directory $$check >> $$log 2>&1 || failed="$$failed $$check"; \
 	done; \
 	$(MAKE) --no-print-directory em SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) EM_DIR=$(ECO_FINAL_DIR) >> $$log 2>&1 || failed="$$failed eco-em"; \
-	$(MAKE) --no-print-directory board-timing SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) >> $$log 2>&1 || failed="$$failed eco-board-timing"; \
+	$(MAKE) --no-print-directory board-timing SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) \
+		BOARD_SHEET=$(BOARD_SHEET_$(SIGNOFF_FORM)) >> $$log 2>&1 || failed="$$failed eco-board-timing"; \
 	echo "signoff: waiting for the antenna runs"; \
 	wait $$antenna || failed="$$failed antenna-gds"; \
 	wait $$eco_antenna || failed="$$failed eco-antenna-gds"; \
 	cat build/make_signoff_antenna.txt build/make_signoff_eco_antenna.txt >> $$log; \
 	minutes=$$(( ($$(date +%s) - start + 59) / 60 )); \
-	[ -f runs/make_signoff.csv ] || echo "date,commit,minutes,threads,verdict,failed,form" > runs/make_signoff.csv; \
-	echo "$$(date -u +%Y-%m-%dT%H:%MZ),$$commit,$$minutes,$(THREADS),$${verdict:-SIGNOFF none} / ECO $${eco_verdict:-SIGNOFF none},$${failed:- none},$(SIGNOFF_FORM)" >> runs/make_signoff.csv; \
+	runs_csv=$(SIGNOFF_RUNS_$(SIGNOFF_FORM)); mkdir -p $$(dirname $$runs_csv); \
+	[ -f $$runs_csv ] || echo "date,commit,minutes,threads,verdict,failed,form" > $$runs_csv; \
+	echo "$$(date -u +%Y-%m-%dT%H:%MZ),$$commit,$$minutes,$(THREADS),$${verdict:-SIGNOFF none} / ECO $${eco_verdict:-SIGNOFF none},$${failed:- none},$(SIGNOFF_FORM)" >> $$runs_csv; \
 	echo "signoff: $(SIGNOFF_FORM) run, $${verdict:-no verdict}, ECO $${eco_verdict:-no verdict}, in $$minutes min, own checks failed:$${failed:- none}"; \
 	[ -z "$$failed" ] && [ "$$verdict" = "SIGNOFF PASS" ] && [ "$$eco_verdict" = "SIGNOFF PASS" ]
 

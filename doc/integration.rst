@@ -207,10 +207,13 @@ its folder.
 
 The GDS files rebuild byte for byte from the same commit; this was seen at 3, 6
 and 8 threads.
-A release run adds its own row to ``runs/make_signoff.csv`` and rewrites the
-commit in ``doc/board_timing.rst``, so a package built in its clone names the
-commit with ``+changes``. Release 1.0's packages name ``aea31c8+changes``, for
-these two files alone.
+A release run (``make release``) writes its row of the runs table and the
+shipping chip's board timing page into ``build/release/`` and changes no tracked
+file, so a package built in its clone names the commit alone and takes both
+files from there. ``make release-record`` then copies them into
+``runs/make_signoff.csv`` and ``doc/board_timing.rst`` for a commit of their
+own. Release 1.0 predates this: its run wrote both tracked files, so its
+packages name ``aea31c8+changes``, for these two files alone.
 
 Known limits of the views
 ~~~~~~~~~~~~~~~~~~~~~~~~~

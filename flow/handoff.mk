@@ -3,6 +3,10 @@
 HANDOFF_DIR := build/handoff
 CLOSED_BOARD_SHEET := build/board_timing/closed.rst
 
+# A release run leaves its row and the shipping chip's board page in the build folder
+HANDOFF_BOARD_SHEET = $(firstword $(wildcard $(BOARD_SHEET_release)) $(BOARD_SHEET))
+HANDOFF_RUNS = $(SIGNOFF_RUNS_working) $(wildcard $(SIGNOFF_RUNS_release))
+
 .PHONY: handoff handoff-eco handoff-closed
 
 handoff: handoff-eco handoff-closed
@@ -17,7 +21,7 @@ handoff_views = gds/$(TOP).gds=$(2) lef/$(TOP).lef=$(1)/$(TOP).lef \
 # Gather one package: $(1) name, $(2) views folder, $(3) GDS, $(4) final DEF,
 # $(5) sign-off run folder, $(6) board timing page, $(7) which chip
 handoff_package = $(PYTHON) scripts/handoff_manifest.py --package $(HANDOFF_DIR)/$(1) --chip "$(7)" \
-	--report $(5)/report.json --make-runs runs/make_signoff.csv \
+	--report $(5)/report.json $(foreach file,$(HANDOFF_RUNS),--make-runs $(file)) \
 	$(foreach file,$(4) $(3) $(SYNTH_SDC) $(FUNC_SDC) $(SHIFT_SDC),--judged $(file)) \
 	$(foreach file,$(call handoff_views,$(2),$(3)),--file $(file)) \
 	--file signoff/report.json=$(5)/report.json --file board_timing.rst=$(6)
@@ -30,9 +34,9 @@ handoff_ready = @for file in $(1); do \
 
 # The shipping chip first, then the closed chip
 handoff-eco:
-	$(call handoff_ready,$(ECO_SIGNOFF_OUT)/report.json $(BOARD_SHEET))
+	$(call handoff_ready,$(ECO_SIGNOFF_OUT)/report.json $(HANDOFF_BOARD_SHEET))
 	$(MAKE) --no-print-directory eco-views $(ECO_FINAL_GDS)
-	$(call handoff_package,$(TOP)_eco,$(ECO_DIR)/views,$(ECO_FINAL_GDS),$(ECO_FINAL_DEF),$(ECO_SIGNOFF_OUT),$(BOARD_SHEET),shipping chip: the closed layout with the valid-sweep mask ECO)
+	$(call handoff_package,$(TOP)_eco,$(ECO_DIR)/views,$(ECO_FINAL_GDS),$(ECO_FINAL_DEF),$(ECO_SIGNOFF_OUT),$(HANDOFF_BOARD_SHEET),shipping chip: the closed layout with the valid-sweep mask ECO)
 
 handoff-closed:
 	$(call handoff_ready,$(SIGNOFF_OUT)/report.json $(CLOSED_BOARD_SHEET))

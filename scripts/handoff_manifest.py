@@ -37,7 +37,7 @@ def parse_args():
     parser.add_argument("--package", required=True, help="folder of the package")
     parser.add_argument("--chip", required=True, help="which layout the views are of")
     parser.add_argument("--report", required=True, help="report.json of the sign-off run")
-    parser.add_argument("--make-runs", required=True, help="table of make signoff runs")
+    parser.add_argument("--make-runs", action="append", required=True, help="table of make signoff runs")
     parser.add_argument("--judged", action="append", default=[],
                         help="file that must equal the one the sign-off run read")
     parser.add_argument("--file", action="append", default=[], metavar="PATH=SOURCE",
@@ -112,12 +112,14 @@ def repository_commit():
     return commit, bool(status)
 
 
-def make_signoff_rows(path, commit, dirty):
-    try:
-        with open(path, newline="") as handle:
-            rows = list(csv.DictReader(handle))
-    except OSError as error:
-        raise PackageError(f"{path} cannot be read ({error})")
+def make_signoff_rows(paths, commit, dirty):
+    rows = []
+    for path in paths:
+        try:
+            with open(path, newline="") as handle:
+                rows += list(csv.DictReader(handle))
+        except OSError as error:
+            raise PackageError(f"{path} cannot be read ({error})")
     found = []
     for row in rows:
         recorded = row.get("commit") or ""
