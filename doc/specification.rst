@@ -396,39 +396,189 @@ The core side S is the largest of three figures:
    * - Rule
      - Figure
    * - Pad ring: 24 sites of 80 um per edge between the corner cells
-     - about 1,885 um
-   * - Utilization at most 53% of the core less the keep-out
-     - S^2 * 0.96 * 0.53 >= macro area + cell area
-   * - Macro columns: 1,569 um plus halos, the east pair west of x = 0.8 S
-     - about 2,000 um
+     - 1,885 um, so 1,905.12 um on the core grid
+   * - Utilization: starting utilization at most 53% of the core less the keep-out
+     - S^2 * 0.96 * 0.53 >= macro area + starting cell area
+   * - Macro columns: the east pair west of x = 0.8 S, and above the columns a band for the input side
+     - 1,590.68 um of column, two 10 um halos and a 150 um band: 1,761 um
 
-With the eight macros (1.20 mm^2) and the cell area after scan, the
-utilization rule sets S. The floorplan script takes the synthesized cell area,
-adds the area that the scan flops add over plain flops and 6% for the buffers
-and tie cells of placement repair, and rounds S up to a multiple of 30.24 um, so
-that the core is whole sites (0.48 um) and whole rows (3.78 um). The die side is
-S plus twice the ring margin (17.5 um), the I/O cell (180 um), the bond pad
-(70 um) and the seal-ring space (70 um). The pad pitch then follows from the
-die. The runs record the synthesized area and the outline that follows from it.
+The starting utilization is the area of the synthesized netlist, with every
+flip-flop counted as the scan flop that replaces it, plus the eight macros
+(1.20 mm^2), over the core area less the keep-out. The clock trees, the buffers
+and tie cells of placement repair and the ECO's cells come on top of it; the
+runs report the final utilization after them beside the starting one. The
+floorplan script takes the synthesized cell area and the area that the scan
+flops add, and rounds S up to a multiple of 30.24 um, so that the core is whole
+sites (0.48 um) and whole rows (3.78 um). The die side is S plus twice the ring
+margin (17.5 um), the I/O cell (180 um), the bond pad (70 um) and the
+seal-ring space (70 um). The pad pitch then follows from the die.
 
-The RTL was frozen at commit a225967 (tag ``rtl-freeze``). Its outline is
-fixed from then on, and an RTL change needs a reason from a report, a review
-finding or a failing test. The sign-off configuration holds the outline as
-goals.
+Release 1.0 sized S with 6% more cell area for placement repair and kept the
+macro columns below the keep-out's lower edge, which needed S of 2,014.5 um. Its
+outline is frozen in the settings (``frozen_core_side``) and stays the default
+until a new outline is frozen, so that its build is repeatable. ``make place
+OUTLINE=rules`` derives S from the rules above instead.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Frozen value
+     - Release 1.0
    * - Die side
      - 2,767 um
    * - Core side S
      - 2,086.56 um (69 steps of 30.24 um)
-   * - Utilization
+   * - Starting utilization
+     - 50.3% (0.90 mm^2 of cells with scan, 1.20 mm^2 of macros)
+   * - Final utilization
      - 50.2% of the core area, cells and macros after the clock trees and repair (whole sign-off run 07)
    * - Rule that sets S
-     - utilization (the pad ring needs about 1,885 um, the macro columns about 2,000 um)
+     - utilization with the repair allowance (the pad ring needs 1,905.12 um)
+
+Area recovery
+~~~~~~~~~~~~~
+
+The pad ring sets the die only if the starting cells fit a core of 1,905.12 um
+(die 2,586 um, pad pitch 81.1 um). At 53% that core holds 0.646 mm^2 of
+starting cells beside the macros, against 0.902 mm^2 in release 1.0: 28% less.
+A die at least 5% smaller in area than release 1.0's (2,697 um or less) needs S
+of 1,995.84 um or less, which holds 0.826 mm^2.
+
+The starting area by unit, from the synthesized netlist of release 1.0's RTL
+(commit fa01f32), is below. Logic is assigned to the unit of the registers that
+it feeds. Every flip-flop takes 63.5 um^2 once it is a scan flop, so storage
+dominates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Flip-flops
+     - Flip-flops with scan (mm^2)
+     - Logic (mm^2)
+     - Total (mm^2)
+   * - ``detector``
+     - 1,978
+     - 0.126
+     - 0.069
+     - 0.195
+   * - ``taper``
+     - 924
+     - 0.059
+     - 0.091
+     - 0.149
+   * - ``nuller``
+     - 1,129
+     - 0.072
+     - 0.052
+     - 0.124
+   * - ``fft8``
+     - 1,203
+     - 0.076
+     - 0.039
+     - 0.116
+   * - ``bank_ctrl``
+     - 1,352
+     - 0.086
+     - 0.022
+     - 0.108
+   * - ``smp_tx``
+     - 1,187
+     - 0.075
+     - 0.012
+     - 0.087
+   * - ``regfile``
+     - 720
+     - 0.046
+     - 0.017
+     - 0.063
+   * - ``smp_rx``
+     - 673
+     - 0.043
+     - 0.006
+     - 0.049
+   * - ``spi_slave``, resets
+     - 60
+     - 0.004
+     - 0.008
+     - 0.012
+   * - Total
+     - 9,226
+     - 0.586
+     - 0.316
+     - 0.902
+
+About half of the flip-flops hold state that the function sets: the detector's
+history of 64 bin magnitudes and its running sums (1,320), the FIFOs (1,632),
+the bank read registers and the window (768), the three configuration sets and
+their copies in the units (about 660), and the status counters with their
+snapshots (about 200). The rest are pipeline registers, and most of the savings
+come from registers that copy a value which their source still holds.
+
+The changes are planned as three attempts, each judged at placement and each
+keeping the function at the pins exactly as in release 1.0: the same output
+samples, flags and counters, latency exactly 24 cycles and throughput of one
+cell every two cycles. The estimates count 63.5 um^2 a flip-flop.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 10 10 36
+
+   * - Attempt
+     - Change
+     - Flip-flops
+     - mm^2
+     - What stays at the unit's ports
+   * - 1
+     - The taper reads the Q parts and the newest I part from the window registers in its second cycle, because the window holds for two cycles (``held_q``, ``newest_i``).
+     - -144
+     - -0.009
+     - Every output, cycle for cycle
+   * - 1
+     - The transform reads the imaginary parts of pairs 2 and 3 from the taper's output in its second cycle, where they still hold.
+     - -72
+     - -0.005
+     - Every output, cycle for cycle
+   * - 1
+     - The detector reads the window's second half from the window (``raw_held``), and its lanes take the even bins and then the odd bins, each while the transform's output register still holds them (``held_bins``).
+     - -272
+     - -0.017
+     - Every output, cycle for cycle
+   * - 1
+     - One set of falling-edge SRAM address, data and mask registers for each channel of four banks instead of one for each bank; the enables stay per bank.
+     - -258
+     - -0.017
+     - Every SRAM input, cycle for cycle
+   * - 2
+     - The detector compares in the magnitude cycle and votes a cycle earlier, so the nulling stage holds the bins two cycles less and drops a copy of the bins and of the newest sample. Two cycles of delay on the 34-bit output entry keep the latency at 24.
+     - about -400
+     - -0.025
+     - The output entry, cycle for cycle; inside, the detector's and nulling stage's outputs move
+   * - 3
+     - The output FIFO holds 20 entries instead of 32. The core reads the input FIFO only while the output FIFO has room for every cell in flight, so a stopped ``smp_clk`` keeps samples in the input FIFO instead of the output FIFO.
+     - -408
+     - -0.030
+     - The output samples and their order. When ``smp_clk`` stops with more than 20 cells inside, some wait in the input FIFO, and after the restart the output still runs without a gap (see the review)
+
+Together the three attempts reach about 0.80 mm^2, an estimate: S of 1,995.84 um
+and a die of 2,677 um, 6.4% less die area than release 1.0, with the pad pitch
+at 84.9 um. The pad-limited die needs a further 0.15 mm^2, about 2,400 of the
+remaining 7,670 flip-flops. That is more than the pipeline registers outside the
+listed storage can give at two cycles for each butterfly stage and a fixed
+latency, so this budget does not reach the pad-limited outline. Each attempt's
+run record gives the measured figures, and the next attempt aims at the largest
+part that remains.
+
+The floorplan for a core of about 2,000 um keeps the four macro columns. The
+west pair stands at the west core edge and the east pair ends west of x = 0.8 S
+(1,597 um), so the centre between the pairs is about 623 um wide, against 705 um
+in release 1.0. The columns (1,590.68 um with the gap) may now rise above the
+keep-out's lower edge, since they stand west of it; above them a band of about
+380 um holds the input side and the register file. The channels keep 100 um,
+and the read buses from the channels to the window registers at mid-height
+shorten by about 70 um, which helps the one-cycle rotation. The output side
+fills the strip below the keep-out, about 400 um wide. Pad sides and order stay
+as they are; the pitch shrinks from 88.6 um to about 85 um.
 
 Sizes and margins
 ~~~~~~~~~~~~~~~~~
