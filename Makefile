@@ -78,15 +78,18 @@ synth-sweeps:
 	@for sweeps in 6 7 8; do echo "SWEEPS=$$sweeps"; cat $(FLOW_DIR)/synth-sweeps$$sweeps/counts.txt; done
 
 # Floorplan: outline, pad ring, macros, keep-out, scan flops and power grid
+# OUTLINE is frozen (the settings' core side) or rules (the side that the rules give)
+OUTLINE ?= frozen
+
 floorplan: $(FLOORPLAN_DB)
 
 $(FLOORPLAN_DIR)/inputs.sha256: $(SYNTH_NETLIST) FORCE
 	$(call stamp,$(SYNTH_NETLIST) flow/settings.tcl flow/floorplan.tcl \
-		flow/scan_replace.tcl flow/pdn.tcl,$(PLATFORM_DIR) $(PNR_VERSION))
+		flow/scan_replace.tcl flow/pdn.tcl,$(PLATFORM_DIR) $(PNR_VERSION) outline=$(OUTLINE))
 
 $(FLOORPLAN_DB): $(FLOORPLAN_DIR)/inputs.sha256
 	$(call timed,floorplan,$(FLOORPLAN_DIR)/log.txt,PLATFORM_DIR=$(PLATFORM_DIR) NETLIST=$(SYNTH_NETLIST) \
-		OUT_DIR=$(FLOORPLAN_DIR) $(call pnr_run,flow/floorplan.tcl))
+		OUTLINE=$(OUTLINE) OUT_DIR=$(FLOORPLAN_DIR) $(call pnr_run,flow/floorplan.tcl))
 
 # Global placement
 $(GLOBAL_PLACE_DIR)/inputs.sha256: $(FLOORPLAN_DB) FORCE
@@ -122,7 +125,8 @@ place: check-floorplan
 
 # Own check of the placed floorplan against the specification's rules
 check-floorplan: $(PLACE_DEF)
-	$(PYTHON) scripts/check_floorplan.py --def $(PLACE_DEF) --settings flow/settings.tcl --spec doc/specification.rst \
+	$(PYTHON) scripts/check_floorplan.py --def $(PLACE_DEF) --netlist $(SYNTH_NETLIST) \
+		--settings flow/settings.tcl --spec doc/specification.rst \
 		--lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
 		--lef $(PLATFORM_DIR)/lef/sg13g2_io.lef --lef $(PLATFORM_DIR)/lef/bondpad_70x70.lef \
 		--lef $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef

@@ -57,18 +57,32 @@ set sram_long [um [$sram getWidth]]
 set sram_short [um [$sram getHeight]]
 set figure(pad_ring) [expr {$pad_sites_per_edge * $pad_width - 2 * $core_margin}]
 set usable_share [expr {1.0 - $keepout_fraction * $keepout_fraction}]
-set repair_area [expr {$repair_growth * ($cell_area + $scan_growth)}]
-set figure(utilization) [expr {sqrt(($macro_area + $cell_area + $scan_growth + $repair_area) / ($usable_share * $max_utilization))}]
-set figure(macro_columns) [expr {(2 * $sram_long + $macro_stack_gap + 2 * $macro_halo) / $macro_east_limit}]
-puts [format "floorplan: cell area %.0f um2, scan growth %.0f um2, repair allowance %.0f um2, macro area %.0f um2" \
-    $cell_area $scan_growth $repair_area $macro_area]
+set start_area [expr {$macro_area + $cell_area + $scan_growth}]
+set figure(utilization) [expr {sqrt($start_area / ($usable_share * $max_utilization))}]
+set figure(macro_columns) [expr {2 * $sram_long + $macro_stack_gap + 2 * $macro_halo + $input_band}]
+puts [format "floorplan: cell area %.0f um2, scan growth %.0f um2, macro area %.0f um2" \
+    $cell_area $scan_growth $macro_area]
 set rule pad_ring
 foreach name {pad_ring utilization macro_columns} {
     puts [format "floorplan: %-13s rule gives S = %8.1f um" $name $figure($name)]
     if {$figure($name) > $figure($rule)} { set rule $name }
 }
-set core_side [snap_up $figure($rule) $core_step]
-puts [format "floorplan: the %s rule sets S, %.2f um on the %.2f um grid" $rule $core_side $core_step]
+set rule_side [snap_up $figure($rule) $core_step]
+puts [format "floorplan: the %s rule sets S, %.2f um on the %.2f um grid" $rule $rule_side $core_step]
+
+# Keep the frozen outline unless OUTLINE=rules asks for the rules' one
+set outline [expr {[info exists ::env(OUTLINE)] && $::env(OUTLINE) ne "" ? $::env(OUTLINE) : "frozen"}]
+if {$outline eq "rules"} {
+    set core_side $rule_side
+} elseif {$outline eq "frozen"} {
+    set core_side $frozen_core_side
+    if {$core_side < $rule_side - 1e-6} { error "floorplan: the frozen S of $core_side um is below the rules' $rule_side um" }
+    set rule frozen
+} else {
+    error "floorplan: OUTLINE=$outline, expected frozen or rules"
+}
+set start_utilization [expr {$start_area / ($usable_share * $core_side * $core_side)}]
+puts [format "floorplan: %s outline, S = %.2f um, starting utilization %.1f%%" $outline $core_side [expr {100 * $start_utilization}]]
 
 # Size the die from the core, ring margin, I/O cells, bond pads and seal-ring space
 set io_offset [expr {$bondpad_size + $sealring_space}]
@@ -228,9 +242,6 @@ foreach entry $banks {
     puts [format "floorplan: %s at (%.2f %.2f) %s" [$inst getName] $x $y [lindex $column_orient $column]]
     incr index
 }
-if {[llength $banks] > 0 && $core_y0 + 2 * $sram_long + $macro_stack_gap + $macro_halo > $core_y0 + (1 - $keepout_fraction) * $core_side} {
-    puts "floorplan: warning, the macro columns reach above the keep-out's lower edge"
-}
 
 # Cut the rows around the macros
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
@@ -277,7 +288,7 @@ puts $summary [format "core_side %.2f" $core_side]
 puts $summary [format "die_side %.2f" $die_side]
 puts $summary [format "cell_area %.1f" $cell_area]
 puts $summary [format "scan_growth %.1f" $scan_growth]
-puts $summary [format "repair_allowance %.1f" $repair_area]
+puts $summary [format "starting_utilization %.4f" $start_utilization]
 puts $summary [format "macro_area %.1f" $macro_area]
 puts $summary [format "keepout %.2f %.2f %.2f %.2f" {*}$keepout]
 close $summary

@@ -23,9 +23,11 @@ set row_height 3.78
 # Smallest side that is whole sites and whole rows at once
 set core_step 30.24
 set max_utilization 0.53
-# Room for the tie cells and buffers that placement repair adds
-set repair_growth 0.06
 set keepout_fraction 0.2
+# Release 1.0's core side, used until a new outline is frozen; OUTLINE=rules derives it
+set frozen_core_side 2086.56
+# Band above the macro columns for the input side and the register file
+set input_band 150.0
 set pad_sites_per_edge 24
 set pad_width 80.0
 set io_cell_height 180.0

@@ -67,6 +67,19 @@ def read_spec_pad_order(path):
     return order
 
 
+def read_netlist_cells(path):
+    """Return the standard cells of a synthesized netlist by their names in DEF."""
+    with open(path) as handle:
+        text = handle.read()
+    cells = {}
+    for master, name in re.findall(r"^\s*(sg13g2_\w+)\s+(\\\S+|\w+)\s*\(", text, re.M):
+        name = name[1:] if name.startswith("\\") else name
+        cells[name.replace("[", "\\[").replace("]", "\\]")] = master
+    if not cells:
+        raise CheckError(f"{path} holds no standard cells")
+    return cells
+
+
 def read_net(statement, layout):
     """Note a net's pins and, for signal nets, the boxes of its wires."""
     parts = statement.split(None, 2)
@@ -201,13 +214,32 @@ def check(args):
             counts["gates"] += 1
         if x is not None and info["class"] in ("CORE", "BLOCK") and overlaps(box(name), keepout):
             fail(f"{name} ({master}) lies in the keep-out")
+    # Starting utilization: the synthesized cells, each flop as its scan flop
+    start_area = 0.0
+    removed = 0
+    for name, netlist_master in read_netlist_cells(args.netlist).items():
+        placed_master = components[name][0] if name in components else None
+        if placed_master is None:
+            removed += 1
+        if PLAIN_FLOP.match(netlist_master) and not (placed_master and SCAN_FLOP.match(placed_master)):
+            fail(f"flop {name} is not a scan flop in the placed design")
+            continue
+        master = placed_master if PLAIN_FLOP.match(netlist_master) else netlist_master
+        info = masters.get(master)
+        if info is None or info["size"] is None:
+            raise CheckError(f"no LEF gives the size of {master} of {name}")
+        if info["class"] == "CORE":
+            start_area += info["size"][0] * info["size"][1]
+    print(f"check_floorplan: {removed} synthesized cells, buffers and ties, were taken out by placement repair")
     usable = side * side * (1 - fraction * fraction)
-    utilization = (cell_area + macro_area) / usable
+    utilization = (start_area + macro_area) / usable
+    final = (cell_area + macro_area) / usable
     limit = float(settings["max_utilization"][0])
-    print(f"check_floorplan: cells {cell_area:.0f} um2, macros {macro_area:.0f} um2, "
-          f"utilization {100 * utilization:.1f}% of the core less the keep-out (limit {100 * limit:.0f}%)")
+    print(f"check_floorplan: starting cells {start_area:.0f} um2, macros {macro_area:.0f} um2, "
+          f"starting utilization {100 * utilization:.1f}% of the core less the keep-out (limit {100 * limit:.0f}%)")
+    print(f"check_floorplan: placed cells {cell_area:.0f} um2, utilization after placement repair {100 * final:.1f}%")
     if utilization > limit:
-        fail(f"utilization {100 * utilization:.1f}% is over {100 * limit:.0f}%")
+        fail(f"starting utilization {100 * utilization:.1f}% is over {100 * limit:.0f}%")
 
     for row, row_box in zip(layout["rows"], row_boxes):
         if overlaps(row_box, keepout):
@@ -335,6 +367,7 @@ def check_macros(layout, settings, core, box, fail):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--netlist", required=True, help="synthesized netlist, for the starting utilization")
     parser.add_argument("--settings", required=True)
     parser.add_argument("--spec", required=True)
     parser.add_argument("--lef", action="append", required=True)
