@@ -57,7 +57,7 @@ endef
 
 .DELETE_ON_ERROR:
 
-.PHONY: synth synth-sweeps floorplan place check-floorplan picture equiv signoff-early clean-flow FORCE \
+.PHONY: synth synth-sweeps area-by-unit floorplan place check-floorplan picture equiv signoff-early clean-flow FORCE \
 	crossing-sim sweeps-sim scan-check-final xprop-final em board-timing signoff
 
 # Synthesis
@@ -69,6 +69,11 @@ $(SYNTH_DIR)/inputs.sha256: FORCE
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
 	@printf '%s\n' $(RTL_FILES) > $(SYNTH_DIR)/files.txt
 	$(call timed,synth,$(SYNTH_DIR)/log.txt,$(call synth_run,$(SYNTH_DIR),$(SWEEPS),$(SYNTH_DIR)/files.txt,$(SYNTH_STAGES)))
+
+# Starting area of the synthesized netlist by unit, flops counted as scan flops
+area-by-unit: $(SYNTH_NETLIST)
+	$(PYTHON) scripts/area_by_unit.py --netlist $(SYNTH_NETLIST) --settings flow/settings.tcl \
+		--lib $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib | tee $(SYNTH_DIR)/area_by_unit.txt
 
 # Cell counts for each window length, in folders of their own
 synth-sweeps:
