@@ -144,6 +144,86 @@ way, from the requirement and the plan (specification, "Valid-sweep mask";
      - The specification and the interface say "any read bank".
      - Wording.
 
+Area recovery plan
+------------------
+
+The plan to shrink the eight-sweep chip toward the pad-limited die
+(specification, "Outline" and "Area recovery") was read against the
+requirements and the specification alone. The first five rows come from the
+reading that set the rules of the work, the rest from the reading of the plan
+itself, which recomputed the budget and agreed that it does not reach the
+pad-limited outline (0.80 mm^2 against 0.646 mm^2).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 28 26
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - A1
+     - The 53% read after the clock trees and repair is not the requirements' starting utilization, and leaves no room for the ECO's cells.
+     - High
+     - Starting utilization is the synthesized netlist with its scan flops, over the core less the keep-out; the final figure with the ECO is reported beside it.
+     - ``make check-floorplan``; each attempt's record.
+   * - A2
+     - Six sweeps and six SRAMs fit the pad ring without any recovery.
+     - High
+     - A different product, not an attempt at the eight-sweep chip.
+     - The plan.
+   * - A3
+     - New logic leaves mutants that only a bench change could catch, and the locked bench cannot change.
+     - High
+     - A stronger bench lands beside the locked one, the item is listed, and a release waits until the bench is locked again.
+     - The mutant draws of each attempt.
+   * - A4
+     - A core step of 30.24 um costs about 90 scan flops, so small changes could use up the attempts.
+     - High
+     - An attempt needs a reviewed budget toward the pad-limited outline; a fallback release needs 5% less die area.
+     - Each attempt's record.
+   * - A5
+     - "Every storage element a scan flop" would take in the clock gates' latches and the SRAMs.
+     - Low
+     - Every flip-flop is on a chain, and no state is kept in latches other than the clock gates.
+     - ``make scan-check``.
+   * - A6
+     - The listed margins give a die of S + 675 um, but the plan's dies were S + 680.4 um, and a 5% smaller area is 2,696.9 um, not 2,697.
+     - Low
+     - The specification derives the die from the margin rounded to whole rows (340.2 um a side) and quotes 2,696 um.
+     - ``make floorplan``, its log.
+   * - A7
+     - One SRAM input register set for a channel's four banks lies at least 403 um from two of its macros, and the half-cycle path had no budget.
+     - High
+     - The plan gives the half-cycle budget, and placement must show its slack; else one set serves each facing pair.
+     - Attempt 1's placed timing of those paths.
+   * - A8
+     - A 20-entry output FIFO with a reflected Gray code changes three bits at the wrap from 19 to 0, so the synchronizer can read a false count.
+     - High
+     - A 40-state cyclic code (reflected codes 12 to 51) and a depth derived from the 18-cell credit loop.
+     - Attempt 3, the crossing check and the ``throughput`` run.
+   * - A9
+     - After the output side resets alone with cells in flight, credits counted from accepted writes are lost, the core slows below 50 M cells/s and the input FIFO overflows.
+     - High
+     - Cells in flight are counted from the pipeline's own valid bits, and an output side in reset counts as empty.
+     - Attempt 3: ``rst_traffic`` and a reset of the output side in mid-traffic followed by full-rate traffic.
+   * - A10
+     - With the columns above the keep-out's lower edge, the corridor to the output strip closes, and every net into it must cross the east pair.
+     - Low
+     - The crossings are named in the plan (Metal5 over the east pair, the gap between the SRAMs of a column).
+     - Global route of the smaller core.
+   * - A11
+     - Sweep starts less than 12 cells apart let a later unit copy the next sweep's set, so moving the copy points in attempt 2 would change outputs and the flagged count at the pins.
+     - Medium
+     - The copy points and the flagged-cell event keep their cycles. The specification states release 1.0's behaviour for such short sweeps.
+     - Attempt 2: ``blank_short``, ``commit`` and the latency check.
+   * - A12
+     - Attempt 3 saves 0.026 mm^2, not 0.030, its flow control is not counted, and the final utilization was quoted on another base.
+     - Low
+     - Figures corrected, both utilizations on one base, and an 8-entry input FIFO held in reserve.
+     - The plan.
+
 Minor findings
 --------------
 

@@ -280,7 +280,10 @@ at the read. The sweep-start entry carries a load strobe down the pipeline, and
 each unit copies its part of the active set (taper coefficients, threshold,
 gain) when that strobe reaches it. Two commits are at least one SPI frame
 (about 1.2 us) apart, far more than the 24-cycle pipeline, so no unit can miss
-a set.
+a set. Only sweep starts less than 12 cells apart, which are short sweeps and
+an interface error, can let a later unit copy the set of the next sweep for the
+last cells of the short one. The area changes keep every copy point at its
+cycle, so this stays as it is.
 
 Clocks and resets
 -----------------
@@ -411,7 +414,10 @@ floorplan script takes the synthesized cell area and the area that the scan
 flops add, and rounds S up to a multiple of 30.24 um, so that the core is whole
 sites (0.48 um) and whole rows (3.78 um). The die side is S plus twice the ring
 margin (17.5 um), the I/O cell (180 um), the bond pad (70 um) and the
-seal-ring space (70 um). The pad pitch then follows from the die.
+seal-ring space (70 um), 337.5 um, which rounds up to whole rows, 340.2 um.
+The die side is therefore S + 680.4 um rounded up to a whole micron, and the
+pad pitch is the die side less 640 um (two I/O cells and their bond-pad and
+seal-ring space), divided by 24.
 
 Release 1.0 sized S with 6% more cell area for placement repair and kept the
 macro columns below the keep-out's lower edge, which needed S of 2,014.5 um. Its
@@ -431,7 +437,7 @@ OUTLINE=rules`` derives S from the rules above instead.
    * - Starting utilization
      - 50.3% (0.90 mm^2 of cells with scan, 1.20 mm^2 of macros)
    * - Final utilization
-     - 50.2% of the core area, cells and macros after the clock trees and repair (whole sign-off run 07)
+     - 52.3% on the same base (50.2% of the whole core), cells and macros after the clock trees and repair (whole sign-off run 07)
    * - Rule that sets S
      - utilization with the repair allowance (the pad ring needs 1,905.12 um)
 
@@ -441,8 +447,9 @@ Area recovery
 The pad ring sets the die only if the starting cells fit a core of 1,905.12 um
 (die 2,586 um, pad pitch 81.1 um). At 53% that core holds 0.646 mm^2 of
 starting cells beside the macros, against 0.902 mm^2 in release 1.0: 28% less.
-A die at least 5% smaller in area than release 1.0's (2,697 um or less) needs S
-of 1,995.84 um or less, which holds 0.826 mm^2.
+A die at least 5% smaller in area than release 1.0's (2,767 um times the square
+root of 0.95, so 2,696 um or less) needs S of 1,995.84 um or less (die
+2,677 um), which holds 0.826 mm^2.
 
 The starting area by unit, from the synthesized netlist of release 1.0's RTL
 (commit fa01f32), is below. Logic is assigned to the unit of the registers that
@@ -545,25 +552,31 @@ cell every two cycles. The estimates count 63.5 um^2 a flip-flop.
      - -0.017
      - Every output, cycle for cycle
    * - 1
-     - One set of falling-edge SRAM address, data and mask registers for each channel of four banks instead of one for each bank; the enables stay per bank.
+     - One set of falling-edge SRAM address, data and mask registers for each channel of four banks instead of one for each bank; the enables stay per bank. The set stands mid-channel, up to about 810 um of buffered wire from the farthest pin, inside the half cycle from the falling edge (4.35 ns less 0.25 ns of uncertainty, about 0.5 ns of clock to output and 0.4 ns of SRAM setup). Placement must show it; else one set serves each facing pair (-172).
      - -258
      - -0.017
      - Every SRAM input, cycle for cycle
    * - 2
-     - The detector compares in the magnitude cycle and votes a cycle earlier, so the nulling stage holds the bins two cycles less and drops a copy of the bins and of the newest sample. Two cycles of delay on the 34-bit output entry keep the latency at 24.
+     - The detector compares in the magnitude cycle and votes a cycle earlier, so the nulling stage holds the bins two cycles less and drops a copy of the bins and of the newest sample. Two cycles of delay on the 34-bit output entry keep the latency at 24. The threshold and gain copies and the flagged-cell event keep their release 1.0 cycles, by strobes that the change does not move.
      - about -400
      - -0.025
-     - The output entry, cycle for cycle; inside, the detector's and nulling stage's outputs move
+     - The output entry and every counter, cycle for cycle; inside, the detector's and nulling stage's outputs move
    * - 3
-     - The output FIFO holds 20 entries instead of 32. The core reads the input FIFO only while the output FIFO has room for every cell in flight, so a stopped ``smp_clk`` keeps samples in the input FIFO instead of the output FIFO.
+     - The output FIFO holds 20 entries instead of 32, with pointers in a 40-state cyclic Gray code (reflected codes 12 to 51), so one bit changes at every step, the wrap included. The core reads the input FIFO only while the free entries, as the write side sees them, exceed the cells in flight, counted from the pipeline's own valid bits; an output side in reset counts as empty, as in release 1.0. The credit loop is about 36 core cycles, 18 cells.
      - -408
-     - -0.030
-     - The output samples and their order. When ``smp_clk`` stops with more than 20 cells inside, some wait in the input FIFO, and after the restart the output still runs without a gap (see the review)
+     - -0.026
+     - The output samples, their order and timing, and every counter. One ``smp_clk`` stops input and output together, so the cells inside stay below 20 and the read rule never holds a read within the specification
 
-Together the three attempts reach about 0.80 mm^2, an estimate: S of 1,995.84 um
-and a die of 2,677 um, 6.4% less die area than release 1.0, with the pad pitch
-at 84.9 um. The pad-limited die needs a further 0.15 mm^2, about 2,400 of the
-remaining 7,670 flip-flops. That is more than the pipeline registers outside the
+Together the three attempts reach about 0.80 mm^2, an estimate that leaves out
+the flow control's few hundred um^2: S of 1,995.84 um and a die of 2,677 um,
+6.4% less die area than release 1.0, with the pad pitch at 84.9 um. The margin
+to that outline is about 0.02 mm^2. An input FIFO of 8 entries (its occupancy
+stays at about 3 within the specification) is held in reserve for another
+0.017 mm^2. Release 1.0's clock trees and repair added 2.0 points to its
+starting utilization (50.3% to 52.3% on the same base), so the smaller core
+should end near 55% after them and the ECO, which the runs report. The
+pad-limited die needs a further 0.15 mm^2, about 2,400 of the remaining 7,670
+flip-flops. That is more than the pipeline registers outside the
 listed storage can give at two cycles for each butterfly stage and a fixed
 latency, so this budget does not reach the pad-limited outline. Each attempt's
 run record gives the measured figures, and the next attempt aims at the largest
@@ -577,8 +590,14 @@ keep-out's lower edge, since they stand west of it; above them a band of about
 380 um holds the input side and the register file. The channels keep 100 um,
 and the read buses from the channels to the window registers at mid-height
 shorten by about 70 um, which helps the one-cycle rotation. The output side
-fills the strip below the keep-out, about 400 um wide. Pad sides and order stay
-as they are; the pitch shrinks from 88.6 um to about 85 um.
+fills the strip below the keep-out, about 400 um wide. The columns now reach
+above the keep-out's lower edge, so the corridor of release 1.0 between the
+column tops and the keep-out closes, and the strip borders only the keep-out
+and the outer east column. Its nets (the 34-bit output entry, the clocks,
+resets, test controls and scan chains) cross the east pair on Metal5, which runs
+horizontally over the macros, or run through the 22.68 um gap between the two
+SRAMs of a column; global routing judges that crossing. Pad sides and order
+stay as they are; the pitch shrinks from 88.6 um to about 85 um.
 
 Sizes and margins
 ~~~~~~~~~~~~~~~~~
