@@ -215,7 +215,38 @@ module bank_ctrl #(
         end
     end
 
-    // Build the bank channels
+    // Launch address, data and mask on the falling edge
+    // The macro needs up to 1.06 ns of input hold at the slow corner. Launching half a cycle
+    // ahead of its clock gives that hold without delay cells. These inputs do not depend on the
+    // bank, so the banks facing one channel (0 to 3 west, 4 and up east) share one set.
+    localparam int CHANNELS = (SWEEPS + 3) / 4;
+
+    for (genvar channel = 0; channel < CHANNELS; channel++) begin : g_channel
+        logic        port_clk;
+        logic [8:0]  sram_addr;
+        logic [31:0] sram_data;
+        logic        sram_mask_high;
+        logic        sram_mask_low;
+
+        // Gate the port registers with the read of cycle 0
+        // The gate's latch closes at the edge that starts cycle 1, before the falling edge that
+        // loads these registers, so the enable must be known one cycle early.
+        clock_gate u_port_gate (
+            .clk        (clk),
+            .enable     (rd_en),
+            .test_enable(scan_en),
+            .gclk       (port_clk)
+        );
+
+        always_ff @(negedge port_clk) begin
+            sram_addr      <= cell_word;
+            sram_data      <= rd_data[31:0];
+            sram_mask_high <= cell_odd;
+            sram_mask_low  <= !cell_odd;
+        end
+    end
+
+    // Build the banks
     logic [31:0] bank_half [SWEEPS];
 
     for (genvar bank = 0; bank < SWEEPS; bank++) begin : g_bank
@@ -224,11 +255,6 @@ module bank_ctrl #(
         logic        sram_men;
         logic        sram_wen;
         logic        sram_ren;
-        logic        port_clk;
-        logic [8:0]  sram_addr;
-        logic [31:0] sram_data;
-        logic        sram_mask_high;
-        logic        sram_mask_low;
         logic [63:0] sram_dout;
         logic        read_done;
         logic        read_clk;
@@ -248,10 +274,9 @@ module bank_ctrl #(
             end
         end
 
-        // Launch the macro inputs on the falling edge
-        // The macro needs up to 1.06 ns of input hold at the slow corner. Launching half a cycle
-        // ahead of its clock gives that hold without delay cells. Cell 0 of a new sweep goes into
-        // the next bank and is always stored, because the register file holds no length below 16.
+        // Launch the enables on the falling edge
+        // Cell 0 of a new sweep goes into the next bank and is always stored, because the
+        // register file holds no length below 16.
         always_ff @(negedge clk or negedge dp_rst_n) begin
             if (!dp_rst_n) begin
                 sram_men <= 1'b0;
@@ -264,31 +289,15 @@ module bank_ctrl #(
             end
         end
 
-        // Gate the port registers with the read of cycle 0
-        // The gate's latch closes at the edge that starts cycle 1, before the falling edge that
-        // loads these registers, so the enable must be known one cycle early.
-        clock_gate u_port_gate (
-            .clk        (clk),
-            .enable     (rd_en),
-            .test_enable(scan_en),
-            .gclk       (port_clk)
-        );
-
-        always_ff @(negedge port_clk) begin
-            sram_addr      <= cell_word;
-            sram_data      <= rd_data[31:0];
-            sram_mask_high <= cell_odd;
-            sram_mask_low  <= !cell_odd;
-        end
-
         bank_sram u_sram (
             .clk (clk),
             .men (sram_men),
             .wen (sram_wen),
             .ren (sram_ren),
-            .addr(sram_addr),
-            .din ({sram_data, sram_data}),
-            .bm  ({{32{sram_mask_high}}, {32{sram_mask_low}}}),
+            .addr(g_channel[bank / 4].sram_addr),
+            .din ({2{g_channel[bank / 4].sram_data}}),
+            .bm  ({{32{g_channel[bank / 4].sram_mask_high}},
+                   {32{g_channel[bank / 4].sram_mask_low}}}),
             .dout(sram_dout)
         );
 
