@@ -637,7 +637,8 @@ turned 90 degrees. The west pair stands at the west core edge and the east pair
 west of the keep-out's column. The two SRAMs of a column stand 22.68 um apart, which keeps
 the kit's Metal1 and n-well spacing between them. In each pair the pin edges
 face each other across a channel of about 100 um, which holds that pair's bank read registers and
-falling-edge SRAM input registers. Read data leaves each channel horizontally on
+falling-edge SRAM input registers. The SRAMs of a pair share one set of address, data and mask
+registers, and each has its own enables. Read data leaves each channel horizontally on
 Metal5 over the inner column.
 
 .. list-table::
