@@ -89,19 +89,12 @@ module taper #(
         coefficient <= cfg_taper[SWEEPS*16-1:0];
     end
 
-    // Hold the Q parts and the newest I part for the second cycle
-    logic [SWEEPS*16-1:0] held_q;
-    logic [15:0]          newest_i;
-
-    always_ff @(posedge stage_clk[0]) begin
-        for (int n = 0; n < SWEEPS; n++) begin
-            held_q[16*n +: 16] <= in_x[32*n +: 16];
-        end
-        newest_i <= in_x[32*SWEEPS-1 -: 16];
-    end
-
+    // Read the Q parts and the newest sample from in_x in the second cycle.
+    // The bank controller loads win_x only at the edge that starts an entry
+    // with a sample, so win_x holds through the cycle of any entry and the
+    // next one.
     always_ff @(posedge stage_clk[2]) begin
-        out_newest <= {newest_i, held_q[16*(SWEEPS-1) +: 16]};
+        out_newest <= in_x[32*(SWEEPS-1) +: 32];
     end
 
     // Multiply and round each sweep, I parts to re and Q parts to im
@@ -114,7 +107,7 @@ module taper #(
         logic signed [17:0] re_q;
         logic signed [17:0] im_q;
 
-        assign operand = second ? held_q[16*n +: 16] : in_x[32*n+16 +: 16];
+        assign operand = second ? in_x[32*n +: 16] : in_x[32*n+16 +: 16];
 
         // Let the marker entry itself use the new set, which the register
         // holds from the second cycle on
