@@ -142,15 +142,23 @@ module fft8 (
         assign t[n] = in_t[36*n +: 36];
     end
 
-    // Hold pairs 2 and 3 for the second cycle
-    complex_t held [4];
+    // Hold the re parts of pairs 2 and 3 for the second cycle. The taper
+    // loads its im parts only at the edge that raises out_valid, so they hold
+    // through the cycle of the entry and the next one.
+    logic signed [17:0] held_re [4];
+    complex_t           held [4];
 
     always_ff @(posedge stage_clk[0]) begin
-        held[0] <= t[2];
-        held[1] <= t[6];
-        held[2] <= t[3];
-        held[3] <= t[7];
+        held_re[0] <= t[2].re;
+        held_re[1] <= t[6].re;
+        held_re[2] <= t[3].re;
+        held_re[3] <= t[7].re;
     end
+
+    assign held[0] = '{re: held_re[0], im: t[2].im};
+    assign held[1] = '{re: held_re[1], im: t[6].im};
+    assign held[2] = '{re: held_re[2], im: t[3].im};
+    assign held[3] = '{re: held_re[3], im: t[7].im};
 
     // Pick pairs 0 and 1, then pairs 2 and 3. Pairs 0 and 2 take the
     // twiddles 1 and -j, pairs 1 and 3 the twiddles W8^1 and W8^3.
