@@ -189,11 +189,20 @@ module fft8 (
     end
 
     // Rotate pair 0 by 1 and pair 2 by -j
-    complex_t plain_lower;
+    logic signed [17:0] plain_lower_re;
+    logic               late_scale;
+    complex_t           plain_lower;
 
     always_ff @(posedge stage_clk[6]) begin
-        plain_lower <= late_pairs ? butterfly_difference_j(plain_a, plain_b) : butterfly_difference(plain_a, plain_b);
+        plain_lower_re <= late_pairs ? lower(plain_a.im, plain_b.im) : lower(plain_a.re, plain_b.re);
     end
+
+    // Form the im part in the cycle that stores it into lower1_early or
+    // lower1_late, from the taper's im parts of pair 0 in the second cycle and
+    // the held re parts of pair 2 in the third. Both still hold the entry then.
+    assign late_scale = valid_q[1];
+    assign plain_lower.re = plain_lower_re;
+    assign plain_lower.im = lower(late_scale ? held_re[1] : t[0].im, late_scale ? held_re[0] : t[4].im);
 
     // Fold pairs 1 and 3 so that one real product per part remains. W8^1
     // takes (dr + di, di - dr) and W8^3 takes (di - dr, -dr - di). Both parts
