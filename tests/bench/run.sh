@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Testbench runs with the static crossing check
+# Testbench runs with the static crossing and operand hold checks
 set -euo pipefail
 cd "$(dirname "$0")/../.."
 
@@ -68,7 +68,8 @@ if [ $file_driven -eq 1 ]; then
 fi
 [ ${#runs[@]} -gt 0 ] || { echo "bench: no run to do" >&2; exit 1; }
 
-checks=("$source/tests/bench/sweeps_top.sv" "$source/tests/bench/static_crossing_check.sv")
+checks=("$source/tests/bench/sweeps_top.sv" "$source/tests/bench/static_crossing_check.sv"
+        "$source/tests/bench/operand_hold_check.sv")
 for file in "${rtl[@]}" "${bench[@]}" "${checks[@]}"; do
     [ -f "$file" ] || { echo "bench: missing $file" >&2; exit 1; }
 done
@@ -80,7 +81,8 @@ models=(
     "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v"
 )
 
-# Pass a run on exit 0, BENCH PASS as its last verdict and at least one frame held
+# Pass a run on exit 0, BENCH PASS as its last verdict, at least one frame held and every operand
+# hold kept over at least one entry, at the FFT too when there is one
 echo "bench: SWEEPS=$sweeps, ${#runs[@]} runs of $design, logs in $work"
 mkdir -p "$work"
 failed=()
@@ -89,19 +91,27 @@ for run in "${runs[@]}"; do
     log=$work/${name//\//_}.log
     start=$(date +%s%N)
     status=0
-    "$sim_run" "$work" puccoon_dic_tb,bench_sweeps,static_crossing_check "SWEEPS=$sweeps" "${models[@]}" "${rtl[@]}" \
+    "$sim_run" "$work" puccoon_dic_tb,bench_sweeps,static_crossing_check,operand_hold_check "SWEEPS=$sweeps" "${models[@]}" "${rtl[@]}" \
         "${bench[@]}" "${checks[@]}" $run "+period_ns=$period" > "$log" 2>&1 || status=$?
     tenths=$(( ($(date +%s%N) - start) / 100000000 ))
     seconds=$(( tenths / 10 )).$(( tenths % 10 ))
     verdict=$(grep -E "^BENCH (PASS|FAIL)" "$log" | tail -1 || true)
     held=$(grep -E "^static crossing: [0-9]+ frames held" "$log" | tail -1 || true)
+    if [ "$sweeps" -eq 8 ]; then
+        pattern="^operand hold: [1-9][0-9]* entries held at the taper, [0-9]+ without a sample, [1-9][0-9]* at the FFT, 0 changes$"
+    else
+        pattern="^operand hold: [1-9][0-9]* entries held at the taper, [0-9]+ without a sample, 0 changes$"
+    fi
+    operands=$(grep -E "^operand hold: [0-9]+ entries" "$log" | tail -1 || true)
     if [ $status -eq 0 ] && [ "$verdict" = "BENCH PASS" ] && ! grep -q "^BENCH FAIL" "$log" \
-        && [ -n "$held" ] && ! echo "$held" | grep -q "^static crossing: 0 frames"; then
+        && [ -n "$held" ] && ! echo "$held" | grep -q "^static crossing: 0 frames" \
+        && echo "$operands" | grep -qE "$pattern" && ! grep -q "^ERROR" "$log"; then
         printf 'bench: %-32s pass  %5s s  %s\n' "$name" "$seconds" "${held#static crossing: }"
+        printf '  %s\n' "$operands"
     else
         printf 'bench: %-32s FAIL  %5s s  exit %d, %s, see %s\n' "$name" "$seconds" "$status" \
             "${verdict:-no verdict}" "$log"
-        grep -E "^ERROR|static crossing:|[Ee]rror" "$log" | head -5 | sed 's/^/  /' || true
+        grep -E "^ERROR|static crossing:|operand hold:|[Ee]rror" "$log" | head -5 | sed 's/^/  /' || true
         failed+=("$name")
     fi
 done
