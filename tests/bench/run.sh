@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Testbench runs with the static crossing and operand hold checks
+# Testbench runs with the static crossing and hold checks
 set -euo pipefail
 cd "$(dirname "$0")/../.."
 
@@ -69,7 +69,7 @@ fi
 [ ${#runs[@]} -gt 0 ] || { echo "bench: no run to do" >&2; exit 1; }
 
 checks=("$source/tests/bench/sweeps_top.sv" "$source/tests/bench/static_crossing_check.sv"
-        "$source/tests/bench/operand_hold_check.sv")
+        "$source/tests/bench/operand_hold_check.sv" "$source/tests/bench/bins_hold_check.sv")
 for file in "${rtl[@]}" "${bench[@]}" "${checks[@]}"; do
     [ -f "$file" ] || { echo "bench: missing $file" >&2; exit 1; }
 done
@@ -81,8 +81,8 @@ models=(
     "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v"
 )
 
-# Pass a run on exit 0, BENCH PASS as its last verdict, at least one frame held and every operand
-# hold kept over at least one entry, at the FFT too when there is one
+# Pass a run on exit 0, BENCH PASS as its last verdict, at least one frame held, every operand
+# hold kept over at least one entry, at the FFT too when there is one, and no bins hold error
 echo "bench: SWEEPS=$sweeps, ${#runs[@]} runs of $design, logs in $work"
 mkdir -p "$work"
 failed=()
@@ -91,7 +91,8 @@ for run in "${runs[@]}"; do
     log=$work/${name//\//_}.log
     start=$(date +%s%N)
     status=0
-    "$sim_run" "$work" puccoon_dic_tb,bench_sweeps,static_crossing_check,operand_hold_check "SWEEPS=$sweeps" "${models[@]}" "${rtl[@]}" \
+    "$sim_run" "$work" puccoon_dic_tb,bench_sweeps,static_crossing_check,operand_hold_check,bins_hold_check \
+        "SWEEPS=$sweeps" "${models[@]}" "${rtl[@]}" \
         "${bench[@]}" "${checks[@]}" $run "+period_ns=$period" > "$log" 2>&1 || status=$?
     tenths=$(( ($(date +%s%N) - start) / 100000000 ))
     seconds=$(( tenths / 10 )).$(( tenths % 10 ))
@@ -103,15 +104,17 @@ for run in "${runs[@]}"; do
         pattern="^operand hold: [1-9][0-9]* entries held at the taper, [0-9]+ without a sample, 0 changes$"
     fi
     operands=$(grep -E "^operand hold: [0-9]+ entries" "$log" | tail -1 || true)
+    hold=$(grep -E "^bins hold: [0-9]+ raw entries" "$log" | tail -1 || true)
     if [ $status -eq 0 ] && [ "$verdict" = "BENCH PASS" ] && ! grep -q "^BENCH FAIL" "$log" \
         && [ -n "$held" ] && ! echo "$held" | grep -q "^static crossing: 0 frames" \
-        && echo "$operands" | grep -qE "$pattern" && ! grep -q "^ERROR" "$log"; then
+        && echo "$operands" | grep -qE "$pattern" && [ -n "$hold" ] && ! grep -q "^ERROR" "$log"; then
         printf 'bench: %-32s pass  %5s s  %s\n' "$name" "$seconds" "${held#static crossing: }"
         printf '  %s\n' "$operands"
+        printf '  %s\n' "${hold%, SWEEPS=*}"
     else
         printf 'bench: %-32s FAIL  %5s s  exit %d, %s, see %s\n' "$name" "$seconds" "$status" \
             "${verdict:-no verdict}" "$log"
-        grep -E "^ERROR|static crossing:|operand hold:|[Ee]rror" "$log" | head -5 | sed 's/^/  /' || true
+        grep -E "^ERROR|static crossing:|operand hold:|bins hold:|[Ee]rror" "$log" | head -5 | sed 's/^/  /' || true
         failed+=("$name")
     fi
 done
