@@ -95,22 +95,10 @@ module detector #(
         raw_threshold <= cfg_threshold;
     end
 
-    // Hold the second half of the window
-    logic                 raw_held_clk;
-    logic [SECOND*32-1:0] raw_held;
-
-    clock_gate u_raw_held_gate (
-        .clk        (clk),
-        .enable     (raw_valid),
-        .test_enable(scan_en),
-        .gclk       (raw_held_clk)
-    );
-
-    always_ff @(posedge raw_held_clk) begin
-        raw_held <= raw_x[SWEEPS*32-1:LANES*32];
-    end
-
     // Take the magnitudes of each half in turn
+    // The second half is read from raw_x in the cycle after raw_valid. The bank
+    // controller loads its window only with a sample entry and entries are at
+    // least two cycles apart, so raw_x holds in that cycle.
     logic        raw_magnitude_clk;
     logic [31:0] raw_sample [LANES];
     logic [15:0] raw_magnitude [LANES];
@@ -119,7 +107,7 @@ module detector #(
         for (int j = 0; j < LANES; j++) begin
             raw_sample[j] = raw_x[32*j+:32];
             if (j < SECOND && raw_valid_5) begin
-                raw_sample[j] = raw_held[32*j+:32];
+                raw_sample[j] = raw_x[32*(j+LANES)+:32];
             end
         end
     end
