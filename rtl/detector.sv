@@ -25,9 +25,10 @@ module detector #(
     output logic                   out_flag
 );
 
-    // Lane j takes bin j (or sample j) in the cycle that an entry arrives and
-    // bin j + LANES in the next. Entries are at least two cycles apart, so
-    // each lane is free again when the next entry arrives.
+    // Lane j takes sample j in the cycle that an entry arrives and sample
+    // j + LANES in the next, and bins 2j and 2j + 1 in the same two cycles.
+    // Entries are at least two cycles apart, so each lane is free again when
+    // the next entry arrives.
     localparam int LANES = (SWEEPS + 1) / 2;
     localparam int SECOND = SWEEPS - LANES;
     localparam int NEWEST_LANE = SWEEPS - 1 - LANES;
@@ -251,9 +252,8 @@ module detector #(
         bin_threshold <= cfg_threshold;
     end
 
-    // Hold the second half of the bins
+    // Carry the entry to the second cycle
     logic                 entry_clk;
-    logic [SECOND*36-1:0] held_bins;
     logic                 sample_14;
     logic                 sweep_14;
     logic                 pass_14;
@@ -267,23 +267,25 @@ module detector #(
     );
 
     always_ff @(posedge entry_clk) begin
-        held_bins <= in_bins[SWEEPS*36-1:LANES*36];
         sample_14 <= in_sample;
         sweep_14 <= in_sweep;
         pass_14 <= in_pass;
         newest_14 <= in_newest;
     end
 
-    // Take the magnitudes of each half in turn
+    // Take the magnitudes of the even bins, then of the odd bins
+    // The odd bins are read from in_bins in the cycle after in_valid. The FFT
+    // loads them, and the DFT bank every bin, at the start of the in_valid
+    // cycle, and the next entry is at least two cycles behind, so they hold.
     logic        magnitude_clk;
     logic [35:0] bin [LANES];
     logic [17:0] magnitude [LANES];
 
     always_comb begin
         for (int j = 0; j < LANES; j++) begin
-            bin[j] = in_bins[36*j+:36];
+            bin[j] = in_bins[36*(2*j)+:36];
             if (j < SECOND && valid_14) begin
-                bin[j] = held_bins[36*j+:36];
+                bin[j] = in_bins[36*(2*j+1)+:36];
             end
         end
     end
@@ -381,7 +383,7 @@ module detector #(
         assign rising[j] = sweep_14 ? (magnitude[j] != '0) : (29'({magnitude[j], 7'b0}) > product);
     end
 
-    // Register the rises of the first half
+    // Register the rises of the even bins
     logic             first_clk;
     logic [LANES-1:0] rise_first;
 
@@ -396,6 +398,18 @@ module detector #(
         rise_first <= rising;
     end
 
+    // Put the rises back in bin order
+    logic [SWEEPS-1:0] rise_bins;
+
+    always_comb begin
+        for (int j = 0; j < LANES; j++) begin
+            rise_bins[2*j] = rise_first[j];
+            if (j < SECOND) begin
+                rise_bins[2*j+1] = rising[j];
+            end
+        end
+    end
+
     // Join the rises of both halves and carry the entry along
     logic [SWEEPS-1:0] rise_16;
     logic              sample_16;
@@ -404,7 +418,7 @@ module detector #(
     logic [31:0]       newest_16;
 
     always_ff @(posedge stage_16_clk) begin
-        rise_16 <= {rising[SECOND-1:0], rise_first};
+        rise_16 <= rise_bins;
         sample_16 <= sample_14;
         sweep_16 <= sweep_14;
         pass_16 <= pass_14;
