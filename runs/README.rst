@@ -164,3 +164,12 @@ extraction.
      - none short
      - 0
      - 986,927 closed, 1,000,295 ECO
+   * - `17 <run17_area_attempt1.rst>`_
+     - 9068e76, 6184211
+     - placement at the rules' outline, area attempt 1
+     - -0.029 (+0.291 before)
+     - -0.029
+     - not run
+     - not run
+     - not run
+     - 854,100 starting (901,913 before)
