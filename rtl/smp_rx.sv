@@ -124,7 +124,7 @@ module smp_rx (
 
     // Buffer entries for the core
     async_fifo #(
-        .DEPTH(16),
+        .DEPTH(8),
         .WIDTH(34)
     ) u_fifo (
         .scan_en (scan_en),
