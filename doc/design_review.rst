@@ -216,13 +216,13 @@ pad-limited outline (0.80 mm^2 against 0.646 mm^2).
    * - A11
      - Sweep starts less than 12 cells apart let a later unit copy the next sweep's set, so moving the copy points in attempt 2 would change outputs and the flagged count at the pins.
      - Medium
-     - The copy points and the flagged-cell event keep their cycles. The specification states release 1.0's behaviour for such short sweeps.
-     - Attempt 2: ``blank_short``, ``commit`` and the latency check.
+     - The copy points and the flagged-cell event keep their cycles, which leaves the retiming little to save, so attempt 2 became the 8-entry input FIFO of row A12. The specification states release 1.0's behaviour for such short sweeps.
+     - ``blank_short``, ``commit`` and the latency check, unchanged by every attempt.
    * - A12
      - Attempt 3 saves 0.026 mm^2, not 0.030, its flow control is not counted, and the final utilization was quoted on another base.
      - Low
-     - Figures corrected, both utilizations on one base, and an 8-entry input FIFO held in reserve.
-     - The plan.
+     - Figures corrected, both utilizations on one base, and an 8-entry input FIFO (occupancy about 3 within the specification) held in reserve; it became attempt 2.
+     - Attempt 2's runs of the testbench and latency check.
 
 Minor findings
 --------------

@@ -23,7 +23,7 @@ Data flow
    * - Sample receiver
      - ``smp_rx``, ``smp_tx``
      - ``smp_clk``, ``core_clk``
-     - Input capture, sweep framing, 16-entry input FIFO; 32-entry output FIFO, output registers, forwarded clock
+     - Input capture, sweep framing, 8-entry input FIFO; 32-entry output FIFO, output registers, forwarded clock
    * - Bank controller
      - ``bank_ctrl``, ``bank_sram``
      - ``core_clk``
@@ -557,25 +557,28 @@ cell every two cycles. The estimates count 63.5 um^2 a flip-flop.
      - -0.017
      - Every SRAM input, cycle for cycle
    * - 2
-     - The detector compares in the magnitude cycle and votes a cycle earlier, so the nulling stage holds the bins two cycles less and drops a copy of the bins and of the newest sample. Two cycles of delay on the 34-bit output entry keep the latency at 24. The threshold and gain copies and the flagged-cell event keep their release 1.0 cycles, by strobes that the change does not move.
-     - about -400
-     - -0.025
-     - The output entry and every counter, cycle for cycle; inside, the detector's and nulling stage's outputs move
+     - The input FIFO holds 8 entries instead of 16. Its occupancy stays at about 3 within the specification, also with ``smp_clk`` at 57.5 MHz.
+     - -272
+     - -0.019
+     - Every output and counter while the core drains the FIFO, which it always does within the specification
    * - 3
      - The output FIFO holds 20 entries instead of 32, with pointers in a 40-state cyclic Gray code (reflected codes 12 to 51), so one bit changes at every step, the wrap included. The core reads the input FIFO only while the free entries, as the write side sees them, exceed the cells in flight, counted from the pipeline's own valid bits; an output side in reset counts as empty, as in release 1.0. The credit loop is about 36 core cycles, 18 cells.
      - -408
      - -0.026
      - The output samples, their order and timing, and every counter. One ``smp_clk`` stops input and output together, so the cells inside stay below 20 and the read rule never holds a read within the specification
 
-Together the three attempts reach about 0.80 mm^2, an estimate that leaves out
-the flow control's few hundred um^2: S of 1,995.84 um and a die of 2,677 um,
-6.4% less die area than release 1.0, with the pad pitch at 84.9 um. The margin
-to that outline is about 0.02 mm^2. An input FIFO of 8 entries (its occupancy
-stays at about 3 within the specification) is held in reserve for another
-0.017 mm^2. Release 1.0's clock trees and repair added 2.0 points to its
+The first plan had a second attempt that moved the detector's vote two cycles
+earlier so that the nulling stage could hold its bins for less time. Keeping
+the copy points at their cycles (review A11) keeps the nulling stage's gain
+stage where it is, and with it most of the bins' wait, so little of its saving
+would remain; the input FIFO, first held in reserve, took its place. Attempt 1
+measured 0.854 mm^2 (run 17). Together the three attempts reach about
+0.81 mm^2, an estimate that leaves out the flow control's few hundred um^2: S
+of 1,995.84 um and a die of 2,677 um, 6.4% less die area than release 1.0,
+with the pad pitch at 84.9 um. The margin to that outline is about 0.02 mm^2. Release 1.0's clock trees and repair added 2.0 points to its
 starting utilization (50.3% to 52.3% on the same base), so the smaller core
 should end near 55% after them and the ECO, which the runs report. The
-pad-limited die needs a further 0.15 mm^2, about 2,400 of the remaining 7,670
+pad-limited die needs a further 0.16 mm^2, about 2,500 of the remaining 7,780
 flip-flops. That is more than the pipeline registers outside the
 listed storage can give at two cycles for each butterfly stage and a fixed
 latency, so this budget does not reach the pad-limited outline. Each attempt's
@@ -610,8 +613,8 @@ Sizes and margins
      - Value
      - Reason
    * - Input FIFO
-     - 16 entries
-     - The core drains one entry per two core cycles (57.5 M/s) against at most 50 M/s in, so the FIFO holds only the synchronizer delay and the phase of the slot, a few entries; 16 leaves room for a 57.5 MHz ``smp_clk``.
+     - 8 entries
+     - The core drains one entry per two core cycles (57.5 M/s) against at most 50 M/s in, so the FIFO holds only the synchronizer delay and the phase of the slot, about 3 entries, also with ``smp_clk`` at 57.5 MHz. Release 1.0 had 16; 8 leave twice the need and save 272 flip-flops.
    * - Output FIFO
      - 32 entries
      - If ``smp_clk`` stops, the 16 input entries and the 12 entries in the 24-cycle pipeline (one every two cycles) still arrive: 28 fit.
