@@ -101,9 +101,9 @@ Own checks
    * - ``make handoff``
      - Each hand-off package holds every view, none of them empty, with the ``report.json`` of a sign-off run that passed, and the GDS, final DEF and constraints that this run read
    * - ``make crossing-sim``, ``make eco-crossing-sim``
-     - Every run of the closed chip's bench, and of the ECO's, in the simulator with the static crossing check (below) (in CI)
+     - Every run of the closed chip's bench, and of the ECO's, in the simulator with the static crossing and hold checks (below) (in CI)
    * - ``make sweeps-sim``
-     - The ten file-driven runs at 6 and at 7 sweeps, with the static crossing check (in CI)
+     - The ten file-driven runs at 6 and at 7 sweeps, with the static crossing and hold checks (in CI)
 
 Each was seen to fail on a deliberately broken input: a wrong expected latency,
 an output register without its reset,
@@ -320,6 +320,33 @@ check refuses a bench that does so (``bench/inside``). It therefore runs as a
 second top beside the bench in the simulator, outside the sign-off command.
 A run passes on exit 0, with ``BENCH PASS`` as its last verdict and at least one
 frame held.
+
+Hold checks
+-----------
+
+The area changes let the taper, the transform and the detector read a source
+register in the cycle after their valid instead of keeping a copy, because
+entries are at least two cycles apart. Two more tops beside the bench check
+that each such source holds in that cycle, in every bench run at 6, 7 and 8
+sweeps:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Check
+     - Holds
+   * - ``tests/bench/operand_hold_check.sv``
+     - The window (``win_x``) in the cycle after ``win_valid``, and at 8 sweeps the imaginary parts of the taper's output that the FFT reads in the cycle after the taper's valid; no valid high in two cycles running
+   * - ``tests/bench/bins_hold_check.sv``
+     - The detector's raw window in the cycle after ``raw_valid``, and the transform's odd bins in the cycle after its valid, for the FFT and the DFT bank
+
+A run fails on any change, an ``ERROR`` line or a summary with no entry
+checked. Each was seen to fail on a scratch change that was not committed: the
+window's clock gate loading a cycle early (67 changes seen), the taper's
+``im_q`` loading a cycle late (4,654), the transform's odd bins loading early
+(1,402 at 8 sweeps, 1,256 in the DFT bank at 7). In the window and DFT bank
+cases the bench itself still printed ``BENCH PASS``.
 
 Six and seven sweeps
 --------------------
