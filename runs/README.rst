@@ -173,3 +173,12 @@ extraction.
      - not run
      - not run
      - 854,100 starting (901,913 before)
+   * - `18 <run18_area_attempt2.rst>`_
+     - 604c48b
+     - placement at the rules' outline, area attempt 2
+     - +0.458
+     - 0.000
+     - not run
+     - not run
+     - not run
+     - 834,261 starting
