@@ -9,6 +9,7 @@ module bank_ctrl #(
     output logic                 rd_en,
     input  logic                 rd_empty,
     input  logic [33:0]          rd_data,
+    input  logic                 output_room,
     input  logic                 cfg_enable,
     input  logic [10:0]          cfg_length,
     output logic                 sweep_start,
@@ -35,8 +36,8 @@ module bank_ctrl #(
         end
     end
 
-    // Read on the even phase
-    assign rd_en = !odd_slot && !rd_empty;
+    // Read on the even phase while the output FIFO has room
+    assign rd_en = !odd_slot && !rd_empty && output_room;
 
     // Mark the entry in the read register
     logic entry_valid;

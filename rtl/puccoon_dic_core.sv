@@ -125,6 +125,7 @@ module puccoon_dic_core #(
     logic        fifo_rd_en;
     logic        fifo_rd_empty;
     logic [33:0] fifo_rd_data;
+    logic        output_room;
 
     smp_rx u_rx (
         .smp_clk   (smp_clk),
@@ -157,6 +158,7 @@ module puccoon_dic_core #(
         .rd_en      (fifo_rd_en),
         .rd_empty   (fifo_rd_empty),
         .rd_data    (fifo_rd_data),
+        .output_room(output_room),
         .cfg_enable (cfg_enable),
         .cfg_length (cfg_length),
         .sweep_start(sweep_start),
@@ -306,9 +308,11 @@ module puccoon_dic_core #(
         .test_mode  (test_mode),
         .scan_en    (scan_en),
         .core_rst_n (dp_rst_n),
+        .entry_read (fifo_rd_en),
         .wr_en      (null_valid),
         .wr_data    (null_entry),
         .overflow   (out_overflow),
+        .room       (output_room),
         .out_i      (smp_out_i),
         .out_q      (smp_out_q),
         .out_valid  (smp_out_valid),

@@ -8,9 +8,11 @@ module smp_tx (
     input  logic        scan_en,
 
     input  logic        core_rst_n,
+    input  logic        entry_read,
     input  logic        wr_en,
     input  logic [33:0] wr_data,
     output logic        overflow,
+    output logic        room,
 
     output logic [15:0] out_i,
     output logic [15:0] out_q,
@@ -18,6 +20,8 @@ module smp_tx (
     output logic        out_sweep,
     output logic        smp_clk_out
 );
+
+    localparam int DEPTH = 20;
 
     logic        output_rst_n;
 
@@ -32,6 +36,8 @@ module smp_tx (
 
     logic        full;
     logic        empty;
+    logic [5:0]  free;
+    logic [3:0]  in_flight;
     logic [33:0] read_word;
     logic        send;
     logic        send_sample;
@@ -73,7 +79,7 @@ module smp_tx (
 
     // Buffer entries for the output
     async_fifo #(
-        .DEPTH(32),
+        .DEPTH(DEPTH),
         .WIDTH(34)
     ) u_fifo (
         .scan_en (scan_en),
@@ -82,6 +88,7 @@ module smp_tx (
         .wr_en   (wr_en & write_ready),
         .wr_data (wr_data),
         .wr_full (full),
+        .wr_free (free),
         .rd_clk  (smp_clk),
         .rd_rst_n(read_rst_n),
         .rd_en   (send),
@@ -95,6 +102,32 @@ module smp_tx (
             overflow <= 1'b0;
         end else begin
             overflow <= wr_en & write_ready & full;
+        end
+    end
+
+    // Count the cells between the input FIFO read and the write here
+    // Every entry read is written 24 cycles later, accepted or not, so the count follows the
+    // pipeline's strobes alone and survives a reset of the output side. It stays at 12 or less.
+    always_ff @(posedge core_clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            in_flight <= '0;
+        end else if (entry_read && !wr_en) begin
+            in_flight <= in_flight + 1'b1;
+        end else if (wr_en && !entry_read) begin
+            in_flight <= in_flight - 1'b1;
+        end
+    end
+
+    // Let the core read while a free word waits for each cell in flight
+    // The decision is registered to keep this logic off the path into the input FIFO. The core
+    // reads only in the even cycle of its slot, so nothing is read in the cycle before, and a
+    // write there takes one word and one cell in flight alike: the decision can only err on the
+    // safe side. A closed or resetting port counts as empty, since its words are discarded.
+    always_ff @(posedge core_clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            room <= 1'b1;
+        end else begin
+            room <= !write_ready || free > 6'(in_flight);
         end
     end
 
