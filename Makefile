@@ -58,7 +58,7 @@ endef
 .DELETE_ON_ERROR:
 
 .PHONY: synth synth-sweeps area-by-unit floorplan place check-floorplan picture equiv signoff-early clean-flow FORCE \
-	crossing-sim sweeps-sim scan-check-final xprop-final em board-timing signoff
+	crossing-sim sweeps-sim flow-sim scan-check-final xprop-final em board-timing signoff
 
 # Synthesis
 synth: $(SYNTH_NETLIST)
@@ -194,6 +194,10 @@ sweeps-sim:
 # Fixed latency of every entry at the core
 latency:
 	tests/latency/run.sh
+
+# Pins of the chip against release 1.0, cycle by cycle, through stops of smp_clk and resets
+flow-sim:
+	THREADS=$(THREADS) SIM_RUN=$(SIM_RUN) tests/flow/run.sh
 
 # Regenerate the test cases from the reference model
 cases:
