@@ -616,8 +616,8 @@ Sizes and margins
      - 8 entries
      - The core drains one entry per two core cycles (57.5 M/s) against at most 50 M/s in, so the FIFO holds only the synchronizer delay and the phase of the slot, about 3 entries, also with ``smp_clk`` at 57.5 MHz. Release 1.0 had 16; 8 leave twice the need and save 272 flip-flops.
    * - Output FIFO
-     - 32 entries
-     - If ``smp_clk`` stops, the 16 input entries and the 12 entries in the 24-cycle pipeline (one every two cycles) still arrive: 28 fit.
+     - 20 entries
+     - The core reads the input FIFO only while the free entries, as the write side sees them, exceed the cells in flight. The cells in flight are counted on ``core_clk``, up by one for each entry read and down by one for each write strobe of the nulling stage, accepted or not, and are reset with the datapath. A write side that is in reset or closed by the FIFO hand-shake counts as empty. The rule is evaluated in the odd cycle of the slot and registered, which can only hold back a read that the current counts would allow. A word sent at the output is replaced by a cell that reaches the FIFO about 36 core cycles later (18 cells at one per slot), so 20 entries keep one cell every two cycles flowing. If ``smp_clk`` stops, input and output stop together and at most 18 cells reach the FIFO (up to 3 not yet sent, 12 in the pipeline and up to 3 in the input FIFO), so the rule never holds a read within the specification. The pointers cross in a 40-state cyclic Gray code, the reflected codes 12 to 51, in which one bit changes at every step and at the wrap.
    * - Latency
      - 24 cycles
      - 20 for the planned stages and 4 of the reserve, the requirements' limit.
