@@ -134,6 +134,7 @@ module flow_tb;
   int ref_peak = 0;
   int input_peak = 0;
   int held_reads = 0;
+  bit holds_expected = 1'b0;
   int in_flight_left = -1;
 
   function automatic int new_pointer(logic [5:0] pointer);
@@ -249,19 +250,21 @@ module flow_tb;
     sweeps(3);
   endtask
 
-  // Reset the output side of both chips in mid-sweep. No pin does this alone, so the
-  // synchronized reset inside smp_tx is forced, in both chips alike.
+  // Reset the output side of both chips in mid-sweep, once for each length of reset. No pin does
+  // this alone, so the synchronized reset inside smp_tx is forced, in both chips alike.
   task automatic reset_output_side();
     sweeps(9);
-    cells(0, 40, 1'b1);
-    $display("flow: output side held in reset for 6 smp_clk cycles at %0.1f ns", $realtime);
-    force dut.u_core.u_tx.output_rst_n = 1'b0;
-    force reference.u_core.u_tx.output_rst_n = 1'b0;
-    cells(41, 46, 1'b0);
-    release dut.u_core.u_tx.output_rst_n;
-    release reference.u_core.u_tx.output_rst_n;
-    cells(47, LENGTH - 1, 1'b0);
-    sweeps(6);
+    for (int cycles = 2; cycles <= 12; cycles++) begin
+      cells(0, 40, 1'b1);
+      $display("flow: output side held in reset for %0d smp_clk cycles at %0.1f ns", cycles, $realtime);
+      force dut.u_core.u_tx.output_rst_n = 1'b0;
+      force reference.u_core.u_tx.output_rst_n = 1'b0;
+      cells(41, 40 + cycles, 1'b0);
+      release dut.u_core.u_tx.output_rst_n;
+      release reference.u_core.u_tx.output_rst_n;
+      cells(41 + cycles, LENGTH - 1, 1'b0);
+    end
+    sweeps(4);
   endtask
 
   // Soft reset through the register port while sweeps run
@@ -318,6 +321,7 @@ module flow_tb;
         // Fill the input FIFO with smp_clk faster than the core, beyond the specification, so that
         // release 1.0 holds more than 20 entries while smp_clk is stopped
         smp_period_ns = 11.0;
+        holds_expected = 1'b1;
         $display("flow: gapless sweeps with smp_clk at 11 ns, stopped for 2 us, restarted at 20 ns");
         sweeps(10);
         cells(0, 47, 1'b1);
@@ -340,12 +344,14 @@ module flow_tb;
 
     $display("flow: %0d sweeps and %0d cells sent, %0d output entries, %0d samples compared",
              sweeps_sent, cells_sent, entries, samples);
-    $display("flow: output FIFO peak %0d of 20 entries, release 1.0 peak %0d of 32, input FIFO peak %0d, %0d reads held",
-             new_peak, ref_peak, input_peak, held_reads);
+    $display("flow: output FIFO peak %0d of 20 entries, release 1.0 peak %0d of 32, input FIFO peak %0d",
+             new_peak, ref_peak, input_peak);
     foreach (field_differences[field]) $display("flow: %0d differences on %s", field_differences[field], field);
     $display("flow: %0d cells in flight after draining", in_flight_left);
+    $display("flow: %0d reads held by the read rule, %s", held_reads, holds_expected ? "some expected" : "none expected");
     $display("flow: %0d pin differences", differences);
-    if (differences == 0 && samples > 0 && in_flight_left == 0) $display("FLOW PASS");
+    if (differences == 0 && samples > 0 && in_flight_left == 0 && (held_reads > 0) == holds_expected)
+      $display("FLOW PASS");
     else begin
       $display("FLOW FAIL");
       $error("flow: %0d pin differences, %0d samples compared", differences, samples);

@@ -78,8 +78,9 @@ for file in "${models[@]}" "${rtl[@]}"; do
     [ -f "$file" ] || { echo "flow: missing $file" >&2; exit 1; }
 done
 
-# Run each case and pass it only with no pin difference, at least one sample compared and no
-# cell left in flight once the chip has drained
+# Run each case and pass it only with no pin difference, at least one sample compared, no cell
+# left in flight once the chip has drained, and reads held by the read rule only beyond the
+# specification
 failed=()
 for name in "${cases[@]}"; do
     log=$work/$name.log
