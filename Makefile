@@ -204,7 +204,7 @@ cases:
 	$(PYTHON) model/make_cases.py
 
 # Everything that CI runs
-ci: signoff-bench eco-bench crossing-sim eco-crossing-sim sweeps-sim latency place check-placed check-output-paths scan-check xprop equiv signoff-early
+ci: signoff-bench eco-bench crossing-sim eco-crossing-sim sweeps-sim latency flow-sim place check-placed check-output-paths scan-check xprop equiv signoff-early
 
 # Clock trees, routing, fill and the GDS
 include flow/backend.mk
@@ -267,7 +267,7 @@ $(BOARD_DIR)/%.csv: $(SIGNOFF_OUT)/layout/final.v $(SIGNOFF_OUT)/parasitics/%.sp
 # run, on cores of its own, because it takes about 45 minutes a GDS.
 # make signoff records its figures in runs/signoff.csv. make release applies the
 # release bars instead and compares with the recorded figures.
-OWN_CHECKS := latency crossing-sim sweeps-sim check-floorplan check-placed check-output-paths scan-check-final xprop xprop-final em io-rails
+OWN_CHECKS := latency crossing-sim sweeps-sim flow-sim check-floorplan check-placed check-output-paths scan-check-final xprop xprop-final em io-rails
 ECO_OWN_CHECKS := eco-latency eco-crossing-sim eco-scan-check eco-xprop eco-io-rails
 ANTENNA_THREADS ?= 4
 SIGNOFF_FORM ?= working

@@ -250,7 +250,7 @@ Minor findings
    * - The ECO needs spare resources beside the register file.
      - No spare cells were placed. The core is about half full, and the ECO puts its cells into free sites beside the bank controller and the register file.
    * - The output FIFO overflows with ``smp_clk`` stopped.
-     - 32 entries.
+     - 32 entries in release 1.0. Since the area changes, 20 entries and a read rule that keeps room for every cell in flight (rows A8 and A9).
    * - Bin 0 grows eightfold in the FFT.
      - One half per stage, with rounding.
    * - Cell 1,024 and later wrap the address.

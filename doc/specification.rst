@@ -23,7 +23,7 @@ Data flow
    * - Sample receiver
      - ``smp_rx``, ``smp_tx``
      - ``smp_clk``, ``core_clk``
-     - Input capture, sweep framing, 8-entry input FIFO; 32-entry output FIFO, output registers, forwarded clock
+     - Input capture, sweep framing, 8-entry input FIFO; 20-entry output FIFO, output registers, forwarded clock
    * - Bank controller
      - ``bank_ctrl``, ``bank_sram``
      - ``core_clk``

@@ -348,6 +348,47 @@ window's clock gate loading a cycle early (67 changes seen), the taper's
 (1,402 at 8 sweeps, 1,256 in the DFT bank at 7). In the window and DFT bank
 cases the bench itself still printed ``BENCH PASS``.
 
+Pins against release 1.0
+------------------------
+
+``make flow-sim`` (``tests/flow/``) drives the chip and release 1.0's RTL
+(commit aea31c8, unpacked at run time with its modules prefixed) with the same
+stimulus in one simulation and compares every output pin (``smp_out_*``,
+``smp_clk_out``, ``spi_miso``, ``irq``) at each clock edge. It covers what the
+area changes touch: the input FIFO of 8 entries, the output FIFO of 20 and the
+read rule. It runs in CI and in ``make signoff``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Case
+     - Traffic
+   * - ``stop_50mhz``
+     - Gapless sweeps at 50 MHz, ``smp_clk`` stopped for 2 us in mid-sweep with the FIFOs and the pipeline full, then restarted
+   * - ``stop_twice_core``
+     - The same with ``smp_clk`` at exactly twice the core period
+   * - ``soft_reset``
+     - Soft resets through SPI in traffic, which reset both FIFOs
+   * - ``output_reset``
+     - The output side forced into reset eleven times for 2 to 12 ``smp_clk`` cycles in traffic, since no pin resets it alone, then full-rate traffic
+   * - ``overfill``
+     - ``smp_clk`` at 11 ns, beyond the specification, stopped for 600 ns at 16 points of a sweep; beyond the specification the input FIFO's depth decides which samples are dropped, so this case compares with release 1.0 given the same 8-entry input FIFO
+
+A case passes with no pin difference, at least one sample compared, no cell
+left in flight after draining and no read held by the read rule. Every case
+passes. The output FIFO peaks at 16, 17, 4, 6 and 20 of its 20 entries, as
+release 1.0's did. With 8 input entries and 12 cells in the pipeline, no more
+than 20 cells can be inside at a stop, so the read rule never holds a read in
+any case that the pins can drive. It stays as a guard that keeps the output
+FIFO from overflowing at any rate, and its mutants are equivalent at the pins.
+The comparison was seen to fail with the read rule counting only accepted
+writes (8 cells left in flight), with the output side's reset left out of the
+rule (two reads held in ``output_reset``), with no read rule while the input
+FIFO still had 16 entries (2,465 differences in ``overfill``), and with the
+8-entry input FIFO against release 1.0's own 16 in ``overfill`` (10,658
+differences, the dropped samples).
+
 Six and seven sweeps
 --------------------
 
@@ -596,7 +637,7 @@ the read enable of bank 0 stuck at 1 (``bank_ctrl.sv``).
      - Reason
    * - Output overflow flag never set, its write term stuck at 0, and the output FIFO's word enable without its write term
      - Seeds 1 and 3, the word enable in the ECO's seed 3
-     - The output FIFO never fills. It holds 32 entries, and at most the 16 of the input FIFO and the 12 in the pipeline can be in it when ``smp_clk`` stops (specification, Sizes and margins). While ``smp_clk`` runs, the output side sends an entry in each cycle in which the input takes one. A trial run that filled the input FIFO at ``smp_clk`` periods of 6 to 19.5 ns and stopped ``smp_clk`` at 40 points saw at most 28 entries. So ``OUT_OVERFLOW`` is never set, and the word at the write pointer is never one that the output side has still to read.
+     - The output FIFO never fills. In release 1.0 it held 32 entries, and at most the 16 of the input FIFO and the 12 in the pipeline could be in it when ``smp_clk`` stopped; a trial run that filled the input FIFO at ``smp_clk`` periods of 6 to 19.5 ns and stopped ``smp_clk`` at 40 points saw at most 28 entries. Since the area changes it holds 20, and the core reads the input FIFO only while the output FIFO has room for every cell in flight (specification, Sizes and margins), so ``OUT_OVERFLOW`` can no longer be set at all, and the word at the write pointer is never one that the output side has still to read.
    * - Release of the output FIFO's core side without waiting for the acknowledge or the grant, and of its ``smp_clk`` side without the grant
      - Seeds 1 and 3
      - The core side is reset only with the datapath, and its first write comes 24 cycles after the core reads an entry, which needs the input FIFO's own hand-shake on the same clocks. By then the other side has cleared its pointer, because it sees the request within the 16-cycle hold. The ``smp_clk`` side has nothing to read before the core side writes.

@@ -318,16 +318,20 @@ module flow_tb;
         reset_output_side();
       end
       "overfill": begin
-        // Fill the input FIFO with smp_clk faster than the core, beyond the specification, so that
-        // release 1.0 holds more than 20 entries while smp_clk is stopped
+        // Fill the input FIFO with smp_clk faster than the core, beyond the specification, and
+        // stop smp_clk at sixteen points of a sweep. With 8 input entries and 12 cells in the
+        // pipeline no more than 20 cells are inside, so the read rule holds nothing here either.
         smp_period_ns = 11.0;
-        holds_expected = 1'b1;
-        $display("flow: gapless sweeps with smp_clk at 11 ns, stopped for 2 us, restarted at 20 ns");
+        holds_expected = 1'b0;
+        $display("flow: gapless sweeps with smp_clk at 11 ns, stopped for 600 ns at 16 points, restarted at 20 ns");
         sweeps(10);
-        cells(0, 47, 1'b1);
-        smp_period_ns = 20.0;
-        stop_smp_clk(2000.0);
-        cells(48, LENGTH - 1, 1'b0);
+        for (int offset = 0; offset < 16; offset++) begin
+          smp_period_ns = 11.0;
+          cells(0, 40 + offset, 1'b1);
+          stop_smp_clk(600.0);
+          smp_period_ns = 20.0;
+          cells(41 + offset, LENGTH - 1, 1'b0);
+        end
         sweeps(4);
       end
       default: begin

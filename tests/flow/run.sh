@@ -65,6 +65,20 @@ if ! grep -q '^module release_puccoon_dic\b' "${reference_files[@]}"; then
 fi
 echo "flow: release 1.0 ($release), ${#reference_files[@]} files and ${#modules[@]} modules, in $reference"
 
+# Give a copy of the reference the new input FIFO depth for the overfill case, because beyond
+# the specification that depth alone decides which samples the input drops
+depth=$(sed -n 's/^ *\.DEPTH(\([0-9]*\)),.*/\1/p' rtl/smp_rx.sv | head -1)
+matched=$work/reference_matched
+rm -rf "$matched"
+cp -r "$reference" "$matched"
+sed -i -E "s/(\.DEPTH\()16(\),)/\1${depth:-none}\2/" "$matched/rtl/smp_rx.sv"
+if [ -z "$depth" ] || ! grep -q "\.DEPTH(${depth})," "$matched/rtl/smp_rx.sv"; then
+    echo "flow: cannot give the reference the input FIFO depth of rtl/smp_rx.sv" >&2
+    exit 1
+fi
+matched_files=("$matched"/rtl/*.sv)
+echo "flow: overfill compares with release 1.0 given an input FIFO of $depth entries, in $matched"
+
 # Collect the RTL and the kit models
 mapfile -t rtl < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
 models=(
@@ -86,7 +100,9 @@ for name in "${cases[@]}"; do
     log=$work/$name.log
     echo "flow: case $name, seed $seed"
     status=0
-    "$sim_run" "$work" flow_tb "${models[@]}" "${rtl[@]}" "${reference_files[@]}" tests/flow/flow_tb.sv \
+    case_reference=("${reference_files[@]}")
+    [ "$name" = overfill ] && case_reference=("${matched_files[@]}")
+    "$sim_run" "$work" flow_tb "${models[@]}" "${rtl[@]}" "${case_reference[@]}" tests/flow/flow_tb.sv \
         "+case=$name" "+seed=$seed" > "$log" 2>&1 || status=$?
     grep -E "^flow:|^DIFF" "$log" | sed 's/^/  /' || true
     verdict=$(grep -E "^FLOW (PASS|FAIL)" "$log" | tail -1 || true)
