@@ -182,3 +182,12 @@ extraction.
      - not run
      - not run
      - 834,261 starting
+   * - `19 <run19_area_attempt3.rst>`_
+     - 768df43
+     - placement at the rules' outline, area attempt 3
+     - +0.160
+     - 0.000
+     - not run
+     - not run
+     - not run
+     - 806,441 starting
