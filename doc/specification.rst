@@ -420,26 +420,38 @@ pad pitch is the die side less 640 um (two I/O cells and their bond-pad and
 seal-ring space), divided by 24.
 
 Release 1.0 sized S with 6% more cell area for placement repair and kept the
-macro columns below the keep-out's lower edge, which needed S of 2,014.5 um. Its
-outline is frozen in the settings (``frozen_core_side``) and stays the default
-until a new outline is frozen, so that its build is repeatable. ``make place
-OUTLINE=rules`` derives S from the rules above instead.
+macro columns below the keep-out's lower edge, which needed S of 2,014.5 um.
+Release 1.0's RTL was frozen at commit a225967 (tag ``rtl-freeze``). After the
+area recovery below, the RTL is frozen again with the outline of release 2.0,
+which the settings (``frozen_core_side``) and the sign-off configuration's goals
+hold; an RTL change needs a reason from a report, a review finding or a
+failing test. ``make place
+OUTLINE=rules`` derives S from the rules instead, as the attempts did.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Release 1.0
+     - Release 2.0
    * - Die side
      - 2,767 um
+     - 2,677 um
    * - Core side S
      - 2,086.56 um (69 steps of 30.24 um)
+     - 1,995.84 um (66 steps)
+   * - Pad pitch
+     - 88.62 um
+     - 84.88 um
    * - Starting utilization
-     - 50.3% (0.90 mm^2 of cells with scan, 1.20 mm^2 of macros)
+     - 50.3% (0.902 mm^2 of cells with scan, 1.20 mm^2 of macros)
+     - 52.5% (0.806 mm^2 of cells with scan)
    * - Final utilization
      - 52.3% on the same base (50.2% of the whole core), cells and macros after the clock trees and repair (whole sign-off run 07)
+     - from the release run
    * - Rule that sets S
      - utilization with the repair allowance (the pad ring needs 1,905.12 um)
+     - utilization (1,986.1 um; the pad ring needs 1,905.12 um)
 
 Area recovery
 ~~~~~~~~~~~~~

@@ -24,8 +24,8 @@ set row_height 3.78
 set core_step 30.24
 set max_utilization 0.53
 set keepout_fraction 0.2
-# Release 1.0's core side, used until a new outline is frozen; OUTLINE=rules derives it
-set frozen_core_side 2086.56
+# Core side frozen with the RTL of release 2.0; OUTLINE=rules derives it from the rules
+set frozen_core_side 1995.84
 # Band above the macro columns for the input side and the register file
 set input_band 150.0
 set pad_sites_per_edge 24

@@ -31,26 +31,26 @@ hold = { scan_en = 0, test_mode = 0 }
 stage = "layout"
 reason = "scan flops, chains and the scan-out multiplexers are added by the layout scripts"
 
-# Frozen outline: the die and core that the utilization rule set at the RTL freeze
+# Frozen outline: the die and core that the utilization rule set at the RTL freeze of release 2.0
 [[goal]]
 figure = "die_width_um"
-min = 2767
-max = 2767
+min = 2677
+max = 2677
 
 [[goal]]
 figure = "die_height_um"
-min = 2767
-max = 2767
+min = 2677
+max = 2677
 
 [[goal]]
 figure = "core_width_um"
-min = 2086.56
-max = 2086.56
+min = 1995.84
+max = 1995.84
 
 [[goal]]
 figure = "core_height_um"
-min = 2086.56
-max = 2086.56
+min = 1995.84
+max = 1995.84
 
 [[goal]]
 figure = "utilisation_pct"
