@@ -266,11 +266,16 @@ foreach row [$block getRows] {
         odb::dbRow_create $block $name $site $origin_x $origin_y $orient HORIZONTAL $sites $site_step
     }
 }
-odb::dbBlockage_create $block [dbu $keepout_x0] [dbu $keepout_y0] [dbu $core_x1] [dbu $core_y1]
+
+# Start the blockages half a rail above the keep-out's lowest row edge
+# The rail on that edge would otherwise lie half inside them, and the grid builder
+# drops it where no row continues above, which cuts the supply of the row below.
+set blockage_y0 [expr {$keepout_y0 + $rail_width / 2}]
+odb::dbBlockage_create $block [dbu $keepout_x0] [dbu $blockage_y0] [dbu $core_x1] [dbu $core_y1]
 set tech [ord::get_db_tech]
 foreach layer_name $keepout_layers {
     odb::dbObstruction_create $block [$tech findLayer $layer_name] \
-        [dbu $keepout_x0] [dbu $keepout_y0] [dbu $core_x1] [dbu $core_y1]
+        [dbu $keepout_x0] [dbu $blockage_y0] [dbu $core_x1] [dbu $core_y1]
 }
 
 # Limit the signals to their routing layers

@@ -33,6 +33,25 @@ add_pdn_connect -grid sram -layers {Metal4 TopMetal1}
 
 pdngen
 
+# Draw the rail along the keep-out's lowest edge
+# The grid builder draws the rail between two rows only where a row lies above it,
+# so the row under the keep-out gets no top rail east of keepout_x0, and east of
+# the macro columns nothing else joins its cells' supply pins. The rail runs on to
+# the piece that reaches the ring.
+set edge_y [dbu $keepout_y0]
+set half_rail [dbu [expr {$rail_width / 2}]]
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMax] != $edge_y || [$box xMax] <= [dbu $keepout_x0]} { continue }
+    set net_name [expr {[$row getOrient] eq "MX" ? "VSS" : "VDD"}]
+    set swire [lindex [[$block findNet $net_name] getSWires] 0]
+    set x0 [expr {max([$box xMin], [dbu $keepout_x0])}]
+    set x1 [expr {[dbu $core_x1] + 2 * $half_rail}]
+    odb::dbSBox_create $swire [$tech findLayer Metal1] $x0 [expr {$edge_y - $half_rail}] \
+        $x1 [expr {$edge_y + $half_rail}] FOLLOWPIN
+    puts [format "pdn: %s rail along the keep-out edge from %.2f to %.2f um" $net_name [um $x0] [um $x1]]
+}
+
 # Stop on any supply shape that the grid leaves unconnected
 check_power_grid -net VDD
 check_power_grid -net VSS
