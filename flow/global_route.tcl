@@ -18,9 +18,13 @@ puts "global route: routing took [expr {[clock seconds] - $start}] s"
 estimate_parasitics -global_routing
 report_stage global
 
-# Repair timing on the routes
+# Repair slew, load and timing on the routes
+# Long tie and reset nets meet their slew limit on placement's wire estimate and
+# miss it on the routes, so they are repaired here again, with a margin for the
+# detailed routes.
 set start [clock seconds]
 global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup
 repair_timing -hold -hold_margin 0.1
 detailed_placement
