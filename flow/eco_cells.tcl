@@ -145,6 +145,9 @@ proc eco_name {name} {
 
 # Remove the filler cells, where the new cells go
 remove_fillers
+# Drop the closed chip's congestion markers, so that this route reports its own
+set old_markers [[ord::get_db_block] findMarkerCategory "Global route"]
+if {$old_markers ne "NULL"} { odb::dbMarkerCategory_destroy $old_markers }
 global_route -start_incremental
 
 # Create the cells and their nets
@@ -619,6 +622,8 @@ foreach name [dict keys $touched] {
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
 global_route -end_incremental -congestion_report_file $out_dir/congestion.rpt
+set new_markers [[ord::get_db_block] findMarkerCategory "Global route"]
+puts "eco: this global route reports [expr {$new_markers eq "NULL" ? 0 : [$new_markers getMarkerCount]}] congestion markers"
 global_connect
 
 # List what changed

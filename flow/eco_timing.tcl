@@ -39,6 +39,9 @@ proc is_added {pin} {
     return [dict exists $::added [file dirname [string map {\\ {}} [get_full_name $pin]]]]
 }
 
+# Drop the closed chip's congestion markers, so that this route reports its own
+set old_markers [[ord::get_db_block] findMarkerCategory "Global route"]
+if {$old_markers ne "NULL"} { odb::dbMarkerCategory_destroy $old_markers }
 global_route -start_incremental
 set hold_margin 0.05
 set delay_count 0
@@ -96,6 +99,8 @@ dict for {name pins} $after {
 }
 puts "eco: $changed nets changed by the hold repair"
 global_route -end_incremental -congestion_report_file $out_dir/congestion.rpt
+set new_markers [[ord::get_db_block] findMarkerCategory "Global route"]
+puts "eco: this global route reports [expr {$new_markers eq "NULL" ? 0 : [$new_markers getMarkerCount]}] congestion markers"
 detailed_route -output_drc $out_dir/drc.rpt -droute_end_iter 64 -verbose 1
 
 # Repair the antennas of the new wires

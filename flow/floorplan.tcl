@@ -267,10 +267,10 @@ foreach row [$block getRows] {
     }
 }
 
-# Start the blockages half a rail above the keep-out's lowest row edge
-# The rail on that edge would otherwise lie half inside them, and the grid builder
-# drops it where no row continues above, which cuts the supply of the row below.
-set blockage_y0 [expr {$keepout_y0 + $rail_width / 2}]
+# Start the blockages a rail width above the keep-out's lowest row edge
+# The grid script draws a rail on that edge (pdn.tcl), which must keep its spacing
+# to them. The S/5 square itself starts above it, since keepout_y0 is rounded down.
+set blockage_y0 [expr {$keepout_y0 + $rail_width}]
 odb::dbBlockage_create $block [dbu $keepout_x0] [dbu $blockage_y0] [dbu $core_x1] [dbu $core_y1]
 set tech [ord::get_db_tech]
 foreach layer_name $keepout_layers {
