@@ -190,7 +190,8 @@ foreach net [list $old_pass_net [$block findNet eco_mask_cell_pass] [$block find
 }
 
 # Take the bank valid bits out of their scan chains
-# The next flop of the chain takes the scan input of the removed one.
+# The next flop of the chain takes the scan input of the removed one, or, where
+# the removed flop ends its chain, the chain's scan-out multiplexer does.
 proc read_table {path} {
     set file [open $path]
     set lines [split [string trim [read $file]] \n]
@@ -214,12 +215,19 @@ for {set bank 0} {$bank < 8} {incr bank} {
         set position [lsearch -exact $chain_order($chain) $flop]
         if {$position < 0} { continue }
         set found 1
-        if {$position == [llength $chain_order($chain)] - 1} { error "eco: $flop ends chain $chain" }
-        set next [$block findInst [lindex $chain_order($chain) [expr {$position + 1}]]]
         set scan_in [pin_net $inst SCD]
-        set old_next_net [pin_net $next SCD]
-        [$next findITerm SCD] disconnect
-        [$next findITerm SCD] connect $scan_in
+        if {$position == [llength $chain_order($chain)] - 1} {
+            set next [$block findInst scan_out_mux_$chain]
+            if {$next eq "NULL" || $position == 0} { error "eco: $flop ends chain $chain, and no flop or multiplexer takes over" }
+            set next_pin A1
+            puts "eco: $flop ends chain $chain, so its scan-out multiplexer takes the flop before it"
+        } else {
+            set next [$block findInst [lindex $chain_order($chain) [expr {$position + 1}]]]
+            set next_pin SCD
+        }
+        set old_next_net [pin_net $next $next_pin]
+        [$next findITerm $next_pin] disconnect
+        [$next findITerm $next_pin] connect $scan_in
         set chain_order($chain) [lreplace $chain_order($chain) $position $position]
         dict set touched [$scan_in getName] $scan_in
         dict set touched [$old_next_net getName] $old_next_net

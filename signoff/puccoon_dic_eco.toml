@@ -16,13 +16,12 @@ workload = "+test=workload +cases=build/eco/src/tests/cases/"
 [frozen]
 start = "build/flow/final/puccoon_dic.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-# The eight bank valid flops and the 28 cells of their logic, which the ECO removes
+# The eight bank valid flops and the 24 cells of their logic, which the ECO removes
 except = [
-    "u_core.u_bank.bank_valid*", "_48798_", "_59237_", "_59238_", "_59239_", "_59240_",
-    "_59241_", "_59242_", "_59243_", "_59244_", "_59245_", "_59246_", "_59247_",
-    "_65599_", "_65600_", "_65601_", "_65602_", "_65603_", "_65604_", "_65605_",
-    "_65606_", "_65607_", "_65608_", "_65609_", "_65610_", "_65611_", "fanout9511",
-    "rebuffer6133", "rebuffer6863"
+    "u_core.u_bank.bank_valid*",
+    "_64975_", "_59554_", "_59555_", "_59556_", "_59557_", "_59558_", "_59559_", "_59560_",
+    "_59561_", "_64964_", "remap10290", "_64970_", "rebuffer6558", "_64966_", "_52122_", "_64972_",
+    "_64967_", "_64968_", "_64969_", "_64965_", "_59553_", "_52121_", "_64971_", "_59552_"
 ]
 reason = "the valid-sweep mask replaces the bank valid bits with valid lengths"
 
