@@ -50,7 +50,8 @@ synthesized whole. ``flow/eco_cells.tcl`` then edits the closed database:
    the masked count to the data of the MISO register, whose closed logic reads 0
    at address 0x26.
 3. It removes the eight bank valid flops, joins their scan neighbours, and removes
-   the logic that then drives nothing.
+   the logic that then drives nothing. Where a removed flop ends its chain, the
+   chain's scan-out multiplexer takes the flop before it.
 4. It places the new cells at the mean of the pins they join and legalizes them
    while every other cell stays locked.
 5. It gives the new flops clock, reset and scan enable buffers of their own, each
@@ -62,7 +63,8 @@ synthesized whole. ``flow/eco_cells.tcl`` then edits the closed database:
    not the count.
 6. It inserts the new flops into the core scan chains, a clock group at a time,
    and writes the new chain map.
-7. It routes the changed nets globally.
+7. It routes the changed nets globally and reports the congestion of that route
+   alone, having dropped the closed chip's markers first.
 
 The closed flow's route stage routes them in detail. ``flow/eco_timing.tcl``
 then times the extracted layout at both corners and pads every end under 0.05 ns
