@@ -303,8 +303,8 @@ signoff:
 	$(MAKE) --no-print-directory gds final-picture 2>&1 | tee -a $$log || failed="$$failed layout"; \
 	$(MAKE) --no-print-directory antenna-gds THREADS=$(ANTENNA_THREADS) ANTENNA_LAYOUT= > build/make_signoff_antenna.txt 2>&1 & antenna=$$!; \
 	console=build/make_signoff_closed.txt; : > $$console; \
-	signoff run signoff/$(TOP).toml -j $(THREADS) $(SIGNOFF_FLAGS_$(SIGNOFF_FORM)) --out $(SIGNOFF_OUT) 2>&1 | tee -a $$log $$console; \
-	verdict=$$(grep -o '^SIGNOFF [A-Z]*' $$console | tail -1); \
+	signoff run signoff/$(TOP).toml -j $(THREADS) $(SIGNOFF_FLAGS_$(SIGNOFF_FORM)) --out $(SIGNOFF_OUT) 2>&1 | tee -a $$log $$console || :; \
+	verdict=$$(grep -o '^SIGNOFF [A-Z]*' $$console | tail -1 || :); \
 	$(MAKE) --no-print-directory views SIGNOFF_OUT=$(SIGNOFF_OUT) 2>&1 | tee -a $$log || failed="$$failed views"; \
 	for check in $(OWN_CHECKS); do \
 		echo "signoff: own check $$check"; \
@@ -315,8 +315,8 @@ signoff:
 	$(MAKE) --no-print-directory eco-src eco-synth eco-gds eco-picture 2>&1 | tee -a $$log || failed="$$failed eco-layout"; \
 	$(MAKE) --no-print-directory eco-antenna-gds THREADS=$(ANTENNA_THREADS) ECO_ANTENNA_LAYOUT= > build/make_signoff_eco_antenna.txt 2>&1 & eco_antenna=$$!; \
 	console=build/make_signoff_eco.txt; : > $$console; \
-	signoff run signoff/$(TOP)_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS_$(SIGNOFF_FORM)) --out $(ECO_SIGNOFF_OUT) 2>&1 | tee -a $$log $$console; \
-	eco_verdict=$$(grep -o '^SIGNOFF [A-Z]*' $$console | tail -1); \
+	signoff run signoff/$(TOP)_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS_$(SIGNOFF_FORM)) --out $(ECO_SIGNOFF_OUT) 2>&1 | tee -a $$log $$console || :; \
+	eco_verdict=$$(grep -o '^SIGNOFF [A-Z]*' $$console | tail -1 || :); \
 	$(MAKE) --no-print-directory eco-views 2>&1 | tee -a $$log || failed="$$failed eco-views"; \
 	for check in $(ECO_OWN_CHECKS); do \
 		echo "signoff: own check $$check"; \
