@@ -119,7 +119,7 @@ scan and four-state checks.
 |---|---|
 | `make synth` | Synthesis at the slow corner |
 | `make place` | Floorplan, scan flops, power grid and placement |
-| `make check-floorplan` | Utilization, keep-out, pad sides, macro orientation, layers, scan |
+| `make check-floorplan` | Starting utilization, keep-out, pad sides, macro orientation, layers, scan |
 | `make check-placed` | Constraints that match nothing, unconstrained endpoints, macros, supply pins |
 | `make check-output-paths` | A setup and a hold path on every sample output |
 | `make scan-check` | Shifts a pattern through every scan chain of the placed netlist |
@@ -141,10 +141,14 @@ scan and four-state checks.
 | `make eco-latency`, `make eco-scan-check`, `make eco-xprop` | The latency check on the patched RTL, the scan check on the ECO's netlist, and the four-state check on both |
 | `make ci` | The checks up to placement, as CI runs them |
 | `make signoff` | Everything from the RTL to the GDS, the sign-off command and the own checks, for the closed chip and then the ECO; adds its time and results to `runs/make_signoff.csv` |
-| `make release` | `make signoff` with `signoff run --release`, whose figures are compared with `runs/signoff.csv` and not recorded |
+| `make release` | `make signoff` with `signoff run --release`, whose figures are compared with `runs/signoff.csv` and not recorded; its row of the runs table and the board timing page go to `build/release/`, so the clone stays as checked out |
+| `make release-record` | Copies the release run's row and board timing page into `runs/make_signoff.csv` and `doc/board_timing.rst` |
 | `make handoff` | After `make signoff` or `make release`: the hand-off packages of both chips in `build/handoff/`, each with a manifest of sizes, SHA-256 and the sign-off run (integration notes, Hand-off package) |
 | `make crossing-sim`, `make eco-crossing-sim` | The bench with the static crossing assertion on the SPI registers |
 | `make sweeps-sim` | The file-driven runs of the bench at `SWEEPS` 6 and 7 |
+| `make flow-sim` | The chip's pins against release 1.0's RTL, cycle by cycle, through stops of `smp_clk`, resets and an overfill |
+| `make area-by-unit` | The starting area of the synthesized netlist by unit, flip-flops counted as scan flops |
+| `make place OUTLINE=rules` | Placement at the outline that the rules give instead of the frozen one, as the area attempts ran |
 | `make antenna-gds`, `make eco-antenna-gds` | The kit's antenna deck in its stricter form on each merged GDS, pads and their inputs included |
 | `make extra-rules`, `make eco-extra-rules` | The sign-off command's drc check with the kit's extra rules, on each GDS (32 minutes at `THREADS=4`, 78 at 2) |
 
