@@ -61,16 +61,28 @@ extra DRC rules on the same GDS files.
 **Release 1.0 is commit aea31c8.** Run 16, `make release` on a clean clone of
 that commit, gave SIGNOFF PASS for the closed chip (`puccoon_dic`) and for the
 shipping chip with the ECO (`puccoon_dic_eco`), with `--release`, and every own
-check passed. Later commits change only the documents and the make target of
-the extra-rule run (`make eco-extra-rules`), none of what the release run built or
-checked. The pinout and the timing at the pins of the shipping chip are in
-`doc/board_timing.rst`, generated from run 16.
+check passed. It is not signed off at the outline target of the requirements:
+its die of 2,767 um is set by the 53% utilization rule, not by the pad ring. It
+still rebuilds from its commit (`git checkout aea31c8`, then `make release`).
+The table above and `doc/board_timing.rst` come from run 16.
+
+**Release 2.0 is in preparation.** Three area attempts (runs 17 to 19,
+specification, "Area recovery") brought the starting cells of the eight-sweep
+chip from 0.902 to 0.806 mm2 with the function at the pins unchanged (the
+locked testbench, the latency check and a cycle-by-cycle comparison with
+release 1.0's RTL, `make flow-sim`). The pad ring would set the die only at
+0.646 mm2, so the 53% rule sets it at 2,677 um (core 1,995.84 um), 6.4% less
+area than release 1.0, and the RTL is frozen with that outline. The sign-off
+runs of the freeze (run 20) found five faults of the smaller outline, each
+fixed; the closed chip then failed only the global GatPoly density, which the
+denser fill of commit 85ad269 raises to 15.85%. The release run on a clean
+clone is the next step; until it passes, release 1.0 is the release.
 
 What stays open:
 
 | Item | Status |
 |---|---|
-| `outline_pad_limited` (`signoff/pending`) | Not met: the die is 2,767 um, set by the 53% utilization cap, against the 2,560 um that the pad ring needs; 0.99 mm2 of cells against 0.61 mm2 that a 1,885 um core holds at 53% |
+| `outline_pad_limited` (`signoff/pending`) | Not met: the die is 2,677 um at the release 2.0 freeze (2,767 um in release 1.0), set by the 53% starting utilization, against 2,586 um where the pad ring would set it; 0.806 mm2 of starting cells against the 0.646 mm2 that its 1,905.12 um core holds at 53%, after three area attempts (runs 17 to 19); the rest is storage that the function sets and the pipeline registers of the fixed latency |
 | Pad.fR markers | 1,182 markers of `Pad.fR_M2` to `Pad.fR_TM2` where each bond pad meets its I/O cell, inside the kit's cells; the sign-off command counts none, and the project's drawing adds none |
 | The kit's extra DRC rules | Not part of a release above 10,000 cells; run apart on the release's GDS files (run 15): 0 markers in both, beside the Pad.fR markers above |
 | I/O supply rails | Not analysed by the sign-off command; the own estimate (`make io-rails`) gives average currents only: it leaves out peak switching current and simultaneous switching noise, the bond wire, package and board inductance, the pads' wiring below Metal3, and the pads' VDD current, which the core grid carries |
@@ -80,9 +92,10 @@ What stays open:
 | `SWEEPS` 6 and 7 | Simulated on the RTL only; synthesized and laid out at 8 only |
 | Hand-off views | Timing models in `func` only, the SRAM's fast view at -55 C, one extraction scaled to the corners, and the bounds that the models leave out (integration notes, Known limits of the views) |
 
-The RTL is frozen at commit a225967 (tag `rtl-freeze`). The valid-sweep mask
-changes it only through the patches in `eco/`, which make applies to a copy, so
-the closed chip still rebuilds from `rtl/`. The design is flat, so flat timing
+The RTL of release 1.0 was frozen at commit a225967 (tag `rtl-freeze`), and
+the RTL of release 2.0 is frozen at commit 4e02797 with its outline. The
+valid-sweep mask changes it only through the patches in `eco/`, which make
+applies to a copy, so the closed chip still rebuilds from `rtl/`. The design is flat, so flat timing
 across a hierarchy does not apply. The tools that synthesize, place and route,
 simulate and check equivalence are described, with their versions, in
 `tools/README.rst`. The sign-off command `signoff` is required, and only its
