@@ -169,7 +169,9 @@ module async_fifo #(
 
     assign wr_bin_sync = decode(wr_gray_sync);
 
-    // Read the word. The address stays below DEPTH, so the missing words are never selected.
-    assign rd_word = words[rd_bin[ADDR-1:0]];
+    // Read the word
+    // Addresses past DEPTH never occur. They read the last word, so that the multiplexer
+    // is defined everywhere and the netlist matches the RTL without a reset state.
+    assign rd_word = (rd_bin[ADDR-1:0] < ADDR'(DEPTH)) ? words[rd_bin[ADDR-1:0]] : words[DEPTH-1];
 
 endmodule
