@@ -19,9 +19,9 @@ keep = ["ports", "pins", "pin_order", "outline", "placement"]
 # The eight bank valid flops and the 24 cells of their logic, which the ECO removes
 except = [
     "u_core.u_bank.bank_valid*",
-    "_64975_", "_59554_", "_59555_", "_59556_", "_59557_", "_59558_", "_59559_", "_59560_",
-    "_59561_", "_64964_", "remap10290", "_64970_", "rebuffer6558", "_64966_", "_52122_", "_64972_",
-    "_64967_", "_64968_", "_64969_", "_64965_", "_59553_", "_52121_", "_64971_", "_59552_"
+    "_64414_", "_60068_", "_60069_", "_60070_", "_60071_", "_60072_", "_60073_", "_60074_",
+    "_60075_", "_64407_", "_64412_", "_64402_", "_64413_", "rebuffer5708", "_60067_", "_64403_",
+    "_64404_", "_64405_", "_64406_", "_64408_", "_64409_", "_64410_", "_64411_", "_60066_"
 ]
 reason = "the valid-sweep mask replaces the bank valid bits with valid lengths"
 
