@@ -28,6 +28,9 @@ was fixed in its own commit.
    * - 404a12b
      - ``make signoff`` stopped after the closed chip's failing run, so the ECO never ran
      - 2f1fb1b: each run's pipeline no longer ends the recipe
+   * - 2682510
+     - CI: the equivalence check of the placed netlist found no register relation, through the 20-entry FIFO's read multiplexer, whose words past 20 the RTL left undefined
+     - 52eb295: those addresses read the last word; 139fb5b: the ECO's exceptions follow the new netlist
 
 The second run (404a12b) passed 27 checks of the closed chip and failed only
 ``drc`` on GFil.g::
@@ -72,7 +75,8 @@ The second run (404a12b) passed 27 checks of the closed chip and failed only
      - 100%, 29 of 30 and 18 of 20
      - 100%, 29 of 30 and 18 of 20
 
-The closed chip's figures went into ``runs/signoff.csv``. The fill changes only
-the GDS, so they stand for the release candidate. The ECO's figures come from
-``make eco-signoff-run`` in the same clone (see run 21). The extra-rule runs of
-the kit were started on this GDS and stopped when the fill changed.
+``make eco-signoff-run`` in the same clone then passed 28 checks of the ECO
+and failed only GFil.g as well, with the ECO's own global route reporting 261
+congestion markers that detailed routing cleared (``routing`` passed). The
+extra-rule runs of the kit were started on this GDS and stopped when the fill
+changed. Run 21 repeats the whole sign-off on the final commit.
