@@ -172,6 +172,6 @@ module async_fifo #(
     // Read the word
     // Addresses past DEPTH never occur. They read the last word, so that the multiplexer
     // is defined everywhere and the netlist matches the RTL without a reset state.
-    assign rd_word = (rd_bin[ADDR-1:0] < ADDR'(DEPTH)) ? words[rd_bin[ADDR-1:0]] : words[DEPTH-1];
+    assign rd_word = ({1'b0, rd_bin[ADDR-1:0]} < WORDS) ? words[rd_bin[ADDR-1:0]] : words[DEPTH-1];
 
 endmodule
