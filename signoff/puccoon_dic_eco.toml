@@ -16,12 +16,14 @@ workload = "+test=workload +cases=build/eco/src/tests/cases/"
 [frozen]
 start = "build/flow/final/puccoon_dic.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-# The eight bank valid flops and the 24 cells of their logic, which the ECO removes
+# The eight bank valid flops and the 30 cells of their logic, which the ECO removes
 except = [
     "u_core.u_bank.bank_valid*",
-    "_64414_", "_60068_", "_60069_", "_60070_", "_60071_", "_60072_", "_60073_", "_60074_",
-    "_60075_", "_64407_", "_64412_", "_64402_", "_64413_", "rebuffer5708", "_60067_", "_64403_",
-    "_64404_", "_64405_", "_64406_", "_64408_", "_64409_", "_64410_", "_64411_", "_60066_"
+    "_64935_", "rebuffer10554", "_61047_", "rebuffer10556", "_61048_", "rebuffer10553", "_61049_",
+    "rebuffer10555", "_61050_", "_61051_", "rebuffer5445", "_61052_", "rebuffer5465", "_61053_",
+    "_61054_", "_64934_", "_64932_", "_64931_", "rebuffer6298", "_61046_", "_64933_",
+    "_54392_", "_64926_", "_64930_", "_64923_", "_64924_", "_64925_", "_64927_",
+    "_64928_", "_64929_"
 ]
 reason = "the valid-sweep mask replaces the bank valid bits with valid lengths"
 
