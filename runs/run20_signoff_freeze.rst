@@ -30,7 +30,7 @@ was fixed in its own commit.
      - 2f1fb1b: each run's pipeline no longer ends the recipe
    * - 2682510
      - CI: the equivalence check of the placed netlist found no register relation, through the 20-entry FIFO's read multiplexer, whose words past 20 the RTL left undefined
-     - 52eb295: those addresses read the last word; 139fb5b: the ECO's exceptions follow the new netlist
+     - 52eb295: those addresses read the last word; its compare overflowed for a power-of-two depth, so the 8-entry input FIFO read its last word always and CI's bench failed every run; e81215a compares in one bit more; 7823f40: the ECO's exceptions follow the new netlist
 
 The second run (404a12b) passed 27 checks of the closed chip and failed only
 ``drc`` on GFil.g::
