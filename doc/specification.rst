@@ -448,7 +448,7 @@ OUTLINE=rules`` derives S from the rules instead, as the attempts did.
      - 52.5% (0.806 mm^2 of cells with scan)
    * - Final utilization
      - 52.3% on the same base (50.2% of the whole core), cells and macros after the clock trees and repair (whole sign-off run 07)
-     - 54.6% (run 20)
+     - 54.5%, 54.9% with the ECO (run 21)
    * - Rule that sets S
      - utilization with the repair allowance (the pad ring needs 1,905.12 um)
      - utilization (1,986.1 um; the pad ring needs 1,905.12 um)

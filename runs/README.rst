@@ -191,3 +191,21 @@ extraction.
      - not run
      - not run
      - 806,441 starting
+   * - `20 <run20_signoff_freeze.rst>`_
+     - 4e02797, 404a12b
+     - ``make signoff`` of the freeze; closed chip FAIL on GFil.g, ECO skipped
+     - +0.758 (func, slow)
+     - 0.000
+     - +0.077 (fast)
+     - none short
+     - 1 (GFil.g)
+     - 886,480
+   * - `21 <run21_signoff_release2_candidate.rst>`_
+     - 7823f40
+     - ``make signoff`` of both at the 2,677 um die, SIGNOFF PASS twice
+     - +0.649 closed, +0.631 ECO (func, slow)
+     - 0.000
+     - +0.070 closed, +0.073 ECO (fast)
+     - none short
+     - 0
+     - 884,057 closed, 897,106 ECO
