@@ -57,12 +57,12 @@ module taper #(
     assign multiply_enable = in_valid | second;
 
     // Gate the stage clocks
-    logic [3:0] stage_enable;
-    logic [3:0] stage_clk;
+    logic [3:1] stage_enable;
+    logic [3:1] stage_clk;
 
-    assign stage_enable = {valid_q[1:0], multiply_enable, in_valid};
+    assign stage_enable = {valid_q[1:0], multiply_enable};
 
-    for (genvar stage = 0; stage < 4; stage++) begin : g_gate
+    for (genvar stage = 1; stage < 4; stage++) begin : g_gate
         clock_gate u_gate (
             .clk        (clk),
             .enable     (stage_enable[stage]),
