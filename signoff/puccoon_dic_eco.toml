@@ -16,14 +16,13 @@ workload = "+test=workload +cases=build/eco/src/tests/cases/"
 [frozen]
 start = "build/flow/final/puccoon_dic.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-# The eight bank valid flops and the 30 cells of their logic, which the ECO removes
+# The eight bank valid flops and the 26 cells of their logic, which the ECO removes
 except = [
     "u_core.u_bank.bank_valid*",
-    "_64935_", "rebuffer10554", "_61047_", "rebuffer10556", "_61048_", "rebuffer10553", "_61049_",
-    "rebuffer10555", "_61050_", "_61051_", "rebuffer5445", "_61052_", "rebuffer5465", "_61053_",
-    "_61054_", "_64934_", "_64932_", "_64931_", "rebuffer6298", "_61046_", "_64933_",
-    "_54392_", "_64926_", "_64930_", "_64923_", "_64924_", "_64925_", "_64927_",
-    "_64928_", "_64929_"
+    "_64863_", "_59461_", "_59462_", "_59463_", "_59464_", "rebuffer5436", "_59465_",
+    "_59466_", "_59467_", "_59468_", "_64855_", "rebuffer4559", "_64850_", "_64862_",
+    "rebuffer5927", "_64851_", "_64852_", "_64853_", "_64854_", "_64860_", "_64861_",
+    "_59460_", "_64856_", "_64857_", "_64858_", "_64859_"
 ]
 reason = "the valid-sweep mask replaces the bank valid bits with valid lengths"
 
