@@ -88,8 +88,21 @@ OUTLINE ?= frozen
 
 floorplan: $(FLOORPLAN_DB)
 
-$(FLOORPLAN_DIR)/inputs.sha256: $(SYNTH_NETLIST) FORCE
-	$(call stamp,$(SYNTH_NETLIST) flow/settings.tcl flow/floorplan.tcl \
+# The SRAM's view for the layout stages. The kit gives three address pins their
+# gate area on Metal3 alone; the sign-off command's antenna check counts every
+# pin's gate area from Metal1 up, so the copy drops the layer and the router's
+# antenna repair judges those pins the same way.
+export SRAM_LEF := $(abspath $(FLOW_DIR)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef)
+
+$(SRAM_LEF): $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
+	@mkdir -p $(@D)
+	sed -E 's/^( *ANTENNAGATEAREA [0-9.]+) LAYER [A-Za-z0-9]+ ;/\1 ;/' $< > $@.new
+	@[ "$$(grep -c 'ANTENNAGATEAREA' $@.new)" = "$$(grep -c 'ANTENNAGATEAREA' $<)" ] && \
+		! grep -q 'ANTENNAGATEAREA.*LAYER' $@.new || { echo "sram lef: gate areas not rewritten"; rm -f $@.new; exit 1; }
+	mv $@.new $@
+
+$(FLOORPLAN_DIR)/inputs.sha256: $(SYNTH_NETLIST) $(SRAM_LEF) FORCE
+	$(call stamp,$(SYNTH_NETLIST) $(SRAM_LEF) flow/settings.tcl flow/floorplan.tcl \
 		flow/scan_replace.tcl flow/pdn.tcl,$(PLATFORM_DIR) $(PNR_VERSION) outline=$(OUTLINE))
 
 $(FLOORPLAN_DB): $(FLOORPLAN_DIR)/inputs.sha256

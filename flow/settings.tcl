@@ -3,13 +3,16 @@
 set design_top puccoon_dic
 set platform_dir $::env(PLATFORM_DIR)
 
-# Views of the kit, slow corner
+# Views of the kit, slow corner; make writes the SRAM's view for the layout
+if {![info exists ::env(SRAM_LEF)] || ![file exists $::env(SRAM_LEF)]} {
+    error "settings: SRAM_LEF is not set or missing; make writes it"
+}
 set tech_lef $platform_dir/lef/sg13g2_tech.lef
 set cell_lefs [list \
     $platform_dir/lef/sg13g2_stdcell.lef \
     $platform_dir/lef/sg13g2_io.lef \
     $platform_dir/lef/bondpad_70x70.lef \
-    $platform_dir/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef]
+    $::env(SRAM_LEF)]
 set slow_libs [list \
     $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
     $platform_dir/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
