@@ -209,3 +209,21 @@ extraction.
      - none short
      - 0
      - 884,057 closed, 897,106 ECO
+   * - `22 <run22_signoff_antenna.rst>`_
+     - 60d7e85
+     - ``make signoff`` without the dead clock gate; both FAIL on one antenna net
+     - +0.726 closed, +0.609 ECO (func, slow)
+     - 0.000
+     - +0.076 closed, +0.032 ECO (fast)
+     - none short
+     - 0
+     - 884,415 closed, 897,355 ECO
+   * - `23 <run23_signoff_release2.rst>`_
+     - d91d34d
+     - ``make signoff`` with the SRAM view for antenna repair, SIGNOFF PASS twice
+     - +0.726 closed, +0.609 ECO (func, slow)
+     - 0.000
+     - +0.076 closed, +0.032 ECO (fast)
+     - none short
+     - 0
+     - 884,415 closed, 897,355 ECO
