@@ -16,6 +16,8 @@ Board
 
    * - Item
      - Requirement
+   * - Die
+     - 2,677 um square in release 2.0 (2,767 um in release 1.0), 95 bond pads of 70 um at a pitch of 84.88 um in the same order; the board timing page gives the position of each
    * - Core supply
      - 1.2 V on the four VDD pads, one on each edge, returned on the four VSS pads
    * - I/O supply
@@ -241,8 +243,9 @@ Note these limits before you time the chip at the board or at a higher level.
   nominal capacitance, and every corner keeps the nominal resistance. The timing
   models were written from the same files.
 * When these files are read, the timer reports 79 nets without parasitics.
-  The sign-off run finds parasitics on every one of the 52,262 nets that drive
-  a load, so these 79 drive none.
+  The sign-off run finds parasitics on every one of the nets that drive a load
+  (49,601 in the shipping chip, 48,906 in the closed chip, run 24), so these 79
+  drive none.
 * Each package holds the views of one layout. Never mix the files of the two
   packages, since the netlists, parasitics and timing models of the shipping
   chip differ from those of the closed chip.

@@ -424,7 +424,8 @@ macro columns below the keep-out's lower edge, which needed S of 2,014.5 um.
 Release 1.0's RTL was frozen at commit a225967 (tag ``rtl-freeze``). After the
 area recovery below, the RTL is frozen again at commit 4e02797 with the
 outline of release 2.0, which the settings (``frozen_core_side``) and the sign-off configuration's goals
-hold; an RTL change needs a reason from a report, a review finding or a
+hold; commit 6b05f09 then removed one taper clock gate that drove nothing,
+which stopped the board timing page (run 21). An RTL change needs a reason from a report, a review finding or a
 failing test. ``make place
 OUTLINE=rules`` derives S from the rules instead, as the attempts did.
 
@@ -448,7 +449,7 @@ OUTLINE=rules`` derives S from the rules instead, as the attempts did.
      - 52.5% (0.806 mm^2 of cells with scan)
    * - Final utilization
      - 52.3% on the same base (50.2% of the whole core), cells and macros after the clock trees and repair (whole sign-off run 07)
-     - 54.5%, 54.9% with the ECO (run 21)
+     - 54.5%, 54.9% with the ECO (runs 21 and 24)
    * - Rule that sets S
      - utilization with the repair allowance (the pad ring needs 1,905.12 um)
      - utilization (1,986.1 um; the pad ring needs 1,905.12 um)

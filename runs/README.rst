@@ -227,3 +227,12 @@ extraction.
      - none short
      - 0
      - 884,415 closed, 897,355 ECO
+   * - `24 <run24_release2.rst>`_
+     - 8ab94f7
+     - ``make release`` of release 2.0, SIGNOFF PASS twice with ``--release``
+     - +0.726 closed, +0.609 ECO (func, slow)
+     - 0.000
+     - +0.076 closed, +0.032 ECO (fast)
+     - none short
+     - 0
+     - 884,415 closed, 897,355 ECO
