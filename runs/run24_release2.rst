@@ -35,4 +35,5 @@ The kit's extra DRC rules
 ``make extra-rules THREADS=2`` on run 23's closed GDS, the same file as this
 run's: ``PASS drc``, 863 KLayout rules and density, 0 markers, 66 minutes,
 beside the 1,182 Pad.fR markers inside the kit's pad cells that the command
-does not count. The same on the ECO's GDS: see the README's open items.
+does not count. ``make eco-extra-rules THREADS=2`` on the ECO's GDS, also the
+same file as this run's: ``PASS drc``, 863 rules, 0 markers, 67 minutes.

@@ -11,7 +11,7 @@ port sets the taper, the threshold scale and the sweep length.
 
 ![Routed chip](doc/routed.png)
 
-The routed chip of run 21 (2,677 um die): four columns of turned SRAMs, the
+The routed chip of run 24, the release run of release 2.0 (2,677 um die): four columns of turned SRAMs, the
 datapath between them, the output FIFO below the northeast keep-out (dark), and
 the 95-pad ring. The ECO's
 cells, highlighted in `doc/eco_cells.png`, lie in a column beside the bank
@@ -20,36 +20,36 @@ controller's SRAMs and do not change the picture at this scale.
 ## Targets and results
 
 The chip that ships is the closed layout with the valid-sweep mask added as an
-ECO (`eco/README.rst`). The figures come from run 21 in `runs/`: `make signoff`
-on a clean clone of commit 7823f40, the release 2.0 candidate, which rebuilt the
-closed chip and the ECO from the RTL to the GDS, ran `signoff run` on both
+ECO (`eco/README.rst`). The figures come from run 24 in `runs/`: `make release`
+on a clean clone of commit 8ab94f7, release 2.0, which rebuilt the closed chip
+and the ECO from the RTL to the GDS, ran `signoff run --release` on both
 configurations at the slow, typical and fast corners in both modes, with
-parasitics extracted from the layout, and every own check, in 50 minutes. Both
-runs gave SIGNOFF PASS. Every own check passed but the board timing sheet (see
-Status). Rows that name release 1.0 come from its runs 15 and 16.
+parasitics extracted from the layout, and every own check. Both runs gave
+SIGNOFF PASS and every own check passed. Rows that name release 1.0 come from
+its runs 15 and 16.
 
 | Target | Limit | Closed chip | With the ECO |
 |---|---|---|---|
-| Core clock, setup | 115 MHz (8.695 ns), slow corner, 5% OCV, 250 ps uncertainty | +0.649 ns in `func`, +3.013 ns in `shift` | +0.631 ns in `func`, +2.776 ns in `shift` |
-| Hold | slow and fast corners, 50 ps uncertainty | +0.070 ns (fast), +0.232 ns (slow) | +0.073 ns (fast), +0.236 ns (slow) |
-| Board timing at the pins | input 2.5/1.5 ns, outputs 3.0/1.0 ns into 10 pF, MISO 20 ns | met in the sign-off command's port checks; the own sheet did not run (Status); release 1.0's sheet is `doc/board_timing.rst` | the same |
+| Core clock, setup | 115 MHz (8.695 ns), slow corner, 5% OCV, 250 ps uncertainty | +0.726 ns in `func`, +1.886 ns in `shift` | +0.609 ns in `func`, +1.860 ns in `shift` |
+| Hold | slow and fast corners, 50 ps uncertainty | +0.076 ns (fast), +0.233 ns (slow) | +0.032 ns (fast), +0.214 ns (slow) |
+| Board timing at the pins | input 2.5/1.5 ns, outputs 3.0/1.0 ns into 10 pF, MISO 20 ns | met at every corner (`doc/board_timing.rst` is the shipping chip's page) | met at every corner |
 | Throughput | at most 2.0 core cycles per cell | 2.0 (`FIGURE cycles_per_cell`) | 2.0 |
 | Latency | at most 24 cycles, fixed | exactly 24 for every entry | exactly 24 on the patched RTL |
-| Cells | about 32,000, ceiling 64,000 | 39,980 synthesized, 48,552 placed | 40,667 synthesized, 49,240 placed |
-| ECO size | under 3% of the instances | n/a | 726 added, 38 removed (1.55%) |
+| Cells | about 32,000, ceiling 64,000 | 39,970 synthesized, 48,365 placed | 40,713 synthesized, 49,060 placed |
+| ECO size | under 3% of the instances | n/a | 729 added, 34 removed (1.56%) |
 | ECO outline | die, pads, macros and keep-out unchanged | n/a | every cell of the closed chip in place, pins and outline unchanged (frozen check) |
 | SRAMs, pads | eight 512x64, 95 pads | 8 (`SWEEPS` = 8), 95 in the specified order | unchanged |
 | Utilization | starting utilization at most 53% | 52.5% at the start, 54.5% after the clock trees and repair | 54.9% final |
 | Outline | square and pad-limited, seal ring | **not met** (pending `outline_pad_limited`): die 2,677 um (core 1,995.84 um, pad pitch 84.88 um), set by the 53% rule; the pad ring would set 2,586 um, whose core holds 0.646 mm2 of starting cells against 0.806 mm2 after three area attempts (release 1.0: 2,767 um) | unchanged |
 | Keep-out | S/5 at the northeast core corner | no cells, no signal wires | unchanged |
 | Signal layers | Metal2 to Metal5 | met, ports on Metal5 of their bond pads | met |
-| Static drop, core | at most 3% per rail | 0.91% (worst rail) | 0.93% |
+| Static drop, core | at most 3% per rail | 0.93% (worst rail) | 0.94% |
 | Static drop, I/O ring (own estimate) | at most 3% per rail | IOVDD 0.034%, IOVSS 0.027% on the workload; 0.076% and 0.059% with every output at 25 MHz | the same |
-| Electromigration | the technology LEF's DC limits | worst 0.388 of the limit (a VDD Metal1 rail) | passed |
+| Electromigration | the technology LEF's DC limits | worst 0.350 of the limit (a VDD Metal1 rail) | worst 0.356 |
 | DRC, LVS, antennas, routing | clean | clean | clean |
 | Antennas at the pads' inputs | the kit's deck, stricter form | 0 markers (`make antenna-gds`) | 0 markers |
-| The kit's extra DRC rules | clean | not run on these GDS files; release 1.0: 0 markers of 272 rules (run 15) | the same |
-| Power | reported | 123.1 mW on the 50 MHz workload | 124.1 mW |
+| The kit's extra DRC rules | clean | 0 markers of 863 rules (`make extra-rules` on the release GDS, beside the Pad.fR markers below) | 0 markers of 863 rules |
+| Power | reported | 124.0 mW on the 50 MHz workload | 125.1 mW |
 | Testbench, coverage, mutants | pass, 90%, 26 of 30 and 14 of 20 | 12 of 12 runs; 100% of lines, 99.6% of branches; 29 of 30, 18 of 20 | 12 of 12 runs with `mask`; 100%, 99.6%; 29 of 30, 18 of 20 |
 | Pins against release 1.0 | the function unchanged | 5 of 5 cases with no pin difference (`make flow-sim`) | n/a |
 | `SWEEPS` 6 and 7 | simulated | 10 of 10 runs at each (`make sweeps-sim`); synthesized and laid out at 8 only | n/a |
@@ -58,37 +58,30 @@ Status). Rows that name release 1.0 come from its runs 15 and 16.
 
 ## Status
 
-**Release 1.0 is commit aea31c8.** Run 16, `make release` on a clean clone of
+**Release 2.0 is commit 8ab94f7.** Run 24, `make release` on a clean clone of
 that commit, gave SIGNOFF PASS for the closed chip (`puccoon_dic`) and for the
 shipping chip with the ECO (`puccoon_dic_eco`), with `--release`, and every own
-check passed. It is not signed off at the outline target of the requirements:
-its die of 2,767 um is set by the 53% utilization rule, not by the pad ring. It
-still rebuilds from its commit (`git checkout aea31c8`, then `make release`).
-Its figures are in `runs/run16_release.rst`, and `doc/board_timing.rst` comes from run 16.
+check passed. Three area attempts (runs 17 to 19, specification, "Area
+recovery") brought the starting cells of the eight-sweep chip from 0.902 to
+0.806 mm2 with the function at the pins unchanged (the locked testbench, the
+latency check and a cycle-by-cycle comparison with release 1.0's RTL, `make
+flow-sim`). The die is 2,677 um (core 1,995.84 um, pad pitch 84.88 um), 6.4%
+less area than release 1.0. It is still not signed off at the outline target
+of the requirements: the 53% utilization rule sets the die, and the pad ring
+would set it only at 0.646 mm2 of starting cells. The pads keep their order;
+their positions are in `doc/board_timing.rst`, which comes from run 24.
 
-**Release 2.0 is in preparation.** Three area attempts (runs 17 to 19,
-specification, "Area recovery") brought the starting cells of the eight-sweep
-chip from 0.902 to 0.806 mm2 with the function at the pins unchanged (the
-locked testbench, the latency check and a cycle-by-cycle comparison with
-release 1.0's RTL, `make flow-sim`). The pad ring would set the die only at
-0.646 mm2, so the 53% rule sets it at 2,677 um (core 1,995.84 um), 6.4% less
-area than release 1.0, and the RTL is frozen with that outline (commit
-4e02797). The sign-off runs of the freeze found faults of the smaller outline,
-each fixed (run 20), and run 21 then gave SIGNOFF PASS for both chips at commit
-7823f40. Before the release run, one dead clock gate in the taper must go: it
-drives nothing since attempt 1, and the own board timing sheet stops on its
-load-less net, so `doc/board_timing.rst` is still release 1.0's. The release
-run on a clean clone, the hand-off and the kit's extra DRC rules on the final
-GDS files follow; until then release 1.0 is the release.
+**Release 1.0 is commit aea31c8** (die 2,767 um, runs 15 and 16). It still
+rebuilds from its commit (`git checkout aea31c8`, then `make release`).
 
 What stays open:
 
 | Item | Status |
 |---|---|
-| Taper clock gate `g_gate[0]` | Drives nothing since attempt 1 removed its registers; the board timing sheet stops on its net (run 21); to be removed from the RTL before the release run |
-| `outline_pad_limited` (`signoff/pending`) | Not met: the die is 2,677 um at the release 2.0 freeze (2,767 um in release 1.0), set by the 53% starting utilization, against 2,586 um where the pad ring would set it; 0.806 mm2 of starting cells against the 0.646 mm2 that its 1,905.12 um core holds at 53%, after three area attempts (runs 17 to 19); the rest is storage that the function sets and the pipeline registers of the fixed latency |
+| `outline_pad_limited` (`signoff/pending`) | Not met: the die is 2,677 um in release 2.0 (2,767 um in release 1.0), set by the 53% starting utilization, against 2,586 um where the pad ring would set it; 0.806 mm2 of starting cells against the 0.646 mm2 that its 1,905.12 um core holds at 53%, after three area attempts (runs 17 to 19); the rest is storage that the function sets and the pipeline registers of the fixed latency |
+| SRAM view in the layout | The layout stages read a copy of the SRAM's LEF whose pins' gate areas carry no layer, so that the router's antenna repair judges three address pins as the sign-off command's check does (run 22); the kit's view, which puts their gate area on Metal3, would let the router leave a net that the sign-off check fails. The GDS and the sign-off command use the kit's files |
 | Pad.fR markers | 1,182 markers of `Pad.fR_M2` to `Pad.fR_TM2` where each bond pad meets its I/O cell, inside the kit's cells; the sign-off command counts none, and the project's drawing adds none |
-| The kit's extra DRC rules | Not part of a release above 10,000 cells; run apart on release 1.0's GDS files (run 15): 0 markers in both, beside the Pad.fR markers above; not yet run on the release 2.0 candidate's |
+| The kit's extra DRC rules | Not part of a release above 10,000 cells; run apart on release 2.0's GDS files (run 24): 0 markers of 863 rules in both, beside the Pad.fR markers above |
 | I/O supply rails | Not analysed by the sign-off command; the own estimate (`make io-rails`) gives average currents only: it leaves out peak switching current and simultaneous switching noise, the bond wire, package and board inductance, the pads' wiring below Metal3, and the pads' VDD current, which the core grid carries |
 | Static crossing of the SPI registers | The assertion holds each source from the 2nd to the 24th `spi_sck` rise of a frame, which covers every MISO load, not from the 1st rise to `spi_cs_n` rising: the snapshot can land just after the 1st rise and a frame's own write after the 24th; it runs beside the bench, outside the sign-off command, which refuses a bench that reads inside the design (verification page) |
 | `rst_n` | Its two schemes rely on the board releasing `rst_n` with `spi_cs_n` high and `spi_sck` still (integration notes, Start-up); the bench checks its own drive |
@@ -97,7 +90,8 @@ What stays open:
 | Hand-off views | Timing models in `func` only, the SRAM's fast view at -55 C, one extraction scaled to the corners, and the bounds that the models leave out (integration notes, Known limits of the views) |
 
 The RTL of release 1.0 was frozen at commit a225967 (tag `rtl-freeze`), and
-the RTL of release 2.0 is frozen at commit 4e02797 with its outline. The
+the RTL of release 2.0 at commit 4e02797 with its outline; after that freeze,
+commit 6b05f09 removed one clock gate of the taper that drove nothing. The
 valid-sweep mask changes it only through the patches in `eco/`, which make
 applies to a copy, so the closed chip still rebuilds from `rtl/`. The design is flat, so flat timing
 across a hierarchy does not apply. The tools that synthesize, place and route,
