@@ -94,7 +94,7 @@ floorplan: $(FLOORPLAN_DB)
 # antenna repair judges those pins the same way.
 export SRAM_LEF := $(abspath $(FLOW_DIR)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef)
 
-$(SRAM_LEF): $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
+$(SRAM_LEF): $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef Makefile
 	@mkdir -p $(@D)
 	sed -E 's/^( *ANTENNAGATEAREA [0-9.]+) LAYER [A-Za-z0-9]+ ;/\1 ;/' $< > $@.new
 	@[ "$$(grep -c 'ANTENNAGATEAREA' $@.new)" = "$$(grep -c 'ANTENNAGATEAREA' $<)" ] && \
