@@ -152,7 +152,8 @@ The plan to shrink the eight-sweep chip toward the pad-limited die
 requirements and the specification alone. The first five rows come from the
 reading that set the rules of the work, the rest from the reading of the plan
 itself, which recomputed the budget and agreed that it does not reach the
-pad-limited outline (0.80 mm^2 against 0.646 mm^2).
+pad-limited outline (0.80 mm^2 against 0.587 mm^2, corrected from the
+0.646 mm^2 of a core rounded up to the grid).
 
 .. list-table::
    :header-rows: 1

@@ -391,7 +391,8 @@ northeast keep-out, where no signal may run.
 Outline
 ~~~~~~~
 
-The core side S is the largest of three figures:
+The core side S must meet three rules. The pad ring bounds it from above, and
+the other two from below:
 
 .. list-table::
    :header-rows: 1
@@ -399,7 +400,7 @@ The core side S is the largest of three figures:
    * - Rule
      - Figure
    * - Pad ring: 24 sites of 80 um per edge between the corner cells
-     - 1,885 um, so 1,905.12 um on the core grid
+     - A die of 2,560 um, whose core is at most 2,560 - 2 x 340.2 = 1,879.6 um, so 1,874.88 um on the core grid
    * - Utilization: starting utilization at most 53% of the core less the keep-out
      - S^2 * 0.96 * 0.53 >= macro area + starting cell area
    * - Macro columns: the east pair west of x = 0.8 S, and above the columns a band for the input side
@@ -451,15 +452,16 @@ OUTLINE=rules`` derives S from the rules instead, as the attempts did.
      - 52.3% on the same base (50.2% of the whole core), cells and macros after the clock trees and repair (whole sign-off run 07)
      - 54.5%, 54.9% with the ECO (runs 21 and 24)
    * - Rule that sets S
-     - utilization with the repair allowance (the pad ring needs 1,905.12 um)
-     - utilization (1,986.1 um; the pad ring needs 1,905.12 um)
+     - utilization with the repair allowance (the pad ring allows 1,874.88 um)
+     - utilization (1,986.1 um; the pad ring allows 1,874.88 um)
 
 Area recovery
 ~~~~~~~~~~~~~
 
-The pad ring sets the die only if the starting cells fit a core of 1,905.12 um
-(die 2,586 um, pad pitch 81.1 um). At 53% that core holds 0.646 mm^2 of
-starting cells beside the macros, against 0.902 mm^2 in release 1.0: 28% less.
+The pad ring sets the die only if the starting cells fit a core of 1,874.88 um
+(die 2,560 um, pad pitch 80 um with the I/O cells abutting). At 53% that core
+holds 0.587 mm^2 of starting cells beside the eight macros, against 0.902 mm^2
+in release 1.0: 35% less.
 A die at least 5% smaller in area than release 1.0's (2,767 um times the square
 root of 0.95, so 2,696 um or less) needs S of 1,995.84 um or less (die
 2,677 um), which holds 0.826 mm^2.
@@ -591,7 +593,7 @@ of 1,995.84 um and a die of 2,677 um, 6.4% less die area than release 1.0,
 with the pad pitch at 84.9 um. The margin to that outline is about 0.02 mm^2. Release 1.0's clock trees and repair added 2.0 points to its
 starting utilization (50.3% to 52.3% on the same base), so the smaller core
 should end near 55% after them and the ECO, which the runs report. The
-pad-limited die needs a further 0.16 mm^2, about 2,500 of the remaining 7,780
+pad-limited die needs a further 0.22 mm^2, about 3,500 of the remaining 7,780
 flip-flops. That is more than the pipeline registers outside the
 listed storage can give at two cycles for each butterfly stage and a fixed
 latency, so this budget does not reach the pad-limited outline. Each attempt's

@@ -30,9 +30,9 @@ both with the outline that the rules give.
    * - Starting cell area, scan flops included
      - 0.902 mm^2
      - 0.854 mm^2
-   * - Starting utilization in the pad-limited core (S = 1,905.12 um)
-     - 60.3%
-     - 59.0%
+   * - Starting utilization in the pad-limited core (S = 1,874.88 um)
+     - 62.3%
+     - 60.9%
    * - Outline that the 53% rule gives
      - S = 2,056.32 um, die 2,737 um
      - S = 2,026.08 um, die 2,707 um
@@ -112,7 +112,7 @@ Area by unit (``make area-by-unit``), flip-flops counted as scan flops:
 
 The attempt saved 764 flip-flops and 0.048 mm^2, as the plan estimated, and
 the die that the rule gives shrinks by one core step, from 2,737 to 2,707 um.
-That is still above the pad-limited 2,586 um and above the 2,696 um of a
+That is still above the pad-limited 2,560 um and above the 2,696 um of a
 release with 5% less area.
 
 The one failing endpoint is the nulling stage's gain product, which this
@@ -139,3 +139,10 @@ the columns. The strip below the keep-out holds few cells at this stage.
 
 Not run at this outline: the clock trees, routing and sign-off, the scan shift
 and the equivalence check. CI runs the placed checks on the frozen outline.
+
+.. note::
+
+   The pad-limited core was first given here as 1,905.12 um (die 2,586 um), a core
+   rounded up to the grid, whose pads would stand at 81.1 um. The pad ring allows at
+   most 1,874.88 um (die 2,560 um, pads abutting at 80 um), and the figures above are
+   corrected to it.

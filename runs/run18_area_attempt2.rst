@@ -32,9 +32,9 @@ commit 604c48b.
    * - ``smp_rx`` flip-flops, area
      - 673, 0.049 mm^2
      - 393, 0.028 mm^2
-   * - Starting utilization in the pad-limited core (S = 1,905.12 um)
-     - 59.0%
-     - 58.4%
+   * - Starting utilization in the pad-limited core (S = 1,874.88 um)
+     - 60.9%
+     - 60.3%
    * - Outline that the 53% rule gives
      - S = 2,026.08 um (rule 2,010.1 um), die 2,707 um
      - S = 2,026.08 um (rule 1,999.9 um), die 2,707 um
@@ -68,3 +68,10 @@ S of 1,999.9 um, 4 um above the 1,995.84 um step that would give a die of
 
 Not run at this outline: the clock trees, routing and sign-off, the scan shift
 and the equivalence check.
+
+.. note::
+
+   The pad-limited core was first given here as 1,905.12 um (die 2,586 um), a core
+   rounded up to the grid, whose pads would stand at 81.1 um. The pad ring allows at
+   most 1,874.88 um (die 2,560 um, pads abutting at 80 um), and the figures above are
+   corrected to it.

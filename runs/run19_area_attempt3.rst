@@ -33,9 +33,9 @@ commit 768df43.
    * - ``smp_tx`` flip-flops, area
      - 1,187, 0.087 mm^2
      - 784, 0.059 mm^2
-   * - Starting utilization in the pad-limited core (S = 1,905.12 um)
-     - 58.4%
-     - 57.6%
+   * - Starting utilization in the pad-limited core (S = 1,874.88 um)
+     - 60.3%
+     - 59.5%
    * - Outline that the 53% rule gives
      - S = 2,026.08 um (rule 1,999.9 um), die 2,707 um
      - S = 1,995.84 um (rule 1,986.1 um), die 2,677 um, pad pitch 84.88 um
@@ -115,8 +115,8 @@ Area by unit after the three attempts, flip-flops counted as scan flops:
 
 The FIFO gave 403 flip-flops and 0.028 mm^2, and the rule asks for S of
 1,986.1 um, which rounds to 1,995.84 um: a die of 2,677 um, 6.4% less area
-than release 1.0's 2,767 um. The pad-limited die (S = 1,905.12 um) would need
-0.646 mm^2 of starting cells, 0.160 mm^2 less than this. The three attempts
+than release 1.0's 2,767 um. The pad-limited die (S = 1,874.88 um) would need
+0.587 mm^2 of starting cells, 0.219 mm^2 less than this. The three attempts
 therefore miss the pad-limited outline; what limits it is storage that the
 function sets (the detector's history and running sums, the bank read
 registers and window, the FIFOs and the configuration sets, together about
@@ -138,3 +138,10 @@ lower edge, and the output side sits in the strip just below the keep-out.
 
 Not run at this outline: the clock trees, routing and sign-off, the scan shift
 and the equivalence check.
+
+.. note::
+
+   The pad-limited core was first given here as 1,905.12 um (die 2,586 um), a core
+   rounded up to the grid, whose pads would stand at 81.1 um. The pad ring allows at
+   most 1,874.88 um (die 2,560 um, pads abutting at 80 um), and the figures above are
+   corrected to it.

@@ -40,7 +40,7 @@ its runs 15 and 16.
 | ECO outline | die, pads, macros and keep-out unchanged | n/a | every cell of the closed chip in place, pins and outline unchanged (frozen check) |
 | SRAMs, pads | eight 512x64, 95 pads | 8 (`SWEEPS` = 8), 95 in the specified order | unchanged |
 | Utilization | starting utilization at most 53% | 52.5% at the start, 54.5% after the clock trees and repair | 54.9% final |
-| Outline | square and pad-limited, seal ring | **not met** (pending `outline_pad_limited`): die 2,677 um (core 1,995.84 um, pad pitch 84.88 um), set by the 53% rule; the pad ring would set 2,586 um, whose core holds 0.646 mm2 of starting cells against 0.806 mm2 after three area attempts (release 1.0: 2,767 um) | unchanged |
+| Outline | square and pad-limited, seal ring | **not met** (pending `outline_pad_limited`): die 2,677 um (core 1,995.84 um, pad pitch 84.88 um), set by the 53% rule; the pad ring would set 2,560 um, whose 1,874.88 um core holds 0.587 mm2 of starting cells against 0.806 mm2 after three area attempts (release 1.0: 2,767 um) | unchanged |
 | Keep-out | S/5 at the northeast core corner | no cells, no signal wires | unchanged |
 | Signal layers | Metal2 to Metal5 | met, ports on Metal5 of their bond pads | met |
 | Static drop, core | at most 3% per rail | 0.93% (worst rail) | 0.94% |
@@ -68,7 +68,7 @@ latency check and a cycle-by-cycle comparison with release 1.0's RTL, `make
 flow-sim`). The die is 2,677 um (core 1,995.84 um, pad pitch 84.88 um), 6.4%
 less area than release 1.0. It is still not signed off at the outline target
 of the requirements: the 53% utilization rule sets the die, and the pad ring
-would set it only at 0.646 mm2 of starting cells. The pads keep their order;
+would set it only at 0.587 mm2 of starting cells. The pads keep their order;
 their positions are in `doc/board_timing.rst`, which comes from run 24.
 
 **Release 1.0 is commit aea31c8** (die 2,767 um, runs 15 and 16). It still
@@ -78,7 +78,7 @@ What stays open:
 
 | Item | Status |
 |---|---|
-| `outline_pad_limited` (`signoff/pending`) | Not met: the die is 2,677 um in release 2.0 (2,767 um in release 1.0), set by the 53% starting utilization, against 2,586 um where the pad ring would set it; 0.806 mm2 of starting cells against the 0.646 mm2 that its 1,905.12 um core holds at 53%, after three area attempts (runs 17 to 19); the rest is storage that the function sets and the pipeline registers of the fixed latency |
+| `outline_pad_limited` (`signoff/pending`) | Not met: the die is 2,677 um in release 2.0 (2,767 um in release 1.0), set by the 53% starting utilization, against 2,560 um where the pad ring would set it; 0.806 mm2 of starting cells against the 0.587 mm2 that its 1,874.88 um core holds at 53%, after three area attempts (runs 17 to 19); the rest is storage that the function sets and the pipeline registers of the fixed latency |
 | SRAM view in the layout | The layout stages read a copy of the SRAM's LEF whose pins' gate areas carry no layer, so that the router's antenna repair judges three address pins as the sign-off command's check does (run 22); the kit's view, which puts their gate area on Metal3, would let the router leave a net that the sign-off check fails. The GDS and the sign-off command use the kit's files |
 | Pad.fR markers | 1,182 markers of `Pad.fR_M2` to `Pad.fR_TM2` where each bond pad meets its I/O cell, inside the kit's cells; the sign-off command counts none, and the project's drawing adds none |
 | The kit's extra DRC rules | Not part of a release above 10,000 cells; run apart on release 2.0's GDS files (run 24): 0 markers of 863 rules in both, beside the Pad.fR markers above |
