@@ -36,16 +36,23 @@ GLOBAL_PLACE_DB := $(GLOBAL_PLACE_DIR)/$(TOP).odb
 SCAN_DB := $(SCAN_DIR)/$(TOP).odb
 PLACE_DB := $(PLACE_DIR)/$(TOP).odb
 PLACE_DEF := $(PLACE_DIR)/$(TOP).def
-SIGNOFF_OUT ?= build/signoff/$(TOP)
+SIGNOFF_NAME ?= $(TOP)
+SIGNOFF_OUT ?= build/signoff/$(SIGNOFF_NAME)
+
+# Layout settings, with a derivative's read over them (LAYOUT_VARIANT, flow/settings_*.tcl)
+LAYOUT_VARIANT ?=
+export LAYOUT_VARIANT
+SETTINGS_FILES := flow/settings.tcl $(if $(LAYOUT_VARIANT),flow/settings_$(LAYOUT_VARIANT).tcl)
 
 include tools/tools.mk
 
 # Rewrite a stamp only when the hash of its inputs changes, so that a stage
-# reruns on a change of content and never on a date alone
+# reruns on a change of content and never on a date alone. The temporary file
+# is named by the shell's process, since two makes may check one stamp at once.
 define stamp
 	@mkdir -p $(@D)
-	@{ echo '$(2)'; sha256sum $(1); } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $@ changed"; fi
+	@new=$@.$$$$.new; { echo '$(2)'; sha256sum $(1); } > $$new; \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "stamp: $@ changed"; fi
 endef
 
 # Run a stage and note its time: $(1) name, $(2) log file, $(3) command
@@ -102,7 +109,7 @@ $(SRAM_LEF): $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef Makefile
 	mv $@.new $@
 
 $(FLOORPLAN_DIR)/inputs.sha256: $(SYNTH_NETLIST) $(SRAM_LEF) FORCE
-	$(call stamp,$(SYNTH_NETLIST) $(SRAM_LEF) flow/settings.tcl flow/floorplan.tcl \
+	$(call stamp,$(SYNTH_NETLIST) $(SRAM_LEF) $(SETTINGS_FILES) flow/floorplan.tcl \
 		flow/scan_replace.tcl flow/pdn.tcl,$(PLATFORM_DIR) $(PNR_VERSION) outline=$(OUTLINE))
 
 $(FLOORPLAN_DB): $(FLOORPLAN_DIR)/inputs.sha256
@@ -111,7 +118,7 @@ $(FLOORPLAN_DB): $(FLOORPLAN_DIR)/inputs.sha256
 
 # Global placement
 $(GLOBAL_PLACE_DIR)/inputs.sha256: $(FLOORPLAN_DB) FORCE
-	$(call stamp,$(FLOORPLAN_DB) $(FUNC_SDC) $(SYNTH_SDC) flow/settings.tcl flow/global_place.tcl,$(PNR_VERSION))
+	$(call stamp,$(FLOORPLAN_DB) $(FUNC_SDC) $(SYNTH_SDC) $(SETTINGS_FILES) flow/global_place.tcl,$(PNR_VERSION))
 
 $(GLOBAL_PLACE_DB): $(GLOBAL_PLACE_DIR)/inputs.sha256
 	$(call timed,global_place,$(GLOBAL_PLACE_DIR)/log.txt,PLATFORM_DIR=$(PLATFORM_DIR) FLOORPLAN_DB=$(FLOORPLAN_DB) \
@@ -121,7 +128,7 @@ $(GLOBAL_PLACE_DB): $(GLOBAL_PLACE_DIR)/inputs.sha256
 scan: $(SCAN_DB)
 
 $(SCAN_DIR)/inputs.sha256: $(GLOBAL_PLACE_DB) FORCE
-	$(call stamp,$(GLOBAL_PLACE_DB) flow/settings.tcl flow/scan_stitch.tcl,$(PNR_VERSION))
+	$(call stamp,$(GLOBAL_PLACE_DB) $(SETTINGS_FILES) flow/scan_stitch.tcl,$(PNR_VERSION))
 
 $(SCAN_DB): $(SCAN_DIR)/inputs.sha256
 	$(call timed,scan,$(SCAN_DIR)/log.txt,PLATFORM_DIR=$(PLATFORM_DIR) PLACE_DB=$(GLOBAL_PLACE_DB) \
@@ -133,7 +140,7 @@ scan-check: $(PLACE_DEF)
 
 # Repair and detailed placement
 $(PLACE_DIR)/inputs.sha256: $(SCAN_DB) FORCE
-	$(call stamp,$(SCAN_DB) $(FUNC_SDC) $(SYNTH_SDC) flow/settings.tcl flow/place.tcl,$(PNR_VERSION))
+	$(call stamp,$(SCAN_DB) $(FUNC_SDC) $(SYNTH_SDC) $(SETTINGS_FILES) flow/place.tcl,$(PNR_VERSION))
 
 $(PLACE_DEF): $(PLACE_DIR)/inputs.sha256
 	$(call timed,place,$(PLACE_DIR)/log.txt,PLATFORM_DIR=$(PLATFORM_DIR) STITCHED_DB=$(SCAN_DB) \
@@ -144,7 +151,7 @@ place: check-floorplan
 # Own check of the placed floorplan against the specification's rules
 check-floorplan: $(PLACE_DEF)
 	$(PYTHON) scripts/check_floorplan.py --def $(PLACE_DEF) --netlist $(SYNTH_NETLIST) \
-		--settings flow/settings.tcl --spec doc/specification.rst \
+		$(foreach file,$(SETTINGS_FILES),--settings $(file)) --spec doc/specification.rst \
 		--lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
 		--lef $(PLATFORM_DIR)/lef/sg13g2_io.lef --lef $(PLATFORM_DIR)/lef/bondpad_70x70.lef \
 		--lef $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
@@ -182,7 +189,7 @@ check-output-paths: $(PLACE_DEF)
 
 # Early sign-off of the placed design's constraints
 signoff-early: $(PLACE_DEF)
-	signoff run signoff/$(TOP).toml -j $(THREADS) --early $(PLACE_DEF) --out build/signoff/early
+	signoff run signoff/$(SIGNOFF_NAME).toml -j $(THREADS) --early $(PLACE_DEF) --out build/signoff/early$(if $(LAYOUT_VARIANT),_$(LAYOUT_VARIANT))
 
 # Sign-off checks of the sources: lock, design description and testbench
 signoff-bench:
@@ -266,7 +273,7 @@ board-timing: $(foreach corner,$(BOARD_CORNERS),$(BOARD_DIR)/$(corner).csv)
 		--lef $(PLATFORM_DIR)/lef/sg13g2_io.lef --output $(BOARD_SHEET)
 
 $(BOARD_DIR)/%.csv: $(SIGNOFF_OUT)/layout/final.v $(SIGNOFF_OUT)/parasitics/%.spef \
-		scripts/board_timing.tcl flow/settings.tcl $(SYNTH_SDC) $(FUNC_SDC)
+		scripts/board_timing.tcl $(SETTINGS_FILES) $(SYNTH_SDC) $(FUNC_SDC)
 	@mkdir -p $(@D)
 	CORNER=$* SIGNOFF_OUT=$(SIGNOFF_OUT) OUT_DIR=$(@D) PLATFORM_DIR=$(PLATFORM_DIR) SDC="$(SYNTH_SDC) $(FUNC_SDC)" \
 		openroad -no_init -exit scripts/board_timing.tcl 2>&1 | tee $(@D)/$*.log

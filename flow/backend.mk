@@ -22,7 +22,7 @@ DIE_SIDE = $(shell sed -n 's/^die_side //p' $(FLOORPLAN_DIR)/floorplan.txt)
 KIT_KLAYOUT = KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout PDK=ihp-sg13g2 klayout -n sg13g2 -zz
 
 layout_env = PLATFORM_DIR=$(PLATFORM_DIR) SDC="$(LAYOUT_SDC)"
-layout_scripts = flow/settings.tcl flow/load.tcl $(LAYOUT_SDC)
+layout_scripts = $(SETTINGS_FILES) flow/load.tcl $(LAYOUT_SDC)
 
 .PHONY: cts global-route route finish gds final-picture signoff-slack
 

@@ -32,7 +32,7 @@ ANTENNA_LAYOUT ?= $(FINAL_GDS)
 ECO_ANTENNA_LAYOUT ?= $(ECO_FINAL_GDS)
 
 antenna-gds: $(ANTENNA_LAYOUT) $(ANTENNA_DIR)/strict.drc
-	$(call strict_antenna,$(FINAL_GDS),$(ANTENNA_DIR)/$(TOP))
+	$(call strict_antenna,$(FINAL_GDS),$(ANTENNA_DIR)/$(SIGNOFF_NAME))
 
 eco-antenna-gds: $(ECO_ANTENNA_LAYOUT) $(ANTENNA_DIR)/strict.drc
 	$(call strict_antenna,$(ECO_FINAL_GDS),$(ANTENNA_DIR)/$(TOP)_eco)
@@ -51,7 +51,7 @@ define extra_rules
 endef
 
 extra-rules: $(FINAL_GDS)
-	$(call extra_rules,$(TOP))
+	$(call extra_rules,$(SIGNOFF_NAME))
 
 eco-extra-rules: $(ECO_FINAL_GDS) $(ECO_DESIGN)
 	$(call extra_rules,$(TOP)_eco)

@@ -55,7 +55,13 @@ puts [format "floorplan: %d pads, %d macros, %d flops" [llength $pads] [llength 
 set sram [$db findMaster $sram_master]
 set sram_long [um [$sram getWidth]]
 set sram_short [um [$sram getHeight]]
-set figure(pad_ring) [expr {$pad_sites_per_edge * $pad_width - 2 * $core_margin}]
+# Ring margin, I/O cells, bond pads and seal-ring space on each side of the core
+set io_offset [expr {$bondpad_size + $sealring_space}]
+set edge_space [expr {$core_margin + $io_cell_height + $io_offset}]
+# The pad ring's die has its sites abutting between the corner cells; its core is the
+# largest that leaves the edge space on whole rows
+set pad_die_side [expr {$pad_sites_per_edge * $pad_width + 2 * ($io_cell_height + $io_offset)}]
+set figure(pad_ring) [expr {$pad_die_side - 2 * [snap_up $edge_space $row_height]}]
 set usable_share [expr {1.0 - $keepout_fraction * $keepout_fraction}]
 set start_area [expr {$macro_area + $cell_area + $scan_growth}]
 set figure(utilization) [expr {sqrt($start_area / ($usable_share * $max_utilization))}]
@@ -67,10 +73,15 @@ foreach name {pad_ring utilization macro_columns} {
     puts [format "floorplan: %-13s rule gives S = %8.1f um" $name $figure($name)]
     if {$figure($name) > $figure($rule)} { set rule $name }
 }
-set rule_side [snap_up $figure($rule) $core_step]
+# The pad ring bounds S from above, the other rules from below
+if {$rule eq "pad_ring"} {
+    set rule_side [snap_down $figure($rule) $core_step]
+} else {
+    set rule_side [snap_up $figure($rule) $core_step]
+}
 puts [format "floorplan: the %s rule sets S, %.2f um on the %.2f um grid" $rule $rule_side $core_step]
 
-# Keep the frozen outline unless OUTLINE=rules asks for the rules' one
+# Keep the frozen outline unless OUTLINE asks for the rules' one or the pad ring's
 set outline [expr {[info exists ::env(OUTLINE)] && $::env(OUTLINE) ne "" ? $::env(OUTLINE) : "frozen"}]
 if {$outline eq "rules"} {
     set core_side $rule_side
@@ -78,18 +89,36 @@ if {$outline eq "rules"} {
     set core_side $frozen_core_side
     if {$core_side < $rule_side - 1e-6} { error "floorplan: the frozen S of $core_side um is below the rules' $rule_side um" }
     set rule frozen
+} elseif {$outline eq "pad"} {
+    # The pad ring sets the die; the other rules must fit in its core
+    set core_side [snap_down $figure(pad_ring) $core_step]
+    foreach name {utilization macro_columns} {
+        if {$figure($name) > $core_side + 1e-6} {
+            error [format "floorplan: the %s rule needs S = %.2f um, over the pad ring's %.2f um" $name $figure($name) $core_side]
+        }
+    }
+    set rule pad_ring
 } else {
-    error "floorplan: OUTLINE=$outline, expected frozen or rules"
+    error "floorplan: OUTLINE=$outline, expected frozen, rules or pad"
 }
 set start_utilization [expr {$start_area / ($usable_share * $core_side * $core_side)}]
 puts [format "floorplan: %s outline, S = %.2f um, starting utilization %.1f%%" $outline $core_side [expr {100 * $start_utilization}]]
 
-# Size the die from the core, ring margin, I/O cells, bond pads and seal-ring space
-set io_offset [expr {$bondpad_size + $sealring_space}]
-set edge_space [expr {$core_margin + $io_cell_height + $io_offset}]
-set core_x0 [snap_up $edge_space $site_width]
-set core_y0 [snap_up $edge_space $row_height]
-set die_side [expr {ceil($core_side + 2 * max($core_x0, $core_y0))}]
+# Size the die from the core and the edge space, or take the pad ring's with the core centred
+if {$outline eq "pad"} {
+    set die_side $pad_die_side
+    set core_x0 [expr {round(($die_side - $core_side) / 2 / $site_width) * $site_width}]
+    set core_y0 [expr {round(($die_side - $core_side) / 2 / $row_height) * $row_height}]
+    foreach origin [list $core_x0 $core_y0] {
+        if {$origin < $edge_space - 1e-6 || $die_side - $origin - $core_side < $edge_space - 1e-6} {
+            error "floorplan: the core at $origin um leaves less than $edge_space um to the die edge"
+        }
+    }
+} else {
+    set core_x0 [snap_up $edge_space $site_width]
+    set core_y0 [snap_up $edge_space $row_height]
+    set die_side [expr {ceil($core_side + 2 * max($core_x0, $core_y0))}]
+}
 set core_x1 [expr {$core_x0 + $core_side}]
 set core_y1 [expr {$core_y0 + $core_side}]
 puts [format "floorplan: die %.2f um square, core (%.2f %.2f) to (%.2f %.2f)" \
@@ -215,36 +244,54 @@ foreach bterm [[ord::get_db_block] getBTerms] {
 }
 puts "floorplan: $moved_ports signal ports on Metal5"
 
-# Place the macros as four columns of two, pin edges facing across each pair's channel
+# Place the macros in columns of two, pin edges facing across each pair's channel
+# Column slots run west to east: the west pair, then the pair west of 0.8 S; a
+# derivative may leave slots empty (macro_column_slots)
 set banks {}
 foreach inst $macros {
     if {![regexp {\[(\d+)\]} [$inst getName] -> bank]} { set bank [llength $banks] }
     lappend banks [list $bank $inst]
 }
 set banks [lsort -integer -index 0 $banks]
+if {[llength $banks] != 2 * [llength $macro_column_slots]} {
+    error "floorplan: [llength $banks] macros for [llength $macro_column_slots] columns of two"
+}
 set east_edge [snap_down [expr {$core_x0 + $macro_east_limit * $core_side - $macro_halo}] $site_width]
-set column_x [list \
+set slot_x [list \
     $core_x0 \
     [snap_up [expr {$core_x0 + $sram_short + $macro_channel}] $site_width] \
     [snap_down [expr {$east_edge - 2 * $sram_short - $macro_channel}] $site_width] \
     [snap_down [expr {$east_edge - $sram_short}] $site_width]]
-set column_orient {R90 R270 R90 R270}
+set slot_orient {R90 R270 R90 R270}
 set index 0
 foreach entry $banks {
     set inst [lindex $entry 1]
-    set column [expr {$index / 2}]
+    set slot [lindex $macro_column_slots [expr {$index / 2}]]
     set level [expr {$index % 2}]
-    set x [lindex $column_x $column]
+    set x [lindex $slot_x $slot]
     set y [expr {$core_y0 + $level * ($sram_long + $macro_stack_gap)}]
     place_macro -macro_name [$inst getName] -location [list $x $y] \
-        -orientation [lindex $column_orient $column] -exact
+        -orientation [lindex $slot_orient $slot] -exact
     $inst setPlacementStatus FIRM
-    puts [format "floorplan: %s at (%.2f %.2f) %s" [$inst getName] $x $y [lindex $column_orient $column]]
+    puts [format "floorplan: %s at (%.2f %.2f) %s" [$inst getName] $x $y [lindex $slot_orient $slot]]
     incr index
 }
 
 # Cut the rows around the macros
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# Limit the cell density in the upper west channel where the settings ask
+# Cells of the input side that settle there add their wires to the channel's own
+# vertical trunks; the limit leaves them the band above the columns.
+if {$channel_max_density < 100} {
+    set channel_x0 [expr {[lindex $slot_x 0] + $sram_short + $macro_halo}]
+    set channel_x1 [expr {[lindex $slot_x 1] - $macro_halo}]
+    set channel_y0 [expr {$core_y0 + 1.5 * $sram_long + $macro_stack_gap}]
+    set channel_y1 [expr {$core_y0 + 2 * $sram_long + $macro_stack_gap}]
+    create_blockage -region [list $channel_x0 $channel_y0 $channel_x1 $channel_y1] -max_density $channel_max_density
+    puts [format "floorplan: cells at most %d%% dense in (%.2f %.2f) to (%.2f %.2f)" \
+        $channel_max_density $channel_x0 $channel_y0 $channel_x1 $channel_y1]
+}
 
 # Clear the keep-out at the northeast core corner of rows, cells and signal wires
 set keepout_x0 [expr {$core_x0 + [snap_down [expr {(1 - $keepout_fraction) * $core_side}] $site_width]}]

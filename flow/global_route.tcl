@@ -7,11 +7,12 @@ source [file join [file dirname [info script]] load.tcl]
 # Crowding Metal2 slows detailed routing most, so the lower layers keep more
 # room free than the upper ones. Metal2 and Metal3 at 0.65 and 0.5 left single
 # tracks of overflow in the SRAM channels.
-set_global_routing_layer_adjustment Metal2 0.5
-set_global_routing_layer_adjustment Metal3 0.4
-set_global_routing_layer_adjustment Metal4-Metal5 0.15
+foreach {layers adjustment} $route_layer_adjustments {
+    set_global_routing_layer_adjustment $layers $adjustment
+}
 
-# Route
+# Route, with no congestion report left from an earlier run
+file delete {*}[glob -nocomplain $out_dir/congestion*.rpt]
 set start [clock seconds]
 global_route -congestion_report_file $out_dir/congestion.rpt -verbose
 puts "global route: routing took [expr {[clock seconds] - $start}] s"

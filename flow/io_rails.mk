@@ -22,7 +22,7 @@ $(IO_RAILS_CUTS): scripts/io_cell_cuts.py $(PLATFORM_DIR)/gds/sg13g2_io.gds $(PL
 io_rails_check = OPENBLAS_NUM_THREADS=1 OMP_NUM_THREADS=1 $(PYTHON) scripts/check_io_rails.py \
 	--def $(1)/$(TOP).def --activity $(2)/activity/activity.tcl --report $(3)/io_rails.txt \
 	--lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef --cell-lef $(PLATFORM_DIR)/lef/sg13g2_io.lef \
-	--liberty $(IO_RAILS_LIB) --cuts $(IO_RAILS_CUTS) --limits signoff/$(TOP).limits.toml \
+	--liberty $(IO_RAILS_LIB) --cuts $(IO_RAILS_CUTS) --limits signoff/$(SIGNOFF_NAME).limits.toml \
 	--load-pf $(IO_RAILS_LOAD_PF) --worst-mhz $(IO_RAILS_WORST_MHZ)
 
 io-rails: $(IO_RAILS_CUTS)

@@ -45,6 +45,10 @@ set macro_channel 100.0
 # Gap between the two SRAMs of a column, so that their edges keep the kit's spacing
 set macro_stack_gap 22.68
 set macro_east_limit 0.8
+# Column slots that hold a pair: 0 and 1 at the west edge, 2 and 3 west of 0.8 S
+set macro_column_slots {0 1 2 3}
+# Cell density limit in percent over the upper half of the west channel's top SRAMs
+set channel_max_density 100
 
 # Floorplan: pad order, each edge in its own direction
 # West runs south to north, north west to east, east north to south, south west to east.
@@ -109,3 +113,11 @@ set clock_gate_master sg13g2_slgcp_1
 
 # Placement
 set place_density 0.62
+
+# Global routing: share of each layer's tracks kept free for detailed routing
+set route_layer_adjustments {Metal2 0.5 Metal3 0.4 Metal4-Metal5 0.15}
+
+# A derivative's settings, read over these (LAYOUT_VARIANT=s6: flow/settings_s6.tcl)
+if {[info exists ::env(LAYOUT_VARIANT)] && $::env(LAYOUT_VARIANT) ne ""} {
+    source [file join [file dirname [file normalize [info script]]] settings_$::env(LAYOUT_VARIANT).tcl]
+}

@@ -33,7 +33,7 @@ define views_rules
 $(1): $(2)/$(TOP).lef $(foreach corner,$(VIEW_CORNERS),$(2)/$(TOP)_$(corner).lib)
 
 $(2)/inputs.sha256: $(4) FORCE
-	$$(call stamp,$(3) flow/settings.tcl flow/views.tcl $(SYNTH_SDC) $(FUNC_SDC) $(SHIFT_SDC),$(PLATFORM_DIR) $(PDK_ROOT) $(PNR_VERSION))
+	$$(call stamp,$(3) $(SETTINGS_FILES) flow/views.tcl $(SYNTH_SDC) $(FUNC_SDC) $(SHIFT_SDC),$(PLATFORM_DIR) $(PDK_ROOT) $(PNR_VERSION))
 
 # Abstract, netlists and the constraints of both modes
 $(2)/$(TOP).lef $(2)/$(TOP).v $(2)/$(TOP)_power.v $(2)/$(TOP)_func.sdc $(2)/$(TOP)_shift.sdc &: $(2)/inputs.sha256

@@ -17,22 +17,23 @@ class CheckError(Exception):
     pass
 
 
-def read_settings(path):
-    """Return the plain `set NAME VALUE` lines and the pad order of flow/settings.tcl."""
-    with open(path) as handle:
-        text = handle.read()
+def read_settings(paths):
+    """Return the plain `set NAME VALUE` lines and the pad order of the settings, later files first."""
     settings = {}
-    for match in re.finditer(r"^set\s+(\w+)\s+(\{[^}]*\}|\S+)", text, re.M):
-        settings[match.group(1)] = match.group(2).strip("{}").split()
     order = {}
-    for match in re.finditer(r"^set\s+pad_order\((\w+)\)\s+\{([^}]*)\}", text, re.M):
-        order[match.group(1)] = match.group(2).split()
-    for key in ("max_utilization", "keepout_fraction", "signal_layers", "macro_channel",
-                "macro_east_limit", "sram_master", "clock_gate_master", "supply_pad_masters"):
+    for path in paths:
+        with open(path) as handle:
+            text = handle.read()
+        for match in re.finditer(r"^set\s+(\w+)\s+(\{[^}]*\}|\S+)", text, re.M):
+            settings[match.group(1)] = match.group(2).strip("{}").split()
+        for match in re.finditer(r"^set\s+pad_order\((\w+)\)\s+\{([^}]*)\}", text, re.M):
+            order[match.group(1)] = match.group(2).split()
+    for key in ("max_utilization", "keepout_fraction", "signal_layers", "macro_channel", "macro_halo",
+                "macro_east_limit", "macro_column_slots", "sram_master", "clock_gate_master", "supply_pad_masters"):
         if key not in settings:
-            raise CheckError(f"{path} sets no {key}")
+            raise CheckError(f"{' '.join(paths)} set no {key}")
     if sorted(order) != ["east", "north", "south", "west"]:
-        raise CheckError(f"{path} gives the pad order of {sorted(order)}, not of four edges")
+        raise CheckError(f"{' '.join(paths)} give the pad order of {sorted(order)}, not of four edges")
     return settings, order
 
 
@@ -333,42 +334,48 @@ def check_macros(layout, settings, core, box, fail):
     macros = [(box(name), ORIENTATIONS[orient], name)
               for name, (master, x, y, orient) in components.items() if master == sram and x is not None]
     print(f"check_floorplan: {len(macros)} macros")
-    if len(macros) != 8:
-        fail(f"{len(macros)} macros of {sram}, not 8")
+    slots = [int(slot) for slot in settings["macro_column_slots"]]
+    if len(macros) != 2 * len(slots):
+        fail(f"{len(macros)} macros of {sram}, not {2 * len(slots)}")
         return
     columns = {}
     for macro_box, orient, name in macros:
         columns.setdefault(round(macro_box[0], 2), []).append((macro_box, orient, name))
         if orient not in ("R90", "R270"):
             fail(f"{name} stands {orient}, not R90 or R270")
-    if len(columns) != 4 or any(len(column) != 2 for column in columns.values()):
-        fail(f"macros stand in {len(columns)} columns of {[len(c) for c in columns.values()]}, not four of two")
+    if len(columns) != len(slots) or any(len(column) != 2 for column in columns.values()):
+        fail(f"macros stand in {len(columns)} columns of {[len(c) for c in columns.values()]}, "
+             f"not {len(slots)} of two")
         return
-    ordered = [columns[x] for x in sorted(columns)]
-    orients = [{orient for _, orient, _ in column} for column in ordered]
-    if orients != [{"R90"}, {"R270"}, {"R90"}, {"R270"}]:
-        fail(f"column orientations {orients}: the pin edges do not face each other in pairs")
+    ordered = dict(zip(slots, (columns[x] for x in sorted(columns))))
+    orients = [{orient for _, orient, _ in column} for column in ordered.values()]
+    expected = [{"R90" if slot % 2 == 0 else "R270"} for slot in slots]
+    if orients != expected:
+        fail(f"column orientations {orients}, not {expected}: the pin edges do not face their channels")
     channel = float(settings["macro_channel"][0])
     for west, east in ((0, 1), (2, 3)):
+        if west not in ordered or east not in ordered:
+            continue
         gap = ordered[east][0][0][0] - ordered[west][0][0][2]
         if not 0.8 * channel <= gap <= 1.2 * channel:
-            fail(f"channel between columns {west + 1} and {east + 1} is {gap:.1f} um, not about {channel:.0f}")
-    if abs(ordered[0][0][0][0] - core[0]) > 0.5:
-        fail(f"the west column stands at x = {ordered[0][0][0][0]:.2f}, not at the core edge {core[0]:.2f}")
+            fail(f"channel between column slots {west} and {east} is {gap:.1f} um, not about {channel:.0f}")
+    if abs(ordered[slots[0]][0][0][0] - core[0]) > 0.5:
+        fail(f"the west column stands at x = {ordered[slots[0]][0][0][0]:.2f}, not at the core edge {core[0]:.2f}")
     limit = core[0] + float(settings["macro_east_limit"][0]) * side
-    east_edge = max(macro_box[2] for macro_box, _, _ in ordered[3])
-    if east_edge > limit:
-        fail(f"the east pair ends at x = {east_edge:.2f}, east of 0.8 S ({limit:.2f})")
+    halo = float(settings["macro_halo"][0])
+    east_edge = max(macro_box[2] for macro_box, _, _ in ordered[slots[-1]])
+    if east_edge + halo > limit + 1e-3:
+        fail(f"the east column and its halo end at x = {east_edge + halo:.2f}, east of 0.8 S ({limit:.2f})")
     else:
         print(f"check_floorplan: macro columns at x = {', '.join(f'{x:.2f}' for x in sorted(columns))}, "
-              f"east pair ends {limit - east_edge:.1f} um west of 0.8 S")
+              f"east column and halo end {limit - east_edge - halo:.1f} um west of 0.8 S")
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--netlist", required=True, help="synthesized netlist, for the starting utilization")
-    parser.add_argument("--settings", required=True)
+    parser.add_argument("--settings", action="append", required=True, help="settings files, later ones read over earlier")
     parser.add_argument("--spec", required=True)
     parser.add_argument("--lef", action="append", required=True)
     args = parser.parse_args()

@@ -31,27 +31,7 @@ hold = { scan_en = 0, test_mode = 0 }
 stage = "layout"
 reason = "scan flops, chains and the scan-out multiplexers are added by the layout scripts"
 
-# Frozen outline: the die and core that the utilization rule set at the RTL freeze of release 2.0
-[[goal]]
-figure = "die_width_um"
-min = 2677
-max = 2677
-
-[[goal]]
-figure = "die_height_um"
-min = 2677
-max = 2677
-
-[[goal]]
-figure = "core_width_um"
-min = 1995.84
-max = 1995.84
-
-[[goal]]
-figure = "core_height_um"
-min = 1995.84
-max = 1995.84
-
+# Starting utilization of the core less the keep-out
 [[goal]]
 figure = "utilisation_pct"
 max = 53

@@ -1,4 +1,4 @@
-include = ["signoff/puccoon_dic.limits.toml", "signoff/puccoon_dic.common.toml"]
+include = ["signoff/puccoon_dic.limits.toml", "signoff/puccoon_dic.common.toml", "signoff/puccoon_dic.outline.toml"]
 design = "design.json"
 
 [files]
