@@ -244,6 +244,9 @@ include flow/handoff.mk
 # Static drop and electromigration of the I/O supply ring
 include flow/io_rails.mk
 
+# The six-sweep derivative in the pad-limited die
+include flow/s6.mk
+
 # Own checks of the final netlist: scan shift and known control outputs after reset
 scan-check-final: $(FINAL_DEF)
 	SCAN_SIM=$(SCAN_SIM) SCAN_WORK_DIR=$(FINAL_DIR)/scan_sim tests/scan/run.sh $(FINAL_DIR)/$(TOP).v $(SCAN_DIR)/scan_chains.txt
@@ -279,7 +282,7 @@ $(BOARD_DIR)/%.csv: $(SIGNOFF_OUT)/layout/final.v $(SIGNOFF_OUT)/parasitics/%.sp
 		openroad -no_init -exit scripts/board_timing.tcl 2>&1 | tee $(@D)/$*.log
 
 # Whole sign-off from the sources: the closed chip to GDS, the sign-off command and the
-# own checks, then the same for the ECO on top of it. Each verdict is read from that
+# own checks, then the same for the ECO on top of it and for the six-sweep derivative. Each verdict is read from that
 # run's own console, so a run that prints none counts as no verdict. Every step runs
 # even after a failure, so that one run lists every miss; the time and both results
 # are added to the runs table. The board sheet comes from the ECO, which is the chip
@@ -302,6 +305,8 @@ SIGNOFF_RUNS_working := runs/make_signoff.csv
 SIGNOFF_RUNS_release := $(RELEASE_DIR)/make_signoff.csv
 BOARD_SHEET_working := doc/board_timing.rst
 BOARD_SHEET_release := $(RELEASE_DIR)/board_timing.rst
+S6_BOARD_SHEET_working := doc/board_timing_s6.rst
+S6_BOARD_SHEET_release := $(RELEASE_DIR)/board_timing_s6.rst
 
 .PHONY: release release-record
 
@@ -310,10 +315,11 @@ release:
 
 # Copy the release run's row and board page into the tracked files
 release-record:
-	@for file in $(SIGNOFF_RUNS_release) $(BOARD_SHEET_release); do \
+	@for file in $(SIGNOFF_RUNS_release) $(BOARD_SHEET_release) $(S6_BOARD_SHEET_release); do \
 		[ -s $$file ] || { echo "release-record: $$file is missing; run make release first" >&2; exit 1; }; done
 	tail -n +2 $(SIGNOFF_RUNS_release) >> $(SIGNOFF_RUNS_working)
 	cp $(BOARD_SHEET_release) $(BOARD_SHEET_working)
+	cp $(S6_BOARD_SHEET_release) $(S6_BOARD_SHEET_working)
 
 signoff:
 	@mkdir -p build; log=build/make_signoff.log; : > $$log; start=$$(date +%s); failed=""; \
@@ -345,16 +351,28 @@ signoff:
 	$(MAKE) --no-print-directory em SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) EM_DIR=$(ECO_FINAL_DIR) >> $$log 2>&1 || failed="$$failed eco-em"; \
 	$(MAKE) --no-print-directory board-timing SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) \
 		BOARD_SHEET=$(BOARD_SHEET_$(SIGNOFF_FORM)) >> $$log 2>&1 || failed="$$failed eco-board-timing"; \
+	$(MAKE) --no-print-directory s6-gds s6-final-picture 2>&1 | tee -a $$log || failed="$$failed s6-layout"; \
+	$(MAKE) --no-print-directory s6-antenna-gds THREADS=$(ANTENNA_THREADS) ANTENNA_LAYOUT= > build/make_signoff_s6_antenna.txt 2>&1 & s6_antenna=$$!; \
+	console=build/make_signoff_s6.txt; : > $$console; \
+	signoff run signoff/$(TOP)_s6.toml -j $(THREADS) $(SIGNOFF_FLAGS_$(SIGNOFF_FORM)) --out $(S6_SIGNOFF_OUT) 2>&1 | tee -a $$log $$console || :; \
+	s6_verdict=$$(grep -o '^SIGNOFF [A-Z]*' $$console | tail -1 || :); \
+	$(MAKE) --no-print-directory s6-views 2>&1 | tee -a $$log || failed="$$failed s6-views"; \
+	for check in $(S6_OWN_CHECKS); do \
+		echo "signoff: own check $$check"; \
+		$(MAKE) --no-print-directory $$check >> $$log 2>&1 || failed="$$failed $$check"; \
+	done; \
+	$(MAKE) --no-print-directory s6-board-timing BOARD_SHEET=$(S6_BOARD_SHEET_$(SIGNOFF_FORM)) >> $$log 2>&1 || failed="$$failed s6-board-timing"; \
 	echo "signoff: waiting for the antenna runs"; \
 	wait $$antenna || failed="$$failed antenna-gds"; \
 	wait $$eco_antenna || failed="$$failed eco-antenna-gds"; \
-	cat build/make_signoff_antenna.txt build/make_signoff_eco_antenna.txt >> $$log; \
+	wait $$s6_antenna || failed="$$failed s6-antenna-gds"; \
+	cat build/make_signoff_antenna.txt build/make_signoff_eco_antenna.txt build/make_signoff_s6_antenna.txt >> $$log; \
 	minutes=$$(( ($$(date +%s) - start + 59) / 60 )); \
 	runs_csv=$(SIGNOFF_RUNS_$(SIGNOFF_FORM)); mkdir -p $$(dirname $$runs_csv); \
 	[ -f $$runs_csv ] || echo "date,commit,minutes,threads,verdict,failed,form" > $$runs_csv; \
-	echo "$$(date -u +%Y-%m-%dT%H:%MZ),$$commit,$$minutes,$(THREADS),$${verdict:-SIGNOFF none} / ECO $${eco_verdict:-SIGNOFF none},$${failed:- none},$(SIGNOFF_FORM)" >> $$runs_csv; \
-	echo "signoff: $(SIGNOFF_FORM) run, $${verdict:-no verdict}, ECO $${eco_verdict:-no verdict}, in $$minutes min, own checks failed:$${failed:- none}"; \
-	[ -z "$$failed" ] && [ "$$verdict" = "SIGNOFF PASS" ] && [ "$$eco_verdict" = "SIGNOFF PASS" ]
+	echo "$$(date -u +%Y-%m-%dT%H:%MZ),$$commit,$$minutes,$(THREADS),$${verdict:-SIGNOFF none} / ECO $${eco_verdict:-SIGNOFF none} / S6 $${s6_verdict:-SIGNOFF none},$${failed:- none},$(SIGNOFF_FORM)" >> $$runs_csv; \
+	echo "signoff: $(SIGNOFF_FORM) run, $${verdict:-no verdict}, ECO $${eco_verdict:-no verdict}, S6 $${s6_verdict:-no verdict}, in $$minutes min, own checks failed:$${failed:- none}"; \
+	[ -z "$$failed" ] && [ "$$verdict" = "SIGNOFF PASS" ] && [ "$$eco_verdict" = "SIGNOFF PASS" ] && [ "$$s6_verdict" = "SIGNOFF PASS" ]
 
 clean-flow:
 	rm -rf $(FLOW_DIR)/synth $(FLOW_DIR)/synth-sweeps* $(FLOORPLAN_DIR) $(GLOBAL_PLACE_DIR) $(SCAN_DIR) $(PLACE_DIR) $(EQUIV_DIR)
