@@ -109,8 +109,9 @@ for {set i 0} {$i < [llength $macros]} {incr i} {
         }
     }
 }
-if {[llength $macros] != 8} {
-    fail "expected 8 macros, found [llength $macros]"
+set expected_macros [expr {2 * [llength $macro_column_slots]}]
+if {[llength $macros] != $expected_macros} {
+    fail "expected $expected_macros macros, found [llength $macros]"
 }
 puts "placed: [llength $macros] macros checked"
 
