@@ -149,12 +149,14 @@ $(PLACE_DEF): $(PLACE_DIR)/inputs.sha256
 place: check-floorplan
 
 # Own check of the placed floorplan against the specification's rules
+check_floorplan = $(PYTHON) scripts/check_floorplan.py --def $(1) --netlist $(SYNTH_NETLIST) \
+	$(foreach file,$(SETTINGS_FILES),--settings $(file)) --spec doc/specification.rst \
+	--lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+	--lef $(PLATFORM_DIR)/lef/sg13g2_io.lef --lef $(PLATFORM_DIR)/lef/bondpad_70x70.lef \
+	--lef $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
+
 check-floorplan: $(PLACE_DEF)
-	$(PYTHON) scripts/check_floorplan.py --def $(PLACE_DEF) --netlist $(SYNTH_NETLIST) \
-		$(foreach file,$(SETTINGS_FILES),--settings $(file)) --spec doc/specification.rst \
-		--lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
-		--lef $(PLATFORM_DIR)/lef/sg13g2_io.lef --lef $(PLATFORM_DIR)/lef/bondpad_70x70.lef \
-		--lef $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
+	$(call check_floorplan,$(PLACE_DEF))
 
 # Picture of the placed design
 picture: $(PLACE_DIR)/$(TOP).png
@@ -247,6 +249,10 @@ include flow/io_rails.mk
 # The six-sweep derivative in the pad-limited die
 include flow/s6.mk
 
+# The floorplan check on the routed layout, whose wires must stay out of the keep-out
+check-floorplan-final: $(FINAL_DEF)
+	$(call check_floorplan,$(FINAL_DEF)) --routed
+
 # Own checks of the final netlist: scan shift and known control outputs after reset
 scan-check-final: $(FINAL_DEF)
 	SCAN_SIM=$(SCAN_SIM) SCAN_WORK_DIR=$(FINAL_DIR)/scan_sim tests/scan/run.sh $(FINAL_DIR)/$(TOP).v $(SCAN_DIR)/scan_chains.txt
@@ -290,7 +296,7 @@ $(BOARD_DIR)/%.csv: $(SIGNOFF_OUT)/layout/final.v $(SIGNOFF_OUT)/parasitics/%.sp
 # run, on cores of its own, because it takes about 45 minutes a GDS.
 # make signoff records its figures in runs/signoff.csv. make release applies the
 # release bars instead and compares with the recorded figures.
-OWN_CHECKS := latency crossing-sim sweeps-sim flow-sim check-floorplan check-placed check-output-paths scan-check-final xprop xprop-final em io-rails
+OWN_CHECKS := latency crossing-sim sweeps-sim flow-sim check-floorplan check-floorplan-final check-placed check-output-paths scan-check-final xprop xprop-final em io-rails
 ECO_OWN_CHECKS := eco-latency eco-crossing-sim eco-scan-check eco-xprop eco-io-rails
 ANTENNA_THREADS ?= 4
 SIGNOFF_FORM ?= working

@@ -61,7 +61,7 @@ s6-signoff-run: $(S6_DESIGN)
 	signoff run signoff/$(TOP)_s6.toml -j $(THREADS) --record --out $(S6_SIGNOFF_OUT)
 
 # Own checks of the derivative in make signoff
-S6_OWN_CHECKS := s6-latency s6-crossing-sim s6-check-floorplan s6-check-placed s6-check-output-paths \
+S6_OWN_CHECKS := s6-latency s6-crossing-sim s6-check-floorplan s6-check-floorplan-final s6-check-placed s6-check-output-paths \
 	s6-scan-check-final s6-xprop s6-em s6-io-rails
 
 # Hand-off package of the derivative

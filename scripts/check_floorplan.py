@@ -102,7 +102,9 @@ def read_net(statement, layout):
             y = y if py == "*" else float(py) / layout["units"]
             xs.append(x)
             ys.append(y)
-        layout["wires"].append((net, layer, (min(xs), min(ys), max(xs), max(ys))))
+        # A record of one point is a via or a patch, which lands on its layer but runs on none
+        kind = "wire" if len(xs) > 1 else "via"
+        layout["wires"].append((net, layer, (min(xs), min(ys), max(xs), max(ys)), kind))
 
 
 def read_def(path):
@@ -238,7 +240,10 @@ def check(args):
     limit = float(settings["max_utilization"][0])
     print(f"check_floorplan: starting cells {start_area:.0f} um2, macros {macro_area:.0f} um2, "
           f"starting utilization {100 * utilization:.1f}% of the core less the keep-out (limit {100 * limit:.0f}%)")
-    print(f"check_floorplan: placed cells {cell_area:.0f} um2, utilization after placement repair {100 * final:.1f}%")
+    if args.routed:
+        print(f"check_floorplan: cells of the routed layout {cell_area:.0f} um2, fill cells included")
+    else:
+        print(f"check_floorplan: placed cells {cell_area:.0f} um2, utilization after placement repair {100 * final:.1f}%")
     if utilization > limit:
         fail(f"starting utilization {100 * utilization:.1f}% is over {100 * limit:.0f}%")
 
@@ -246,11 +251,11 @@ def check(args):
         if overlaps(row_box, keepout):
             fail(f"row {row[1]} reaches into the keep-out")
             break
-    for net, layer, wire_box in layout["wires"]:
+    for net, layer, wire_box, _ in layout["wires"]:
         if overlaps(wire_box, keepout):
             fail(f"net {net} runs through the keep-out on {layer}")
             break
-    print(f"check_floorplan: {len(layout['wires'])} signal wire segments looked at for the keep-out")
+    print(f"check_floorplan: {len(layout['wires'])} signal wire segments and vias looked at for the keep-out")
 
     # Scan flops and clock gates
     print(f"check_floorplan: {counts['scan']} scan flops, {counts['plain']} plain flops, {counts['gates']} clock gates")
@@ -273,7 +278,7 @@ def check(args):
 
     # Signal wires, where the DEF has any
     low, high = (int(layer[-1]) for layer in layers)
-    wire_layers = {layer for _, layer, _ in layout["wires"]}
+    wire_layers = {layer for _, layer, _, kind in layout["wires"] if kind == "wire"}
     for layer in sorted(wire_layers):
         if not re.match(r"Metal\d$", layer) or not low <= int(layer[-1]) <= high:
             fail(f"signal wires on {layer}")
@@ -378,6 +383,7 @@ def main():
     parser.add_argument("--settings", action="append", required=True, help="settings files, later ones read over earlier")
     parser.add_argument("--spec", required=True)
     parser.add_argument("--lef", action="append", required=True)
+    parser.add_argument("--routed", action="store_true", help="the DEF holds the routes and fill cells")
     args = parser.parse_args()
     try:
         failures = check(args)
