@@ -17,7 +17,7 @@ ECO_FINAL_GDS := $(ECO_FINAL_DIR)/$(TOP).gds
 ECO_SIGNOFF_OUT ?= build/signoff/$(TOP)_eco
 ECO_SOURCES := $(shell find rtl tb model tests -type f -not -path '*/__pycache__/*' 2>/dev/null | sort)
 
-.PHONY: eco-src eco-bench eco-crossing-sim eco-synth eco-cells eco-route eco-timing eco-final eco-gds eco-picture eco-cells-picture \
+.PHONY: eco-src eco-bench eco-crossing-sim eco-sweep-start eco-synth eco-cells eco-route eco-timing eco-final eco-gds eco-picture eco-cells-picture \
 	eco-latency eco-scan-check eco-xprop eco-signoff-run
 
 # Patched copy of the sources, with the cases that its model generates
@@ -42,6 +42,10 @@ eco-bench: $(ECO_DESIGN)
 eco-crossing-sim: $(ECO_DESIGN)
 	THREADS=$(THREADS) SIM_RUN=$(SIM_RUN) tests/bench/run.sh --design $(ECO_DESIGN) --source $(ECO_SRC) \
 		--work $(ECO_DIR)/bench
+
+# Detector sums of a sweep that starts with an entry of its own, on the patched sources
+eco-sweep-start: $(ECO_DESIGN)
+	SIM_RUN=$(SIM_RUN) tests/bench/sweep_start.sh --design $(ECO_DESIGN) --source $(ECO_SRC) --work $(ECO_DIR)/sweep_start
 
 # The patched chip synthesized whole, which the equivalence checks compare with
 eco-synth: $(ECO_DESIGN)

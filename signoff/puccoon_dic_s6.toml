@@ -12,6 +12,13 @@ gds = "build/s6/flow/final/puccoon_dic.gds"
 [power]
 workload = "+test=workload +cases=build/s6/src/tests/cases/"
 
+# The bench of a sweep that starts with an entry of its own, which catches a
+# stale start of the detector's running sums that the main bench leaves
+[[extra_bench]]
+top = "sweep_start_tb"
+files = ["tests/bench/sweep_start_tb.sv"]
+plusargs = ["+test=sweep_start"]
+
 # Core of the pad-limited die: the largest on the 30.24 um grid inside the pad ring
 [[goal]]
 figure = "core_width_um"
