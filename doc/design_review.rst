@@ -225,6 +225,91 @@ pad-limited outline (0.80 mm^2 against 0.587 mm^2, corrected from the
      - Figures corrected, both utilizations on one base, and an 8-entry input FIFO (occupancy about 3 within the specification) held in reserve; it became attempt 2.
      - Attempt 2's runs of the testbench and latency check.
 
+Six-sweep derivative
+--------------------
+
+The plan of the six-sweep derivative (specification, "Six-sweep derivative")
+was read against the requirements, the specification and the interface page
+alone, with the window length, the stopped ``smp_clk``, configuration changes,
+each reset, the mask, blank sweeps, length changes, scan and the channels'
+routing worked through at six sweeps. The first three rows come from the plan
+itself, the rest from that reading.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 28 26
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - D1
+     - At 80 um the pad sites from 1,840 to 1,920 um face the keep-out, so ``irq`` (north) and ``smp_out_i[15]`` (east) face it, and the rule that only supply pads face it cannot hold.
+     - High
+     - The pad order stays. Both wires run in the gap between the pad ring and the core and enter the core west and south of the keep-out.
+     - ``make s6-check-floorplan-final``: 734,732 wires and vias, none in the keep-out (run 25); the board timing page of the derivative.
+   * - D2
+     - Building the mask into ``rtl/`` changes what make rebuilds for the eight-sweep chip, and the ECO's patch no longer applies.
+     - High
+     - The derivative is synthesized whole from the ECO's patched copy at ``SWEEPS`` = 6; ``rtl/`` and ``eco/`` stay as they are.
+     - ``mask`` run at six sweeps (``make s6-bench``); both eight-sweep GDS files rebuilt byte for byte as in run 24 (run 25).
+   * - D3
+     - The fixed latency leaves no cycle to add, so a long path in the DFT filter bank found after the floorplan could not be pipelined.
+     - Medium
+     - Timed before the floorplan was judged: 0.67 ns of slack at placement, slow corner, OCV and uncertainty. No RTL change.
+     - Run 25; the sign-off run's slack check.
+   * - D4
+     - The specification said only eight sweeps are laid out and signed off, and named no configuration, board page or hand-off for six, so the five-bank mask, the DFT bank's latency and the 80 um pad paths would never be judged.
+     - High
+     - ``signoff/puccoon_dic_s6.toml`` with the locked limits, in ``make signoff``, ``make release`` and ``make handoff``; its own board timing page; "Window and banks" corrected.
+     - The derivative's sign-off run; ``doc/board_timing_s6.rst``.
+   * - D5
+     - At six sweeps r is 6/8 of t[N-1], so the reset ``GAIN`` returns flagged cells at 0.75 of the input's scale, and the unity table was for eight sweeps. The ``ID`` is the same in both chips.
+     - High
+     - The specification gives the unity ``GAIN`` for six sweeps (0x1555 at a full taper) and the interface says the reset value gives 0.75. The ``ID`` stays, since the locked cases at six sweeps read 0x0D1C, so software must know the part.
+     - File-driven runs at six sweeps, bit for bit against the model's rebuild; ``port`` with the six-sweep gain of its set B (6241). The ``ID`` is a listed limit.
+   * - D6
+     - The pipeline table's transform stage must hold its output into cycle 14 and the taper's into cycle 8 for the DFT bank too, and no entry may follow in the next cycle.
+     - Low
+     - Both transforms use the same six cycles (table "Pipeline and latency").
+     - ``make s6-latency`` (24 cycles for every entry); operand and bins hold checks of ``make s6-crossing-sim``.
+   * - D7
+     - The east column's own falling-edge input registers add half-cycle paths from the input FIFO's read register and to the farthest pin of banks 4 and 5.
+     - Medium
+     - Placement puts them along the east column's pin edge.
+     - Run 25: 3.6 ns of slack into them and 1.0 ns to the farthest pin, slow corner; the sign-off run's slack check.
+   * - D8
+     - The channel's figures came from a 100 um channel and did not explain the overflow, and the rotation distances needed the final floorplan.
+     - Low
+     - The specification gives the Metal2 use, the strap gcell and the rotation figures of the 140 um channel.
+     - Run 25.
+   * - D9
+     - After ``rst_n``, ``CTRL.ENABLE`` is 0, so cells read before it is written are not counted in ``CNT_MASKED``, which the mask's summary did not say.
+     - Low
+     - The mask's rules already exclude cells read with ``ENABLE`` at 0; the count after a reset holds for cells read after the write.
+     - ``make s6-reset-phase``: 108 cells counted with ``ENABLE`` written after two sweeps and 20 cells (188 on the ECO).
+   * - D10
+     - The interface spoke of seven older sweeps.
+     - Low
+     - N - 1 older sweeps, five at six sweeps.
+     - Wording.
+   * - D11
+     - A sweep of fewer than 12 cells can let a later unit copy the next sweep's set for its last cells, which the interface does not list.
+     - Low
+     - Not changed. A short sweep is an interface error, counted, and the specification's "Pipeline and latency" states this case; it is the same at eight sweeps.
+     - Not tested.
+   * - D12
+     - A soft reset whose write lands in the cycle of a sweep start was unspecified: a valid length written after the clear would keep a pre-reset sweep.
+     - Low
+     - The chip clears every valid length at each phase: the cut sweep's start is lost, the next sweep start opens the sweeps after the reset, and cancellation starts at sweep N - 1.
+     - ``make s6-reset-phase`` and ``make eco-reset-phase``: 25 phases from -40 to +80 ns, none with a pre-reset sweep valid.
+   * - D13
+     - Several figures did not follow from the others: the keep-out drawn on whole sites and rows is 375.36 by 378.0 um, the gap to the pad ring is 21.1 to 24.0 um, and ``smp_out_i[15]``'s site overlaps the keep-out by 79 um.
+     - Low
+     - Corrected in the specification.
+     - Wording.
+
 Minor findings
 --------------
 

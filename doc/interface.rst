@@ -161,8 +161,8 @@ Each output sample is one of the following.
 
 A cell passes through when any of these holds at the time its entry is read from
 the input FIFO: ``CTRL.ENABLE`` is 0, the cell is one of cells 0 to 7 of its sweep,
-the cell is beyond the programmed length, or one of the banks that hold its seven
-older sweeps is not valid. With the valid-sweep mask, the last condition becomes
+the cell is beyond the programmed length, or one of the banks that hold its N - 1
+older sweeps (seven, or five in the six-sweep derivative) is not valid. With the valid-sweep mask, the last condition becomes
 that one of those banks did not store the cell, and such cells are counted in
 ``CNT_MASKED``.
 
@@ -306,7 +306,11 @@ listed read 0.
 
 Counters are 16 bits, stop at 0xFFFF, and are cleared by ``CMD.CNT_CLEAR``. With
 fewer than eight sweeps per window (``SWEEPS`` 6 or 7), ``TAPERn`` for n of
-``SWEEPS`` and above is stored and read back but not used.
+``SWEEPS`` and above is stored and read back but not used. The six-sweep
+derivative reads the same ``ID``, so software must know the window length from
+the part it drives. At six sweeps the reset ``GAIN`` of 0x1000 returns rebuilt
+samples at 0.75 of the input's scale, and unity needs the six-sweep column of
+the gain table in the specification ("Rebuild").
 
 The sticky flags of ``STATUS`` are:
 
@@ -400,7 +404,7 @@ of the rise.
    * - ``rst_n`` with only ``core_clk`` running
      - The core, register file and both FIFOs are reset. The FIFO sides whose clock is stopped stay in reset until their clock runs, and nothing is accepted until both sides have seen the reset.
    * - Soft reset (``CMD.SOFT_RESET``)
-     - The datapath, the bank valid bits (with the mask, valid lengths) and both FIFOs are reset at once. The register file, counters and SPI slave are not. The input side drops and counts samples until the FIFO reset ends and the next sweep start arrives, and ``smp_out_valid`` stays low until new entries leave the core. The input reopens within 20 ``core_clk`` plus 4 ``smp_clk`` cycles of the write taking effect. Up to 3 entries that reach the input in the ``smp_clk`` cycles before it sees the reset are discarded without being counted, and the output may still send up to 3 older entries. A commit that is pending stays pending and loads at the first sweep start after the soft reset.
+     - The datapath, the bank valid bits (with the mask, valid lengths) and both FIFOs are reset at once. The register file, counters and SPI slave are not. The input side drops and counts samples until the FIFO reset ends and the next sweep start arrives, and ``smp_out_valid`` stays low until new entries leave the core. The input reopens within 20 ``core_clk`` plus 4 ``smp_clk`` cycles of the write taking effect. Up to 3 entries that reach the input in the ``smp_clk`` cycles before it sees the reset are discarded without being counted, and the output may still send up to 3 older entries. Entries already inside the FIFOs and the pipeline are lost and not counted either. A commit that is pending stays pending and loads at the first sweep start after the soft reset.
    * - Input side (``smp_clk`` input group)
      - Entered only with ``rst_n``. Samples are dropped until the FIFO reset hand-shake is done and a sweep start arrives. With both clocks running, a sweep start is accepted at any ``smp_clk`` edge that comes 11 ``smp_clk`` plus 9 ``core_clk`` cycles or more after ``rst_n`` rises.
    * - Output side (``smp_clk`` output group)

@@ -53,10 +53,12 @@ wrappers.
 Window and banks
 ~~~~~~~~~~~~~~~~
 
-``SWEEPS`` (N, 6 to 8, 8 in this chip) is the number of sweeps in a window and
-the number of banks. The testbench simulates the RTL at 6, 7 and 8 (at 6 and 7
-its file-driven runs only). Only 8 is laid out and signed off, and 6 and 7 are
-synthesized for their cell counts alone (``make synth-sweeps``).
+``SWEEPS`` (N, 6 to 8) is the number of sweeps in a window and the number of
+banks: 8 in the closed chip and its ECO, 6 in the six-sweep derivative (below).
+The testbench simulates the RTL at 6, 7 and 8. On ``rtl/`` it runs its
+file-driven runs at 6 and 7, and on the derivative's sources every run at 6.
+Both 8 and 6 are laid out and signed off, and 7 is synthesized for its cell
+count alone (``make synth-sweeps``).
 
 Bank k holds one sweep. Word w of a bank holds range cells 2w (bits 31:0) and
 2w + 1 (bits 63:32), each with I in the upper and Q in the lower 16 bits. A
@@ -212,15 +214,23 @@ and unity needs G = 2^31 / (N * w[N-1]).
    :header-rows: 1
 
    * - ``TAPER(N-1)``
-     - ``GAIN`` for unity
+     - ``GAIN`` for unity, eight sweeps
+     - ``GAIN`` for unity, six sweeps
    * - 0xFFFF
      - 0x1000
+     - 0x1555
    * - 0x8000
      - 0x2000
+     - 0x2AAB
    * - 0x4000
      - 0x4000
+     - 0x5555
    * - 0x1000
      - 0xFFFF (the largest; w[N-1] below 0x1000 loses gain)
+     - 0xFFFF (w[N-1] below 0x1556 loses gain)
+
+The reset ``GAIN`` of 0x1000 therefore returns rebuilt samples at 0.75 of the
+input's scale in the six-sweep derivative.
 
 A cell that is not flagged, and every pass-through cell, leaves as its input
 sample unchanged.
@@ -719,3 +729,216 @@ sweep, every cell from 8 on passes through for the next N - 1 sweeps, and after
 a short sweep of k cells, the cells from k on. The new length takes effect at
 the sweep start that loads it, so the sweep that ends there stores only the old
 length's cells, which closes review case R3.
+
+Six-sweep derivative
+--------------------
+
+``puccoon_dic_s6`` is the shipping chip, valid-sweep mask included, built for a
+window of six sweeps so that the pad ring sets its die. Six sweeps are within
+the requirements (one bank per sweep, a DFT filter bank below 8). It is
+synthesized whole from the ECO's patched copy of the sources at ``SWEEPS`` = 6,
+so ``rtl/`` and ``eco/`` stay those of release 2.0. ``s6/six_sweeps.patch``
+sets the default of ``SWEEPS`` to 6 in that copy's top, core and testbench, and
+the layout reads ``flow/settings_s6.tcl`` over ``flow/settings.tcl``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Item
+     - Six-sweep derivative
+   * - Function
+     - As the shipping chip, with five banks read while the oldest is written, the DFT filter bank (``dft_bank``), the detector's vote over six bins and the mask over five read banks
+   * - Latency and throughput
+     - Exactly 24 core cycles from the input FIFO's read to the output FIFO's write, one cell every two core cycles
+   * - Memories
+     - Six 512x64 single-port SRAMs, 0.901 mm^2
+   * - Pads
+     - The same 95 pads, order and sides, at 80 um with the I/O cells abutting; the south edge keeps its filler site
+   * - Die and core
+     - 2,560 um square, core 1,874.88 um
+   * - Everything else
+     - As the eight-sweep chip: clocks, modes, board budgets, full scan, clock gating, the S/5 keep-out, Metal1 to Metal5 for signals, supply pads, drop, electromigration and the decks
+
+Outline
+~~~~~~~
+
+The pad ring sets the die: 24 sites of 80 um per edge between the corner
+cells, and on each side the 180 um I/O cell, the 70 um bond pad and 70 um of
+seal-ring space, give 24 x 80 + 2 x 320 = 2,560 um. The core keeps 340.2 um
+(the 337.5 um edge space on whole rows) to each die edge, so S is at most
+1,879.6 um, and 1,874.88 um on the 30.24 um grid (62 steps). The core is
+centred on the nearest sites and rows, from (342.72, 343.98) to
+(2,217.60, 2,218.86).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Core area
+     - 3.515 mm^2, 3.375 mm^2 less the S/5 square of 375 um
+   * - Area at 53%
+     - 1.789 mm^2: 0.888 mm^2 of starting cells beside six macros
+   * - Starting cells
+     - 0.757 mm^2 (36,985 cells, 7,426 flip-flops counted as scan flops)
+   * - Starting utilization
+     - 49.1%
+   * - Utilization rule alone
+     - S = 1,805.2 um
+   * - Macro columns rule
+     - S = 1,761.6 um
+   * - Keep-out
+     - (1,842.24, 1,840.86) to (2,217.60, 2,218.86), 375.36 by 378.0 um on whole sites and rows, which covers the S/5 square
+
+The starting area by unit, from the first synthesis at six sweeps (run 25), is
+below, with logic assigned to the unit of the registers that it feeds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Flip-flops
+     - Flip-flops with scan (mm^2)
+     - Logic (mm^2)
+     - Total (mm^2)
+   * - ``dft_bank``
+     - 1,740
+     - 0.111
+     - 0.058
+     - 0.168
+   * - ``detector``
+     - 1,337
+     - 0.085
+     - 0.054
+     - 0.139
+   * - ``nuller``
+     - 907
+     - 0.058
+     - 0.051
+     - 0.109
+   * - ``taper``
+     - 596
+     - 0.038
+     - 0.069
+     - 0.107
+   * - ``bank_ctrl``
+     - 921
+     - 0.059
+     - 0.018
+     - 0.076
+   * - ``regfile``
+     - 688
+     - 0.044
+     - 0.016
+     - 0.060
+   * - ``smp_tx``
+     - 784
+     - 0.050
+     - 0.009
+     - 0.059
+   * - ``smp_rx``
+     - 393
+     - 0.025
+     - 0.003
+     - 0.028
+   * - ``spi_slave``, resets, ports
+     - 60
+     - 0.004
+     - 0.006
+     - 0.010
+   * - Total
+     - 7,426
+     - 0.472
+     - 0.286
+     - 0.757
+
+The DFT filter bank replaces the FFT and is the largest unit. Its worst path at
+placement, at the slow corner with scan flops, clock gates, 5% OCV and 0.25 ns
+of uncertainty on ideal clocks, has 0.67 ns of slack (7.7% of the period), so
+its RTL needs no change.
+
+Floorplan
+~~~~~~~~~
+
+The six SRAMs stand as three columns of two, turned, 1,590.68 um tall with the
+22.68 um gap, from the core's south edge. The west pair stands at the west core
+edge, pin edges facing across a channel that holds the four west banks' read
+registers and their shared falling-edge input registers. The third column
+stands west of the keep-out's column, its pin edge facing west into the
+datapath, with its own read and input registers along that edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column
+     - Banks
+     - x (um)
+     - Turned
+     - Pin edge
+   * - West
+     - 0, 1
+     - 342.72
+     - R90
+     - East, into the channel
+   * - Inner west
+     - 2, 3
+     - 674.40
+     - R270
+     - West, into the channel
+   * - East
+     - 4, 5
+     - 1,640.64
+     - R270
+     - West, into the datapath
+
+The channel is 140 um wide. At 100 um its upper half used 47% of the Metal2
+tracks, close to the 50% that global routing may fill, because the input FIFO
+settles at its top beside the west banks' read words and input trunks, and
+global routing kept two tracks of overflow there. At 140 um one track remained,
+in a gcell under a TopMetal1 strap, whose via stacks take about half of its
+Metal2 tracks, and global routing ends without overflow once it may fill 55% of
+Metal2 (run 25). The detailed router leaves no violation either way. The datapath between the inner
+west and east columns is then 775 um wide. The east column and its 10 um halo
+end at x = 1,841.68 um, west of the 0.8 S line (1,842.62 um) and of the
+keep-out. Above the columns a band of 284.2 um holds the input side and the
+register file, and below the keep-out a strip 375.9 um wide holds the output
+side.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Holds
+   * - West channel
+     - Read registers of banks 0 to 3, their input registers, the input FIFO at its top
+   * - Band above the columns
+     - Input capture, sweep framing, SPI slave and register file
+   * - Centre, between the inner west and east columns
+     - Taper, DFT filter bank, detector, nulling, window registers
+   * - Along the east column's pin edge
+     - Read and input registers of banks 4 and 5
+   * - Strip below the keep-out
+     - Output FIFO, output registers, forwarded clock
+   * - Northeast corner, S/5 square
+     - Keep-out: no rows, cells or signal wires
+
+In the routed layout of run 25, the placer puts the window registers in the
+west half of the datapath, near (997, 1,254). The read registers of the west
+banks stand 630 to 970 um from them and those of the east banks about
+1,100 um, where most of bank 5's read registers went east of its column into
+the output strip. Every read register still reaches the window with more than
+5 ns of slack at the slow corner, so the one-cycle rotation holds with five
+read words. Each channel's falling-edge input registers (43: address, data and
+masks) take their data with 3.6 ns of slack and reach the farthest SRAM pin
+with 1.0 ns, against the half cycle from the falling edge.
+
+At 80 um the pad sites from 1,840 to 1,920 um face the keep-out's first 78 um
+on the north edge and 79 um on the east edge: ``irq`` and ``smp_out_i[15]``.
+The pad order stays, so these two are the only signal pads that face the
+keep-out. Their wires run in the gap between the pad ring and the core (21.1 um
+on the north edge, 22.4 um on the east), below the TopMetal ring, and enter the
+core west of the keep-out and south of it: ``irq`` on Metal5 at y = 2,224.3 um
+from x = 1,182.7 um, and ``smp_out_i[15]`` on Metal4 at x = 2,240.2 um down to
+the top row below the keep-out. The routed floorplan check (``make
+s6-check-floorplan-final``) finds no wire or via inside it.

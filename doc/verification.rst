@@ -738,3 +738,279 @@ model. ``make sweeps-sim`` runs the closed chip's cases at 6 and 7 sweeps. The
 ECO's ten file-driven runs, ``mask`` among them, passed at 6 and at 7 sweeps once
 at commit fbe57c5 (``tests/bench/run.sh --design build/eco/design.json --source
 build/eco/src --sweeps N --file-driven``), and CI does not repeat them.
+
+Six-sweep derivative
+--------------------
+
+``puccoon_dic_s6`` is the ECO's RTL at ``SWEEPS`` = 6. ``make s6-src`` copies
+the ECO's patched sources to ``build/s6/src``, applies the patches in ``s6/``
+and writes the design description ``build/s6/design.json``. Its testbench is
+the ECO's copy of the locked bench with two changes:
+
+* ``six_sweeps.patch`` sets the default of ``SWEEPS`` to 6 in the top, the core
+  and the bench, so every file-driven run reads its ``_n6`` case through
+  ``+cases=build/s6/src/tests/cases/``, and the latency and four-state benches of
+  the copy run at six sweeps too.
+* ``port_sweeps.patch`` lets three parts of the ``port`` run follow ``SWEEPS``.
+  They made their own traffic for eight sweeps, and at six the chip did what the
+  specification gives while the bench expected the eight-sweep outcome (below).
+  At eight sweeps the patched run is the locked one, and it passes at 6, 7 and 8.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Target
+     - What it runs
+   * - ``make s6-bench``
+     - The sign-off command's design, bench, coverage and mutants checks on the six-sweep sources, with the sweep start bench as an extra bench
+   * - ``make s6-crossing-sim``
+     - The twelve runs in the simulator with the static crossing and hold checks
+   * - ``make s6-sweep-start``, ``make s6-reset-phase``
+     - The sweep start and reset-phase benches (below) on the six-sweep RTL
+   * - ``make s6-latency``
+     - The latency check on the six-sweep core, for three seeds
+   * - ``make s6-rtl-xprop``, ``make s6-xprop``
+     - The four-state check on the six-sweep RTL, and on the final netlist too
+
+Results
+~~~~~~~
+
+These figures come from commit bcc153e in the working tree, each target run
+alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Target
+     - Result
+   * - ``make s6-bench``
+     - 12 of 12 runs and the extra bench pass; 100% of 830 lines and 99.6% of 262 branches; 29 of 30 and 17 of 20 mutants caught
+   * - ``make s6-crossing-sim``
+     - 12 of 12 runs, with 10 to 315 frames held in each and no change inside a frame; 1,752 raw and 1,738 bin entries held at the detector with no violation
+   * - ``make s6-latency``
+     - 24 core cycles for every entry, 5,552 to 5,734 entries for each seed, 0 errors
+   * - ``make s6-rtl-xprop``
+     - 474 checks and 0 errors
+   * - ``throughput`` run
+     - ``FIGURE cycles_per_cell 2.0000``, 1,536 samples over 3,070 core cycles
+
+The one branch never taken is the read of the last FIFO word past ``DEPTH``
+(``async_fifo.sv`` line 175), which no address reaches. The ``mask`` run passes
+at six sweeps, and its ``CNT_MASKED`` reads scale with the five read banks:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Part of ``mask``
+     - Eight sweeps
+     - Six sweeps
+   * - First sweeps after the opening commit
+     - 224
+     - 160
+   * - Length increase from 40 to 64
+     - 392
+     - 280
+   * - Blank sweep with ``ENABLE`` at 0 for three sweeps
+     - 1,120
+     - 752
+   * - Short sweep of 20 cells
+     - 1,428
+     - 972
+   * - ``CMD.CNT_CLEAR``, then a soft reset
+     - 0, then 392
+     - 0, then 280
+   * - 65 sweeps of 1,024 cells after blank sweeps
+     - 0xFFFF
+     - 0xFFFF
+
+The ``port`` run at six sweeps
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Without ``port_sweeps.patch`` the ``port`` run fails at six sweeps (run 25:
+``entry 1461: expected ... I 8192 Q -4096, seen ... I 0 Q 0``), and with it the
+bench, coverage, mutants and gate-level checks of the sign-off command. Three
+parts of the run expect the eight-sweep outcome:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Part
+     - The locked bench expects
+     - The chip at six sweeps
+   * - Findings 1 and 2
+     - Hits in the first eight sweeps after a soft reset, only the eighth cancelled, ``CNT_FLAGGED`` 1
+     - The sixth sweep is the first with five valid read banks, so the hits of sweeps 6, 7 and 8 are cancelled and ``CNT_FLAGGED`` reads 3
+   * - Commits around sweep starts
+     - Set A and set B differ in ``TAPER7`` and ``GAIN`` and rebuild the raised cell to the same value
+     - ``TAPER7`` is stored but not used at six sweeps, so set B differs in ``GAIN`` alone and rebuilds 0x0B40 against 0x07D0
+   * - Blank sweep at each position
+     - Positions 1 to 8, a spike cancelled only after seven full older sweeps
+     - Not reached, since the run stops at its tenth error
+
+The patch uses the hits of the first ``SWEEPS`` sweeps, the taper of the newest
+sweep with a gain for set B of 6241 at six sweeps and 6055 at seven (5898 at
+eight, since the rebuild scales by N/8), and blank positions 1 to ``SWEEPS``.
+The locked bench is unchanged.
+
+Mutant draws
+~~~~~~~~~~~~
+
+The draws with seeds 1 to 3 ran on ``signoff/puccoon_dic_s6.toml`` at commit
+bcc153e with ``signoff run ... --only mutants --seed N``, each with ``-j 4``.
+The draws before the sweep start bench, and without ``port``, ran on scratch
+configurations that read the same RTL at the same path and so draw the same
+mutants.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bench
+     - Default
+     - Seed 1
+     - Seed 2
+     - Seed 3
+   * - 12 runs and the sweep start bench (the configuration)
+     - 29 and 17
+     - 27 and 18
+     - 27 and 18
+     - **25** and 19
+   * - 12 runs alone
+     - 29 and 17
+     - 27 and 18
+     - 27 and 18
+     - 24 and 19
+   * - 11 runs, no ``port``
+     - 28 and 17
+     - 27 and 17
+     - 27 and 17
+     - 24 and 16
+
+Each cell gives the mutants caught of 30 and of 20, against bars of 26 and 14.
+**The seed 3 draw misses the bar of 26 of 30 by one.** Its survivors are the
+output FIFO's overflow flag and word enable, the release and ready of the FIFO
+reset hand-shakes, an acknowledge synchronizer never reset, and the test enable
+of the DFT bank's stage 2 clock gate inverted, which holds that gate open in
+every functional cycle. The first five are rows of the Survivors table above,
+whose reasons do not depend on the window, and the clock gate is the first row
+below. No test at the pins was found for any of them, so the miss stays
+listed. Without ``port``, the snapshot enables of
+``snap_flagged``, ``snap_commit_pending`` and ``snap_masked``, ``snap_masked``
+without its reset and the loads of the active taper and threshold survive as
+well, so ``port`` stays in the derivative's runs.
+
+Survivors at six sweeps
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Most survivors of these draws are rows of the Survivors table above, whose
+reasons do not depend on the window: the soft-reset hold, the output FIFO's
+overflow flag, word enable and release, the input side's ready, the window's
+sample bit and the input FIFO grant's synchronizer never reset, the read enable
+of a bank and the gain copy enable. Two more sit in the read rule's room
+decision, which never holds a read that the pins can drive (Pins against
+release 1.0). The others are new:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 58
+
+   * - Survivor
+     - Draw
+     - Reason
+   * - Running sums of lane 0 started from the magnitude of a sweep start without a cell
+     - Seed 3
+     - Caught by the sweep start bench
+   * - Stage 2 clock gate of the DFT bank open in every cycle
+     - Seed 3
+     - Equivalent by reasoning. Every stage 2 register reads stage 1 registers, which change only after an entry, and entries are at least two cycles apart, so the extra loads take the value already held. The sign-off command's proof did not show it
+   * - Valid length of bank 1 never reset
+     - Seed 1
+     - Equivalent by reasoning and the scratch runs below. After every reset, bank 0 holds a valid length of 0 and is the last bank written (by sweep N), so it alone masks cells 8 and up of the first N - 1 sweeps, and the other banks are rewritten by then. Only the clear of bank 0 shows at the pins, at any window length
+   * - SPI frame clear without ``rst_n``
+     - Seed 1
+     - It changes only the MISO data of a frame that runs while ``rst_n`` is low after an earlier frame, or after ``spi_sck`` moved with ``spi_cs_n`` high. A write in reset is ignored either way, the interface does not define a read while ``rst_n`` is low, and the rise of ``rst_n``, which the board makes with ``spi_cs_n`` high, clears the frame in both
+
+The valid-length claim was checked on scratch copies of ``bank_ctrl.sv`` with
+one bank's length left out of the reset and started at 1,024. Bank 0 failed
+``mask``, ``blank_short``, ``port`` and ``interference``, while banks 1 and 5
+passed all five runs. The five runs also failed on a mask that ignores bank 5
+(``mask`` and ``port``), on a stored count that is always the length (``mask``,
+``blank_short`` and ``port``), and on a bank that counts as holding the cell at
+its own valid length (``mask`` and ``blank_short``).
+
+Sweep start bench
+~~~~~~~~~~~~~~~~~
+
+``tests/bench/sweep_start_tb.sv`` is a bench of its own that drives only the
+pins. Every sweep of 48 cells starts on a line of its own after a last cell of
+I = 20,000, so the detector sees that cell's bins again at the sweep start. The
+other cells are 0, apart from a spike (I 0x2000, Q 0xF000) in cells 10, 20 and
+30 of the 9th, 11th and 13th sweeps. Each spike meets only zeros in its window
+and in the eight cells below, so every bin rises, the spike must leave as 0 and
+``CNT_FLAGGED`` must read 3. A running sum that started from the sweep start's
+magnitude keeps bin 0 from rising, and the spike then leaves rebuilt from bin 0
+as (1024, -512).
+
+Run it with ``tests/bench/sweep_start.sh --design FILE``. It passes on the RTL
+at six and eight sweeps (``build/s6/design.json``, ``design.json`` and
+``build/eco/design.json``) and on the six-sweep synthesized and final netlists
+in ``build/s6/flow``. It failed on copies of ``detector.sv`` with the survivor
+applied, at six and at eight sweeps, and the sign-off command's seed 3 draw with
+it as an extra bench counted the survivor as caught.
+
+Reset-phase bench
+~~~~~~~~~~~~~~~~~
+
+``tests/bench/reset_phase_tb.sv`` drives only the pins, with sweeps of 48 cells
+whose cell 0 carries the sweep's number. Its runner takes N from the default of
+``SWEEPS`` in the design's top and turns the mask's counts on where the RTL has
+the mask.
+
+* After ``rst_n``, ``ENABLE`` stays 0 for two sweeps and 20 cells, the input
+  stops, ``CNT_MASKED`` must read 0, and ``ENABLE`` is written. The count must
+  then be (48 - 20) + (N - 4) x 40: 108 at six sweeps and 188 at eight.
+* A soft reset's 24th ``spi_sck`` edge is stepped from 40 ns before the capture
+  of a sweep start to 80 ns after it, every 5 ns. At each of the 25 phases the
+  output must resume at a sweep start, the spikes of sweeps 0 and N - 2 after
+  the reset must leave unchanged, those of sweeps N - 1 and N + 1 must be
+  cancelled, and ``CNT_MASKED`` must rise by (N - 1) x 40 and ``CNT_FLAGGED``
+  by 2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Design
+     - After ``rst_n``
+     - Each soft reset
+     - Verdict
+   * - Derivative (``make s6-reset-phase``)
+     - 108
+     - +200 masked, +2 flagged
+     - pass
+   * - ECO (``make eco-reset-phase``)
+     - 188
+     - +280 masked, +2 flagged
+     - pass
+   * - Closed chip (``make reset-phase``)
+     - 0 (no mask)
+     - +0 masked, +2 flagged
+     - pass
+
+At every phase the cut sweep's start is lost, the next sweep start opens the
+sweeps after the reset, and no sweep from before the reset is taken as valid.
+About 16 entries that were in the FIFOs and the pipeline when the reset acted
+leave neither as output nor in ``CNT_DROP``. The bench failed on a copy whose
+soft reset leaves bank 0's valid length (75 errors, a pre-reset sweep valid at
+every phase), and on a copy that counts masked cells with ``ENABLE`` at 0.
+
+Not run
+~~~~~~~
+
+The seven-sweep runs were not repeated on the derivative's sources.
+``random_cfg``'s saturation cases were not compared against a separate
+calculation for the DFT bank; they match the model bit for bit. The gate-level
+runs, equivalence, scan and four-state checks of the netlists are in the
+derivative's sign-off run and ``make signoff`` (runs 25 and later).
