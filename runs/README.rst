@@ -7,6 +7,14 @@ Runs 01 to 04 stop before the clock tree, so hold, overflow and DRC do not
 apply to them. Run 05's figures are the router's own, before sign-off's
 extraction.
 
+Overflow is the global route's overflow in tracks over the adjusted capacity as
+detailed routing starts, after the repair and antenna steps, for the closed
+chip where a run built both (the ECO's own route of its changed nets is not in
+it). For runs 10 to 24, which recorded only that no gcell edge was short of
+tracks, the closed chip was rebuilt to global routing at the run's commit with
+eight threads (runs 09 to 16 at 2bdc1c5, and 4e02797, 7823f40, 60d7e85 and
+8ab94f7); 2bdc1c5 gave run 09's recorded 11 tracks again.
+
 .. list-table::
    :header-rows: 1
    :widths: 8 14 14 10 10 8 10 8 18
@@ -107,7 +115,7 @@ extraction.
      - -0.240, -0.146, then +0.862
      - -0.269 in the first
      - +0.033 (fast), then +0.012
-     - none short
+     - 11 closed
      - 0
      - 999,300 in the first
    * - `11 <run11_eco_signoff.rst>`_
@@ -116,7 +124,7 @@ extraction.
      - +0.862 (shift, slow)
      - 0.000
      - +0.012 (fast)
-     - none short
+     - 11 closed
      - 0
      - 1,000,100
    * - `12 <run12_make_signoff.rst>`_
@@ -125,7 +133,7 @@ extraction.
      - +0.864 closed, +0.862 ECO (shift, slow)
      - 0.000
      - +0.046 closed, +0.012 ECO (fast)
-     - none short
+     - 11
      - 0
      - 986,927 closed, 1,000,100 ECO
    * - `13 <run13_eco_hold.rst>`_
@@ -134,7 +142,7 @@ extraction.
      - +0.862 (shift, slow)
      - 0.000
      - +0.046 (fast)
-     - none short
+     - 11 closed
      - 0
      - 1,000,300
    * - `14 <run14_make_signoff.rst>`_
@@ -143,7 +151,7 @@ extraction.
      - +0.864 closed, +0.862 ECO (shift, slow)
      - 0.000
      - +0.046 closed, +0.046 ECO (fast)
-     - none short
+     - 11
      - 0
      - 986,927 closed, 1,000,300 ECO
    * - `15 <run15_release_checks.rst>`_
@@ -161,7 +169,7 @@ extraction.
      - +0.864 closed, +0.862 ECO (shift, slow)
      - 0.000
      - +0.046 closed, +0.046 ECO (fast)
-     - none short
+     - 11
      - 0
      - 986,927 closed, 1,000,295 ECO
    * - `17 <run17_area_attempt1.rst>`_
@@ -197,7 +205,7 @@ extraction.
      - +0.758 (func, slow)
      - 0.000
      - +0.077 (fast)
-     - none short
+     - 68
      - 1 (GFil.g)
      - 886,480
    * - `21 <run21_signoff_release2_candidate.rst>`_
@@ -206,7 +214,7 @@ extraction.
      - +0.649 closed, +0.631 ECO (func, slow)
      - 0.000
      - +0.070 closed, +0.073 ECO (fast)
-     - none short
+     - 63
      - 0
      - 884,057 closed, 897,106 ECO
    * - `22 <run22_signoff_antenna.rst>`_
@@ -215,7 +223,7 @@ extraction.
      - +0.726 closed, +0.609 ECO (func, slow)
      - 0.000
      - +0.076 closed, +0.032 ECO (fast)
-     - none short
+     - 65
      - 0
      - 884,415 closed, 897,355 ECO
    * - `23 <run23_signoff_release2.rst>`_
@@ -224,7 +232,7 @@ extraction.
      - +0.726 closed, +0.609 ECO (func, slow)
      - 0.000
      - +0.076 closed, +0.032 ECO (fast)
-     - none short
+     - 65
      - 0
      - 884,415 closed, 897,355 ECO
    * - `24 <run24_release2.rst>`_
@@ -233,6 +241,15 @@ extraction.
      - +0.726 closed, +0.609 ECO (func, slow)
      - 0.000
      - +0.076 closed, +0.032 ECO (fast)
-     - none short
+     - 65
      - 0
      - 884,415 closed, 897,355 ECO
+   * - `25 <run25_s6_first_layout.rst>`_
+     - f7e150b
+     - six-sweep derivative to GDS and ``signoff run``, FAIL on the bench's ``port`` run
+     - +0.778 (func, slow)
+     - 0.000
+     - +0.078
+     - 0
+     - 0
+     - 823,790
