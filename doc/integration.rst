@@ -17,7 +17,7 @@ Board
    * - Item
      - Requirement
    * - Die
-     - 2,677 um square in release 2.0 (2,767 um in release 1.0), 95 bond pads of 70 um at a pitch of 84.88 um in the same order; the board timing page gives the position of each
+     - 2,677 um square in release 2.0 (2,767 um in release 1.0), 95 bond pads of 70 um at a pitch of 84.88 um in the same order; the board timing page gives the position of each. The six-sweep derivative is 2,560 um square with the pads at 80 um (below)
    * - Core supply
      - 1.2 V on the four VDD pads, one on each edge, returned on the four VSS pads
    * - I/O supply
@@ -99,10 +99,40 @@ Recovery
 hundred nanoseconds and keeps the configuration and counters. Use it after an
 interface error. ``rst_n`` returns the whole chip to its reset state.
 
+Six-sweep derivative
+--------------------
+
+``puccoon_dic_s6`` is the shipping chip's function with a window of six sweeps,
+in the smallest die that the pad ring allows. Its pins, pad order and sides,
+registers, supplies, clocks, board loads and FPGA interface are those above.
+These points differ:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Six-sweep derivative
+   * - Die
+     - 2,560 um square, 95 bond pads of 70 um at a pitch of 80 um in the same order (``doc/board_timing_s6.rst`` gives each position and the timing at the pins)
+   * - Memories
+     - Six 512x64 SRAMs, one for each sweep of the window
+   * - Latency and throughput
+     - Exactly 24 core cycles inside the core and one cell every two core cycles, as in the eight-sweep chip
+   * - History after a reset
+     - The first five full sweeps pass through, and cancellation starts with the sixth
+   * - Gain
+     - Set ``GAIN`` to 2^31 / (6 x ``TAPER5``) for unity, 0x1555 with a flat taper. The reset value 0x1000 returns cancelled cells at 0.75 of the input's scale
+   * - Taper
+     - ``TAPER0`` to ``TAPER5`` are used; ``TAPER6`` and ``TAPER7`` are stored and read back
+   * - ``ID``
+     - 0x0D1C, as in the eight-sweep chip, so your software must know which part it drives
+   * - Hand-off package
+     - ``build/handoff/puccoon_dic_s6``, from the sign-off run in ``build/signoff/puccoon_dic_s6``
+
 Hand-off package
 ----------------
 
-Two packages are built from the layouts, each from its own sign-off run. The
+Three packages are built from the layouts, each from its own sign-off run. The
 shipping chip is the ECO's layout, which adds the valid-sweep mask to the closed
 one (``eco/README.rst``). Its pins, outline and pad order are those of the closed
 chip, so you can lay out the board from either package. Take the views of the
@@ -124,14 +154,18 @@ shipping chip unless you are asked for the closed one.
      - Closed chip, without the ECO
      - ``build/signoff/puccoon_dic``
      - ``build/board_timing/closed.rst``
+   * - ``build/handoff/puccoon_dic_s6``
+     - Six-sweep derivative, a chip of its own in the 2,560 um die
+     - ``build/signoff/puccoon_dic_s6``
+     - ``doc/board_timing_s6.rst``
 
 Building the package
 ~~~~~~~~~~~~~~~~~~~~
 
 Run ``make signoff`` and then ``make handoff``. The second command builds
 nothing that ``make signoff`` has not already built. It copies the views
-into both packages and writes a manifest for each. ``make handoff-eco`` and
-``make handoff-closed`` build one package alone. Neither command starts a
+into the packages and writes a manifest for each. ``make handoff-eco``,
+``make handoff-closed`` and ``make handoff-s6`` build one package alone. Neither command starts a
 sign-off run.
 
 ``make handoff`` stops with an error that names the file, and leaves no
@@ -210,10 +244,11 @@ its folder.
 The GDS files rebuild byte for byte from the same commit; this was seen at 3, 6
 and 8 threads.
 A release run (``make release``) writes its row of the runs table and the
-shipping chip's board timing page into ``build/release/`` and changes no tracked
-file, so a package built in its clone names the commit alone and takes both
-files from there. ``make release-record`` then copies them into
-``runs/make_signoff.csv`` and ``doc/board_timing.rst`` for a commit of their
+board timing pages of the shipping chip and the derivative into
+``build/release/`` and changes no tracked file, so a package built in its clone
+names the commit alone and takes these files from there. ``make
+release-record`` then copies them into ``runs/make_signoff.csv``,
+``doc/board_timing.rst`` and ``doc/board_timing_s6.rst`` for a commit of their
 own. Release 1.0 predates this: its run wrote both tracked files, so its
 packages name ``aea31c8+changes``, for these two files alone.
 
