@@ -16,7 +16,7 @@ S6_MAKE = $(MAKE) --no-print-directory FLOW_DIR=$(S6_FLOW_DIR) SWEEPS=6 LAYOUT_V
 	SIGNOFF_NAME=$(TOP)_s6 SIGNOFF_OUT=$(S6_SIGNOFF_OUT) RTL_FILES="$(addprefix $(S6_SRC)/,$(RTL_FILES))" \
 	EQUIV_DIR=$(S6_FLOW_DIR)/equiv ANTENNA_DIR=build/antenna_gds EXTRA_DIR=build/extra_rules
 
-.PHONY: s6-src s6-bench s6-crossing-sim s6-sweep-start s6-reset-phase s6-latency s6-rtl-xprop s6-xprop s6-signoff-run
+.PHONY: s6-src s6-bench s6-crossing-sim s6-sweep-start s6-reset-phase s6-latency s6-rtl-xprop s6-xprop s6-readme-picture s6-signoff-run
 
 # Patched copy of the ECO's sources with SWEEPS = 6 as the default of the top, core and bench
 s6-src: $(S6_DESIGN)
@@ -58,6 +58,11 @@ s6-rtl-xprop: $(S6_DESIGN)
 
 s6-xprop: s6-rtl-xprop
 	$(S6_MAKE) xprop-final
+
+# Small copy of the derivative's routed picture for the README
+s6-readme-picture: $(S6_DESIGN)
+	$(S6_MAKE) final-picture
+	convert $(S6_FINAL_DIR)/$(TOP).png -resize 480x480 -colors 64 doc/routed_s6.png
 
 # Any other target of the flow, at six sweeps in its own folders
 s6-%: $(S6_DESIGN) FORCE
