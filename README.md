@@ -13,7 +13,7 @@ bank in place of the FFT, in the 2,560 um die that the pad ring sets.
 
 ![Routed chip](doc/routed.png)
 
-The routed chip of run 24, the release run of release 2.0 (2,677 um die): four columns of turned SRAMs, the
+The routed eight-sweep chip (2,677 um die), the same in runs 24 and 27: four columns of turned SRAMs, the
 datapath between them, the output FIFO below the northeast keep-out (dark), and
 the 95-pad ring. The ECO's
 cells, highlighted in `doc/eco_cells.png`, lie in a column beside the bank
@@ -21,20 +21,21 @@ controller's SRAMs and do not change the picture at this scale.
 
 ![Routed six-sweep derivative](doc/routed_s6.png)
 
-The six-sweep derivative of run 26 (2,560 um die): three columns of turned
+The six-sweep derivative of runs 26 and 27 (2,560 um die): three columns of turned
 SRAMs, the west pair facing across its 140 um channel and the east column
 facing the datapath, with the output side below the keep-out.
 
 ## Targets and results
 
 The chip that ships is the closed layout with the valid-sweep mask added as an
-ECO (`eco/README.rst`). The figures come from run 24 in `runs/`: `make release`
-on a clean clone of commit 8ab94f7, release 2.0, which rebuilt the closed chip
-and the ECO from the RTL to the GDS, ran `signoff run --release` on both
-configurations at the slow, typical and fast corners in both modes, with
-parasitics extracted from the layout, and every own check. Both runs gave
-SIGNOFF PASS and every own check passed. Rows that name release 1.0 come from
-its runs 15 and 16.
+ECO (`eco/README.rst`). The figures come from run 27 in `runs/`: `make release`
+on a clean clone of commit 9047735, release 3.0, which rebuilt the closed chip,
+the ECO and the six-sweep derivative from the RTL to the GDS, ran `signoff run
+--release` on the three configurations at the slow, typical and fast corners in
+both modes, with parasitics extracted from the layout, and every own check.
+The three runs gave SIGNOFF PASS and every own check passed. The eight-sweep
+GDS files are byte for byte those of release 2.0 (run 24), so its figures are
+unchanged. Rows that name release 1.0 come from its runs 15 and 16.
 
 | Target | Limit | Closed chip | With the ECO |
 |---|---|---|---|
@@ -68,8 +69,8 @@ its runs 15 and 16.
 
 `puccoon_dic_s6` is the shipping chip's function at `SWEEPS` = 6, synthesized
 whole from the ECO's patched sources (specification, "Six-sweep derivative").
-Its figures come from run 26, `make signoff` on a clean clone of commit
-bcc153e, which signed off all three configurations with every own check.
+Its figures come from run 27, the release run of release 3.0, and equal those
+of run 26, `make signoff` of bcc153e.
 
 | Target | Limit | Six-sweep derivative |
 |---|---|---|
@@ -95,6 +96,16 @@ bcc153e, which signed off all three configurations with every own check.
 
 ## Status
 
+**Release 3.0 is commit 9047735.** Run 27, `make release` on a clean clone of
+that commit with an empty build folder, gave SIGNOFF PASS with `--release` for
+the closed chip (`puccoon_dic`), the shipping chip with the ECO
+(`puccoon_dic_eco`) and the six-sweep derivative (`puccoon_dic_s6`), and every
+own check passed, in 78 minutes; `make handoff` built the three packages from
+it. The derivative is signed off in the 2,560 um die that the pad ring sets,
+the outline target that the eight-sweep chip does not reach. Its pads stand
+at 80 um in the same order (`doc/board_timing_s6.rst`). The eight-sweep chips
+are those of release 2.0, byte for byte.
+
 **Release 2.0 is commit 8ab94f7.** Run 24, `make release` on a clean clone of
 that commit, gave SIGNOFF PASS for the closed chip (`puccoon_dic`) and for the
 shipping chip with the ECO (`puccoon_dic_eco`), with `--release`, and every own
@@ -119,10 +130,10 @@ What stays open:
 
 | Item | Status |
 |---|---|
-| `outline_pad_limited` (`signoff/pending`) | Not met: the die is 2,677 um in release 2.0 (2,767 um in release 1.0), set by the 53% starting utilization, against 2,560 um where the pad ring would set it; 0.806 mm2 of starting cells against the 0.587 mm2 that its 1,874.88 um core holds at 53%, after three area attempts (runs 17 to 19); the rest is storage that the function sets and the pipeline registers of the fixed latency |
+| `outline_pad_limited` (`signoff/pending`) | Eight-sweep chip only, since the derivative meets it. Not met: the die is 2,677 um in release 2.0 (2,767 um in release 1.0), set by the 53% starting utilization, against 2,560 um where the pad ring would set it; 0.806 mm2 of starting cells against the 0.587 mm2 that its 1,874.88 um core holds at 53%, after three area attempts (runs 17 to 19); the rest is storage that the function sets and the pipeline registers of the fixed latency |
 | SRAM view in the layout | The layout stages read a copy of the SRAM's LEF whose pins' gate areas carry no layer, so that the router's antenna repair judges three address pins as the sign-off command's check does (run 22); the kit's view, which puts their gate area on Metal3, would let the router leave a net that the sign-off check fails. The GDS and the sign-off command use the kit's files |
 | Pad.fR markers | 1,182 markers of `Pad.fR_M2` to `Pad.fR_TM2` where each bond pad meets its I/O cell, inside the kit's cells; the sign-off command counts none, and the project's drawing adds none |
-| The kit's extra DRC rules | Not part of a release above 10,000 cells; run apart on release 2.0's GDS files (run 24): 0 markers of 863 rules in both, beside the Pad.fR markers above |
+| The kit's extra DRC rules | Not part of a release above 10,000 cells; run apart on release 2.0's GDS files (run 24) and on the derivative's (run 26), which release 3.0 rebuilt byte for byte: 0 markers of 863 rules in each, beside the Pad.fR markers above |
 | I/O supply rails | Not analysed by the sign-off command; the own estimate (`make io-rails`) gives average currents only: it leaves out peak switching current and simultaneous switching noise, the bond wire, package and board inductance, the pads' wiring below Metal3, and the pads' VDD current, which the core grid carries |
 | Static crossing of the SPI registers | The assertion holds each source from the 2nd to the 24th `spi_sck` rise of a frame, which covers every MISO load, not from the 1st rise to `spi_cs_n` rising: the snapshot can land just after the 1st rise and a frame's own write after the 24th; it runs beside the bench, outside the sign-off command, which refuses a bench that reads inside the design (verification page) |
 | `rst_n` | Its two schemes rely on the board releasing `rst_n` with `spi_cs_n` high and `spi_sck` still (integration notes, Start-up); the bench checks its own drive |
