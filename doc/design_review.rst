@@ -277,7 +277,7 @@ itself, the rest from that reading.
    * - D7
      - The east column's own falling-edge input registers add half-cycle paths from the input FIFO's read register and to the farthest pin of banks 4 and 5.
      - Medium
-     - Placement puts them along the east column's pin edge.
+     - Kept as placed: the set stands in the datapath, 440 to 630 um west of the east column's pins, and the half cycle still holds.
      - Run 25: 3.6 ns of slack into them and 1.0 ns to the farthest pin, slow corner; the sign-off run's slack check.
    * - D8
      - The channel's figures came from a 100 um channel and did not explain the overflow, and the rotation distances needed the final floorplan.

@@ -866,7 +866,7 @@ The six SRAMs stand as three columns of two, turned, 1,590.68 um tall with the
 edge, pin edges facing across a channel that holds the four west banks' read
 registers and their shared falling-edge input registers. The third column
 stands west of the keep-out's column, its pin edge facing west into the
-datapath, with its own read and input registers along that edge.
+datapath, and has a set of input registers of its own.
 
 .. list-table::
    :header-rows: 1
@@ -903,7 +903,8 @@ west and east columns is then 775 um wide. The east column and its 10 um halo
 end at x = 1,841.68 um, west of the 0.8 S line (1,842.62 um) and of the
 keep-out. Above the columns a band of 284.2 um holds the input side and the
 register file, and below the keep-out a strip 375.9 um wide holds the output
-side.
+side. Placement is timing driven with no regions, and in the layout of run 27
+it put the units as below (the central 80% of each unit's flip-flops).
 
 .. list-table::
    :header-rows: 1
@@ -911,15 +912,15 @@ side.
    * - Region
      - Holds
    * - West channel
-     - Read registers of banks 0 to 3, their input registers, the input FIFO at its top
-   * - Band above the columns
-     - Input capture, sweep framing, SPI slave and register file
+     - Read registers of banks 0 to 3, the input FIFO in its upper half (y 1,334 to 1,799 um), and part of the west banks' input registers, the rest just east of the inner west column
    * - Centre, between the inner west and east columns
-     - Taper, DFT filter bank, detector, nulling, window registers
-   * - Along the east column's pin edge
-     - Read and input registers of banks 4 and 5
-   * - Strip below the keep-out
-     - Output FIFO, output registers, forwarded clock
+     - Taper, DFT filter bank, detector, nulling and window registers; the register file and SPI slave in its upper part (y 1,486 to 1,977 um), and the east banks' input registers at x 1,009 to 1,203 um
+   * - Along the east column's pin edge, and east of it
+     - Read registers of banks 4 and 5
+   * - South of the datapath and the strip below the keep-out
+     - Output FIFO and output registers (x 1,451 to 1,864 um, y 465 to 828 um)
+   * - Band above the columns
+     - Input capture registers near their pads, and routing
    * - Northeast corner, S/5 square
      - Keep-out: no rows, cells or signal wires
 
@@ -931,7 +932,8 @@ the output strip. Every read register still reaches the window with more than
 5 ns of slack at the slow corner, so the one-cycle rotation holds with five
 read words. Each channel's falling-edge input registers (43: address, data and
 masks) take their data with 3.6 ns of slack and reach the farthest SRAM pin
-with 1.0 ns, against the half cycle from the falling edge.
+with 1.0 ns, against the half cycle from the falling edge, although the east
+banks' set stands 440 to 630 um west of their pins.
 
 At 80 um the pad sites from 1,840 to 1,920 um face the keep-out's first 78 um
 on the north edge and 79 um on the east edge: ``irq`` and ``smp_out_i[15]``.
