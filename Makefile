@@ -225,6 +225,10 @@ sweep-start:
 reset-phase:
 	SIM_RUN=$(SIM_RUN) tests/bench/reset_phase.sh --work build/bench/reset_phase
 
+# A commit inside the shortest sweep with a processed cell, at each phase
+short-sweep:
+	SIM_RUN=$(SIM_RUN) tests/bench/short_sweep.sh --work build/bench/short_sweep
+
 # Pins of the chip against release 1.0, cycle by cycle, through stops of smp_clk and resets
 flow-sim:
 	THREADS=$(THREADS) SIM_RUN=$(SIM_RUN) tests/flow/run.sh
@@ -234,9 +238,10 @@ cases:
 	$(PYTHON) model/make_cases.py
 
 # Everything that CI runs
-ci: signoff-bench eco-bench crossing-sim eco-crossing-sim sweep-start eco-sweep-start reset-phase eco-reset-phase sweeps-sim latency flow-sim place check-placed \
+ci: signoff-bench eco-bench crossing-sim eco-crossing-sim sweep-start eco-sweep-start reset-phase eco-reset-phase \
+	short-sweep eco-short-sweep sweeps-sim latency flow-sim place check-placed \
 	check-output-paths scan-check xprop equiv signoff-early \
-	s6-bench s6-crossing-sim s6-sweep-start s6-reset-phase s6-latency s6-place s6-check-placed s6-check-output-paths s6-scan-check \
+	s6-bench s6-crossing-sim s6-sweep-start s6-reset-phase s6-short-sweep s6-latency s6-place s6-check-placed s6-check-output-paths s6-scan-check \
 	s6-rtl-xprop s6-equiv s6-signoff-early
 
 # Clock trees, routing, fill and the GDS
@@ -307,8 +312,8 @@ $(BOARD_DIR)/%.csv: $(SIGNOFF_OUT)/layout/final.v $(SIGNOFF_OUT)/parasitics/%.sp
 # run, on cores of its own, because it takes about 45 minutes a GDS.
 # make signoff records its figures in runs/signoff.csv. make release applies the
 # release bars instead and compares with the recorded figures.
-OWN_CHECKS := latency crossing-sim sweep-start reset-phase sweeps-sim flow-sim check-floorplan check-floorplan-final check-placed check-output-paths scan-check-final xprop xprop-final em io-rails
-ECO_OWN_CHECKS := eco-latency eco-crossing-sim eco-sweep-start eco-reset-phase eco-scan-check eco-xprop eco-io-rails
+OWN_CHECKS := latency crossing-sim sweep-start reset-phase short-sweep sweeps-sim flow-sim check-floorplan check-floorplan-final check-placed check-output-paths scan-check-final xprop xprop-final em io-rails
+ECO_OWN_CHECKS := eco-latency eco-crossing-sim eco-sweep-start eco-reset-phase eco-short-sweep eco-scan-check eco-xprop eco-io-rails
 ANTENNA_THREADS ?= 4
 SIGNOFF_FORM ?= working
 SIGNOFF_FLAGS_working := --record

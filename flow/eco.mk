@@ -17,7 +17,7 @@ ECO_FINAL_GDS := $(ECO_FINAL_DIR)/$(TOP).gds
 ECO_SIGNOFF_OUT ?= build/signoff/$(TOP)_eco
 ECO_SOURCES := $(shell find rtl tb model tests -type f -not -path '*/__pycache__/*' 2>/dev/null | sort)
 
-.PHONY: eco-src eco-bench eco-crossing-sim eco-sweep-start eco-reset-phase eco-synth eco-cells eco-route eco-timing eco-final eco-gds eco-picture eco-cells-picture \
+.PHONY: eco-src eco-bench eco-crossing-sim eco-sweep-start eco-reset-phase eco-short-sweep eco-synth eco-cells eco-route eco-timing eco-final eco-gds eco-picture eco-cells-picture \
 	eco-latency eco-scan-check eco-xprop eco-signoff-run
 
 # Patched copy of the sources, with the cases that its model generates
@@ -50,6 +50,10 @@ eco-sweep-start: $(ECO_DESIGN)
 # Mask count after rst_n, and a soft reset at each phase around a sweep start, on the patched sources
 eco-reset-phase: $(ECO_DESIGN)
 	SIM_RUN=$(SIM_RUN) tests/bench/reset_phase.sh --design $(ECO_DESIGN) --source $(ECO_SRC) --work $(ECO_DIR)/reset_phase
+
+# A commit inside the shortest sweep with a processed cell, on the patched sources
+eco-short-sweep: $(ECO_DESIGN)
+	SIM_RUN=$(SIM_RUN) tests/bench/short_sweep.sh --design $(ECO_DESIGN) --source $(ECO_SRC) --work $(ECO_DIR)/short_sweep
 
 # The patched chip synthesized whole, which the equivalence checks compare with
 eco-synth: $(ECO_DESIGN)

@@ -16,7 +16,7 @@ S6_MAKE = $(MAKE) --no-print-directory FLOW_DIR=$(S6_FLOW_DIR) SWEEPS=6 LAYOUT_V
 	SIGNOFF_NAME=$(TOP)_s6 SIGNOFF_OUT=$(S6_SIGNOFF_OUT) RTL_FILES="$(addprefix $(S6_SRC)/,$(RTL_FILES))" \
 	EQUIV_DIR=$(S6_FLOW_DIR)/equiv ANTENNA_DIR=build/antenna_gds EXTRA_DIR=build/extra_rules
 
-.PHONY: s6-src s6-bench s6-crossing-sim s6-sweep-start s6-reset-phase s6-latency s6-rtl-xprop s6-xprop s6-readme-picture s6-signoff-run
+.PHONY: s6-src s6-bench s6-crossing-sim s6-sweep-start s6-reset-phase s6-short-sweep s6-latency s6-rtl-xprop s6-xprop s6-readme-picture s6-signoff-run
 
 # Patched copy of the ECO's sources with SWEEPS = 6 as the default of the top, core and bench
 s6-src: $(S6_DESIGN)
@@ -48,6 +48,10 @@ s6-sweep-start: $(S6_DESIGN)
 s6-reset-phase: $(S6_DESIGN)
 	SIM_RUN=$(SIM_RUN) tests/bench/reset_phase.sh --design $(S6_DESIGN) --source $(S6_SRC) --work $(S6_DIR)/reset_phase
 
+# A commit inside the shortest sweep with a processed cell, at six sweeps
+s6-short-sweep: $(S6_DESIGN)
+	SIM_RUN=$(SIM_RUN) tests/bench/short_sweep.sh --design $(S6_DESIGN) --source $(S6_SRC) --work $(S6_DIR)/short_sweep
+
 # Fixed latency of 24 core cycles at six sweeps
 s6-latency: $(S6_DESIGN)
 	SIM_RUN=$(CURDIR)/tools/sim_run.sh $(S6_SRC)/tests/latency/run.sh
@@ -74,7 +78,7 @@ s6-signoff-run: $(S6_DESIGN)
 	signoff run signoff/$(TOP)_s6.toml -j $(THREADS) --record --out $(S6_SIGNOFF_OUT)
 
 # Own checks of the derivative in make signoff
-S6_OWN_CHECKS := s6-latency s6-crossing-sim s6-sweep-start s6-reset-phase s6-check-floorplan s6-check-floorplan-final s6-check-placed s6-check-output-paths \
+S6_OWN_CHECKS := s6-latency s6-crossing-sim s6-sweep-start s6-reset-phase s6-short-sweep s6-check-floorplan s6-check-floorplan-final s6-check-placed s6-check-output-paths \
 	s6-scan-check-final s6-xprop s6-em s6-io-rails
 
 # Hand-off package of the derivative
