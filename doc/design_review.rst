@@ -297,8 +297,8 @@ itself, the rest from that reading.
    * - D11
      - A sweep of fewer than 12 cells can let a later unit copy the next sweep's set for its last cells, which the interface does not list.
      - Low
-     - Not changed. A short sweep is an interface error, counted, and the specification's "Pipeline and latency" states this case; it is the same at eight sweeps.
-     - Not tested.
+     - Not changed, since no processed cell is affected. The set changes in the cycle after the core reads a sweep start and the nulling stage copies the gain in cycle 18, so only starts eight or fewer entries apart reach it, and cells 0 to 7 pass through unchanged. The specification's "Pipeline and latency" says so; it is the same at eight sweeps.
+     - ``make s6-short-sweep``, ``make eco-short-sweep`` and ``make short-sweep``: a commit 90 to 140 ns after the capture of a 9-cell sweep's start at 50 Msps; the short sweep and the one before keep their gain and the next takes the new one at all six phases.
    * - D12
      - A soft reset whose write lands in the cycle of a sweep start was unspecified: a valid length written after the clear would keep a pre-reset sweep.
      - Low

@@ -119,7 +119,7 @@ exceptions as follows.
    * - Cell beyond the programmed length
      - Passed through unchanged, not stored, counted in ``CNT_LONG``. The range counter saturates at 1,024.
    * - Sweep that ends after 1 to length - 1 cells (short sweep)
-     - Its cells are processed. The sweep is counted in ``CNT_SHORT``. Its bank keeps its earlier valid bit and the rest of its data. With the valid-sweep mask, its bank holds only its own cells.
+     - Its cells are processed, with the set that its start loaded. The sweep is counted in ``CNT_SHORT``. Its bank keeps its earlier valid bit and the rest of its data. With the valid-sweep mask, its bank holds only its own cells.
    * - Blank sweep
      - Passed to the output as a sweep start with ``smp_out_valid`` low. Counted in ``CNT_BLANK``. Its bank keeps its earlier valid bit and data. With the valid-sweep mask, its bank holds no valid cell.
    * - Sweep cut by a reset

@@ -290,10 +290,14 @@ at the read. The sweep-start entry carries a load strobe down the pipeline, and
 each unit copies its part of the active set (taper coefficients, threshold,
 gain) when that strobe reaches it. Two commits are at least one SPI frame
 (about 1.2 us) apart, far more than the 24-cycle pipeline, so no unit can miss
-a set. Only sweep starts less than 12 cells apart, which are short sweeps and
-an interface error, can let a later unit copy the set of the next sweep for the
-last cells of the short one. The area changes keep every copy point at its
-cycle, so this stays as it is.
+a set. The set changes in the cycle after the core reads a sweep start, and the
+nulling stage, the last unit to copy, takes the gain in cycle 18. Only sweep
+starts read eight or fewer entries apart, which are short sweeps and an
+interface error, can give a unit the next sweep's part, and such a sweep has
+no processed cell, since cells 0 to 7 pass through unchanged. A short sweep
+therefore keeps its set. The short sweep bench holds this for a sweep of 9
+cells at 50 Msps with a commit inside it (verification page, "Short sweep
+bench"). The area changes keep every copy point at its cycle.
 
 Clocks and resets
 -----------------

@@ -1006,6 +1006,53 @@ leave neither as output nor in ``CNT_DROP``. The bench failed on a copy whose
 soft reset leaves bank 0's valid length (75 errors, a pre-reset sweep valid at
 every phase), and on a copy that counts masked cells with ``ENABLE`` at 0.
 
+Short sweep bench
+~~~~~~~~~~~~~~~~~
+
+``tests/bench/short_sweep_tb.sv`` drives only the pins and holds the first row
+of the interface's table "Where requests meet" for a short sweep: the running
+sweep keeps its set and the next sweep start loads the committed one. Its runner
+takes N from the default of ``SWEEPS`` in the design's top. Sweeps are level
+(I = 1,000) with start on cell 0, and each raised cell (I = 11,000) meets a
+clean history, so it is cancelled and rebuilt from bin 0 to r at ``GAIN``
+0x4000 and to 2r at 0x8000; r is read once from a reference sweep.
+
+The short sweep has 9 cells at 50 Msps, the shortest with a processed cell
+(cells 0 to 7 pass), so the next sweep start is captured 180 ns after its own.
+A commit of the other gain is timed so that its 24th rising edge comes 90 to
+140 ns after the capture of the short sweep's start, in steps of 10 ns, and each
+phase runs twice, with cell 8 raised in the short sweep and then in the next
+sweep, after N clean sweeps. Cell 20 of the full sweep before the short one, and
+cell 8 of the short sweep, must read the old gain; cell 8 of the next sweep the
+new one. ``CNT_SHORT`` must read 12 and ``CNT_FLAGGED`` 25.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Design
+     - Command
+     - Raised cells at their sweep's gain
+     - Verdict
+   * - Closed chip, 8 sweeps
+     - ``make short-sweep``
+     - 25 of 25 (r = 9,000)
+     - pass
+   * - ECO, 8 sweeps
+     - ``make eco-short-sweep``
+     - 25 of 25 (r = 9,000)
+     - pass
+   * - Derivative, 6 sweeps
+     - ``make s6-short-sweep``
+     - 25 of 25 (r = 8,000)
+     - pass
+
+The bench failed on a copy of ``nuller.sv`` that copies the gain in every cycle,
+and on a copy of ``regfile.sv`` that loads the active gain at the commit: in
+both, cell 8 of the short sweep read 2r at each of the six phases (6 errors).
+It covers the gain, the last part of the set that a unit copies (cycle 18); the
+taper and threshold copy earlier and were not varied. Input faster than 50
+Msps, with sweep starts closer in time, was not run.
+
 Not run
 ~~~~~~~
 

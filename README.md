@@ -180,7 +180,7 @@ same checks on the ECO's patched sources, the static crossing assertion on both
 benches, the runs at `SWEEPS` 6 and 7, the latency check, synthesis and the layout
 through placement, the equivalence check of the placed netlist, the early
 sign-off run on the placed DEF, the floorplan, placed-design, output path,
-scan and four-state checks, the sweep start and reset-phase benches, and for
+scan and four-state checks, the sweep start, reset-phase and short sweep benches, and for
 the six-sweep derivative its sign-off bench checks, crossing runs, own benches,
 latency, placement, placed checks, scan, four-state check on the RTL,
 equivalence and early sign-off run. Only `make signoff` routes the chips and
@@ -211,7 +211,7 @@ final layouts.
 | `make eco-final eco-gds eco-views` | The ECO on the closed database, its GDS and hand-off views |
 | `make eco-signoff-run` | The sign-off command on the ECO |
 | `make eco-latency`, `make eco-scan-check`, `make eco-xprop` | The latency check on the patched RTL, the scan check on the ECO's netlist, and the four-state check on both |
-| `make sweep-start`, `make reset-phase` (and `eco-`, `s6-`) | The sweep start and reset-phase benches on each chip's RTL |
+| `make sweep-start`, `make reset-phase`, `make short-sweep` (and `eco-`, `s6-`) | The sweep start, reset-phase and short sweep benches on each chip's RTL |
 | `make s6-src`, `make s6-bench` | The derivative's sources and their bench, coverage and mutants checks |
 | `make s6-TARGET` | Any target of the flow above for the derivative, in `build/s6` (`s6-place`, `s6-gds`, `s6-check-floorplan-final`, `s6-board-timing` ...) |
 | `make s6-signoff-run`, `make s6-extra-rules` | The sign-off command on the derivative, and its drc check with the kit's extra rules |
