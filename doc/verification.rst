@@ -1046,6 +1046,11 @@ new one. ``CNT_SHORT`` must read 12 and ``CNT_FLAGGED`` 25.
      - 25 of 25 (r = 8,000)
      - pass
 
+The three runs passed again as own checks of run 28 (``make signoff`` of
+193d3dd), and the bench passed on the derivative's synthesized and final
+netlists of that build too, without cell delays, with ``+sweeps=6`` given to it
+directly and an empty model for the bond pad cell.
+
 The bench failed on a copy of ``nuller.sv`` that copies the gain in every cycle,
 and on a copy of ``regfile.sv`` that loads the active gain at the commit: in
 both, cell 8 of the short sweep read 2r at each of the six phases (6 errors).

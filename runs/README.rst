@@ -271,3 +271,12 @@ eight threads (runs 09 to 16 at 2bdc1c5, and 4e02797, 7823f40, 60d7e85 and
      - 65 closed, 0 derivative
      - 0
      - 884,415 closed, 897,355 ECO, 823,792 derivative
+   * - `28 <run28_make_signoff.rst>`_
+     - 193d3dd
+     - ``make signoff`` of all three with the short sweep bench, SIGNOFF PASS three times
+     - +0.726 closed, +0.609 ECO, +0.778 derivative (func, slow)
+     - 0.000
+     - +0.076 closed, +0.032 ECO, +0.078 derivative (fast)
+     - 65 closed, 0 derivative
+     - 0
+     - 884,415 closed, 897,355 ECO, 823,792 derivative

@@ -35,7 +35,10 @@ the ECO and the six-sweep derivative from the RTL to the GDS, ran `signoff run
 both modes, with parasitics extracted from the layout, and every own check.
 The three runs gave SIGNOFF PASS and every own check passed. The eight-sweep
 GDS files are byte for byte those of release 2.0 (run 24), so its figures are
-unchanged. Rows that name release 1.0 come from its runs 15 and 16.
+unchanged. Run 28, `make signoff` of commit 193d3dd on a clean clone, which adds
+the short sweep bench to the own checks and changes no source of the chips, gave
+the three SIGNOFF PASS verdicts and the same figures again, with the eight-sweep
+GDS files byte for byte. Rows that name release 1.0 come from its runs 15 and 16.
 
 | Target | Limit | Closed chip | With the ECO |
 |---|---|---|---|
@@ -70,7 +73,8 @@ unchanged. Rows that name release 1.0 come from its runs 15 and 16.
 `puccoon_dic_s6` is the shipping chip's function at `SWEEPS` = 6, synthesized
 whole from the ECO's patched sources (specification, "Six-sweep derivative").
 Its figures come from run 27, the release run of release 3.0, and equal those
-of run 26, `make signoff` of bcc153e.
+of run 26, `make signoff` of bcc153e, and of run 28, `make signoff` of 193d3dd
+with the short sweep bench.
 
 | Target | Limit | Six-sweep derivative |
 |---|---|---|
@@ -90,7 +94,7 @@ of run 26, `make signoff` of bcc153e.
 | DRC, LVS, antennas, routing | clean | clean; stricter antenna deck 0 markers |
 | The kit's extra DRC rules | clean | 0 markers of 863 rules (`make s6-extra-rules` on the same GDS, 59 min at 2 threads) |
 | Power | reported | 112.6 mW on the 50 MHz workload |
-| Testbench, coverage, mutants | pass, 90%, 26 of 30 and 14 of 20 | 12 of 12 runs and 2 own benches; 100% of lines, 99.6% of branches; 29 of 30, 17 of 20; seed draws 27/18, 27/18 and **25**/19 (seed 3 misses by one) |
+| Testbench, coverage, mutants | pass, 90%, 26 of 30 and 14 of 20 | 12 of 12 runs and the sweep start and reset-phase benches (the short sweep bench too in run 28); 100% of lines, 99.6% of branches; 29 of 30, 17 of 20; seed draws 27/18, 27/18 and **25**/19 (seed 3 misses by one) |
 | Equivalence, RTL match, crossings, gate simulation | pass | pass |
 | Scan | full scan | 34 chains, 7,426 flops, every chain shifts |
 
