@@ -72,3 +72,8 @@ and own check lines.
 After the run, the short sweep bench also passed on the derivative's
 synthesized and final netlists of this build (zero-delay, the window length
 given to the bench directly and an empty model for the bond pad cell).
+
+``make handoff`` in the same clone then built the three packages in 8 seconds
+from the run's views, each naming ``193d3dd+changes``, since the working run
+rewrites tracked files; ``sha256sum -c SHA256SUMS`` passed in each. The
+derivative's package lists the GDS above.
