@@ -144,7 +144,7 @@ What stays open:
 | Mutant survivors | Listed with their draws and reasons in the verification page |
 | `SWEEPS` 7 | Simulated on the RTL only (file-driven runs); not laid out |
 | Six-sweep bench | The derivative's copy of the locked bench carries `s6/port_sweeps.patch`, since three parts of its `port` run expect eight-sweep outcomes; the locked bench fails `port` at six sweeps (run 25). The sweep start bench counts for coverage and mutants in working runs only, not at a release |
-| Six-sweep mutant draw, seed 3 | 25 of 30 against the bar of 26; the survivors are equivalent by reasoning or not reachable at the pins (verification page) |
+| Six-sweep mutant draw, seed 3 (`signoff/pending`) | 25 of 30 against the bar of 26; the survivors are equivalent by reasoning or not reachable at the pins (verification page) |
 | Six-sweep `ID` and `GAIN` | The derivative reads the same `ID` (0x0D1C) as the eight-sweep chip, since the locked cases at six sweeps read it; its reset `GAIN` returns cancelled cells at 0.75 of the input's scale (integration notes) |
 | Hand-off views | Timing models in `func` only, the SRAM's fast view at -55 C, one extraction scaled to the corners, and the bounds that the models leave out (integration notes, Known limits of the views) |
 
