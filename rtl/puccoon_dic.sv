@@ -1,7 +1,7 @@
 // Chip top with pad ring
 
 module puccoon_dic #(
-    parameter int SWEEPS = 8
+    parameter int SWEEPS = 6
 ) (
     input  wire        core_clk,
     input  wire        rst_n,

@@ -1,7 +1,7 @@
 // Canceller core
 
 module puccoon_dic_core #(
-    parameter int SWEEPS = 8
+    parameter int SWEEPS = 6
 ) (
     input  logic        core_clk,
     input  logic        rst_n,

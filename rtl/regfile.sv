@@ -32,7 +32,8 @@ module regfile #(
 
     localparam logic [10:0] LENGTH_RESET    = 11'd1024;
     localparam logic [7:0]  THRESHOLD_RESET = 8'h40;
-    localparam logic [15:0] GAIN_RESET      = 16'h1000;
+    // Reset gain gives unity at the built window with the flat taper, 2^31 / (SWEEPS * 0xFFFF)
+    localparam logic [15:0] GAIN_RESET      = SWEEPS == 6 ? 16'h1555 : SWEEPS == 7 ? 16'h1249 : 16'h1000;
     localparam logic [15:0] TAPER_RESET     = 16'hFFFF;
 
     localparam logic [15:0] LENGTH_MIN = 16'd16;
@@ -369,6 +370,7 @@ module regfile #(
             7'h01: spi_rd_data = {15'd0, ctrl_enable};
             7'h03: spi_rd_data = {11'd0, irq_mask};
             7'h04: spi_rd_data = {7'd0, snap_commit_pending, 3'd0, snap_flags};
+            7'h06: spi_rd_data = 16'(SWEEPS);
             7'h08: spi_rd_data = {5'd0, shadow_length};
             7'h09: spi_rd_data = {8'd0, shadow_threshold};
             7'h0A: spi_rd_data = shadow_gain;
