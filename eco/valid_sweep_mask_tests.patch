@@ -1,5 +1,4 @@
-diff --git a/design.json b/design.json
-index f4b89a9..c7f3ea1 100644
+diff -ruN a/design.json b/design.json
 --- a/design.json
 +++ b/design.json
 @@ -65,13 +65,13 @@
@@ -17,11 +16,10 @@ index f4b89a9..c7f3ea1 100644
        "+test=port",
        "+test=resets +seed=4"
      ]
-diff --git a/model/make_cases.py b/model/make_cases.py
-index 9ea3ad5..0652e60 100644
+diff -ruN a/model/make_cases.py b/model/make_cases.py
 --- a/model/make_cases.py
 +++ b/model/make_cases.py
-@@ -131,7 +131,7 @@ class Case:
+@@ -131,7 +131,7 @@
  
  
  def status_addresses():
@@ -30,7 +28,7 @@ index 9ea3ad5..0652e60 100644
  
  
  def opening(case, length, enable=1, threshold=None, gain=None, tapers=None):
-@@ -223,6 +223,14 @@ def flagged(result, sweep_index, cells, share=1.0):
+@@ -223,6 +223,14 @@
      return None
  
  
@@ -45,7 +43,7 @@ index 9ea3ad5..0652e60 100644
  def some_flagged(result):
      return None if any(entry.flagged for entry in result.entries) else "no cell flagged"
  
-@@ -291,10 +299,18 @@ def case_interference(case):
+@@ -291,10 +299,18 @@
          case.check("%d clean sweeps after sweep %d unchanged" % (n, index),
                     lambda result, index=index: unchanged(result, range(index + 1, index + n + 1)))
  
@@ -66,7 +64,7 @@ index 9ea3ad5..0652e60 100644
      scene = Scene(case.rng, 48, 40)
      scene.echo(10, 13, 4000)
      scene.echo(30, 30, 7000, doppler=0.05)
-@@ -307,6 +323,9 @@ def case_newecho(case):
+@@ -307,6 +323,9 @@
      for index in range(1, total + 1):
          case.sweep(scene.values(index))
      case.finish()
@@ -76,7 +74,7 @@ index 9ea3ad5..0652e60 100644
      case.check("new echo flagged at first sight", lambda result: flagged(result, appear, [22]))
      case.check("new echo back after three sweeps",
                 lambda result: unchanged(result, range(appear + 3, total + 1), range(22, 26)))
-@@ -377,7 +396,7 @@ def case_commit(case):
+@@ -377,7 +396,7 @@
          scene.hit(index, 8 + 6 * (index - begin), 18000)
          case.sweep(scene.values(index, 32))
  
@@ -85,7 +83,7 @@ index 9ea3ad5..0652e60 100644
      case.leave_sweep()
      case.configure(length=64)
      case.commit()
-@@ -386,7 +405,7 @@ def case_commit(case):
+@@ -386,7 +405,7 @@
      for index in range(grown, grown + n + 1):
          case.sweep(scene.values(index, 64))
  
@@ -94,7 +92,7 @@ index 9ea3ad5..0652e60 100644
      case.leave_sweep()
      case.idle(GAP)
      case.write(model.ADDR_CMD, model.CMD_CNT_CLEAR)
-@@ -434,9 +453,9 @@ def case_commit(case):
+@@ -434,9 +453,9 @@
                     lambda result, index=index, cells=cells: flagged(result, index, cells))
      case.check("hit after the decrease flagged",
                 lambda result: flagged(result, decreased, [20]))
@@ -107,7 +105,7 @@ index 9ea3ad5..0652e60 100644
  
  
  def case_blank_short(case):
-@@ -480,8 +499,11 @@ def case_blank_short(case):
+@@ -480,8 +499,11 @@
      case.blank()
      case.finish()
      case.check("first sweeps pass",
@@ -121,16 +119,16 @@ index 9ea3ad5..0652e60 100644
      case.check("cancellation after the short sweep", lambda result: flagged(result, active, [16]))
      case.check("cells past 1024 pass",
                 lambda result: unchanged(result, [long_sweep], range(1024, 1040)))
-@@ -571,7 +593,7 @@ def case_spi(case):
+@@ -573,7 +595,7 @@
      n = case.sweeps
      registers = [model.ADDR_ID, model.ADDR_CTRL, model.ADDR_CMD, model.ADDR_IRQ_MASK, model.ADDR_STATUS,
-                  model.ADDR_STATUS_CLEAR, model.ADDR_LENGTH, model.ADDR_THRESHOLD, model.ADDR_GAIN]
+                  model.ADDR_STATUS_CLEAR, model.ADDR_WINDOW, model.ADDR_LENGTH, model.ADDR_THRESHOLD, model.ADDR_GAIN]
 -    registers += [model.ADDR_TAPER + index for index in range(8)] + sorted(model.COUNTERS) + [model.ADDR_CNT_MASKED]
 +    registers += [model.ADDR_TAPER + index for index in range(8)] + sorted(model.COUNTERS)
-     unlisted = [0x06, 0x07, 0x0B, 0x0F, 0x18, 0x1F, 0x27, 0x30, 0x40, 0x7F]
+     unlisted = [0x07, 0x0B, 0x0C, 0x0F, 0x18, 0x1F, 0x27, 0x30, 0x40, 0x7F]
  
      # read reset values
-@@ -823,7 +845,7 @@ def case_random_cfg(case):
+@@ -826,7 +848,7 @@
                  values[cell] = tuple(nearest(steps, part) for part in values[cell])
          case.sweep(values)
  
@@ -139,7 +137,7 @@ index 9ea3ad5..0652e60 100644
          if index == n:
              case.leave_sweep()
              case.idle(GAP)
-@@ -845,11 +867,139 @@ def case_random_cfg(case):
+@@ -848,11 +870,139 @@
                 else "few hits flagged")
  
  
@@ -281,7 +279,7 @@ index 9ea3ad5..0652e60 100644
      ("commit", case_commit, "length decrease and increase, taper, threshold and gain sets, commit order, "
       "commits inside a sweep with its last cells in flight at the next start"),
      ("blank_short", case_blank_short, "blank and short sweeps, cells beyond the length, drops before the first sweep"),
-@@ -857,12 +1007,15 @@ CASES_LIST = [
+@@ -860,12 +1010,15 @@
      ("soft_traffic", case_soft_traffic, "soft reset in the middle of a sweep, configuration and counters kept"),
      ("spi", case_spi, "every register, reset values, read-back, clamping, flag and counter clears"),
      ("random_cfg", case_random_cfg, "random taper, threshold, gain, data and hits, then hits over history "
@@ -300,25 +298,10 @@ index 9ea3ad5..0652e60 100644
  
  
  def write_lines(path, lines):
-@@ -922,6 +1075,13 @@ def main():
-                      summary["dont_care"], summary["skipped"], summary["checks"], time.time() - started))
-             sys.stdout.flush()
-     write_lines(os.path.join(CASES, "cases.txt"), descriptions)
-+
-+    # remove the files of cases that are no longer generated
-+    names = {line.split()[0] for line in descriptions}
-+    for file_name in sorted(os.listdir(CASES)):
-+        if file_name.endswith(".hex") and file_name.split(".")[0] not in names:
-+            os.remove(os.path.join(CASES, file_name))
-+            print("make_cases: removed %s" % file_name)
-     print("make_cases: %d cases in %s, %.1f s" % (len(descriptions), CASES, time.time() - begin))
-     return 0
- 
-diff --git a/model/puccoon_model.py b/model/puccoon_model.py
-index 82c67b7..6302cbf 100644
+diff -ruN a/model/puccoon_model.py b/model/puccoon_model.py
 --- a/model/puccoon_model.py
 +++ b/model/puccoon_model.py
-@@ -47,6 +47,7 @@ COUNTERS = {
+@@ -49,6 +49,7 @@
      ADDR_CNT_BLANK: "blank",
      ADDR_CNT_LONG: "long",
      ADDR_CNT_FLAGGED: "flagged",
@@ -326,7 +309,7 @@ index 82c67b7..6302cbf 100644
  }
  
  OP_WRITE = 0x01
-@@ -210,7 +211,7 @@ class Config:
+@@ -217,7 +218,7 @@
  
  class Entry:
      __slots__ = ("line", "sweep_index", "cell", "sweep", "valid", "sample",
@@ -335,7 +318,7 @@ index 82c67b7..6302cbf 100644
  
      def __init__(self, line, sweep_index, cell, sweep, valid, sample):
          self.line = line
-@@ -221,6 +222,7 @@ class Entry:
+@@ -228,6 +229,7 @@
          self.sample = sample
          self.output = sample if valid else (0, 0)
          self.passed = True
@@ -343,7 +326,7 @@ index 82c67b7..6302cbf 100644
          self.flagged = False
          self.dont_care = False
  
-@@ -265,7 +267,7 @@ class Chip:
+@@ -272,7 +274,7 @@
          # not fixed, so old contents can't be placed in the new rotation.
          for bank in self.banks:
              bank[:] = [None] * CELLS
@@ -352,7 +335,7 @@ index 82c67b7..6302cbf 100644
          self.pointer = 0
          self.open = False
          self.dropping = True
-@@ -370,9 +372,10 @@ class Chip:
+@@ -379,9 +381,10 @@
          if not self.open:
              return
          length = self.sweep_config.length
@@ -365,7 +348,7 @@ index 82c67b7..6302cbf 100644
              self.bump("blank")
          else:
              self.bump("short", FLAG_SHORT)
-@@ -392,8 +395,11 @@ class Chip:
+@@ -401,8 +404,11 @@
          read_banks = [(self.pointer + 1 + n) % sweeps for n in range(sweeps - 1)]
          window = [self.banks[bank][cell] for bank in read_banks] + [record.sample]
          known = all(x is not None for x in window)
@@ -379,11 +362,10 @@ index 82c67b7..6302cbf 100644
  
          # transform and keep the magnitudes
          if known:
-diff --git a/model/test_model.py b/model/test_model.py
-index 8d93f43..d63be4e 100644
+diff -ruN a/model/test_model.py b/model/test_model.py
 --- a/model/test_model.py
 +++ b/model/test_model.py
-@@ -200,21 +200,145 @@ def test_first_sweeps_pass_and_hit_is_cancelled():
+@@ -231,21 +231,147 @@
          assert read_values(result)[model.ADDR_CNT_FLAGGED] == 1
  
  
@@ -440,19 +422,20 @@ index 8d93f43..d63be4e 100644
 +
 +
 +def test_length_decrease_masks_nothing():
-+    stim = idle(40)
-+    for _ in range(9):
-+        stim += sweep_lines(32)
-+    events = configured(32)
-+    events.append((len(stim) + 150, model.OP_WRITE, model.ADDR_LENGTH, 20))
-+    events.append((len(stim) + 150, model.OP_WRITE, model.ADDR_CMD, model.CMD_COMMIT))
-+    stim += idle(400)
-+    for _ in range(9):
-+        stim += sweep_lines(20)
-+    stim += idle(model.END_IDLE)
-+    result = model.run(stim, events + final_reads(stim))
-+    assert masked_cells(result) == sweeps_masked(1, 7, range(8, 32))
-+    assert read_values(result)[model.ADDR_CNT_MASKED] == 7 * 24
++    for sweeps in (6, 7, 8):
++        stim = idle(40)
++        for _ in range(9):
++            stim += sweep_lines(32)
++        events = configured(32)
++        events.append((len(stim) + 150, model.OP_WRITE, model.ADDR_LENGTH, 20))
++        events.append((len(stim) + 150, model.OP_WRITE, model.ADDR_CMD, model.CMD_COMMIT))
++        stim += idle(400)
++        for _ in range(9):
++            stim += sweep_lines(20)
++        stim += idle(model.END_IDLE)
++        result = model.run(stim, events + final_reads(stim), sweeps)
++        assert masked_cells(result) == sweeps_masked(1, sweeps - 1, range(8, 32)), sweeps
++        assert read_values(result)[model.ADDR_CNT_MASKED] == (sweeps - 1) * 24
 +
 +
 +def test_blank_and_short_sweeps_mask_their_banks():
@@ -481,22 +464,23 @@ index 8d93f43..d63be4e 100644
 +
 +
 +def test_resets_clear_valid_lengths():
-+    for op, address, data in [(model.OP_WRITE, model.ADDR_CMD, model.CMD_SOFT_RESET), (model.OP_RESET, 0, 10)]:
-+        stim = idle(40)
-+        for _ in range(9):
-+            stim += sweep_lines(16)
-+        events = configured(16) + [(len(stim) + 10, op, address, data)]
-+        if op == model.OP_RESET:
-+            events += [(len(stim) + 200, *event[1:]) for event in configured(16)]
-+        stim += idle(700)
-+        for _ in range(9):
-+            stim += sweep_lines(16)
-+        stim += idle(model.END_IDLE)
-+        result = model.run(stim, events + final_reads(stim))
-+        expected = sweeps_masked(1, 7, range(8, 16)) + sweeps_masked(10, 16, range(8, 16))
-+        assert masked_cells(result) == expected, (op, masked_cells(result))
-+        counted = 14 * 8 if op == model.OP_WRITE else 7 * 8
-+        assert read_values(result)[model.ADDR_CNT_MASKED] == counted, op
++    for sweeps in (6, 7, 8):
++        for op, address, data in [(model.OP_WRITE, model.ADDR_CMD, model.CMD_SOFT_RESET), (model.OP_RESET, 0, 10)]:
++            stim = idle(40)
++            for _ in range(9):
++                stim += sweep_lines(16)
++            events = configured(16) + [(len(stim) + 10, op, address, data)]
++            if op == model.OP_RESET:
++                events += [(len(stim) + 200, *event[1:]) for event in configured(16)]
++            stim += idle(700)
++            for _ in range(9):
++                stim += sweep_lines(16)
++            stim += idle(model.END_IDLE)
++            result = model.run(stim, events + final_reads(stim), sweeps)
++            expected = sweeps_masked(1, sweeps - 1, range(8, 16)) + sweeps_masked(10, sweeps + 8, range(8, 16))
++            assert masked_cells(result) == expected, (sweeps, op, masked_cells(result))
++            counted = 2 * (sweeps - 1) * 8 if op == model.OP_WRITE else (sweeps - 1) * 8
++            assert read_values(result)[model.ADDR_CNT_MASKED] == counted, (sweeps, op)
 +
 +
 +def test_enable_off_counts_nothing():
@@ -542,13 +526,12 @@ index 8d93f43..d63be4e 100644
  
  
  def test_timing_rules_refuse_bad_stimulus():
-diff --git a/tb/puccoon_dic_tb.sv b/tb/puccoon_dic_tb.sv
-index 615530c..2279f7f 100644
+diff -ruN a/tb/puccoon_dic_tb.sv b/tb/puccoon_dic_tb.sv
 --- a/tb/puccoon_dic_tb.sv
 +++ b/tb/puccoon_dic_tb.sv
-@@ -55,6 +55,10 @@ module puccoon_dic_tb #(
-   // 8.695 ns that is 298.3 ns, so the 15th rising edge of smp_clk after the rise is the first.
-   localparam int RESET_SWEEP_EDGE = 15;
+@@ -64,6 +64,10 @@
+   // and 5250, 5750 or 6250 under set B at 6, 7 or 8 sweeps.
+   localparam logic [15:0] GAIN_B = SWEEPS == 6 ? 16'd6241 : SWEEPS == 7 ? 16'd6055 : 16'd5898;
  
 +  // Masked cells of the port run: cells 8 to 95 of the first SWEEPS - 1 sweeps after each soft reset
 +  localparam int MASKED_PER_SWEEP = 96 - 8;
@@ -557,7 +540,7 @@ index 615530c..2279f7f 100644
    // Scoreboard margins
    localparam int IN_FLIGHT_CYCLES = 32;
    localparam int SOFT_OVERLAP_CYCLES = 20;
-@@ -105,6 +109,7 @@ module puccoon_dic_tb #(
+@@ -114,6 +118,7 @@
  
    // Run settings
    string test_name = "";
@@ -565,8 +548,8 @@ index 615530c..2279f7f 100644
    int seed = 1;
    real core_period_ns = 8.695;
    real smp_period_ns = 20.0;
-@@ -487,7 +492,7 @@ module puccoon_dic_tb #(
-     register_model[ADDR_GAIN] = 16'h1000;
+@@ -497,7 +502,7 @@
+     register_model[ADDR_WINDOW] = 16'(SWEEPS);
      for (int n = 0; n < 8; n++) register_model[ADDR_TAPER + n] = 16'hFFFF;
      register_known[ADDR_STATUS] = 1'b0;
 -    for (int address = ADDR_CNT_SWEEP; address <= ADDR_CNT_FLAGGED; address++) register_known[address] = 1'b0;
@@ -574,16 +557,16 @@ index 615530c..2279f7f 100644
      irq_mask_model = 5'd0;
      irq_mask_edge = core_edges - IRQ_CYCLES - 1;
    endfunction
-@@ -734,7 +739,7 @@ module puccoon_dic_tb #(
+@@ -744,7 +749,7 @@
      words_t words;
      int file;
      logic [63:0] word;
--    string path = {"tests/cases/", test_name, SWEEPS == 8 ? "" : $sformatf("_n%0d", SWEEPS), name};
-+    string path = {cases_dir, test_name, SWEEPS == 8 ? "" : $sformatf("_n%0d", SWEEPS), name};
+-    string path = {"tests/cases/", test_name, SWEEPS == 6 ? "" : $sformatf("_n%0d", SWEEPS), name};
++    string path = {cases_dir, test_name, SWEEPS == 6 ? "" : $sformatf("_n%0d", SWEEPS), name};
      file = $fopen(path, "r");
      if (file == 0) begin
        if (required) fail($sformatf("cannot open %s", path));
-@@ -769,7 +774,8 @@ module puccoon_dic_tb #(
+@@ -779,7 +784,8 @@
    function automatic string case_finding(string name);
      case (name)
        "rst_traffic": return ", finding 1: rst_n in mid-traffic";
@@ -593,33 +576,33 @@ index 615530c..2279f7f 100644
        "spi": return ", finding 3: every frame with the earliest cs_n rise";
        "soft_traffic": return ", finding 5: soft reset in mid-traffic";
        "throughput": return ", finding 6: gapless sweeps at twice the core period";
-@@ -840,7 +846,7 @@ module puccoon_dic_tb #(
+@@ -850,7 +856,7 @@
      logic [23:0] reply;
      logic [15:0] value;
      logic [15:0] lengths[10] = '{16'd5, 16'd1000, 16'd1025, 16'h07FF, 16'd17, 16'd15, 16'd16, 16'd0, 16'd1023, 16'd1024};
--    logic [6:0] ignored[11] = '{ADDR_ID, ADDR_CTRL, ADDR_CMD, ADDR_THRESHOLD, ADDR_STATUS_CLEAR, ADDR_CNT_MASKED,
-+    logic [6:0] ignored[10] = '{ADDR_ID, ADDR_CTRL, ADDR_CMD, ADDR_THRESHOLD, ADDR_STATUS_CLEAR,
-                                 7'h06, 7'h41, 7'h49, 7'h53, 7'h7F};
+-    logic [6:0] ignored[12] = '{ADDR_ID, ADDR_CTRL, ADDR_CMD, ADDR_THRESHOLD, ADDR_STATUS_CLEAR, ADDR_CNT_MASKED,
++    logic [6:0] ignored[11] = '{ADDR_ID, ADDR_CTRL, ADDR_CMD, ADDR_THRESHOLD, ADDR_STATUS_CLEAR,
+                                 ADDR_WINDOW, 7'h07, 7'h41, 7'h49, 7'h53, 7'h7F};
      int cuts[6] = '{1, 7, 8, 9, 16, 23};
      status_quiet = 1'b1;
-@@ -850,7 +856,7 @@ module puccoon_dic_tb #(
+@@ -860,7 +866,7 @@
        if (register_known[address] && (address < 8'h28 || address == 8'h30 || address == 8'h40 || address == 8'h7F))
          expect_model(7'(address), "reset value");
      expect_read(ADDR_STATUS, 16'h0000, "reset value");
 -    for (int address = ADDR_CNT_SWEEP; address <= ADDR_CNT_FLAGGED; address++)
 +    for (int address = ADDR_CNT_SWEEP; address <= ADDR_CNT_MASKED; address++)
        expect_read(7'(address), 16'h0000, "reset value");
- 
-     $display("port: write, read back and the value before each write");
-@@ -889,6 +895,7 @@ module puccoon_dic_tb #(
+     expect_read(ADDR_WINDOW, 16'(SWEEPS), "WINDOW reads the window length");
+     expect_read(ADDR_GAIN, GAIN_RESET, "reset GAIN, unity at the window with the flat taper");
+@@ -903,6 +909,7 @@
      expect_model(7'(ADDR_TAPER + 3), "TAPER3 after a write to its alias");
      expect_read(ADDR_STATUS, 16'h0000, "STATUS after an ignored write");
      expect_read(ADDR_CNT_SWEEP, 16'h0000, "CNT_SWEEP after an ignored write");
 +    expect_read(ADDR_CNT_MASKED, 16'h0000, "CNT_MASKED after an ignored write");
+     expect_read(ADDR_WINDOW, 16'(SWEEPS), "WINDOW after writes");
  
      $display("port: frame variants");
-     spi_write(ADDR_GAIN, 16'h1357, "finding 3: back-to-back write");
-@@ -940,7 +947,7 @@ module puccoon_dic_tb #(
+@@ -955,7 +962,7 @@
      expect_read(ADDR_CNT_BLANK, 16'd2, "finding 7: CNT_BLANK");
      expect_read(ADDR_CNT_LONG, 16'd4, "CNT_LONG");
      expect_read(ADDR_CNT_FLAGGED, 16'd0, "CNT_FLAGGED");
@@ -628,7 +611,7 @@ index 615530c..2279f7f 100644
      spi_write(ADDR_CMD, CMD_CNT_CLEAR, "CNT_CLEAR");
      for (int address = ADDR_CNT_SWEEP; address <= ADDR_CNT_MASKED; address++)
        expect_read(7'(address), 16'h0000, "after CNT_CLEAR");
-@@ -1015,6 +1022,7 @@ module puccoon_dic_tb #(
+@@ -1031,6 +1038,7 @@
      status_quiet = 1'b1;
      expect_read(ADDR_CNT_FLAGGED, 16'd1, "finding 2: exactly one cell cancelled");
      expect_read(ADDR_STATUS, 16'h0010, "FLAGGED");
@@ -636,7 +619,7 @@ index 615530c..2279f7f 100644
      if (irq !== 1'b1) fail("irq low with FLAGGED set and unmasked");
  
      // Cancelled cells rebuild to r * GAIN / 2^14, so a GAIN of 0x4000 returns r and 0x8000 returns 2r.
-@@ -1039,6 +1047,52 @@ module puccoon_dic_tb #(
+@@ -1055,6 +1063,52 @@
      wait_lines();
      wait_drained(200, "gain sweeps");
      status_quiet = 1'b1;
@@ -689,7 +672,7 @@ index 615530c..2279f7f 100644
    endtask
  
    // Push a gapless sweep at a constant level with up to two raised cells. A raised cell over a clean
-@@ -1582,6 +1636,9 @@ module puccoon_dic_tb #(
+@@ -1610,6 +1664,9 @@
      string text;
      int period_ps;
      if (!$value$plusargs("test=%s", test_name)) test_name = "";
@@ -699,8 +682,7 @@ index 615530c..2279f7f 100644
      if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
      verbose = $test$plusargs("verbose");
      if ($value$plusargs("period_ns=%s", text)) core_period_ns = text.atoreal();
-diff --git a/tests/bench/static_crossing_check.sv b/tests/bench/static_crossing_check.sv
-index 08fc971..1abb39b 100644
+diff -ruN a/tests/bench/static_crossing_check.sv b/tests/bench/static_crossing_check.sv
 --- a/tests/bench/static_crossing_check.sv
 +++ b/tests/bench/static_crossing_check.sv
 @@ -7,12 +7,12 @@
@@ -718,7 +700,7 @@ index 08fc971..1abb39b 100644
  
    assign source[0] = 128'(`REGFILE.ctrl_enable);
    assign source[1] = 128'(`REGFILE.irq_mask);
-@@ -28,6 +28,7 @@ module static_crossing_check;
+@@ -28,6 +28,7 @@
    assign source[11] = 128'(`REGFILE.snap_blank);
    assign source[12] = 128'(`REGFILE.snap_long);
    assign source[13] = 128'(`REGFILE.snap_flagged);
@@ -726,11 +708,10 @@ index 08fc971..1abb39b 100644
  
    wire spi_sck = puccoon_dic_tb.spi_sck;
    wire spi_cs_n = puccoon_dic_tb.spi_cs_n;
-diff --git a/tests/cases/README.rst b/tests/cases/README.rst
-index 32f601c..afd3c3e 100644
+diff -ruN a/tests/cases/README.rst b/tests/cases/README.rst
 --- a/tests/cases/README.rst
 +++ b/tests/cases/README.rst
-@@ -146,5 +146,6 @@ oldest-bank pointer does not place older contents in the new rotation. A cell
+@@ -150,5 +150,6 @@
  that is not passed through, and whose window or whose eight preceding cells
  read an unknown sample, has a don't-care output. From then on, ``CNT_FLAGGED``
  is not compared until ``CNT_CLEAR`` or ``rst_n`` clears it, nor ``STATUS`` bit 4

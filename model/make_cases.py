@@ -504,7 +504,7 @@ def case_rst_traffic(case):
     case.sweep(values[:20])
     low = 10
     case.event(model.OP_RESET, 0, low, length=low)
-    for address in (model.ADDR_CTRL, model.ADDR_LENGTH, model.ADDR_THRESHOLD, model.ADDR_GAIN,
+    for address in (model.ADDR_WINDOW, model.ADDR_GAIN, model.ADDR_CTRL, model.ADDR_LENGTH, model.ADDR_THRESHOLD,
                     model.ADDR_TAPER + n - 1, model.ADDR_STATUS, model.ADDR_CNT_SWEEP, model.ADDR_CNT_FLAGGED):
         case.read(address)
     case.idle(case.busy - case.now + model.EFFECT_MARGIN + 10)
@@ -543,6 +543,8 @@ def case_soft_traffic(case):
     case.write(model.ADDR_CMD, model.CMD_SOFT_RESET)
     case.write(model.ADDR_THRESHOLD, 0x44)
     case.read(model.ADDR_THRESHOLD)
+    case.read(model.ADDR_WINDOW)
+    case.read(model.ADDR_GAIN)
     case.read(model.ADDR_LENGTH)
     case.read(model.ADDR_CTRL)
     case.idle(reset_at + model.SOFT_RESET_LENGTH + model.RESET_IDLE + 80 - case.now)
@@ -570,9 +572,9 @@ def case_soft_traffic(case):
 def case_spi(case):
     n = case.sweeps
     registers = [model.ADDR_ID, model.ADDR_CTRL, model.ADDR_CMD, model.ADDR_IRQ_MASK, model.ADDR_STATUS,
-                 model.ADDR_STATUS_CLEAR, model.ADDR_LENGTH, model.ADDR_THRESHOLD, model.ADDR_GAIN]
+                 model.ADDR_STATUS_CLEAR, model.ADDR_WINDOW, model.ADDR_LENGTH, model.ADDR_THRESHOLD, model.ADDR_GAIN]
     registers += [model.ADDR_TAPER + index for index in range(8)] + sorted(model.COUNTERS) + [model.ADDR_CNT_MASKED]
-    unlisted = [0x06, 0x07, 0x0B, 0x0F, 0x18, 0x1F, 0x27, 0x30, 0x40, 0x7F]
+    unlisted = [0x07, 0x0B, 0x0C, 0x0F, 0x18, 0x1F, 0x27, 0x30, 0x40, 0x7F]
 
     # read reset values
     for address in registers + unlisted:
@@ -583,7 +585,8 @@ def case_spi(case):
                           (model.ADDR_IRQ_MASK, 0x000A), (model.ADDR_THRESHOLD, 0x1234), (model.ADDR_GAIN, 0xBEEF),
                           (model.ADDR_ID, 0x1234), (model.ADDR_STATUS, 0xFFFF), (model.ADDR_CMD, 0x0000),
                           (model.ADDR_STATUS_CLEAR, 0x0000), (model.ADDR_CNT_SWEEP, 0x1111),
-                          (model.ADDR_CNT_MASKED, 0x2222), (0x06, 0xFFFF), (0x7F, 0xFFFF)]:
+                          (model.ADDR_CNT_MASKED, 0x2222), (model.ADDR_WINDOW, 0xFFFF), (model.ADDR_WINDOW, 0x0008),
+                          (0x07, 0xFFFF), (0x7F, 0xFFFF)]:
         case.write(address, data)
         case.read(address)
     for index in range(8):
@@ -871,7 +874,7 @@ def write_lines(path, lines):
 
 
 def build(name, function, sweeps):
-    suffix = "" if sweeps == 8 else "_n%d" % sweeps
+    suffix = "" if sweeps == model.SWEEPS else "_n%d" % sweeps
     case = Case(name + suffix, sweeps, SEEDS[name] * 10 + sweeps)
     function(case)
     result = model.run(case.stim, case.events, sweeps)
@@ -910,18 +913,25 @@ def main():
     os.makedirs(CASES, exist_ok=True)
     begin = time.time()
     descriptions = []
-    for sweeps in (8, 7, 6):
+    for sweeps in (6, 7, 8):
         for name, function, description in CASES_LIST:
             started = time.time()
             case_name, summary = build(name, function, sweeps)
             descriptions.append("%s %s%s" % (case_name, description,
-                                             "" if sweeps == 8 else " (SWEEPS=%d)" % sweeps))
+                                             "" if sweeps == model.SWEEPS else " (SWEEPS=%d)" % sweeps))
             print("make_cases: %-18s %6d stim %4d events %6d expect %5d flagged %4d unknown "
                   "%2d reads skipped %2d checks  %.1f s"
                   % (case_name, summary["stim"], summary["events"], summary["expect"], summary["flagged"],
                      summary["dont_care"], summary["skipped"], summary["checks"], time.time() - started))
             sys.stdout.flush()
     write_lines(os.path.join(CASES, "cases.txt"), descriptions)
+
+    # remove the files of cases that are no longer generated
+    names = {line.split()[0] for line in descriptions}
+    for file_name in sorted(os.listdir(CASES)):
+        if file_name.endswith(".hex") and file_name.split(".")[0] not in names:
+            os.remove(os.path.join(CASES, file_name))
+            print("make_cases: removed %s" % file_name)
     print("make_cases: %d cases in %s, %.1f s" % (len(descriptions), CASES, time.time() - begin))
     return 0
 

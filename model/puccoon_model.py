@@ -15,6 +15,7 @@ ADDR_CMD = 0x02
 ADDR_IRQ_MASK = 0x03
 ADDR_STATUS = 0x04
 ADDR_STATUS_CLEAR = 0x05
+ADDR_WINDOW = 0x06
 ADDR_LENGTH = 0x08
 ADDR_THRESHOLD = 0x09
 ADDR_GAIN = 0x0A
@@ -28,6 +29,7 @@ ADDR_CNT_FLAGGED = 0x25
 ADDR_CNT_MASKED = 0x26
 
 CHIP_ID = 0x0D1C
+SWEEPS = 6
 
 CMD_COMMIT = 0x1
 CMD_SOFT_RESET = 0x2
@@ -192,11 +194,16 @@ class Arithmetic:
         return 16 * (self.sweeps - 1) * raw[-1] > threshold * sum(raw[:-1])
 
 
+def reset_gain(sweeps):
+    # unity at the built window with the flat taper, 2^31 / (N * 0xFFFF)
+    return round(2 ** 31 / (sweeps * 0xFFFF))
+
+
 class Config:
-    def __init__(self):
+    def __init__(self, sweeps=SWEEPS):
         self.length = 1024
         self.threshold = 0x40
-        self.gain = 0x1000
+        self.gain = reset_gain(sweeps)
         self.tapers = [0xFFFF] * 8
 
     def copy(self):
@@ -234,7 +241,7 @@ class Entry:
 
 
 class Chip:
-    def __init__(self, sweeps=8):
+    def __init__(self, sweeps=SWEEPS):
         self.arithmetic = Arithmetic(sweeps)
         self.sweeps = sweeps
         self.banks = [[None] * CELLS for _ in range(sweeps)]
@@ -246,9 +253,9 @@ class Chip:
     def chip_reset(self):
         self.ctrl = 0
         self.irq_mask = 0
-        self.shadow = Config()
+        self.shadow = Config(self.sweeps)
         self.pending = None
-        self.active = Config()
+        self.active = Config(self.sweeps)
         self.counters = {name: 0 for name in COUNTERS.values()}
         self.flags = 0
         self.count_known = True
@@ -308,6 +315,8 @@ class Chip:
             return self.ctrl
         if address == ADDR_IRQ_MASK:
             return self.irq_mask
+        if address == ADDR_WINDOW:
+            return self.sweeps
         if address == ADDR_STATUS:
             if not self.flag_known and not (self.flags & FLAG_FLAGGED):
                 return None
@@ -560,7 +569,7 @@ def to_signed(value):
     return value - 0x10000 if value & 0x8000 else value
 
 
-def run(stim, events, sweeps=8, check_reads=False):
+def run(stim, events, sweeps=SWEEPS, check_reads=False):
     events = [Event(*event) if not isinstance(event, Event) else event for event in events]
     schedule(events)
     check_timing(stim, events)
@@ -635,7 +644,7 @@ def load_case(folder, name):
 def main(argv=None):
     parser = argparse.ArgumentParser(description="Run the puccoon_dic model on a case.")
     parser.add_argument("case", help="case name, as in tests/cases/NAME.stim.hex")
-    parser.add_argument("--sweeps", type=int, default=8)
+    parser.add_argument("--sweeps", type=int, default=SWEEPS)
     parser.add_argument("--cases", default=os.path.join(os.path.dirname(__file__), "..", "tests", "cases"))
     parser.add_argument("--output", help="write the expected entries here instead of comparing")
     args = parser.parse_args(argv)

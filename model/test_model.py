@@ -132,6 +132,19 @@ def test_rebuild_removes_bins():
     assert arithmetic.rebuild(bins, [True] * 8, 0xFFFF) == (0, 0)
 
 
+def test_reset_gain_gives_unity():
+    rng = random.Random(9)
+    assert [model.reset_gain(sweeps) for sweeps in (6, 7, 8)] == [0x1555, 0x1249, 0x1000]
+    for sweeps in (6, 7, 8):
+        arithmetic = model.Arithmetic(sweeps)
+        for _ in range(300):
+            # keep the FFT's twiddled differences below saturation
+            window = random_vector(rng, sweeps, 15000)
+            bins = arithmetic.bins_of(window, [0xFFFF] * sweeps)
+            y = arithmetic.rebuild(bins, [False] * sweeps, model.reset_gain(sweeps))
+            assert abs(y[0] - window[-1][0]) <= 3 and abs(y[1] - window[-1][1]) <= 3, (sweeps, window[-1], y)
+
+
 def test_gain_saturates():
     arithmetic = model.Arithmetic(8)
     bins = arithmetic.bins_of([(30000, -30000)] * 8, [0xFFFF] * 8)
@@ -182,6 +195,24 @@ def test_framing_and_counters():
     sweeps = [word for word in result.expect if (word >> 33) & 1]
     assert len(sweeps) == 6 and len(result.expect) == 16 + 20 + 2 + 9 + 1 + 16
     assert sweeps[2] == 1 << 33
+
+
+def test_reset_values_by_window():
+    for sweeps in (6, 7, 8):
+        chip = model.Chip(sweeps)
+        assert chip.read(model.ADDR_WINDOW) == sweeps
+        assert chip.read(model.ADDR_GAIN) == model.reset_gain(sweeps)
+        chip.write(model.ADDR_WINDOW, 0xFFFF)
+        chip.write(model.ADDR_GAIN, 0x2000)
+        chip.write(model.ADDR_CMD, model.CMD_COMMIT | model.CMD_CNT_CLEAR)
+        chip.entry(0, 1, 0, (0, 0))
+        chip.soft_reset()
+        assert chip.read(model.ADDR_WINDOW) == sweeps
+        assert chip.read(model.ADDR_GAIN) == 0x2000 and chip.active.gain == 0x2000
+        chip.chip_reset()
+        assert chip.read(model.ADDR_GAIN) == model.reset_gain(sweeps)
+        assert chip.active.gain == model.reset_gain(sweeps)
+    assert model.Chip().read(model.ADDR_WINDOW) == 6
 
 
 def test_first_sweeps_pass_and_hit_is_cancelled():

@@ -4,8 +4,8 @@
 
 module puccoon_dic_tb #(
   // Sweeps per window of the design. The sign-off bench must leave the design's parameters alone, so a
-  // run at 6 or 7 sweeps adds a top that sets the design's SWEEPS to the same value.
-  parameter int SWEEPS = 8
+  // run at 7 or 8 sweeps adds a top that sets the design's SWEEPS to the same value.
+  parameter int SWEEPS = 6
 );
 
   // Register addresses
@@ -15,6 +15,7 @@ module puccoon_dic_tb #(
   localparam logic [6:0] ADDR_IRQ_MASK = 7'h03;
   localparam logic [6:0] ADDR_STATUS = 7'h04;
   localparam logic [6:0] ADDR_STATUS_CLEAR = 7'h05;
+  localparam logic [6:0] ADDR_WINDOW = 7'h06;
   localparam logic [6:0] ADDR_LENGTH = 7'h08;
   localparam logic [6:0] ADDR_THRESHOLD = 7'h09;
   localparam logic [6:0] ADDR_GAIN = 7'h0A;
@@ -54,6 +55,14 @@ module puccoon_dic_tb #(
   // A sweep start 11 smp_clk plus 9 core_clk cycles after rst_n rises must be kept. At 20 ns and
   // 8.695 ns that is 298.3 ns, so the 15th rising edge of smp_clk after the rise is the first.
   localparam int RESET_SWEEP_EDGE = 15;
+
+  // Reset GAIN: unity at the window with the flat taper, 2^31 / (SWEEPS * 0xFFFF) to the nearest
+  localparam longint UNITY_SCALE = 64'd1 << 31;
+  localparam logic [15:0] GAIN_RESET = 16'((UNITY_SCALE + SWEEPS * 65535 / 2) / (SWEEPS * 65535));
+
+  // Gain of set B in the commit test. Bin 0 of the raised cell is 8000, 8500 or 9000 under set A
+  // and 5250, 5750 or 6250 under set B at 6, 7 or 8 sweeps.
+  localparam logic [15:0] GAIN_B = SWEEPS == 6 ? 16'd6241 : SWEEPS == 7 ? 16'd6055 : 16'd5898;
 
   // Scoreboard margins
   localparam int IN_FLIGHT_CYCLES = 32;
@@ -484,7 +493,8 @@ module puccoon_dic_tb #(
     register_model[ADDR_ID] = 16'h0D1C;
     register_model[ADDR_LENGTH] = 16'd1024;
     register_model[ADDR_THRESHOLD] = 16'h0040;
-    register_model[ADDR_GAIN] = 16'h1000;
+    register_model[ADDR_GAIN] = GAIN_RESET;
+    register_model[ADDR_WINDOW] = 16'(SWEEPS);
     for (int n = 0; n < 8; n++) register_model[ADDR_TAPER + n] = 16'hFFFF;
     register_known[ADDR_STATUS] = 1'b0;
     for (int address = ADDR_CNT_SWEEP; address <= ADDR_CNT_FLAGGED; address++) register_known[address] = 1'b0;
@@ -734,7 +744,7 @@ module puccoon_dic_tb #(
     words_t words;
     int file;
     logic [63:0] word;
-    string path = {"tests/cases/", test_name, SWEEPS == 8 ? "" : $sformatf("_n%0d", SWEEPS), name};
+    string path = {"tests/cases/", test_name, SWEEPS == 6 ? "" : $sformatf("_n%0d", SWEEPS), name};
     file = $fopen(path, "r");
     if (file == 0) begin
       if (required) fail($sformatf("cannot open %s", path));
@@ -840,8 +850,8 @@ module puccoon_dic_tb #(
     logic [23:0] reply;
     logic [15:0] value;
     logic [15:0] lengths[10] = '{16'd5, 16'd1000, 16'd1025, 16'h07FF, 16'd17, 16'd15, 16'd16, 16'd0, 16'd1023, 16'd1024};
-    logic [6:0] ignored[11] = '{ADDR_ID, ADDR_CTRL, ADDR_CMD, ADDR_THRESHOLD, ADDR_STATUS_CLEAR, ADDR_CNT_MASKED,
-                                7'h06, 7'h41, 7'h49, 7'h53, 7'h7F};
+    logic [6:0] ignored[12] = '{ADDR_ID, ADDR_CTRL, ADDR_CMD, ADDR_THRESHOLD, ADDR_STATUS_CLEAR, ADDR_CNT_MASKED,
+                                ADDR_WINDOW, 7'h07, 7'h41, 7'h49, 7'h53, 7'h7F};
     int cuts[6] = '{1, 7, 8, 9, 16, 23};
     status_quiet = 1'b1;
 
@@ -852,6 +862,8 @@ module puccoon_dic_tb #(
     expect_read(ADDR_STATUS, 16'h0000, "reset value");
     for (int address = ADDR_CNT_SWEEP; address <= ADDR_CNT_FLAGGED; address++)
       expect_read(7'(address), 16'h0000, "reset value");
+    expect_read(ADDR_WINDOW, 16'(SWEEPS), "WINDOW reads the window length");
+    expect_read(ADDR_GAIN, GAIN_RESET, "reset GAIN, unity at the window with the flat taper");
 
     $display("port: write, read back and the value before each write");
     spi_write(ADDR_CTRL, 16'hFFFF, "CTRL");
@@ -878,7 +890,9 @@ module puccoon_dic_tb #(
     spi_write(ADDR_STATUS, 16'h01FF, "STATUS");
     spi_write(ADDR_CNT_SWEEP, 16'h1234, "CNT_SWEEP");
     spi_write(ADDR_CNT_MASKED, 16'hFFFF, "CNT_MASKED");
-    spi_write(7'h06, 16'hFFFF, "unlisted");
+    spi_write(ADDR_WINDOW, 16'hFFFF, "WINDOW");
+    spi_write(ADDR_WINDOW, 16'h0008, "WINDOW");
+    spi_write(7'h07, 16'hFFFF, "unlisted");
     spi_write(7'h41, 16'h0001, "alias of CTRL");
     spi_write(7'h49, 16'h0011, "alias of THRESHOLD");
     spi_write(7'h53, 16'h0000, "alias of TAPER3");
@@ -889,6 +903,7 @@ module puccoon_dic_tb #(
     expect_model(7'(ADDR_TAPER + 3), "TAPER3 after a write to its alias");
     expect_read(ADDR_STATUS, 16'h0000, "STATUS after an ignored write");
     expect_read(ADDR_CNT_SWEEP, 16'h0000, "CNT_SWEEP after an ignored write");
+    expect_read(ADDR_WINDOW, 16'(SWEEPS), "WINDOW after writes");
 
     $display("port: frame variants");
     spi_write(ADDR_GAIN, 16'h1357, "finding 3: back-to-back write");
@@ -910,7 +925,7 @@ module puccoon_dic_tb #(
 
     $display("port: restore the shadow set");
     spi_write(ADDR_THRESHOLD, 16'h0040, "restore");
-    spi_write(ADDR_GAIN, 16'h1000, "restore");
+    spi_write(ADDR_GAIN, GAIN_RESET, "restore");
     for (int n = 0; n < 8; n++) spi_write(7'(ADDR_TAPER + n), 16'hFFFF, "restore");
 
     $display("port: finding 7: drops, commit, long, blank and short sweeps");
@@ -1009,7 +1024,8 @@ module puccoon_dic_tb #(
     wait_drained(200, "clean history");
     spi_write(ADDR_CMD, CMD_SOFT_RESET, "soft reset");
     spi_write(ADDR_CMD, CMD_COMMIT, "commit after the soft reset");
-    for (int sweep = 0; sweep < 10; sweep++) push_hit_sweep(96, sweep < 8 ? 10 + 9 * sweep : -1, sweep == 7);
+    for (int sweep = 0; sweep < 10; sweep++)
+      push_hit_sweep(96, sweep < SWEEPS ? 10 + 9 * sweep : -1, sweep == SWEEPS - 1);
     wait_lines();
     wait_drained(200, "hit sweeps");
     status_quiet = 1'b1;
@@ -1137,6 +1153,8 @@ module puccoon_dic_tb #(
     rst_n = 1'b1;
     start_traffic(smp_edges + RESET_SWEEP_EDGE);
     spi_write(ADDR_THRESHOLD, 16'h0055, "frame started as rst_n rises");
+    expect_model(ADDR_WINDOW, "WINDOW right after rst_n");
+    expect_model(ADDR_GAIN, "reset GAIN right after rst_n");
     expect_model(ADDR_THRESHOLD, "read after rst_n");
     expect_model(ADDR_ID, "read after rst_n");
     repeat (100) after_fall();
@@ -1149,6 +1167,7 @@ module puccoon_dic_tb #(
     spi_write(ADDR_CMD, CMD_SOFT_RESET, "soft reset in traffic");
     start_traffic(edge_at(spi_edge24_ns + SOFT_RESET_CORE_CYCLES * core_period_ns + SOFT_RESET_SMP_CYCLES * smp_period_ns));
     spi_write(ADDR_GAIN, 16'h0ACE, "finding 5: write right after the soft reset");
+    expect_model(ADDR_WINDOW, "WINDOW right after the soft reset");
     expect_model(ADDR_GAIN, "finding 5: read right after the soft reset");
     expect_model(ADDR_THRESHOLD, "register file kept through the soft reset");
     repeat (100) after_fall();
@@ -1174,6 +1193,8 @@ module puccoon_dic_tb #(
     fork
       begin
         spi_write(ADDR_THRESHOLD, 16'h0033, "finding 4: write as the core leaves reset");
+        expect_model(ADDR_WINDOW, "WINDOW right after the core leaves reset");
+        expect_model(ADDR_GAIN, "reset GAIN right after the core leaves reset");
       end
       begin
         // Restart core_clk so that the core leaves reset about two cycles before the 24th rising edge.
@@ -1249,6 +1270,8 @@ module puccoon_dic_tb #(
     rst_n = 1'b1;
     start_traffic(smp_edges + RESET_SWEEP_EDGE);
     spi_write(ADDR_THRESHOLD, 16'h0066, "frame started as rst_n rises");
+    expect_model(ADDR_WINDOW, "WINDOW right after rst_n ended a soft reset");
+    expect_model(ADDR_GAIN, "reset GAIN right after rst_n ended a soft reset");
     expect_model(ADDR_THRESHOLD, "read after rst_n ended a soft reset");
     repeat (100) after_fall();
     traffic_on = 1'b0;
@@ -1366,6 +1389,8 @@ module puccoon_dic_tb #(
     rst_n = 1'b1;
     repeat (RESET_SWEEP_EDGE) after_fall();
     expect_model(ADDR_ID, "first frame after test_mode");
+    expect_model(ADDR_WINDOW, "WINDOW after test_mode");
+    expect_model(ADDR_GAIN, "reset GAIN after test_mode");
     expect_read(ADDR_CNT_DROP, 16'd0, "CNT_DROP after leaving test_mode");
     status_quiet = 1'b0;
     start_traffic(smp_edges + 1);
@@ -1507,8 +1532,8 @@ module puccoon_dic_tb #(
     spi_write(ADDR_CMD, CMD_COMMIT, $sformatf("commit %0.0f ns around a sweep start", offset_ns));
   endtask
 
-  // Commits around sweep starts load the whole set at that start or the next. Set A (TAPER7 0xFFFF,
-  // GAIN 0x1000) and set B (TAPER7 0x8000, GAIN 5898) rebuild the raised cell to the same value,
+  // Commits around sweep starts load the whole set at that start or the next. Set A (newest taper
+  // 0xFFFF, GAIN 0x1000) and set B (newest taper 0x8000, GAIN_B) rebuild the raised cell to the same value,
   // while a sweep that took the taper of one and the gain of the other would not.
   task automatic run_commit_flight();
     int cells = 256;
@@ -1522,6 +1547,9 @@ module puccoon_dic_tb #(
     repeat (RESET_SWEEP_EDGE) after_fall();
     spi_write(ADDR_CTRL, 16'h0001, "ENABLE");
     spi_write(ADDR_LENGTH, 16'(cells), "LENGTH");
+
+    // Write set A's gain, which is the reset GAIN only at eight sweeps
+    spi_write(ADDR_GAIN, 16'h1000, "GAIN of set A");
     spi_write(ADDR_CMD, CMD_COMMIT, "commit");
     repeat (8) push_level_sweep(cells, -1, EXACT, -1, EXACT);
     wait_lines();
@@ -1536,8 +1564,8 @@ module puccoon_dic_tb #(
     // Step the commit's 24th edge from 10 ns before the capture of a sweep start to 75 ns after it
     for (int commit = 1; commit <= commits; commit++) begin
       wait (total - manual_lines.size() >= starts[commit - 1] + 4);
-      spi_write(7'(ADDR_TAPER + 7), commit % 2 ? 16'h8000 : 16'hFFFF, "TAPER7");
-      spi_write(ADDR_GAIN, commit % 2 ? 16'd5898 : 16'h1000, "GAIN");
+      spi_write(7'(ADDR_TAPER + SWEEPS - 1), commit % 2 ? 16'h8000 : 16'hFFFF, "newest TAPER");
+      spi_write(ADDR_GAIN, commit % 2 ? GAIN_B : 16'h1000, "GAIN");
       commit_at(starts[commit], total, -10.0 + 5.0 * (commit - 1));
     end
 
@@ -1563,12 +1591,12 @@ module puccoon_dic_tb #(
     spi_write(ADDR_LENGTH, 16'(cells), "LENGTH");
     spi_write(ADDR_THRESHOLD, 16'h0040, "THRESHOLD");
     spi_write(ADDR_CMD, CMD_COMMIT, "commit");
-    for (int blank = 1; blank <= 8; blank++) begin
+    for (int blank = 1; blank <= SWEEPS; blank++) begin
       spi_write(ADDR_CMD, CMD_SOFT_RESET, "soft reset");
       wait_soft_reset();
-      for (int sweep = 1; sweep <= blank + 8; sweep++) begin
-        // Process a sweep only when its seven older sweeps since the reset were full
-        processed = sweep >= 8 && (blank < sweep - 7 || blank > sweep);
+      for (int sweep = 1; sweep <= blank + SWEEPS; sweep++) begin
+        // Process a sweep only when its older sweeps since the reset were full
+        processed = sweep >= SWEEPS && (blank < sweep - (SWEEPS - 1) || blank > sweep);
         if (sweep == blank) manual_lines.push_back(make_line(1'b1, 1'b0, 16'h0, 16'h0, 1'b1));
         else push_hit_sweep(cells, 8 + 9 * (sweep % 8), processed);
       end

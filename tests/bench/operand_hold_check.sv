@@ -5,7 +5,7 @@
 `define CORE puccoon_dic_tb.dut.u_core
 
 module operand_hold_check #(
-  parameter int SWEEPS = 8
+  parameter int SWEEPS = 6
 );
 
   wire core_clk = `CORE.core_clk;

@@ -48,7 +48,7 @@ module reset_phase_tb;
 
   `include "pin_harness.svh"
 
-  int sweeps = 8;
+  int sweeps = 6;
   int masked = 1;
   bit monitor_on = 1'b0;
   bit finished = 1'b0;

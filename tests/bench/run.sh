@@ -13,7 +13,7 @@ usage() {
 # Read the options
 design=design.json
 source=.
-sweeps=8
+sweeps=6
 work=
 file_driven=0
 while [ $# -gt 0 ]; do
@@ -52,8 +52,8 @@ else
     mapfile -t runs < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' "$design")
 fi
 
-# Keep the runs whose test has a case file at 8 sweeps. The bench fails a run whose case for this
-# SWEEPS is missing, so none is skipped for want of a file.
+# Keep the runs whose test has a case file at the chip's 6 sweeps. The bench fails a run whose case
+# for this SWEEPS is missing, so none is skipped for want of a file.
 if [ $file_driven -eq 1 ]; then
     kept=()
     for run in "${runs[@]}"; do

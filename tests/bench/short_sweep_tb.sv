@@ -49,7 +49,7 @@ module short_sweep_tb;
   // Tags of the expected entries
   typedef enum int {EXACT, REFERENCE, AT_LOW, AT_HIGH} tag_t;
 
-  int sweeps = 8;
+  int sweeps = 6;
   bit monitor_on = 1'b0;
   bit finished = 1'b0;
   int error_count = 0;

@@ -2,7 +2,9 @@
 
 `timescale 1ns/1ps
 
-module flow_tb;
+module flow_tb #(
+  parameter int SWEEPS = 6
+);
 
   localparam real CORE_PERIOD_NS = 8.695;
   localparam real SPI_HALF_NS = 25.0;
@@ -14,11 +16,18 @@ module flow_tb;
   localparam logic [6:0] ADDR_IRQ_MASK = 7'h03;
   localparam logic [6:0] ADDR_STATUS = 7'h04;
   localparam logic [6:0] ADDR_LENGTH = 7'h08;
+  localparam logic [6:0] ADDR_GAIN = 7'h0A;
   localparam logic [6:0] ADDR_CNT_SWEEP = 7'h20;
   localparam logic [6:0] ADDR_CNT_DROP = 7'h21;
   localparam logic [6:0] ADDR_CNT_SHORT = 7'h22;
   localparam logic [6:0] ADDR_CNT_LONG = 7'h24;
   localparam logic [6:0] ADDR_CNT_FLAGGED = 7'h25;
+
+  // Reset GAIN of each chip. The chip's gives unity at its window with the flat taper,
+  // 2^31 / (SWEEPS * 0xFFFF) to the nearest, and release 1.0's is 0x1000 at any window.
+  localparam longint UNITY_SCALE = 64'd1 << 31;
+  localparam logic [15:0] NEW_GAIN_RESET = 16'((UNITY_SCALE + SWEEPS * 65535 / 2) / (SWEEPS * 65535));
+  localparam logic [15:0] REF_GAIN_RESET = 16'h1000;
 
   // Pins, driven alike into both chips
   logic core_clk = 1'b0;
@@ -40,7 +49,7 @@ module flow_tb;
   wire        new_miso, ref_miso;
   wire        new_irq, ref_irq;
 
-  puccoon_dic dut (
+  puccoon_dic #(.SWEEPS(SWEEPS)) dut (
     .core_clk(core_clk), .rst_n(rst_n), .smp_clk(smp_clk),
     .smp_in_i(smp_in_i), .smp_in_q(smp_in_q), .smp_in_valid(smp_in_valid), .smp_in_sweep(smp_in_sweep),
     .smp_clk_out(new_clk_out), .smp_out_i(new_out_i), .smp_out_q(new_out_q),
@@ -49,7 +58,7 @@ module flow_tb;
     .irq(new_irq), .test_mode(1'b0), .scan_en(1'b0)
   );
 
-  release_puccoon_dic reference (
+  release_puccoon_dic #(.SWEEPS(SWEEPS)) reference (
     .core_clk(core_clk), .rst_n(rst_n), .smp_clk(smp_clk),
     .smp_in_i(smp_in_i), .smp_in_q(smp_in_q), .smp_in_valid(smp_in_valid), .smp_in_sweep(smp_in_sweep),
     .smp_clk_out(ref_clk_out), .smp_out_i(ref_out_i), .smp_out_q(ref_out_q),
@@ -99,6 +108,7 @@ module flow_tb;
   int samples = 0;
   int entries = 0;
   int field_differences [string];
+  bit gain_frame = 1'b0;
 
   function automatic void differ(string field, logic [15:0] new_value, logic [15:0] ref_value, string edge_name);
     differences++;
@@ -113,7 +123,7 @@ module flow_tb;
     if (new_out_q !== ref_out_q) differ("smp_out_q", new_out_q, ref_out_q, edge_name);
     if (new_out_valid !== ref_out_valid) differ("smp_out_valid", 16'(new_out_valid), 16'(ref_out_valid), edge_name);
     if (new_out_sweep !== ref_out_sweep) differ("smp_out_sweep", 16'(new_out_sweep), 16'(ref_out_sweep), edge_name);
-    if (new_miso !== ref_miso) differ("spi_miso", 16'(new_miso), 16'(ref_miso), edge_name);
+    if (new_miso !== ref_miso && !gain_frame) differ("spi_miso", 16'(new_miso), 16'(ref_miso), edge_name);
     if (new_irq !== ref_irq) differ("irq", 16'(new_irq), 16'(ref_irq), edge_name);
     if (with_clock && new_clk_out !== ref_clk_out) differ("smp_clk_out", 16'(new_clk_out), 16'(ref_clk_out), edge_name);
   endfunction
@@ -156,7 +166,8 @@ module flow_tb;
     if (dut.u_core.u_tx.write_ready && dut.u_core.u_tx.read_ready && count > new_peak) new_peak = count;
     count = ref_count();
     if (reference.u_core.u_tx.write_ready && reference.u_core.u_tx.read_ready && count > ref_peak) ref_peak = count;
-    count = int'(5'(dut.u_core.u_rx.u_fifo.wr_bin - dut.u_core.u_rx.u_fifo.rd_bin));
+    // The input FIFO's pointers are a lap bit over a 3-bit address
+    count = (int'(dut.u_core.u_rx.u_fifo.wr_bin) - int'(dut.u_core.u_rx.u_fifo.rd_bin) + 16) % 16;
     if (count > input_peak) input_peak = count;
     if (dut.u_core.u_bank.odd_slot === 1'b0 && dut.u_core.fifo_rd_empty === 1'b0 &&
         dut.u_core.output_room === 1'b0)
@@ -165,6 +176,7 @@ module flow_tb;
 
   // Write or read a register in mode 0
   logic [23:0] reply;
+  logic [23:0] ref_reply;
 
   task automatic spi_frame(input logic [23:0] word);
     #(2 * SPI_HALF_NS);
@@ -174,6 +186,7 @@ module flow_tb;
       #(SPI_HALF_NS);
       spi_sck = 1'b1;
       reply = {reply[22:0], new_miso};
+      ref_reply = {ref_reply[22:0], ref_miso};
       #(SPI_HALF_NS);
       spi_sck = 1'b0;
     end
@@ -185,6 +198,25 @@ module flow_tb;
   task automatic spi_write(input logic [6:0] address, input logic [15:0] data);
     spi_frame({1'b0, address, data});
   endtask
+
+  // Give release 1.0 the chip's reset GAIN, since rebuilt cells scale with it. MISO of this frame
+  // carries each chip's own reset value, so it is checked against those instead of across the chips.
+  task automatic write_gain();
+    gain_frame = 1'b1;
+    spi_write(ADDR_GAIN, NEW_GAIN_RESET);
+    gain_frame = 1'b0;
+    $display("flow: GAIN %04h written to both, the write returned %04h from the chip and %04h from release 1.0",
+             NEW_GAIN_RESET, reply[15:0], ref_reply[15:0]);
+    expect_reset_gain("the chip", reply, NEW_GAIN_RESET);
+    expect_reset_gain("release 1.0", ref_reply, REF_GAIN_RESET);
+  endtask
+
+  function automatic void expect_reset_gain(string chip, logic [23:0] seen, logic [15:0] want);
+    if (seen === {8'h00, want}) return;
+    differences++;
+    $display("DIFF %0.3f ns: the GAIN write returned %06h on the MISO of %s, whose reset GAIN is %04h", $realtime,
+             seen, chip, want);
+  endfunction
 
   // Read the flags and counters, which MISO then carries into the comparison
   task automatic read_counters();
@@ -286,8 +318,8 @@ module flow_tb;
     if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
     void'($value$plusargs("smp_phase_ns=%f", smp_phase_ns));
     void'($value$plusargs("stop_cell=%d", stop_cell));
-    $display("flow: case %s, seed %0d, smp_clk phase %0.3f ns, stop after cell %0d", case_name, seed, smp_phase_ns,
-             stop_cell);
+    $display("flow: case %s, seed %0d, smp_clk phase %0.3f ns, stop after cell %0d, %0d sweeps", case_name, seed,
+             smp_phase_ns, stop_cell, SWEEPS);
 
     #1 rst_n = 1'b0;
     #200 rst_n = 1'b1;
@@ -295,6 +327,7 @@ module flow_tb;
     spi_write(ADDR_CTRL, 16'h0001);
     spi_write(ADDR_LENGTH, 16'(LENGTH));
     spi_write(ADDR_IRQ_MASK, 16'h001F);
+    write_gain();
     spi_write(ADDR_CMD, 16'h0001);
     idle(4);
 

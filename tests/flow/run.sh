@@ -92,6 +92,19 @@ for file in "${models[@]}" "${rtl[@]}"; do
     [ -f "$file" ] || { echo "flow: missing $file" >&2; exit 1; }
 done
 
+# Run both chips at the window that the chip is built with. Release 1.0 defaults to 8 sweeps, so it is
+# given the same SWEEPS. Apart from that, only two register changes since then reach the pins: the
+# reset GAIN, which now gives unity at the window and which the bench writes alike into both chips
+# before any traffic, and WINDOW at 0x06, which the bench never reads.
+top=$(printf '%s\n' "${rtl[@]}" | grep '/puccoon_dic\.sv$' | head -1 || true)
+[ -n "$top" ] || { echo "flow: no puccoon_dic.sv in design.json" >&2; exit 1; }
+sweeps=$(sed -n 's/^ *parameter int SWEEPS *= *\([0-9][0-9]*\).*/\1/p' "$top" | head -1)
+case $sweeps in
+    6|7|8) ;;
+    *) echo "flow: no SWEEPS default of 6 to 8 in $top" >&2; exit 1 ;;
+esac
+echo "flow: both chips at SWEEPS=$sweeps"
+
 # Run each case and pass it only with no pin difference, at least one sample compared, no cell
 # left in flight once the chip has drained, and reads held by the read rule only beyond the
 # specification
@@ -103,7 +116,7 @@ for name in "${cases[@]}"; do
     case_reference=("${reference_files[@]}")
     [ "$name" = overfill ] && case_reference=("${matched_files[@]}")
     "$sim_run" "$work" flow_tb "${models[@]}" "${rtl[@]}" "${case_reference[@]}" tests/flow/flow_tb.sv \
-        "+case=$name" "+seed=$seed" > "$log" 2>&1 || status=$?
+        "SWEEPS=$sweeps" "+case=$name" "+seed=$seed" > "$log" 2>&1 || status=$?
     grep -E "^flow:|^DIFF" "$log" | sed 's/^/  /' || true
     verdict=$(grep -E "^FLOW (PASS|FAIL)" "$log" | tail -1 || true)
     samples=$(sed -n 's/^flow: .* \([0-9][0-9]*\) samples compared$/\1/p' "$log" | tail -1)

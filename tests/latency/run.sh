@@ -6,7 +6,7 @@ cd "$(dirname "$0")/../.."
 # Take the expected latency from the command line, to see the check fail
 expected=${1:-24}
 sim_run=${SIM_RUN:-tools/sim_run.sh}
-work=build/latency
+work=${LATENCY_WORK_DIR:-build/latency}
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 
 if [ ! -x "$sim_run" ]; then
