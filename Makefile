@@ -5,7 +5,7 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := place
 
 TOP := puccoon_dic
-SWEEPS ?= 8
+SWEEPS ?= 6
 PYTHON ?= python3
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 
@@ -39,10 +39,7 @@ PLACE_DEF := $(PLACE_DIR)/$(TOP).def
 SIGNOFF_NAME ?= $(TOP)
 SIGNOFF_OUT ?= build/signoff/$(SIGNOFF_NAME)
 
-# Layout settings, with a derivative's read over them (LAYOUT_VARIANT, flow/settings_*.tcl)
-LAYOUT_VARIANT ?=
-export LAYOUT_VARIANT
-SETTINGS_FILES := flow/settings.tcl $(if $(LAYOUT_VARIANT),flow/settings_$(LAYOUT_VARIANT).tcl)
+SETTINGS_FILES := flow/settings.tcl
 
 include tools/tools.mk
 
@@ -64,7 +61,7 @@ endef
 
 .DELETE_ON_ERROR:
 
-.PHONY: synth synth-sweeps area-by-unit floorplan place check-floorplan picture equiv signoff-early clean-flow FORCE \
+.PHONY: synth area-by-unit floorplan place check-floorplan picture equiv signoff-early clean-flow FORCE \
 	crossing-sim sweeps-sim flow-sim scan-check-final xprop-final em board-timing signoff
 
 # Synthesis
@@ -82,16 +79,7 @@ area-by-unit: $(SYNTH_NETLIST)
 	$(PYTHON) scripts/area_by_unit.py --netlist $(SYNTH_NETLIST) --settings flow/settings.tcl \
 		--lib $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib | tee $(SYNTH_DIR)/area_by_unit.txt
 
-# Cell counts for each window length, in folders of their own
-synth-sweeps:
-	for sweeps in 6 7 8; do \
-		$(MAKE) --no-print-directory synth SWEEPS=$$sweeps SYNTH_DIR=$(FLOW_DIR)/synth-sweeps$$sweeps; \
-	done
-	@for sweeps in 6 7 8; do echo "SWEEPS=$$sweeps"; cat $(FLOW_DIR)/synth-sweeps$$sweeps/counts.txt; done
-
 # Floorplan: outline, pad ring, macros, keep-out, scan flops and power grid
-# OUTLINE is frozen (the settings' core side) or rules (the side that the rules give)
-OUTLINE ?= frozen
 
 floorplan: $(FLOORPLAN_DB)
 
@@ -110,11 +98,11 @@ $(SRAM_LEF): $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef Makefile
 
 $(FLOORPLAN_DIR)/inputs.sha256: $(SYNTH_NETLIST) $(SRAM_LEF) FORCE
 	$(call stamp,$(SYNTH_NETLIST) $(SRAM_LEF) $(SETTINGS_FILES) flow/floorplan.tcl \
-		flow/scan_replace.tcl flow/pdn.tcl,$(PLATFORM_DIR) $(PNR_VERSION) outline=$(OUTLINE))
+		flow/scan_replace.tcl flow/pdn.tcl,$(PLATFORM_DIR) $(PNR_VERSION))
 
 $(FLOORPLAN_DB): $(FLOORPLAN_DIR)/inputs.sha256
 	$(call timed,floorplan,$(FLOORPLAN_DIR)/log.txt,PLATFORM_DIR=$(PLATFORM_DIR) NETLIST=$(SYNTH_NETLIST) \
-		OUTLINE=$(OUTLINE) OUT_DIR=$(FLOORPLAN_DIR) $(call pnr_run,flow/floorplan.tcl))
+		OUT_DIR=$(FLOORPLAN_DIR) $(call pnr_run,flow/floorplan.tcl))
 
 # Global placement
 $(GLOBAL_PLACE_DIR)/inputs.sha256: $(FLOORPLAN_DB) FORCE
@@ -191,7 +179,7 @@ check-output-paths: $(PLACE_DEF)
 
 # Early sign-off of the placed design's constraints
 signoff-early: $(PLACE_DEF)
-	signoff run signoff/$(SIGNOFF_NAME).toml -j $(THREADS) --early $(PLACE_DEF) --out build/signoff/early$(if $(LAYOUT_VARIANT),_$(LAYOUT_VARIANT))
+	signoff run signoff/$(SIGNOFF_NAME).toml -j $(THREADS) --early $(PLACE_DEF) --out build/signoff/early
 
 # Sign-off checks of the sources: lock, design description and testbench
 signoff-bench:
@@ -205,11 +193,11 @@ xprop: $(PLACE_DEF)
 # The bench's runs in the simulator with the static crossing check, which reaches inside the design
 # and so stays out of the sign-off bench
 crossing-sim:
-	THREADS=$(THREADS) SIM_RUN=$(SIM_RUN) tests/bench/run.sh --sweeps 8
+	THREADS=$(THREADS) SIM_RUN=$(SIM_RUN) tests/bench/run.sh --sweeps 6
 
-# The bench's file-driven runs at 6 and 7 sweeps, on the RTL alone
+# The bench's file-driven runs at 7 and 8 sweeps, on the RTL alone
 sweeps-sim:
-	status=0; for sweeps in 6 7; do \
+	status=0; for sweeps in 7 8; do \
 		THREADS=$(THREADS) SIM_RUN=$(SIM_RUN) tests/bench/run.sh --sweeps $$sweeps --file-driven || status=1; \
 	done; exit $$status
 
@@ -239,10 +227,8 @@ cases:
 
 # Everything that CI runs
 ci: signoff-bench eco-bench crossing-sim eco-crossing-sim sweep-start eco-sweep-start reset-phase eco-reset-phase \
-	short-sweep eco-short-sweep sweeps-sim latency flow-sim place check-placed \
-	check-output-paths scan-check xprop equiv signoff-early \
-	s6-bench s6-crossing-sim s6-sweep-start s6-reset-phase s6-short-sweep s6-latency s6-place s6-check-placed s6-check-output-paths s6-scan-check \
-	s6-rtl-xprop s6-equiv s6-signoff-early
+	short-sweep eco-short-sweep sweeps-sim latency eco-latency flow-sim place check-placed \
+	check-output-paths scan-check xprop eco-rtl-xprop equiv signoff-early
 
 # Clock trees, routing, fill and the GDS
 include flow/backend.mk
@@ -261,9 +247,6 @@ include flow/handoff.mk
 
 # Static drop and electromigration of the I/O supply ring
 include flow/io_rails.mk
-
-# The six-sweep derivative in the pad-limited die
-include flow/s6.mk
 
 # The floorplan check on the routed layout, whose wires must stay out of the keep-out
 check-floorplan-final: $(FINAL_DEF)
@@ -304,7 +287,7 @@ $(BOARD_DIR)/%.csv: $(SIGNOFF_OUT)/layout/final.v $(SIGNOFF_OUT)/parasitics/%.sp
 		openroad -no_init -exit scripts/board_timing.tcl 2>&1 | tee $(@D)/$*.log
 
 # Whole sign-off from the sources: the closed chip to GDS, the sign-off command and the
-# own checks, then the same for the ECO on top of it and for the six-sweep derivative. Each verdict is read from that
+# own checks, then the same for the ECO on top of it. Each verdict is read from that
 # run's own console, so a run that prints none counts as no verdict. Every step runs
 # even after a failure, so that one run lists every miss; the time and both results
 # are added to the runs table. The board sheet comes from the ECO, which is the chip
@@ -327,8 +310,6 @@ SIGNOFF_RUNS_working := runs/make_signoff.csv
 SIGNOFF_RUNS_release := $(RELEASE_DIR)/make_signoff.csv
 BOARD_SHEET_working := doc/board_timing.rst
 BOARD_SHEET_release := $(RELEASE_DIR)/board_timing.rst
-S6_BOARD_SHEET_working := doc/board_timing_s6.rst
-S6_BOARD_SHEET_release := $(RELEASE_DIR)/board_timing_s6.rst
 
 .PHONY: release release-record
 
@@ -337,11 +318,10 @@ release:
 
 # Copy the release run's row and board page into the tracked files
 release-record:
-	@for file in $(SIGNOFF_RUNS_release) $(BOARD_SHEET_release) $(S6_BOARD_SHEET_release); do \
+	@for file in $(SIGNOFF_RUNS_release) $(BOARD_SHEET_release); do \
 		[ -s $$file ] || { echo "release-record: $$file is missing; run make release first" >&2; exit 1; }; done
 	tail -n +2 $(SIGNOFF_RUNS_release) >> $(SIGNOFF_RUNS_working)
 	cp $(BOARD_SHEET_release) $(BOARD_SHEET_working)
-	cp $(S6_BOARD_SHEET_release) $(S6_BOARD_SHEET_working)
 
 signoff:
 	@mkdir -p build; log=build/make_signoff.log; : > $$log; start=$$(date +%s); failed=""; \
@@ -373,30 +353,18 @@ signoff:
 	$(MAKE) --no-print-directory em SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) EM_DIR=$(ECO_FINAL_DIR) >> $$log 2>&1 || failed="$$failed eco-em"; \
 	$(MAKE) --no-print-directory board-timing SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) \
 		BOARD_SHEET=$(BOARD_SHEET_$(SIGNOFF_FORM)) >> $$log 2>&1 || failed="$$failed eco-board-timing"; \
-	$(MAKE) --no-print-directory s6-gds s6-final-picture 2>&1 | tee -a $$log || failed="$$failed s6-layout"; \
-	$(MAKE) --no-print-directory s6-antenna-gds THREADS=$(ANTENNA_THREADS) ANTENNA_LAYOUT= > build/make_signoff_s6_antenna.txt 2>&1 & s6_antenna=$$!; \
-	console=build/make_signoff_s6.txt; : > $$console; \
-	signoff run signoff/$(TOP)_s6.toml -j $(THREADS) $(SIGNOFF_FLAGS_$(SIGNOFF_FORM)) --out $(S6_SIGNOFF_OUT) 2>&1 | tee -a $$log $$console || :; \
-	s6_verdict=$$(grep -o '^SIGNOFF [A-Z]*' $$console | tail -1 || :); \
-	$(MAKE) --no-print-directory s6-views 2>&1 | tee -a $$log || failed="$$failed s6-views"; \
-	for check in $(S6_OWN_CHECKS); do \
-		echo "signoff: own check $$check"; \
-		$(MAKE) --no-print-directory $$check >> $$log 2>&1 || failed="$$failed $$check"; \
-	done; \
-	$(MAKE) --no-print-directory s6-board-timing BOARD_SHEET=$(S6_BOARD_SHEET_$(SIGNOFF_FORM)) >> $$log 2>&1 || failed="$$failed s6-board-timing"; \
 	echo "signoff: waiting for the antenna runs"; \
 	wait $$antenna || failed="$$failed antenna-gds"; \
 	wait $$eco_antenna || failed="$$failed eco-antenna-gds"; \
-	wait $$s6_antenna || failed="$$failed s6-antenna-gds"; \
-	cat build/make_signoff_antenna.txt build/make_signoff_eco_antenna.txt build/make_signoff_s6_antenna.txt >> $$log; \
+	cat build/make_signoff_antenna.txt build/make_signoff_eco_antenna.txt >> $$log; \
 	minutes=$$(( ($$(date +%s) - start + 59) / 60 )); \
 	runs_csv=$(SIGNOFF_RUNS_$(SIGNOFF_FORM)); mkdir -p $$(dirname $$runs_csv); \
 	[ -f $$runs_csv ] || echo "date,commit,minutes,threads,verdict,failed,form" > $$runs_csv; \
-	echo "$$(date -u +%Y-%m-%dT%H:%MZ),$$commit,$$minutes,$(THREADS),$${verdict:-SIGNOFF none} / ECO $${eco_verdict:-SIGNOFF none} / S6 $${s6_verdict:-SIGNOFF none},$${failed:- none},$(SIGNOFF_FORM)" >> $$runs_csv; \
-	echo "signoff: $(SIGNOFF_FORM) run, $${verdict:-no verdict}, ECO $${eco_verdict:-no verdict}, S6 $${s6_verdict:-no verdict}, in $$minutes min, own checks failed:$${failed:- none}"; \
-	[ -z "$$failed" ] && [ "$$verdict" = "SIGNOFF PASS" ] && [ "$$eco_verdict" = "SIGNOFF PASS" ] && [ "$$s6_verdict" = "SIGNOFF PASS" ]
+	echo "$$(date -u +%Y-%m-%dT%H:%MZ),$$commit,$$minutes,$(THREADS),$${verdict:-SIGNOFF none} / ECO $${eco_verdict:-SIGNOFF none},$${failed:- none},$(SIGNOFF_FORM)" >> $$runs_csv; \
+	echo "signoff: $(SIGNOFF_FORM) run, $${verdict:-no verdict}, ECO $${eco_verdict:-no verdict}, in $$minutes min, own checks failed:$${failed:- none}"; \
+	[ -z "$$failed" ] && [ "$$verdict" = "SIGNOFF PASS" ] && [ "$$eco_verdict" = "SIGNOFF PASS" ]
 
 clean-flow:
-	rm -rf $(FLOW_DIR)/synth $(FLOW_DIR)/synth-sweeps* $(FLOORPLAN_DIR) $(GLOBAL_PLACE_DIR) $(SCAN_DIR) $(PLACE_DIR) $(EQUIV_DIR)
+	rm -rf $(FLOW_DIR)/synth $(FLOORPLAN_DIR) $(GLOBAL_PLACE_DIR) $(SCAN_DIR) $(PLACE_DIR) $(EQUIV_DIR)
 
 FORCE:

@@ -68,56 +68,29 @@ set figure(utilization) [expr {sqrt($start_area / ($usable_share * $max_utilizat
 set figure(macro_columns) [expr {2 * $sram_long + $macro_stack_gap + 2 * $macro_halo + $input_band}]
 puts [format "floorplan: cell area %.0f um2, scan growth %.0f um2, macro area %.0f um2" \
     $cell_area $scan_growth $macro_area]
-set rule pad_ring
 foreach name {pad_ring utilization macro_columns} {
     puts [format "floorplan: %-13s rule gives S = %8.1f um" $name $figure($name)]
-    if {$figure($name) > $figure($rule)} { set rule $name }
 }
-# The pad ring bounds S from above, the other rules from below
-if {$rule eq "pad_ring"} {
-    set rule_side [snap_down $figure($rule) $core_step]
-} else {
-    set rule_side [snap_up $figure($rule) $core_step]
-}
-puts [format "floorplan: the %s rule sets S, %.2f um on the %.2f um grid" $rule $rule_side $core_step]
 
-# Keep the frozen outline unless OUTLINE asks for the rules' one or the pad ring's
-set outline [expr {[info exists ::env(OUTLINE)] && $::env(OUTLINE) ne "" ? $::env(OUTLINE) : "frozen"}]
-if {$outline eq "rules"} {
-    set core_side $rule_side
-} elseif {$outline eq "frozen"} {
-    set core_side $frozen_core_side
-    if {$core_side < $rule_side - 1e-6} { error "floorplan: the frozen S of $core_side um is below the rules' $rule_side um" }
-    set rule frozen
-} elseif {$outline eq "pad"} {
-    # The pad ring sets the die; the other rules must fit in its core
-    set core_side [snap_down $figure(pad_ring) $core_step]
-    foreach name {utilization macro_columns} {
-        if {$figure($name) > $core_side + 1e-6} {
-            error [format "floorplan: the %s rule needs S = %.2f um, over the pad ring's %.2f um" $name $figure($name) $core_side]
-        }
+# Take the pad ring's outline; the other rules must fit in its core
+set core_side [snap_down $figure(pad_ring) $core_step]
+foreach name {utilization macro_columns} {
+    if {$figure($name) > $core_side + 1e-6} {
+        error [format "floorplan: the %s rule needs S = %.2f um, over the pad ring's %.2f um" $name $figure($name) $core_side]
     }
-    set rule pad_ring
-} else {
-    error "floorplan: OUTLINE=$outline, expected frozen, rules or pad"
 }
+set rule pad_ring
 set start_utilization [expr {$start_area / ($usable_share * $core_side * $core_side)}]
-puts [format "floorplan: %s outline, S = %.2f um, starting utilization %.1f%%" $outline $core_side [expr {100 * $start_utilization}]]
+puts [format "floorplan: pad outline, S = %.2f um, starting utilization %.1f%%" $core_side [expr {100 * $start_utilization}]]
 
-# Size the die from the core and the edge space, or take the pad ring's with the core centred
-if {$outline eq "pad"} {
-    set die_side $pad_die_side
-    set core_x0 [expr {round(($die_side - $core_side) / 2 / $site_width) * $site_width}]
-    set core_y0 [expr {round(($die_side - $core_side) / 2 / $row_height) * $row_height}]
-    foreach origin [list $core_x0 $core_y0] {
-        if {$origin < $edge_space - 1e-6 || $die_side - $origin - $core_side < $edge_space - 1e-6} {
-            error "floorplan: the core at $origin um leaves less than $edge_space um to the die edge"
-        }
+# Take the pad ring's die with the core centred
+set die_side $pad_die_side
+set core_x0 [expr {round(($die_side - $core_side) / 2 / $site_width) * $site_width}]
+set core_y0 [expr {round(($die_side - $core_side) / 2 / $row_height) * $row_height}]
+foreach origin [list $core_x0 $core_y0] {
+    if {$origin < $edge_space - 1e-6 || $die_side - $origin - $core_side < $edge_space - 1e-6} {
+        error "floorplan: the core at $origin um leaves less than $edge_space um to the die edge"
     }
-} else {
-    set core_x0 [snap_up $edge_space $site_width]
-    set core_y0 [snap_up $edge_space $row_height]
-    set die_side [expr {ceil($core_side + 2 * max($core_x0, $core_y0))}]
 }
 set core_x1 [expr {$core_x0 + $core_side}]
 set core_y1 [expr {$core_y0 + $core_side}]
@@ -245,8 +218,8 @@ foreach bterm [[ord::get_db_block] getBTerms] {
 puts "floorplan: $moved_ports signal ports on Metal5"
 
 # Place the macros in columns of two, pin edges facing across each pair's channel
-# Column slots run west to east: the west pair, then the pair west of 0.8 S; a
-# derivative may leave slots empty (macro_column_slots)
+# Column slots run west to east: the west pair, then the columns west of 0.8 S;
+# the settings may leave slots empty (macro_column_slots)
 set banks {}
 foreach inst $macros {
     if {![regexp {\[(\d+)\]} [$inst getName] -> bank]} { set bank [llength $banks] }

@@ -27,8 +27,6 @@ set row_height 3.78
 set core_step 30.24
 set max_utilization 0.53
 set keepout_fraction 0.2
-# Core side frozen with the RTL of release 2.0; OUTLINE=rules derives it from the rules
-set frozen_core_side 1995.84
 # Band above the macro columns for the input side and the register file
 set input_band 150.0
 set pad_sites_per_edge 24
@@ -41,12 +39,17 @@ set core_margin 17.5
 # Floorplan: macros
 set sram_master RM_IHPSG13_1P_512x64_c2_bm_bist
 set macro_halo 10.0
-set macro_channel 100.0
+# Widen the west channel
+# It carries the input FIFO beside the west banks' read words and input trunks;
+# at 100 um its upper half used 47% of the Metal2 tracks, against the 50% that
+# global routing may fill.
+set macro_channel 140.0
 # Gap between the two SRAMs of a column, so that their edges keep the kit's spacing
 set macro_stack_gap 22.68
 set macro_east_limit 0.8
-# Column slots that hold a pair: 0 and 1 at the west edge, 2 and 3 west of 0.8 S
-set macro_column_slots {0 1 2 3}
+# Column slots that hold a pair: 0 and 1 face each other across the west channel,
+# and 3 stands west of 0.8 S with its pin edge facing west into the datapath
+set macro_column_slots {0 1 3}
 # Cell density limit in percent over the upper half of the west channel's top SRAMs
 set channel_max_density 100
 
@@ -115,9 +118,7 @@ set clock_gate_master sg13g2_slgcp_1
 set place_density 0.62
 
 # Global routing: share of each layer's tracks kept free for detailed routing
-set route_layer_adjustments {Metal2 0.5 Metal3 0.4 Metal4-Metal5 0.15}
-
-# A derivative's settings, read over these (LAYOUT_VARIANT=s6: flow/settings_s6.tcl)
-if {[info exists ::env(LAYOUT_VARIANT)] && $::env(LAYOUT_VARIANT) ne ""} {
-    source [file join [file dirname [file normalize [info script]]] settings_$::env(LAYOUT_VARIANT).tcl]
-}
+# Metal2 keeps a little less free, because the via stacks under each TopMetal1
+# strap take about half of a gcell's Metal2 tracks, and one such gcell in the
+# west channel kept a track of overflow at 0.5.
+set route_layer_adjustments {Metal2 0.45 Metal3 0.4 Metal4-Metal5 0.15}

@@ -76,7 +76,16 @@ against = "pin"
 figure = "bench_cycles_per_cell"
 max = 2.0
 
-# outline frozen at the RTL freeze: a square die of 2,767 um, its core set by the 53% utilization cap
+# outline: square and pad-limited, 24 pad sites of 80 um per edge between the corner cells,
+# with the I/O cells, bond pads and seal-ring space: 24 x 80 + 2 x (180 + 70 + 70) = 2,560 um
+[[goal]]
+figure = "die_width_um"
+max = 2560
+
+[[goal]]
+figure = "die_height_um"
+max = 2560
+
 [[goal]]
 figure = "die_area_um2"
-max = 7656289
+max = 6553600

@@ -1,22 +1,12 @@
-# Outline of the eight-sweep chip and its ECO
+# Core of the pad-limited die, shared by the closed chip and its ECO
 
-# Frozen outline: the die and core that the utilization rule set at the RTL freeze of release 2.0
-[[goal]]
-figure = "die_width_um"
-min = 2677
-max = 2677
-
-[[goal]]
-figure = "die_height_um"
-min = 2677
-max = 2677
-
+# The largest core on the 30.24 um grid inside the 2,560 um pad ring
 [[goal]]
 figure = "core_width_um"
-min = 1995.84
-max = 1995.84
+min = 1874.88
+max = 1874.88
 
 [[goal]]
 figure = "core_height_um"
-min = 1995.84
-max = 1995.84
+min = 1874.88
+max = 1874.88

@@ -8,3 +8,10 @@ gds = "build/flow/final/puccoon_dic.gds"
 
 [power]
 workload = "test=workload"
+
+# The bench of a sweep that starts with an entry of its own, which catches a
+# stale start of the detector's running sums that the main bench leaves
+[[extra_bench]]
+top = "sweep_start_tb"
+files = ["tests/bench/sweep_start_tb.sv"]
+plusargs = ["+test=sweep_start"]
