@@ -233,7 +233,9 @@ was read against the requirements, the specification and the interface page
 alone, with the window length, the stopped ``smp_clk``, configuration changes,
 each reset, the mask, blank sweeps, length changes, scan and the channels'
 routing worked through at six sweeps. The first three rows come from the plan
-itself, the rest from that reading.
+itself, the rest from that reading. The derivative's ``make s6-*`` targets have
+left the repository with it. They run at release 3.0's commit (9047735), and
+``make s6-short-sweep`` at commit 193d3dd (run 28).
 
 .. list-table::
    :header-rows: 1
@@ -248,7 +250,7 @@ itself, the rest from that reading.
      - At 80 um the pad sites from 1,840 to 1,920 um face the keep-out, so ``irq`` (north) and ``smp_out_i[15]`` (east) face it, and the rule that only supply pads face it cannot hold.
      - High
      - The pad order stays. Both wires run in the gap between the pad ring and the core and enter the core west and south of the keep-out.
-     - ``make s6-check-floorplan-final``: 734,732 wires and vias, none in the keep-out (run 25); the board timing page of the derivative.
+     - ``make s6-check-floorplan-final``: 734,732 wires and vias, none in the keep-out (run 25); the derivative's board timing page at release 3.0's commit (9047735).
    * - D2
      - Building the mask into ``rtl/`` changes what make rebuilds for the eight-sweep chip, and the ECO's patch no longer applies.
      - High
@@ -263,7 +265,7 @@ itself, the rest from that reading.
      - The specification said only eight sweeps are laid out and signed off, and named no configuration, board page or hand-off for six, so the five-bank mask, the DFT bank's latency and the 80 um pad paths would never be judged.
      - High
      - ``signoff/puccoon_dic_s6.toml`` with the locked limits, in ``make signoff``, ``make release`` and ``make handoff``; its own board timing page; "Window and banks" corrected.
-     - The derivative's sign-off run; ``doc/board_timing_s6.rst``.
+     - The derivative's sign-off run and its board timing page at release 3.0's commit (9047735).
    * - D5
      - At six sweeps r is 6/8 of t[N-1], so the reset ``GAIN`` returns flagged cells at 0.75 of the input's scale, and the unity table was for eight sweeps. The ``ID`` is the same in both chips.
      - High
@@ -309,6 +311,111 @@ itself, the rest from that reading.
      - Low
      - Corrected in the specification.
      - Wording.
+
+Six sweeps, closed chip and ECO
+-------------------------------
+
+The plan to make six sweeps the design of the repository (specification, "Six
+sweeps, closed chip and ECO") was read against the requirements, the ECO's
+scripts and the records of release 3.0. The first four rows come from that
+reading, and the fifth from the integration notes of release 3.0. Rows S6 to
+S17 come from a reading of the change itself against the requirements, the
+specification with the interface page, and the plan alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 28 26
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - S1
+     - The mask logic is synthesized at its default ``SWEEPS`` of 8 (88 valid-length flops, ``write_bank[7:0]``), and the edit script taps ``write_bank[0]`` to ``write_bank[7]`` and loops over eight ``bank_valid`` flops. On the six-sweep closed database it stops at ``write_bank[6]``, and tying the missing inputs to 0 would hold ``banks_ready`` at 0, so that no cell is ever cancelled.
+     - High
+     - The mask logic is synthesized at the built ``SWEEPS``. The edit script finds the bank count in the closed database by query and stops when it differs from ``SWEEPS``.
+     - The ECO on the six-sweep closed database, with its frozen, equivalence and bench checks.
+   * - S2
+     - Only the closed flow's global route applies the settings' ``route_layer_adjustments``. The ECO's incremental global routes run at the default capacity, so the west channel, which routes without overflow only with 55% of its Metal2 tracks allowed, is judged against the wrong capacity. At eight sweeps the ECO's own global route already reported 98 to 261 congestion markers that detailed routing then cleared.
+     - High
+     - The ECO stages read the same settings and apply the adjustments before every incremental global route. The ECO's global route must end without overflow before detailed routing.
+     - The global route reports of the ECO's stages.
+   * - S3
+     - With the eight-sweep closed chip and ECO in ``make signoff`` and ``outline_pad_limited`` in ``signoff/pending``, no run can sign the repository's design off at every target, and the repository holds two designs.
+     - High
+     - Six sweeps become the design of the repository (``puccoon_dic`` and ``puccoon_dic_eco``). The eight-sweep chip stays release 2.0 and rebuilds from its commit. The locked limits carry the 2,560 um die, and the derivative's own limits leave the lock.
+     - This change itself, and ``make signoff`` of the closed chip and the ECO.
+   * - S4
+     - The survivors of release 3.0's seed-3 draw (the output FIFO's overflow flag and word enable, the FIFO reset hand-shakes and the test enable of the DFT bank's stage 2 clock gate) lie outside the mask, so both chips will draw them again at 25 of 30 against the bar of 26.
+     - High
+     - None in the design, which is never changed to remove a mutant. Each survivor gets a test at the pins where one exists, and the others stay listed with their reasons. The seed draws stay an own check beside the sign-off command's mutant check.
+     - The seed draws of the closed chip and the ECO, with any miss listed in ``signoff/pending``.
+   * - S5
+     - Release 3.0's six-sweep part reads the eight-sweep ``ID`` (0x0D1C) and resets ``GAIN`` to 0x1000, which returns cancelled cells at 0.75 of the input's scale at six sweeps. It comes in the same package and pinout as the eight-sweep part, so software cannot tell which part it drives.
+     - High
+     - The reset ``GAIN`` gives unity at the built window (0x1555 at six sweeps with the flat taper). The read-only register ``WINDOW`` (0x06) reads the window length, 0x0006, where every earlier part reads 0. The ``ID`` stays.
+     - The bench's register run, which reads ``WINDOW`` and the reset ``GAIN`` after each reset, and the ``workload`` run at six sweeps.
+   * - S6
+     - Metal2 in the west channel has no margin at the 0.45 adjustment. The ECO's cells in the channel could overflow it, and an ECO route without the adjustments would show false headroom.
+     - High
+     - The ECO applies the settings' adjustments before every incremental global route and stops on any overflow before detailed routing. Its cells are placed at the pins they join, in free sites, and each incremental route reports its overflow.
+     - The ECO's global route reports (run 30).
+   * - S7
+     - No scan, clock or hold step was given for the ECO's new flops (six valid lengths of 11 bits, ``CNT_MASKED`` and its snapshot). Unchained flops would break full scan, a splice at a chain head would put them ahead of the falling-edge registers that head the chains, and no hold repair was named.
+     - High
+     - The specification states the steps that the ECO's scripts take: the new scan flops go into the core chains behind the falling-edge heads, their clock buffers join the free-running ``core_clk`` tree, hold is padded on the extracted routes at both corners, and every added buffer counts toward the 3%.
+     - ``make eco-scan-check`` (every chain shifts) and the ECO's sign-off slack at every corner.
+   * - S8
+     - If a unit copied its part of the set at its input but used it stages later, the last flagged cell of a sweep, read two cycles before the next sweep start, could take the next sweep's ``GAIN`` or ``THRESHOLD``.
+     - High (claimed)
+     - No fault in the design. Entries are at least two cycles apart. The nulling stage loads its gain register at the end of the cycle in which the sweep start enters it (cycle 18), and the cell read two cycles earlier makes its two gain products in cycles 17 and 18 of the sweep start with the old value. The specification's pipeline section gives the cycle of each load and use.
+     - The back-to-back bench (``make back-to-back``): a flagged cell as the last cell of a sweep and the next sweep start right behind it with a new set, for ``GAIN`` and for ``THRESHOLD``.
+   * - S9
+     - The requirements have Metal5, TopMetal1 and TopMetal2 carry the ring and grid, while the specification said that Metal5 carries no supply.
+     - Low
+     - Wording corrected. Above the Metal1 rails the ring and grid use only those layers, with the ring and straps on TopMetal1 and TopMetal2 and Metal5 only in via stacks up to the TopMetal1 straps. Metal5 straps over the rows were dropped from release 1.0's grid, because each became a via stack the length of the core that walled off Metal2 to Metal4.
+     - Wording.
+   * - S10
+     - The ECO's placement rule names only the bank controller, while ``CNT_MASKED``, its snapshot and the read of 0x26 join the register file and the SPI read path.
+     - Low
+     - The specification names both places. ``snap_masked`` falls under the static crossing entry of the register file's snapshots (``u_core.u_regfile.snap_*``).
+     - The crossings check of the ECO's sign-off run and the crossing check of the bench runs (``make eco-crossing-sim``).
+   * - S11
+     - The file-driven runs at 7 and 8 sweeps would use the six-sweep cases.
+     - Low
+     - No fault. The model writes each case at 7 and 8 as files of their own (suffix ``_n7``, ``_n8``), and the testbench reads the files of its ``SWEEPS``. The specification says so.
+     - ``make sweeps-sim``.
+   * - S12
+     - ``make synth-sweeps`` (cell counts at 6, 7 and 8) is a parameter sweep, and ``make place OUTLINE=rules`` at six sweeps would give a 2,495 um die that the pad ring does not fit.
+     - Low
+     - Both removed. The floorplan always takes the pad ring's outline and stops when another rule needs a larger core.
+     - ``make floorplan``, its log.
+   * - S13
+     - ``WINDOW`` = 0 cannot tell the eight-sweep parts from release 3.0's six-sweep derivative, which also reads 0 there and resets ``GAIN`` to 0x1000, and a read while ``rst_n`` is low is not specified.
+     - Low
+     - The interface says that 0 means an earlier part (eight sweeps, or release 3.0's six-sweep derivative) and that while ``rst_n`` is low the register port accepts no write and MISO is not defined, so registers are read only after ``rst_n`` rises.
+     - Wording.
+   * - S14
+     - In the gain table at eight sweeps, w[N-1] = 0x1000 already needs 0x10000, so the bound reads "0x1000 and below", and there is no seven-sweep column.
+     - Low
+     - Bound corrected, and a seven-sweep column added (0x1249, 0x2492, 0x4925, 0xFFFF, with gain lost below 0x124A).
+     - Wording.
+   * - S15
+     - The ``[frozen]`` names depend on a synthesis at 8 threads, and a rebuild at another thread count could give other names.
+     - Low
+     - The thread count stays at 8, make's default and that of the release run, and a stale name leaves a removed cell unexcused, so a changed count can't pass silently.
+     - The frozen check of the ECO's sign-off run.
+   * - S16
+     - Figures disagree (the plan's 38,286 cells of run 01 against 36,208 measured, 48.6% against 48.8%), and the base of the 3% is not named.
+     - Low
+     - The documents give only measured figures, each with its run. The ECO's goal is (added + removed + resized + moved) x 100 / placed cells of the ECO run.
+     - The ECO's size goal in its sign-off run.
+   * - S17
+     - Surviving mutants are accepted.
+     - Low
+     - Each seed-3 survivor gets a pin-level test where one exists, and the rest stay in ``signoff/pending`` with the draw's figure and their reasons, as in row S4.
+     - The seed draws of the closed chip and the ECO.
 
 Minor findings
 --------------

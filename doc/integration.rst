@@ -2,11 +2,12 @@ Integration notes
 =================
 
 puccoon_dic replaces the earlier canceller in the same 100-lead package and keeps
-its pinout. It sits between the radar's pulse compression in the FPGA and the
-display and tracker, and returns each sample a fixed time after it arrives. This
-page tells you what the board and the FPGA must do. The pins and registers are
-in the interface page, and the pad positions and the timing at the pins of the
-signed-off layout are in the board timing page.
+its pinout. It keeps a window of six sweeps in six 512x64 SRAMs, sits between
+the radar's pulse compression in the FPGA and the display and tracker, and
+returns each sample a fixed time after it arrives. This page tells you what the
+board and the FPGA must do. The pins and registers are in the interface page,
+and the pad positions and the timing at the pins of the shipping chip are in
+the board timing page.
 
 Board
 -----
@@ -17,7 +18,7 @@ Board
    * - Item
      - Requirement
    * - Die
-     - 2,677 um square in release 2.0 (2,767 um in release 1.0), 95 bond pads of 70 um at a pitch of 84.88 um in the same order; the board timing page gives the position of each. The six-sweep derivative is 2,560 um square with the pads at 80 um (below)
+     - 2,560 um square with a core of 1,874.88 um, 95 bond pads of 70 um at a pitch of 80 um with the I/O cells abutting, in the pad order of the specification. The board timing page gives the position of each pad
    * - Core supply
      - 1.2 V on the four VDD pads, one on each edge, returned on the four VSS pads
    * - I/O supply
@@ -39,7 +40,9 @@ FPGA interface
 Launch the input bus on the falling edge of ``smp_clk`` so that it is valid
 from 2.5 ns before to 1.5 ns after the rising edge at the chip's pins. Capture
 the output bus on the rising edge of ``smp_clk_out``. It meets 3.0 ns of setup
-and 1.0 ns of hold there with 10 pF on each pin.
+and 1.0 ns of hold there with 10 pF on each pin. The board timing page gives
+the timing of every pin at each corner. It is generated from the shipping
+chip's sign-off run by ``make signoff``.
 
 The chip adds the same delay inside the core to every entry (24 core cycles),
 and 4 to 5 cycles of ``smp_clk`` plus 3 to 5 core cycles in its two FIFOs, so
@@ -56,12 +59,13 @@ Start-up
 1. Hold ``rst_n`` low while the supplies and ``core_clk`` come up, then release
    it with ``spi_cs_n`` high and ``spi_sck`` still, as the interface page's
    reset section requires. Keep ``smp_clk`` running.
-2. Over SPI, read ``ID`` (0x0D1C) to check the link.
-3. Write ``LENGTH``, ``THRESHOLD``, ``GAIN`` and ``TAPER0`` to ``TAPER7``, then
+2. Over SPI, read ``ID`` (0x0D1C) to check the link and ``WINDOW`` (0x06) to
+   check the part. This part reads 0x0006, the window length in sweeps.
+3. Write ``LENGTH``, ``THRESHOLD``, ``GAIN`` and ``TAPER0`` to ``TAPER5``, then
    write ``CMD.COMMIT``. The set loads at the next sweep start.
 4. Write ``IRQ_MASK`` and set ``CTRL.ENABLE``.
-5. Start the sweeps. The first seven full sweeps pass through while the history
-   fills; cancellation starts with the eighth.
+5. Start the sweeps. The first five full sweeps pass through while the history
+   fills, and cancellation starts with the sixth.
 
 Samples that arrive before the first sweep start after a reset are dropped and
 counted in ``CNT_DROP``. With both clocks running, a sweep start that comes 11
@@ -71,18 +75,23 @@ Choosing the gain
 -----------------
 
 A cancelled cell is rebuilt from the bins that did not rise and scaled by
-``GAIN``. Set ``GAIN`` to 2^28 / ``TAPER7`` to return samples at the input's
-scale. The reset values (flat taper 0xFFFF, gain 0x1000) do this.
+``GAIN``. Set ``GAIN`` to 2^31 / (6 x ``TAPER5``) to return samples at the
+input's scale. The reset values (flat taper 0xFFFF, ``GAIN`` 0x1555) do this.
+``TAPER0`` to ``TAPER5`` weight the six sweeps of the window. ``TAPER6`` and
+``TAPER7`` are stored and read back but not used.
 
 Changing the configuration
 --------------------------
 
-Write the new values and then ``CMD.COMMIT``. The running sweep keeps its set;
-the next sweep start loads the set as it stood at the commit. Writes after the
-commit need another commit. After a ``LENGTH`` increase, cells beyond the old
-length are cancelled against history that the last seven sweeps did not write,
-for seven sweeps. Clear ``CTRL.ENABLE`` for those sweeps, or accept them; the
-valid-sweep mask removes this.
+Write the new values and then ``CMD.COMMIT``. The running sweep keeps its set,
+and the next sweep start loads the set as it stood at the commit. Writes after
+the commit need another commit.
+
+After a ``LENGTH`` increase, the shipping chip's valid-sweep mask passes the
+cells beyond the old length through for five sweeps and counts them in
+``CNT_MASKED``. The closed chip has no mask, so for five sweeps it cancels
+those cells against history that the last five sweeps did not write. On the
+closed chip, clear ``CTRL.ENABLE`` for those sweeps or accept them.
 
 Status and interrupt
 --------------------
@@ -99,44 +108,24 @@ Recovery
 hundred nanoseconds and keeps the configuration and counters. Use it after an
 interface error. ``rst_n`` returns the whole chip to its reset state.
 
-Six-sweep derivative
---------------------
+Earlier parts
+-------------
 
-``puccoon_dic_s6`` is the shipping chip's function with a window of six sweeps,
-in the smallest die that the pad ring allows. Its pins, pad order and sides,
-registers, supplies, clocks, board loads and FPGA interface are those above.
-These points differ:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Item
-     - Six-sweep derivative
-   * - Die
-     - 2,560 um square, 95 bond pads of 70 um at a pitch of 80 um in the same order (``doc/board_timing_s6.rst`` gives each position and the timing at the pins)
-   * - Memories
-     - Six 512x64 SRAMs, one for each sweep of the window
-   * - Latency and throughput
-     - Exactly 24 core cycles inside the core and one cell every two core cycles, as in the eight-sweep chip
-   * - History after a reset
-     - The first five full sweeps pass through, and cancellation starts with the sixth
-   * - Gain
-     - Set ``GAIN`` to 2^31 / (6 x ``TAPER5``) for unity, 0x1555 with a flat taper. The reset value 0x1000 returns cancelled cells at 0.75 of the input's scale
-   * - Taper
-     - ``TAPER0`` to ``TAPER5`` are used; ``TAPER6`` and ``TAPER7`` are stored and read back
-   * - ``ID``
-     - 0x0D1C, as in the eight-sweep chip, so your software must know which part it drives
-   * - Hand-off package
-     - ``build/handoff/puccoon_dic_s6``, from the sign-off run in ``build/signoff/puccoon_dic_s6``
+The parts of releases 1.0 and 2.0 keep eight sweeps in larger dies with a wider
+pad pitch, and release 3.0 added a six-sweep derivative in this die. Every one
+of them reads the same ``ID`` and reads 0 at 0x06, release 3.0's derivative
+included, so a ``WINDOW`` of 0x0006 identifies this part. Their reset
+``GAIN`` of 0x1000 gives unity at eight sweeps and 0.75 of the input's scale in
+the derivative. The release history page gives their dies, figures and builds.
 
 Hand-off package
 ----------------
 
-Three packages are built from the layouts, each from its own sign-off run. The
-shipping chip is the ECO's layout, which adds the valid-sweep mask to the closed
-one (``eco/README.rst``). Its pins, outline and pad order are those of the closed
-chip, so you can lay out the board from either package. Take the views of the
-shipping chip unless you are asked for the closed one.
+Two packages are built from the layouts, each from its own sign-off run. The
+shipping chip is the ECO's layout, which adds the valid-sweep mask to the
+closed one (specification, "Valid-sweep mask"). Its pins, outline and pad order
+are those of the closed chip, so you can lay out the board from either package.
+Take the views of the shipping chip unless you are asked for the closed one.
 
 .. list-table::
    :header-rows: 1
@@ -154,18 +143,14 @@ shipping chip unless you are asked for the closed one.
      - Closed chip, without the ECO
      - ``build/signoff/puccoon_dic``
      - ``build/board_timing/closed.rst``
-   * - ``build/handoff/puccoon_dic_s6``
-     - Six-sweep derivative, a chip of its own in the 2,560 um die
-     - ``build/signoff/puccoon_dic_s6``
-     - ``doc/board_timing_s6.rst``
 
 Building the package
 ~~~~~~~~~~~~~~~~~~~~
 
 Run ``make signoff`` and then ``make handoff``. The second command builds
 nothing that ``make signoff`` has not already built. It copies the views
-into the packages and writes a manifest for each. ``make handoff-eco``,
-``make handoff-closed`` and ``make handoff-s6`` build one package alone. Neither command starts a
+into the packages and writes a manifest for each. ``make handoff-eco`` and
+``make handoff-closed`` build one package alone. Neither command starts a
 sign-off run.
 
 ``make handoff`` stops with an error that names the file, and leaves no
@@ -241,16 +226,13 @@ if there is one. It also lists the inputs of the run that have changed since
 it was made. To check a copy of the package, run ``sha256sum -c SHA256SUMS`` in
 its folder.
 
-The GDS files rebuild byte for byte from the same commit; this was seen at 3, 6
-and 8 threads.
 A release run (``make release``) writes its row of the runs table and the
-board timing pages of the shipping chip and the derivative into
-``build/release/`` and changes no tracked file, so a package built in its clone
-names the commit alone and takes these files from there. ``make
-release-record`` then copies them into ``runs/make_signoff.csv``,
-``doc/board_timing.rst`` and ``doc/board_timing_s6.rst`` for a commit of their
-own. Release 1.0 predates this: its run wrote both tracked files, so its
-packages name ``aea31c8+changes``, for these two files alone.
+shipping chip's board timing page into ``build/release/`` and changes no
+tracked file, so a package built in its clone names the commit alone and takes
+these files from there. ``make release-record`` then copies them into
+``runs/make_signoff.csv`` and ``doc/board_timing.rst`` for a commit of their
+own. The GDS files of releases 1.0 to 3.0 rebuilt byte for byte from their
+commits (runs 16, 24 and 27).
 
 Known limits of the views
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -277,10 +259,9 @@ Note these limits before you time the chip at the board or at a higher level.
   at the fast corner through the ``*C_UNIT`` line. The typical corner keeps the
   nominal capacitance, and every corner keeps the nominal resistance. The timing
   models were written from the same files.
-* When these files are read, the timer reports 79 nets without parasitics.
-  The sign-off run finds parasitics on every one of the nets that drive a load
-  (49,601 in the shipping chip, 48,906 in the closed chip, run 24), so these 79
-  drive none.
+* When these files are read, the timer reports some nets without parasitics
+  (79 in the eight-sweep chips' packages). The sign-off run finds parasitics on
+  every net that drives a load, so these nets drive none.
 * Each package holds the views of one layout. Never mix the files of the two
   packages, since the netlists, parasitics and timing models of the shipping
   chip differ from those of the closed chip.

@@ -161,10 +161,10 @@ Each output sample is one of the following.
 
 A cell passes through when any of these holds at the time its entry is read from
 the input FIFO: ``CTRL.ENABLE`` is 0, the cell is one of cells 0 to 7 of its sweep,
-the cell is beyond the programmed length, or one of the banks that hold its N - 1
-older sweeps (seven, or five in the six-sweep derivative) is not valid. With the valid-sweep mask, the last condition becomes
-that one of those banks did not store the cell, and such cells are counted in
-``CNT_MASKED``.
+the cell is beyond the programmed length, or one of the banks that hold its
+N - 1 older sweeps, five in this chip, is not valid. With the valid-sweep mask,
+the last condition becomes that one of those banks did not store the cell, and
+such cells are counted in ``CNT_MASKED``.
 
 Register port
 -------------
@@ -248,6 +248,11 @@ listed read 0.
      - W
      - 0x0000
      - Writing 1 to a bit of 4:0 clears that flag. Reads 0.
+   * - 0x06
+     - ``WINDOW``
+     - R
+     - 0x0006
+     - Window length in sweeps (``SWEEPS``), a constant. Writes are ignored. Every part reads the same ``ID``, so ``WINDOW`` tells this chip from the earlier parts. A 0 means an earlier part without this register, either the eight-sweep part of releases 1.0 and 2.0 or release 3.0's six-sweep derivative (``puccoon_dic_s6``), and both reset ``GAIN`` to 0x1000.
    * - 0x08
      - ``LENGTH``
      - RW
@@ -261,8 +266,8 @@ listed read 0.
    * - 0x0A
      - ``GAIN``
      - RW
-     - 0x1000
-     - Output gain of rebuilt samples, 16 bits unsigned. Shadowed.
+     - 0x1555
+     - Output gain of rebuilt samples, 16 bits unsigned. Shadowed. The reset value gives unity with the flat taper, 2^31 / (``SWEEPS`` x 0xFFFF) rounded, which is 0x1249 at seven sweeps and 0x1000 at eight on the simulated RTL.
    * - 0x10 to 0x17
      - ``TAPER0`` to ``TAPER7``
      - RW
@@ -304,13 +309,10 @@ listed read 0.
      - 0
      - Cells passed through by the valid-sweep mask (specification, "Valid-sweep mask"). Snapshot. Reads 0 on the layout before the ECO.
 
-Counters are 16 bits, stop at 0xFFFF, and are cleared by ``CMD.CNT_CLEAR``. With
-fewer than eight sweeps per window (``SWEEPS`` 6 or 7), ``TAPERn`` for n of
-``SWEEPS`` and above is stored and read back but not used. The six-sweep
-derivative reads the same ``ID``, so software must know the window length from
-the part it drives. At six sweeps the reset ``GAIN`` of 0x1000 returns rebuilt
-samples at 0.75 of the input's scale, and unity needs the six-sweep column of
-the gain table in the specification ("Rebuild").
+Counters are 16 bits, stop at 0xFFFF, and are cleared by ``CMD.CNT_CLEAR``.
+``TAPERn`` for n of ``SWEEPS`` and above (``TAPER6`` and ``TAPER7`` in this chip)
+is stored and read back but not used. For another taper you find the ``GAIN``
+that gives unity in the specification's gain table ("Rebuild").
 
 The sticky flags of ``STATUS`` are:
 
@@ -332,7 +334,7 @@ The sticky flags of ``STATUS`` are:
      - A cell beyond the programmed length arrived.
    * - 3
      - ``OUT_OVERFLOW``
-     - An entry was lost because the output FIFO was full (``smp_clk`` stopped or too slow).
+     - Never set, so it reads 0 in every case. The core reads the input FIFO only while the output FIFO has room for every cell in flight (specification, "Sizes and margins"), so the output FIFO never fills and no entry is lost there. When the output can't keep up, the core holds back its reads instead, and a sample that finds the input FIFO full is dropped and counted in ``CNT_DROP``. The bit stays so that the register map and the software of the eight-sweep part stay as they are.
    * - 4
      - ``FLAGGED``
      - A cell was cancelled.
@@ -379,6 +381,8 @@ Where requests meet
      - A sweep start is an entry of its own or rides on cell 0; it is never merged with another sample.
    * - SPI write and a core reset
      - The write is ignored, and nothing is pending when the core leaves reset.
+   * - ``WINDOW`` read in the first cycle after a reset ends
+     - Served like any read. It returns the constant window length.
 
 Resets
 ------
@@ -413,8 +417,11 @@ of the rise.
      - Clears only the SPI shift register and bit counter. A completed write is not lost: its address and data stay in a holding register, reset by ``rst_n`` alone, until the core has taken them.
 
 A register access in the first cycle after any of these resets ends is served
-normally. In ``test_mode`` every asynchronous reset, the SPI frame reset and the
-soft reset included, comes straight from ``rst_n``.
+normally. While ``rst_n`` is low the register port accepts no write, and what
+MISO returns in a frame is not defined, so read ``WINDOW`` and the other
+registers only after ``rst_n`` has risen. In ``test_mode`` every asynchronous
+reset, the SPI frame reset and the soft reset included, comes straight from
+``rst_n``.
 
 Interrupt
 ---------
