@@ -39,40 +39,58 @@ How the change is made
 
 ``mask_logic.sv`` holds the same function as the patched RTL, with its inputs
 taken from register outputs of the closed netlist and from the data input of the
-MISO register. Synthesis maps it alone, at half the core period. The equivalence
-check of the sign-off run proves the result equal to the patched chip
+MISO register. Synthesis maps it alone, at half the core period and at the
+``SWEEPS`` that make builds, so its ``write_bank`` input has one bit a bank. The
+equivalence check of the sign-off run proves the result equal to the patched chip
 synthesized whole. ``flow/eco_cells.tcl`` then edits the closed database:
 
-1. It adds the cells of ``mask_logic``, with the register names of the patched
+1. It counts the banks of the closed database by its SRAMs, and stops unless the
+   ``write_bank`` and ``bank_valid`` registers, the ``write_bank`` width of the
+   cells and ``SWEEPS`` give the same count. It also stops on a cell input that
+   has no register to tap.
+2. It adds the cells of ``mask_logic``, with the register names of the patched
    RTL, and joins them to the register outputs. A register that synthesis stored
    inverted gets an inverter first.
-2. It drives the data input of ``pass_c2`` from the new pass decision, and adds
+3. It drives the data input of ``pass_c2`` from the new pass decision, and adds
    the masked count to the data of the MISO register, whose closed logic reads 0
    at address 0x26.
-3. It removes the eight bank valid flops, joins their scan neighbours, and removes
+4. It removes the bank valid flops, joins their scan neighbours, and removes
    the logic that then drives nothing. Where a removed flop ends its chain, the
    chain's scan-out multiplexer takes the flop before it.
-4. It places the new cells at the mean of the pins they join and legalizes them
-   while every other cell stays locked.
-5. It gives the new flops clock, reset and scan enable buffers of their own, each
+5. It places the new cells at the mean of the pins they join and legalizes them
+   while every other cell stays locked. Each new cell keeps eight free sites on
+   either side while it is legalized, so that the change does not crowd the
+   frozen wiring around the bank controller.
+6. It gives the new flops clock, reset and scan enable buffers of their own, each
    hung on a net of the existing tree that has room under the fanout limit of 8.
    The clock buffers join only the free-running ``core_clk`` tree of ``pass_c2``,
    behind no clock gate. The reset buffers join the tree of the datapath reset
    (that of ``started``) or of the core reset (that of ``count_flagged``), as
    ``mask_logic.sv`` names them, so the soft reset clears the valid lengths and
    not the count.
-6. It inserts the new flops into the core scan chains, a clock group at a time,
+7. It inserts the new flops into the core scan chains, a clock group at a time,
    and writes the new chain map.
-7. It routes the changed nets globally and reports the congestion of that route
-   alone, having dropped the closed chip's markers first.
+8. It routes the changed nets globally with the layer adjustments of the
+   settings (``route_layer_adjustments``), as the closed route stage does, and
+   stops if that route leaves any overflow. The closed chip's congestion markers
+   are dropped first, so the count is that of this route alone.
 
 The closed flow's route stage routes them in detail. ``flow/eco_timing.tcl``
 then times the extracted layout at both corners and pads every end under 0.05 ns
 of hold whose path starts or ends at a new cell, and every scan input under that
 margin, since the new clock branch delays some frozen capture clocks. A delay
-cell goes on each such scan input, and the repair takes any other end. The closed flow's finish and GDS steps complete the
-layout. Setup, slew and capacitance of the changed nets are left to the
-sign-off run, which judges every path.
+cell goes on each such scan input, and the repair takes any other end. The
+global route of the nets that this step changes uses the same layer
+adjustments, and it also stops on any overflow before the detailed route. The
+closed flow's finish and GDS steps complete the layout. Setup, slew and
+capacitance of the changed nets are left to the sign-off run, which judges every
+path.
+
+The edit lists every cell that it adds and removes in
+``build/eco/cells/changes.txt``. The removed logic cells carry the names that
+synthesis gave them in the closed chip, and the ``except`` list of the
+``[frozen]`` table names them. When the closed chip is synthesized again, you
+must copy the new names from that list into the table.
 
 Targets
 -------

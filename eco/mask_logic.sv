@@ -1,7 +1,7 @@
 // Valid-sweep mask cells for the closed netlist
 
 module mask_logic #(
-    parameter int SWEEPS = 8
+    parameter int SWEEPS = 6
 ) (
     input  logic              clk,
     input  logic              bank_rst_n,

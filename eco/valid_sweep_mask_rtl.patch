@@ -1,8 +1,7 @@
-diff --git a/rtl/bank_ctrl.sv b/rtl/bank_ctrl.sv
-index 45e3416..b509a79 100644
---- a/rtl/bank_ctrl.sv
-+++ b/rtl/bank_ctrl.sv
-@@ -15,6 +15,7 @@ module bank_ctrl #(
+diff -ruN a/rtl/bank_ctrl.sv b/rtl/bank_ctrl.sv
+--- a/rtl/bank_ctrl.sv	2026-12-23 08:32:46.370709959 +0000
++++ b/rtl/bank_ctrl.sv	2026-12-23 08:32:46.376142703 +0000
+@@ -16,6 +16,7 @@
      output logic                 ev_short,
      output logic                 ev_blank,
      output logic                 ev_long,
@@ -10,7 +9,7 @@ index 45e3416..b509a79 100644
      output logic                 win_valid,
      output logic                 win_sample,
      output logic                 win_sweep,
-@@ -66,7 +67,6 @@ module bank_ctrl #(
+@@ -67,7 +68,6 @@
      logic              started;
      logic [SWEEPS-1:0] write_bank;
      logic [SWEEPS-1:0] next_bank;
@@ -18,7 +17,7 @@ index 45e3416..b509a79 100644
      logic              count_below;
      logic              count_stored;
  
-@@ -94,20 +94,35 @@ module bank_ctrl #(
+@@ -95,20 +95,35 @@
              started    <= 1'b0;
              write_bank <= SWEEPS'(1);
              next_bank  <= SWEEPS'(2);
@@ -58,7 +57,7 @@ index 45e3416..b509a79 100644
      // Flag short, blank and long sweeps
      always_ff @(posedge clk or negedge dp_rst_n) begin
          if (!dp_rst_n) begin
-@@ -130,13 +145,38 @@ module bank_ctrl #(
+@@ -131,13 +146,38 @@
      assign cell_word = rd_data[33] ? 9'd0 : cell_count[9:1];
      assign cell_bank = rd_data[33] ? next_bank : write_bank;
  
@@ -100,11 +99,10 @@ index 45e3416..b509a79 100644
  
      // Delay the entry to cycle 2
      logic              valid_c2;
-diff --git a/rtl/puccoon_dic_core.sv b/rtl/puccoon_dic_core.sv
-index bcce275..510a9ba 100644
---- a/rtl/puccoon_dic_core.sv
-+++ b/rtl/puccoon_dic_core.sv
-@@ -87,6 +87,7 @@ module puccoon_dic_core #(
+diff -ruN a/rtl/puccoon_dic_core.sv b/rtl/puccoon_dic_core.sv
+--- a/rtl/puccoon_dic_core.sv	2026-12-23 08:32:46.371262544 +0000
++++ b/rtl/puccoon_dic_core.sv	2026-12-23 08:32:46.376308834 +0000
+@@ -87,6 +87,7 @@
      logic        ev_blank;
      logic        ev_long;
      logic        ev_flagged;
@@ -112,7 +110,7 @@ index bcce275..510a9ba 100644
      logic        out_overflow;
      logic [3:0]  drop_gray;
      logic        cfg_enable;
-@@ -110,6 +111,7 @@ module puccoon_dic_core #(
+@@ -110,6 +111,7 @@
          .ev_blank       (ev_blank),
          .ev_long        (ev_long),
          .ev_flagged     (ev_flagged),
@@ -120,7 +118,7 @@ index bcce275..510a9ba 100644
          .ev_out_overflow(out_overflow),
          .drop_gray      (drop_gray),
          .cfg_enable     (cfg_enable),
-@@ -163,6 +165,7 @@ module puccoon_dic_core #(
+@@ -165,6 +167,7 @@
          .ev_short   (ev_short),
          .ev_blank   (ev_blank),
          .ev_long    (ev_long),
@@ -128,11 +126,10 @@ index bcce275..510a9ba 100644
          .win_valid  (win_valid),
          .win_sample (win_sample),
          .win_sweep  (win_sweep),
-diff --git a/rtl/regfile.sv b/rtl/regfile.sv
-index 5f8e53d..26b4dbe 100644
---- a/rtl/regfile.sv
-+++ b/rtl/regfile.sv
-@@ -17,6 +17,7 @@ module regfile #(
+diff -ruN a/rtl/regfile.sv b/rtl/regfile.sv
+--- a/rtl/regfile.sv	2026-12-23 08:32:46.371301336 +0000
++++ b/rtl/regfile.sv	2026-12-23 08:32:46.376422897 +0000
+@@ -17,6 +17,7 @@
      input  logic          ev_blank,
      input  logic          ev_long,
      input  logic          ev_flagged,
@@ -140,7 +137,7 @@ index 5f8e53d..26b4dbe 100644
      input  logic          ev_out_overflow,
      input  logic [3:0]    drop_gray,
      output logic          cfg_enable,
-@@ -291,6 +292,7 @@ module regfile #(
+@@ -292,6 +293,7 @@
      logic [15:0] count_blank;
      logic [15:0] count_long;
      logic [15:0] count_flagged;
@@ -148,7 +145,7 @@ index 5f8e53d..26b4dbe 100644
  
      always_ff @(posedge clk or negedge core_rst_n) begin
          if (!core_rst_n) begin
-@@ -300,6 +302,7 @@ module regfile #(
+@@ -301,6 +303,7 @@
              count_blank   <= '0;
              count_long    <= '0;
              count_flagged <= '0;
@@ -156,7 +153,7 @@ index 5f8e53d..26b4dbe 100644
          end else if (count_clear) begin
              count_sweep   <= '0;
              count_drop    <= '0;
-@@ -307,6 +310,7 @@ module regfile #(
+@@ -308,6 +311,7 @@
              count_blank   <= '0;
              count_long    <= '0;
              count_flagged <= '0;
@@ -164,7 +161,7 @@ index 5f8e53d..26b4dbe 100644
          end else begin
              count_sweep   <= saturate_add(count_sweep, {3'd0, sweep_start});
              count_drop    <= saturate_add(count_drop, drop_step);
-@@ -314,6 +318,7 @@ module regfile #(
+@@ -315,6 +319,7 @@
              count_blank   <= saturate_add(count_blank, {3'd0, ev_blank});
              count_long    <= saturate_add(count_long, {3'd0, ev_long});
              count_flagged <= saturate_add(count_flagged, {3'd0, ev_flagged});
@@ -172,7 +169,7 @@ index 5f8e53d..26b4dbe 100644
          end
      end
  
-@@ -328,6 +333,7 @@ module regfile #(
+@@ -329,6 +334,7 @@
      logic [15:0] snap_blank;
      logic [15:0] snap_long;
      logic [15:0] snap_flagged;
@@ -180,7 +177,7 @@ index 5f8e53d..26b4dbe 100644
  
      always_ff @(posedge clk or negedge core_rst_n) begin
          if (!core_rst_n) begin
-@@ -349,6 +355,7 @@ module regfile #(
+@@ -350,6 +356,7 @@
              snap_blank          <= '0;
              snap_long           <= '0;
              snap_flagged        <= '0;
@@ -188,7 +185,7 @@ index 5f8e53d..26b4dbe 100644
          end else if (snapshot) begin
              snap_flags          <= flags;
              snap_commit_pending <= commit_pending;
-@@ -358,6 +365,7 @@ module regfile #(
+@@ -359,6 +366,7 @@
              snap_blank          <= count_blank;
              snap_long           <= count_long;
              snap_flagged        <= count_flagged;
@@ -196,7 +193,7 @@ index 5f8e53d..26b4dbe 100644
          end
      end
  
-@@ -386,6 +394,7 @@ module regfile #(
+@@ -388,6 +396,7 @@
              7'h23: spi_rd_data = snap_blank;
              7'h24: spi_rd_data = snap_long;
              7'h25: spi_rd_data = snap_flagged;

@@ -17,8 +17,8 @@ ECO_FINAL_GDS := $(ECO_FINAL_DIR)/$(TOP).gds
 ECO_SIGNOFF_OUT ?= build/signoff/$(TOP)_eco
 ECO_SOURCES := $(shell find rtl tb model tests -type f -not -path '*/__pycache__/*' 2>/dev/null | sort)
 
-.PHONY: eco-src eco-bench eco-crossing-sim eco-sweep-start eco-reset-phase eco-short-sweep eco-synth eco-cells eco-route eco-timing eco-final eco-gds eco-picture eco-cells-picture \
-	eco-latency eco-scan-check eco-xprop eco-signoff-run
+.PHONY: eco-src eco-bench eco-crossing-sim eco-sweep-start eco-reset-phase eco-short-sweep eco-back-to-back eco-synth eco-cells eco-route eco-timing eco-final eco-gds eco-picture eco-cells-picture \
+	eco-latency eco-scan-check eco-rtl-xprop eco-xprop eco-signoff-run
 
 # Patched copy of the sources, with the cases that its model generates
 eco-src: $(ECO_DESIGN)
@@ -55,26 +55,33 @@ eco-reset-phase: $(ECO_DESIGN)
 eco-short-sweep: $(ECO_DESIGN)
 	SIM_RUN=$(SIM_RUN) tests/bench/short_sweep.sh --design $(ECO_DESIGN) --source $(ECO_SRC) --work $(ECO_DIR)/short_sweep
 
+# The last cell of a sweep with the next start and a new set right behind it, on the patched sources
+eco-back-to-back: $(ECO_DESIGN)
+	SIM_RUN=$(SIM_RUN) tests/bench/back_to_back.sh --design $(ECO_DESIGN) --source $(ECO_SRC) --work $(ECO_DIR)/back_to_back
+
 # The patched chip synthesized whole, which the equivalence checks compare with
 eco-synth: $(ECO_DESIGN)
 	$(MAKE) --no-print-directory synth SYNTH_DIR=$(ECO_SYNTH_DIR) SYNTH_STAGES=$(ECO_SYNTH_DIR)/stages \
 		RTL_FILES="$(addprefix $(ECO_SRC)/,$(RTL_FILES))"
 
-# The cells of the change, synthesized alone
-$(ECO_CELLS): eco/mask_logic.sv tools/synth_eco.tcl
-	$(call timed,eco cell synthesis,$(ECO_CELLS_DIR)/synth_log.txt,$(call synth_eco_run,$(ECO_CELLS_DIR),eco/mask_logic.sv,mask_logic))
+# The cells of the change, synthesized alone for the built window
+$(ECO_CELLS_DIR)/synth.sha256: FORCE
+	$(call stamp,eco/mask_logic.sv tools/synth_eco.tcl,sweeps=$(SWEEPS) $(SYNTH_VERSION))
+
+$(ECO_CELLS): $(ECO_CELLS_DIR)/synth.sha256
+	$(call timed,eco cell synthesis,$(ECO_CELLS_DIR)/synth_log.txt,$(call synth_eco_run,$(ECO_CELLS_DIR),eco/mask_logic.sv,mask_logic,$(SWEEPS)))
 
 # The cells joined to the closed database, placed, and globally routed
 eco-cells: $(ECO_CELLS_DIR)/$(TOP).odb
 
 $(ECO_CELLS_DIR)/inputs.sha256: $(FINAL_DEF) $(ECO_CELLS) FORCE
 	$(call stamp,$(FINAL_DB) $(ECO_CELLS) $(SCAN_DIR)/scan_chains.txt $(SCAN_DIR)/scan_order.txt $(SYNTH_DIR)/registers.tsv \
-		$(layout_scripts) flow/eco_cells.tcl,$(PNR_VERSION))
+		$(layout_scripts) flow/eco_cells.tcl,$(PNR_VERSION) sweeps=$(SWEEPS))
 
 $(ECO_CELLS_DIR)/$(TOP).odb: $(ECO_CELLS_DIR)/inputs.sha256
 	$(call timed,eco cells,$(ECO_CELLS_DIR)/log.txt,$(layout_env) INPUT_DB=$(FINAL_DB) ECO_CELLS=$(ECO_CELLS) \
 		SCAN_MAP=$(SCAN_DIR)/scan_chains.txt SCAN_ORDER=$(SCAN_DIR)/scan_order.txt REGISTERS=$(SYNTH_DIR)/registers.tsv \
-		OUT_DIR=$(ECO_CELLS_DIR) \
+		SWEEPS=$(SWEEPS) OUT_DIR=$(ECO_CELLS_DIR) \
 		$(call pnr_run,flow/eco_cells.tcl))
 
 # Detailed route of the changed nets, with the closed flow's route stage
@@ -139,8 +146,10 @@ eco-scan-check: $(ECO_FINAL_DEF)
 eco-latency: $(ECO_DESIGN)
 	SIM_RUN=$(CURDIR)/tools/sim_run.sh $(ECO_SRC)/tests/latency/run.sh
 
-eco-xprop: $(ECO_FINAL_DEF)
+eco-rtl-xprop: $(ECO_DESIGN)
 	SIM_RUN=$(CURDIR)/tools/sim_run.sh $(ECO_SRC)/tests/xprop/run.sh
+
+eco-xprop: eco-rtl-xprop $(ECO_FINAL_DEF)
 	XPROP_WORK_DIR=$(ECO_FINAL_DIR)/xprop tests/xprop/run.sh $(ECO_FINAL_DIR)/$(TOP).v
 
 # Sign-off of the ECO, the layout and both netlists first

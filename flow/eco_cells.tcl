@@ -52,6 +52,40 @@ proc mean_center {iterms} {
     return [list [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]]
 }
 
+# Read the synthesized cells
+# The netlist holds one module of cell instances with named pin connections.
+set netlist [open $::env(ECO_CELLS)]
+set text [read $netlist]
+close $netlist
+set cell_inputs {}
+foreach {statement msb lsb port} [regexp -all -inline {\n\s*input\s+(?:\[(\d+):(\d+)\]\s*)?(\w+)\s*;} $text] {
+    if {$msb eq ""} {
+        lappend cell_inputs $port
+        continue
+    }
+    for {set bit $lsb} {$bit <= $msb} {incr bit} { lappend cell_inputs "$port\[$bit\]" }
+    set input_width($port) [expr {$msb - $lsb + 1}]
+}
+if {![info exists input_width(write_bank)]} { error "eco: the cell netlist has no write_bank bus" }
+
+# Count the banks of the closed design
+# The SRAMs, the bank select and the valid bits must agree with the window that the
+# cells were synthesized for, or the mask would read banks that do not exist.
+set sram_count 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $sram_master} { incr sram_count }
+}
+set write_bank_count [llength [array names register -glob {u_core.u_bank.write_bank\[*\]}]]
+set bank_valid_count [llength [array names register -glob {u_core.u_bank.bank_valid\[*\]}]]
+set banks $sram_count
+if {![info exists ::env(SWEEPS)]} { error "eco: SWEEPS is not set" }
+puts "eco: $sram_count SRAMs, $write_bank_count write_bank and $bank_valid_count bank_valid registers,\
+    cells for $input_width(write_bank) banks, SWEEPS $::env(SWEEPS)"
+foreach {what count} [list "write_bank registers" $write_bank_count "bank_valid registers" $bank_valid_count \
+        "the write_bank width of the cells" $input_width(write_bank) SWEEPS $::env(SWEEPS)] {
+    if {$count != $banks} { error "eco: $banks SRAMs in the closed design, against $count from $what" }
+}
+
 # Map the ports of the new cells onto the closed design
 # Every input is a register output, apart from the data of the MISO register, whose
 # frozen logic reads 0 at the new address and is kept.
@@ -69,17 +103,25 @@ set tap_table {
     cs_n_sync    u_core.u_regfile.u_cs_sync.q
     cs_n_last    u_core.u_regfile.cs_n_last
 }
-foreach {port width register_name} {
-    cell_count 11 u_core.u_bank.cell_count
-    write_bank 8  u_core.u_bank.write_bank
-    cfg_length 11 u_core.u_regfile.active_length
-    wr_addr    7  u_core.u_spi.wr_addr
-    rd_addr    7  u_core.u_spi.rd_addr
-    bit_count  5  u_core.u_spi.bit_count
-} {
+foreach {port width register_name} [list \
+    cell_count 11 u_core.u_bank.cell_count \
+    write_bank $banks u_core.u_bank.write_bank \
+    cfg_length 11 u_core.u_regfile.active_length \
+    wr_addr    7  u_core.u_spi.wr_addr \
+    rd_addr    7  u_core.u_spi.rd_addr \
+    bit_count  5  u_core.u_spi.bit_count] {
     for {set bit 0} {$bit < $width} {incr bit} {
         lappend tap_table "$port\[$bit\]" "$register_name\[$bit\]"
     }
+}
+
+# Check that every input of the cells has a tap
+set tapped [dict keys $tap_table]
+foreach port $cell_inputs {
+    if {$port ni $tapped && $port ni {clk bank_rst_n core_rst_n miso_frozen}} { error "eco: no tap for the cell input $port" }
+}
+foreach port $tapped {
+    if {$port ni $cell_inputs} { error "eco: the tap $port is no input of the cells" }
 }
 
 # Note the registers that synthesis stored inverted, for want of a set flop
@@ -114,11 +156,7 @@ set pass_register [register_inst u_core.u_bank.pass_c2]
 set miso_register [register_inst u_core.u_spi.miso_bit]
 set port_net(miso_frozen) [pin_net $miso_register D]
 
-# Read the synthesized cells
-# The netlist holds one module of cell instances with named pin connections.
-set netlist [open $::env(ECO_CELLS)]
-set text [read $netlist]
-close $netlist
+# Parse the cell instances
 set cells {}
 foreach {statement master name pins} [regexp -all -inline \
         {\n\s*(sg13g2_\w+)\s+(\\\S+|[\w$]+)\s*\(((?:\s*\.\w+\([^()]*\),?)+)\s*\);} $text] {
@@ -145,9 +183,18 @@ proc eco_name {name} {
 
 # Remove the filler cells, where the new cells go
 remove_fillers
-# Drop the closed chip's congestion markers, so that this route reports its own
+
+# Derate the routing capacity by layer, as the closed route stage does
+# The west channel routes without overflow only at these shares, so they are set
+# here rather than taken from whatever the database holds.
+foreach {layers adjustment} $route_layer_adjustments {
+    set_global_routing_layer_adjustment $layers $adjustment
+}
+
+# Drop the closed chip's congestion markers and report, so that this route reports its own
 set old_markers [[ord::get_db_block] findMarkerCategory "Global route"]
 if {$old_markers ne "NULL"} { odb::dbMarkerCategory_destroy $old_markers }
+file delete $out_dir/congestion.rpt
 global_route -start_incremental
 
 # Create the cells and their nets
@@ -207,7 +254,7 @@ foreach line [read_table $::env(SCAN_MAP)] {
 }
 
 set removed {}
-for {set bank 0} {$bank < 8} {incr bank} {
+for {set bank 0} {$bank < $banks} {incr bank} {
     set inst [register_inst "u_core.u_bank.bank_valid\[$bank\]"]
     set flop [plain [$inst getName]]
     set found 0
@@ -277,7 +324,7 @@ while {[llength $queue] > 0} {
         odb::dbNet_destroy $net
     }
 }
-puts "eco: removed 8 bank valid flops and $swept cells of their logic"
+puts "eco: removed $banks bank valid flops and $swept cells of their logic"
 
 # Stop on a net that lost its driver but still has loads
 dict for {name net} $touched {
@@ -587,6 +634,10 @@ foreach name [dict keys $touched] {
 
 
 # Legalize the new cells while every other cell stays locked
+# Each new cell keeps eight free sites on either side while it is legalized, so that
+# the change spreads over the free sites around its nets. Without them, the cells
+# packed a patch east of the upper west column to 89% density, and the global route
+# overflowed by 22 tracks there. Seven to ten sites gave no overflow.
 set locked {}
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED" && ![info exists spot([$inst getName])]} {
@@ -594,8 +645,11 @@ foreach inst [$block getInsts] {
         lappend locked $inst
     }
 }
+set padded [get_cells [lmap inst $new_insts {$inst getName}]]
+set_placement_padding -instances $padded -left 8 -right 8
 detailed_placement -max_displacement {500 100}
 improve_placement
+set_placement_padding -instances $padded -left 0 -right 0
 foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement
 
@@ -630,8 +684,20 @@ foreach name [dict keys $touched] {
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
 global_route -end_incremental -congestion_report_file $out_dir/congestion.rpt
+
+# Stop on overflow, ahead of the detailed route
 set new_markers [[ord::get_db_block] findMarkerCategory "Global route"]
-puts "eco: this global route reports [expr {$new_markers eq "NULL" ? 0 : [$new_markers getMarkerCount]}] congestion markers"
+set overflow_edges [expr {$new_markers eq "NULL" ? 0 : [$new_markers getMarkerCount]}]
+set overflow_tracks 0
+if {[file exists $out_dir/congestion.rpt]} {
+    set report [open $out_dir/congestion.rpt]
+    foreach {match tracks} [regexp -all -inline {congestion:(\d+)} [read $report]] { incr overflow_tracks $tracks }
+    close $report
+}
+puts "eco: global route overflow of $overflow_tracks tracks on $overflow_edges gcell edges"
+if {$overflow_edges > 0 || $overflow_tracks > 0 || [file exists $out_dir/congestion.rpt]} {
+    error "eco: the global route overflows, see $out_dir/congestion.rpt"
+}
 global_connect
 
 # List what changed

@@ -39,9 +39,15 @@ proc is_added {pin} {
     return [dict exists $::added [file dirname [string map {\\ {}} [get_full_name $pin]]]]
 }
 
-# Drop the closed chip's congestion markers, so that this route reports its own
+# Derate the routing capacity by layer, as the closed route stage does
+foreach {layers adjustment} $route_layer_adjustments {
+    set_global_routing_layer_adjustment $layers $adjustment
+}
+
+# Drop the earlier congestion markers and report, so that this route reports its own
 set old_markers [[ord::get_db_block] findMarkerCategory "Global route"]
 if {$old_markers ne "NULL"} { odb::dbMarkerCategory_destroy $old_markers }
+file delete $out_dir/congestion.rpt
 global_route -start_incremental
 set hold_margin 0.05
 set delay_count 0
@@ -99,8 +105,20 @@ dict for {name pins} $after {
 }
 puts "eco: $changed nets changed by the hold repair"
 global_route -end_incremental -congestion_report_file $out_dir/congestion.rpt
+
+# Stop on overflow, ahead of the detailed route
 set new_markers [[ord::get_db_block] findMarkerCategory "Global route"]
-puts "eco: this global route reports [expr {$new_markers eq "NULL" ? 0 : [$new_markers getMarkerCount]}] congestion markers"
+set overflow_edges [expr {$new_markers eq "NULL" ? 0 : [$new_markers getMarkerCount]}]
+set overflow_tracks 0
+if {[file exists $out_dir/congestion.rpt]} {
+    set report [open $out_dir/congestion.rpt]
+    foreach {match tracks} [regexp -all -inline {congestion:(\d+)} [read $report]] { incr overflow_tracks $tracks }
+    close $report
+}
+puts "eco: global route overflow of $overflow_tracks tracks on $overflow_edges gcell edges"
+if {$overflow_edges > 0 || $overflow_tracks > 0 || [file exists $out_dir/congestion.rpt]} {
+    error "eco: the global route overflows, see $out_dir/congestion.rpt"
+}
 detailed_route -output_drc $out_dir/drc.rpt -droute_end_iter 64 -verbose 1
 
 # Repair the antennas of the new wires

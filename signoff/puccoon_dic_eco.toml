@@ -16,13 +16,14 @@ workload = "+test=workload +cases=build/eco/src/tests/cases/"
 [frozen]
 start = "build/flow/final/puccoon_dic.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-# The eight bank valid flops and the 26 cells of their logic, which the ECO removes
+# The six bank valid flops and the 17 cells of their logic, which the ECO removes.
+# The cells carry the names that synthesis gave them in the closed chip, so the
+# list is taken again from the edit's list of changes after each new synthesis.
 except = [
     "u_core.u_bank.bank_valid*",
-    "_64863_", "_59461_", "_59462_", "_59463_", "_59464_", "rebuffer5436", "_59465_",
-    "_59466_", "_59467_", "_59468_", "_64855_", "rebuffer4559", "_64850_", "_64862_",
-    "rebuffer5927", "_64851_", "_64852_", "_64853_", "_64854_", "_64860_", "_64861_",
-    "_59460_", "_64856_", "_64857_", "_64858_", "_64859_"
+    "_57848_", "_56583_", "_56584_", "_56585_", "_56586_", "_56587_", "_56588_",
+    "_57847_", "_57843_", "_56582_", "_57844_", "_57846_", "_57845_", "_35048_",
+    "_57841_", "_57840_", "_57842_"
 ]
 reason = "the valid-sweep mask replaces the bank valid bits with valid lengths"
 
@@ -31,3 +32,10 @@ reason = "the valid-sweep mask replaces the bank valid bits with valid lengths"
 figure = "eco_changed_cells_pct"
 value = "(cells_added + cells_removed + cells_resized + cells_moved) * 100 / placed_cells"
 max = 3
+
+# The bench of a sweep that starts with an entry of its own, which catches a
+# stale start of the detector's running sums that the main bench leaves
+[[extra_bench]]
+top = "sweep_start_tb"
+files = ["tests/bench/sweep_start_tb.sv"]
+plusargs = ["+test=sweep_start"]
