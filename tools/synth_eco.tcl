@@ -4,7 +4,7 @@ foreach word $argv {
     set pair [split $word =]
     set opt([lindex $pair 0]) [join [lrange $pair 1 end] =]
 }
-foreach key {top file out platform} {
+foreach key {top file out platform sweeps} {
     if {![info exists opt($key)]} { error "synth_eco.tcl: missing $key=" }
 }
 set lib_dir $opt(platform)/lib
@@ -19,7 +19,8 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-read_rtl -top $opt(top) $opt(file)
+puts "synth_eco: $opt(top) at SWEEPS=$opt(sweeps)"
+read_rtl -top $opt(top) -parameter SWEEPS=$opt(sweeps) $opt(file)
 link_design
 
 # Map for half the core period

@@ -26,5 +26,6 @@ equiv_job = $(PYTHON) tools/equiv_job.py --folder $(1) --top $(TOP) --stages $(S
 	--clock core_clk --clock smp_clk --clock spi_sck --constant scan_en=0 --constant test_mode=0
 equiv_run = (cd $$(realpath $(1)) && $(EQUIV) --config job.yaml)
 
-# Synthesis of the ECO cells alone: $(1) output folder, $(2) RTL file, $(3) top
-synth_eco_run = $(SYNTH) tools/synth_eco.tcl top=$(3) file=$(2) out=$(1) platform=$(PLATFORM_DIR) threads=$(THREADS)
+# Synthesis of the ECO cells alone: $(1) output folder, $(2) RTL file, $(3) top, $(4) SWEEPS
+synth_eco_run = $(SYNTH) tools/synth_eco.tcl top=$(3) file=$(2) out=$(1) platform=$(PLATFORM_DIR) threads=$(THREADS) \
+	sweeps=$(4)
