@@ -280,3 +280,12 @@ eight threads (runs 09 to 16 at 2bdc1c5, and 4e02797, 7823f40, 60d7e85 and
      - 65 closed, 0 derivative
      - 0
      - 884,415 closed, 897,355 ECO, 823,792 derivative
+   * - `29 <run29_closed_first_layout.rst>`_
+     - 8be777a
+     - first layout of the six-sweep closed chip, sign-off checks without the bench
+     - +0.814 (func, slow)
+     - 0.000
+     - +0.086 (fast)
+     - 0
+     - 0
+     - 811,879
