@@ -153,10 +153,6 @@ $(PLACE_DIR)/$(TOP).png: $(PLACE_DEF) flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF_FILE=$(PLACE_DEF) IMAGE_FILE=$@ \
 		openroad -no_init -exit flow/picture.tcl
 
-# Small copy of the routed picture for the README
-readme-picture: $(FLOW_DIR)/final/$(TOP).png
-	convert $< -resize 480x480 -colors 64 doc/routed.png
-
 # Equivalence of the placed netlist with the RTL
 equiv: $(PLACE_DEF)
 	@rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in

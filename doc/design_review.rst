@@ -347,7 +347,7 @@ specification with the interface page, and the plan alone.
      - Six sweeps become the design of the repository (``puccoon_dic`` and ``puccoon_dic_eco``). The eight-sweep chip stays release 2.0 and rebuilds from its commit. The locked limits carry the 2,560 um die, and the derivative's own limits leave the lock.
      - This change itself, and ``make signoff`` of the closed chip and the ECO.
    * - S4
-     - The survivors of release 3.0's seed-3 draw (the output FIFO's overflow flag and word enable, the FIFO reset hand-shakes and the test enable of the DFT bank's stage 2 clock gate) lie outside the mask, so both chips will draw them again at 25 of 30 against the bar of 26.
+     - The survivors of release 3.0's seed-3 draw (the output FIFO's overflow flag and word enable, the FIFO reset hand-shakes and the test enable of the DFT bank's stage 3 clock gate, g_gate[2]) lie outside the mask, so both chips will draw them again at 25 of 30 against the bar of 26.
      - High
      - None in the design, which is never changed to remove a mutant. Each survivor gets a test at the pins where one exists, and the others stay listed with their reasons. The seed draws stay an own check beside the sign-off command's mutant check.
      - The seed draws of the closed chip and the ECO, with any miss listed in ``signoff/pending``.

@@ -197,7 +197,7 @@ handoff`` built three packages, each naming 9047735 alone. The derivative's
 board timing page and routed picture are in the release commit. Among the
 items open at the release, the eight-sweep chip still missed the outline, and
 the derivative's mutant draw with seed 3 caught 25 of 30 against the bar of 26
-(verification page, "Mutant draws"). The derivative also reads the eight-sweep
+(the verification page of commit 9047735, "Mutant draws"). The derivative also reads the eight-sweep
 ``ID`` and resets ``GAIN`` to 0x1000, which returns cancelled cells at 0.75 of
 the input's scale at six sweeps.
 

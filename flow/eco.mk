@@ -126,6 +126,10 @@ $(ECO_FINAL_DIR)/$(TOP).png: $(ECO_FINAL_DEF) flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF_FILE=$(ECO_FINAL_DEF) IMAGE_FILE=$@ \
 		openroad -no_init -exit flow/picture.tcl
 
+# Small copy of the shipping chip's routed picture for the README
+readme-picture: $(ECO_FINAL_DIR)/$(TOP).png
+	convert $< -resize 480x480 -colors 64 doc/routed.png
+
 # The new cells highlighted where they lie, and a small copy for the documents
 $(ECO_FINAL_DIR)/$(TOP)_cells.png: $(ECO_FINAL_DEF) flow/eco_picture.tcl
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF_FILE=$(ECO_FINAL_DEF) IMAGE_FILE=$@ \
