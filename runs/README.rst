@@ -289,3 +289,21 @@ eight threads (runs 09 to 16 at 2bdc1c5, and 4e02797, 7823f40, 60d7e85 and
      - 0
      - 0
      - 811,879
+   * - `30 <run30_eco_six_sweeps.rst>`_
+     - fb6a40c
+     - the mask ECO on run 29's closed chip, sign-off checks in four ``--only`` runs
+     - +0.814 (func, slow)
+     - 0.000
+     - +0.023 (fast)
+     - 0
+     - 0
+     - 822,616
+   * - `31 <run31_make_signoff.rst>`_
+     - d30de94
+     - ``make signoff`` of the closed chip and the ECO, SIGNOFF PASS twice
+     - +0.814 closed, +0.814 ECO (func, slow)
+     - 0.000
+     - +0.086 closed, +0.023 ECO (fast)
+     - 0
+     - 0
+     - 811,879 closed, 822,616 ECO
