@@ -1,13 +1,14 @@
 Release history
 ===============
 
-puccoon_dic has had three releases. Each is a commit from which ``make release``
+puccoon_dic has had four releases. Each is a commit from which ``make release``
 rebuilds every chip of that release from the RTL to the GDS and signs it off
 with ``signoff run --release``. Releases 1.0 and 2.0 hold the eight-sweep chip,
 closed and with the valid-sweep mask as an ECO. Release 3.0 adds a six-sweep
-derivative in the 2,560 um die that the pad ring sets. The repository now
-builds the six-sweep chip, closed and with the ECO, so the eight-sweep chips
-and the derivative are found only in the commits below.
+derivative in the 2,560 um die that the pad ring sets. Release 4.0 makes the
+six-sweep chip, closed and with the mask as an ECO, the repository's design;
+the README gives its figures. The eight-sweep chips and the derivative are
+found only in the commits below.
 
 .. list-table::
    :header-rows: 1
@@ -29,9 +30,14 @@ and the derivative are found only in the commits below.
      - 9047735
      - Release 2.0's chips, and the six-sweep derivative ``puccoon_dic_s6``
      - 2,677 um as in release 2.0, and 2,560 um, 1,874.88 um, 80 um for the derivative
+   * - 4.0
+     - 788d670
+     - Six sweeps, closed chip and ECO
+     - 2,560 um, 1,874.88 um, 80 um
 
 Every chip has 95 pads in the same order and reads the same ``ID`` (0x0D1C).
-None of them has the ``WINDOW`` register, so each reads 0 at address 0x06.
+The chips of releases 1.0 to 3.0 have no ``WINDOW`` register, so each reads 0 at
+address 0x06; release 4.0 reads 6 there and resets ``GAIN`` to 0x1555.
 
 Rebuilding a release
 --------------------
@@ -49,10 +55,10 @@ with an empty build folder, as the release runs did:
 
 In a clone outside the project folder the lock check is not applicable, and
 ``signoff lock`` in the repository covers the locked files (runs 24 and 27).
-The release runs took 68, 53 and 78 minutes at eight threads (runs 16, 24 and
-27). The kit's extra DRC rules are not part of a release run above 10,000
+The release runs took 68, 53, 78 and 84 minutes at eight threads (runs 16, 24,
+27 and 32). The kit's extra DRC rules are not part of a release run above 10,000
 cells. They were run apart on each release's GDS files and found 0 markers
-(runs 15, 24 and 26), beside the Pad.fR markers inside the kit's pad cells,
+(runs 15, 24, 26 and 32), beside the Pad.fR markers inside the kit's pad cells,
 which the sign-off command does not count.
 
 From release 2.0 on, a release run writes its row of the runs table and its

@@ -307,3 +307,12 @@ eight threads (runs 09 to 16 at 2bdc1c5, and 4e02797, 7823f40, 60d7e85 and
      - 0
      - 0
      - 811,879 closed, 822,616 ECO
+   * - `32 <run32_release4.rst>`_
+     - 788d670
+     - release 4.0: ``make release`` of the closed chip and the ECO, SIGNOFF PASS twice with ``--release``
+     - +0.814 closed, +0.814 ECO (func, slow)
+     - 0.000
+     - +0.086 closed, +0.023 ECO (fast)
+     - 0
+     - 0
+     - 811,879 closed, 822,616 ECO
