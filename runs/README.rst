@@ -316,3 +316,21 @@ eight threads (runs 09 to 16 at 2bdc1c5, and 4e02797, 7823f40, 60d7e85 and
      - 0
      - 0
      - 811,879 closed, 822,616 ECO
+   * - `33 <run33_release3_rebuild.rst>`_
+     - 9047735
+     - release 3.0 rebuilt on a clean clone, SIGNOFF PASS three times, the three GDS files byte for byte
+     - +0.726 closed, +0.609 ECO, +0.778 derivative (func, slow)
+     - 0.000
+     - +0.076 closed, +0.032 ECO, +0.078 derivative (fast)
+     - 65 closed, 0 derivative
+     - 0
+     - 884,415 closed, 897,355 ECO, 823,792 derivative
+   * - `34 <run34_release1_rebuild.rst>`_
+     - aea31c8
+     - release 1.0 rebuilt on a clean clone, SIGNOFF PASS twice, both GDS files byte for byte
+     - +0.864 closed, +0.862 ECO (shift, slow)
+     - 0.000
+     - +0.046 closed, +0.046 ECO (fast)
+     - 11
+     - 0
+     - 986,927 closed, 1,000,295 ECO

@@ -25,3 +25,8 @@ figures equal run 26's (README). The lock check is not applicable in a clone
 outside the project folder; ``signoff lock`` passes in the repository.
 ``runs/excerpts/release_9047735.txt`` holds the verdicts, own check lines and
 the packages.
+
+Note added with run 33: the records of runs 24 to 27 give SHA-256 sums for the
+eight-sweep GDS files only (run 24); the derivative's sum (17b2b66e...) was first
+recorded by run 28, and run 33, a rebuild of this commit, gave the same three
+sums.
