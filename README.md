@@ -20,28 +20,28 @@ The ECO's cells are highlighted in `doc/eco_cells.png`.
 
 ## Targets and results
 
-The figures come from run 31 in `runs/`: `make signoff` on a clean clone of
-commit d30de94 with an empty build folder, which rebuilt the closed chip and
-the ECO on it from the RTL to the GDS, ran `signoff run` on both at the slow,
-typical and fast corners in both modes, with parasitics extracted from the
-layout, and every own check. Both gave SIGNOFF PASS and every own check passed.
-The sources of both chips are those of the RTL freeze (commit 918ac50, tag
-`rtl-freeze-4`) and of the ECO's scripts and patches at fb6a40c and d30de94.
+The figures come from run 32 in `runs/`, the release run of release 4.0:
+`make release` on a clean clone of commit 788d670 with an empty build folder,
+which rebuilt the closed chip and the ECO on it from the RTL to the GDS, ran
+`signoff run --release` on both at the slow, typical and fast corners in both
+modes, with parasitics extracted from the layout, and every own check. Both
+gave SIGNOFF PASS and every own check passed. Run 31, `make signoff` of
+d30de94, gave the same figures and the same GDS files byte for byte.
 
 | Target | Limit | Closed chip (`puccoon_dic`) | Shipping chip (`puccoon_dic_eco`) |
 |---|---|---|---|
-| Core clock, setup | 115 MHz (8.695 ns), slow corner, 5% OCV, 250 ps uncertainty | +0.814 ns in `func`; +2.659 ns in `shift` (40 ns) on the 8 ns bound of the clock crossings | +0.814 ns in `func`; +2.599 ns in `shift` |
+| Core clock, setup | 115 MHz (8.695 ns), slow corner, 5% OCV, 250 ps uncertainty | +0.814 ns in `func`, from SRAM bank 4's read data; +2.659 ns in `shift` (40 ns) on the 8 ns bound of the clock crossings, from `u_spi.wr_addr[6]` to `u_regfile.active_taper[26]` | +0.814 ns in `func`; +2.599 ns in `shift` |
 | Hold | slow and fast corners, 50 ps uncertainty | +0.086 ns (fast), +0.202 ns (slow) | +0.023 ns (fast), +0.197 ns (slow) |
 | Board timing at the pins | input 2.5/1.5 ns, outputs 3.0/1.0 ns into 10 pF, MISO 20 ns | met at every corner | met at every corner (`doc/board_timing.rst`) |
 | Throughput | at most 2.0 core cycles per cell | 2.0 (`FIGURE cycles_per_cell`) | 2.0 |
 | Latency | at most 24 cycles, fixed | exactly 24 for every entry | exactly 24 on the patched RTL |
 | Cells | about 32,000, ceiling 64,000 | 36,186 synthesized (7,327 flip-flops), 43,391 placed | 36,654 synthesized, 43,962 placed |
 | ECO size | under 3% of the instances | n/a | 594 added, 23 removed (1.40% of the closed chip's placed cells) |
-| ECO outline | die, pads, macros and keep-out unchanged | n/a | every unchanged cell in place, pins and outline unchanged (frozen check) |
+| ECO outline | die, pads, macros and keep-out unchanged | n/a | 0 changes of ports, pins, pin order, outline and placement (frozen check) |
 | SRAMs, pads | one 512x64 per sweep, 95 pads | 6 (`SWEEPS` = 6), 95 in the specified order | unchanged |
 | Utilization | starting utilization at most 53% | 48.7% at the start | 49.0% final, sign-off's figure |
 | Outline | square and pad-limited, seal ring | **met**: die 2,560 um, core 1,874.88 um, pads abutting at 80 um | unchanged |
-| Keep-out | S/5 at the northeast core corner | no cells, no signal wire or via inside it; `irq` and `smp_out_i[15]` face it and reach the core through the ring gap (`make check-floorplan-final`) | unchanged |
+| Keep-out | S/5 at the northeast core corner | no cells; none of 723,880 signal wire segments and vias inside it; `irq` and `smp_out_i[15]` face it and reach the core through the ring gap (`make check-floorplan-final`) | unchanged |
 | Signal layers | Metal1 to Metal5 for signals | routes on Metal2 to Metal5, Metal1 only inside the cells and at their pins | the same |
 | Global routing | no overflow before detailed routing | 0 tracks | 0 tracks on the ECO's incremental routes |
 | Static drop, core | at most 3% per rail | 0.79% (worst rail) | 0.81% |
@@ -49,6 +49,7 @@ The sources of both chips are those of the RTL freeze (commit 918ac50, tag
 | Electromigration | the technology LEF's DC limits | worst 0.340 of the limit | worst 0.347 |
 | DRC, LVS, antennas, routing | clean | clean | clean |
 | Antennas at the pads' inputs | the kit's deck, stricter form | 0 markers (`make antenna-gds`) | 0 markers |
+| The kit's extra DRC rules | clean | 0 markers of 863 rules (`make extra-rules` on the release GDS, beside the Pad.fR markers below) | 0 markers of 863 rules (`make eco-extra-rules`) |
 | Power | reported | 112.1 mW on the 50 MHz workload | 113.0 mW |
 | Testbench, coverage, mutants | pass, 90%, 26 of 30 and 14 of 20 | 12 of 12 runs; 100% of lines, 99.6% of branches; 29 of 30, 17 of 20 | 12 of 12 runs with `mask`; 100%, 99.6%; 29 of 30, 17 of 20 |
 | Mutant draws with seeds 1 to 3 (own check) | 26 of 30 and 14 of 20 | 28/18, 27/17, **25**/18 (seed 3 misses by one) | 28/18, 27/18, **25**/19 |
@@ -60,11 +61,24 @@ The sources of both chips are those of the RTL freeze (commit 918ac50, tag
 
 ## Status
 
-**Release 4.0 candidate.** Run 31 gave SIGNOFF PASS for the closed chip
-(`puccoon_dic`) and for the shipping chip with the ECO (`puccoon_dic_eco`),
-both in the 2,560 um die that the pad ring sets, and every own check passed.
-The six-sweep RTL is frozen at commit 918ac50 (tag `rtl-freeze-4`). Releases
-1.0 to 3.0 are described in `doc/releases.rst`.
+**Release 4.0 is commit 788d670.** Run 32, `make release` on a clean clone
+of that commit with an empty build folder, gave SIGNOFF PASS with `--release`
+for the closed chip (`puccoon_dic`) and for the shipping chip with the ECO
+(`puccoon_dic_eco`), both in the 2,560 um die that the pad ring sets, and every
+own check passed, in 84 minutes. `make handoff` built both packages from it,
+and `make extra-rules` and `make eco-extra-rules` ran on its GDS files
+(0 markers of 863 rules on each). The six-sweep RTL is frozen at commit
+918ac50 (tag `rtl-freeze-4`); the ECO's scripts and patches are those of fb6a40c and
+d30de94. The part reads `WINDOW` = 6 at 0x06 and resets `GAIN` to 0x1555
+(`doc/interface.rst`, `doc/integration.rst`).
+
+Releases 1.0 (aea31c8), 2.0 (8ab94f7) and 3.0 (9047735) hold the eight-sweep
+chips and the six-sweep derivative. Each rebuilds with `make release` in a
+clean clone of its commit, outside the project folder and with an empty build
+folder (`doc/releases.rst`). After release 4.0, runs 33 and 34 rebuilt releases
+3.0 and 1.0 that way, each with SIGNOFF PASS on every chip and GDS files byte
+for byte those of its release run; release 3.0's commit also gave release 2.0's
+chips byte for byte, and release 2.0's own commit was not built again.
 
 Open items:
 
@@ -118,8 +132,8 @@ runs and the checks of the final layouts.
 
 The packages land in `build/handoff/puccoon_dic_eco` (the shipping chip) and
 `build/handoff/puccoon_dic`; `doc/integration.rst` says which file is which.
-Releases 1.0, 2.0 and 3.0 rebuild from clean clones of their commits
-(`doc/releases.rst`).
+Releases 1.0, 2.0 and 3.0 rebuild with `make release` in clean clones of their
+commits (`doc/releases.rst`).
 
 The project needs the `signoff` command, OpenROAD, Yosys, Verilator, KLayout and
 the IHP SG13G2 PDK in `$PDK_ROOT`, and the tools listed in `tools/README.rst`.
