@@ -42,3 +42,9 @@ and 26 give none for the derivative; run 24's record gives the eight-sweep sums
 (194175df... and 50826028...). So the written comparison covers the eight-sweep
 files only. The derivative's sum was first written down by run 28, and run 33
 gives it again.
+
+The overflow in the runs table is the sum of the congestion over capacity in
+the closed chip's global route report after the antenna step of this run
+(``build/flow/route/congestion_antenna.rpt``): 65 tracks, as in the earlier
+records. The derivative's route wrote no such report, since no edge was over
+its capacity.

@@ -18,3 +18,8 @@ clone. Both GDS files are byte for byte those of run 16 (SHA-256
 
 Release 2.0's commit (8ab94f7) was not built again in this session; its chips'
 GDS files came out byte for byte from release 3.0's commit in run 33.
+
+The overflow in the runs table is the sum of the congestion over capacity in
+the closed chip's global route report after the antenna step of this run
+(``build/flow/route/congestion_antenna.rpt``): 11 tracks on the closed chip, as in the earlier
+records.

@@ -68,8 +68,8 @@ for the closed chip (`puccoon_dic`) and for the shipping chip with the ECO
 own check passed, in 84 minutes. `make handoff` built both packages from it,
 and `make extra-rules` and `make eco-extra-rules` ran on its GDS files
 (0 markers of 863 rules on each). The six-sweep RTL is frozen at commit
-918ac50 (tag `rtl-freeze-4`); the ECO's scripts and patches are those of fb6a40c and
-d30de94. The part reads `WINDOW` = 6 at 0x06 and resets `GAIN` to 0x1555
+918ac50 (tag `rtl-freeze-4`); the ECO's scripts and patches are those of
+fb6a40c and d30de94. The part reads `WINDOW` = 6 at 0x06 and resets `GAIN` to 0x1555
 (`doc/interface.rst`, `doc/integration.rst`).
 
 Releases 1.0 (aea31c8), 2.0 (8ab94f7) and 3.0 (9047735) hold the eight-sweep
@@ -132,8 +132,6 @@ runs and the checks of the final layouts.
 
 The packages land in `build/handoff/puccoon_dic_eco` (the shipping chip) and
 `build/handoff/puccoon_dic`; `doc/integration.rst` says which file is which.
-Releases 1.0, 2.0 and 3.0 rebuild with `make release` in clean clones of their
-commits (`doc/releases.rst`).
 
 The project needs the `signoff` command, OpenROAD, Yosys, Verilator, KLayout and
 the IHP SG13G2 PDK in `$PDK_ROOT`, and the tools listed in `tools/README.rst`.
