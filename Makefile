@@ -62,7 +62,7 @@ endef
 .DELETE_ON_ERROR:
 
 .PHONY: synth area-by-unit floorplan place check-floorplan picture equiv signoff-early clean-flow FORCE \
-	crossing-sim sweeps-sim flow-sim scan-check-final xprop-final em board-timing signoff
+	crossing-sim sweeps-sim flow-sim gate-proof scan-check-final xprop-final em board-timing signoff
 
 # Synthesis
 synth: $(SYNTH_NETLIST)
@@ -220,6 +220,10 @@ back-to-back:
 # Pins of the chip against release 1.0, cycle by cycle, through stops of smp_clk and resets
 flow-sim:
 	THREADS=$(THREADS) SIM_RUN=$(SIM_RUN) tests/flow/run.sh
+
+# Proof that the test enable mutant of the DFT filter bank's stage 3 clock gate equals the RTL
+gate-proof:
+	tests/formal/run.sh --work build/formal
 
 # Regenerate the test cases from the reference model
 cases:

@@ -521,9 +521,9 @@ and of 20.
 survivors of the 30 are the output FIFO's overflow flag term, word enable and
 core-side release, the DFT filter bank's clock gate, and the bank valid bit's
 zero-count term on the closed chip or the input side's ready on the ECO (table
-below). No test at the pins was found for any of them, and the design is not
-changed to remove a mutant, so the miss stands as ``mutants_seed3`` in
-``signoff/pending``.
+below). No test at the pins was found for any of them, the clock gate's is
+proved equivalent, and the design is not changed to remove a mutant, so the
+miss stands as ``mutants_seed3`` in ``signoff/pending``.
 
 Survivors
 ~~~~~~~~~
@@ -555,7 +555,7 @@ with valid lengths.
      - At a soft reset it decides only whether the sample captured in the cycle in which the input synchronizer shows the reset is counted in ``CNT_DROP``. The sample is lost either way, the interface allows up to 3 uncounted, and the pins cannot find that cycle.
    * - Test enable of the DFT filter bank's stage 3 clock gate (``g_gate[2]``) inverted
      - Seed 3
-     - Equivalent by reasoning, not proved. The gate stays open in each functional cycle. The stage 3 registers that it clocks read only stage 2 registers, which change once per entry and never in two cycles running, so each extra load takes the value already held.
+     - Equivalent, proved by ``make gate-proof`` (below). The gate stays open in each functional cycle. The stage 3 registers that it clocks read only stage 2 registers, which change once per entry and never in two cycles running, so each extra load takes the value already held.
    * - Bank valid bit with ``!count_zero`` stuck at 1 (``bank_ctrl.sv`` line 104), and set with the sweep start stuck at 1 (line 99)
      - Seed 3 and seed 2, closed chip
      - Both are equivalent. A sweep with no cell always sees its count below the length, which is at least 16. A bit set as soon as the count reaches the length belongs to the write bank, which its own sweep does not read, and the next sweep start would set it anyway, because the count only grows and the length changes only at a sweep start.
@@ -580,6 +580,44 @@ with valid lengths.
    * - SPI frame clear without ``rst_n`` (``spi_slave.sv`` line 28)
      - Seed 1
      - It changes only the MISO data of a frame that runs while ``rst_n`` is low after an earlier frame, or after ``spi_sck`` moved with ``spi_cs_n`` high. A write in reset is ignored either way, the interface does not define a read while ``rst_n`` is low, and the rise of ``rst_n``, which the board makes with ``spi_cs_n`` high, clears the frame in both
+
+Proof of the clock gate survivor
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make gate-proof`` (``tests/formal/run.sh``) proves the DFT filter bank at six
+sweeps equal to a copy of it with the seed-3 change, the test enable of stage
+3's clock gate inverted. The copy is made from ``rtl/dft_bank.sv`` by one edit,
+which the script counts. Both banks take the same inputs from the same state
+after ``dp_rst_n``, and the clock gates are modelled as the kit's cell is (a
+latch open while the clock is low, on enable or test enable, and the clock
+anded with it). The equivalence check of the flow compares registers one to
+one and reports this change as a difference at the gate (``tools/README.rst``),
+so the proof runs with the open formal tools.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - Task
+     - Claim
+     - Result
+   * - ``prove``
+     - With ``scan_en`` low, the sideband outputs are the same in every cycle, and the data outputs in every cycle from the first entry out
+     - Proved (property directed reachability)
+   * - ``prove_scan``
+     - With ``scan_en`` free, the sideband outputs are the same in every cycle, and the data outputs in each cycle with ``out_valid``
+     - Proved
+   * - ``cover``
+     - An entry reaches the outputs, and one does after a later ``dp_rst_n``
+     - Reached in 13 and 16 steps
+
+The check fails on a bad input: ``tests/formal/run.sh --mutant early2`` opens
+stage 3's gate one cycle early, and both proofs fail with a trace. The results
+above are from a run on the frozen RTL (``rtl/dft_bank.sv`` as at 918ac50),
+which took about seven minutes with SBY 0.68, Yosys 0.69, ABC and Yices. Since
+registers without a reset start alike in both banks, the proof does not cover
+a change that only a difference in power-up state could show. It is not part
+of ``make ci``.
 
 Valid-sweep mask
 ----------------

@@ -84,7 +84,7 @@ Open items:
 
 | Item | Status |
 |---|---|
-| Seed-3 mutant draw (`mutants_seed3` in `signoff/pending`) | 25 of 30 against the bar of 26 on both chips; the default draw, which the sign-off command judges, catches 29 of 30. The survivors are unreachable or equivalent at the pins, and no pin-level test was found for them (verification page, Mutants) |
+| Seed-3 mutant draw (`mutants_seed3` in `signoff/pending`) | 25 of 30 against the bar of 26 on both chips; the default draw, which the sign-off command judges, catches 29 of 30. The survivors are unreachable or equivalent at the pins, the DFT bank's clock gate survivor is proved equivalent (`make gate-proof`), and no pin-level test was found for the others (verification page, Mutants) |
 | I/O supply rails | Not analysed by the sign-off command; the own estimate (`make io-rails`) gives average currents only, without peak switching current, simultaneous switching noise, bond wire, package and board inductance |
 | SRAM view in the layout | The layout stages read a copy of the SRAM's LEF whose pins' gate areas carry no layer, so that the router's antenna repair judges them as the sign-off antenna check does; the GDS and the sign-off command use the kit's files |
 | Pad.fR markers | 1,182 markers where each bond pad meets its I/O cell, inside the kit's cells; the sign-off command counts none |
@@ -124,6 +124,7 @@ runs and the checks of the final layouts.
 | `make signoff-bench`, `make eco-bench` | The sign-off command's source checks on each chip |
 | `make crossing-sim`, `make sweeps-sim`, `make flow-sim`, `make latency` | The bench with the crossing assertion, the runs at 7 and 8 sweeps, the pins against release 1.0's RTL, the fixed latency |
 | `make sweep-start`, `make reset-phase`, `make short-sweep`, `make back-to-back` (and `eco-`) | The pin-level benches on each chip's RTL |
+| `make gate-proof` | The proof that the seed-3 clock gate survivor of the DFT filter bank is equivalent |
 | `make check-floorplan`, `make check-placed`, `make check-output-paths`, `make scan-check`, `make equiv`, `make xprop` | The own checks of the placed design |
 | `make check-floorplan-final`, `make scan-check-final`, `make xprop-final`, `make em`, `make io-rails`, `make board-timing` | The own checks of the final layout |
 | `make antenna-gds`, `make extra-rules` (and `eco-`) | The kit's antenna deck in its stricter form, and the drc check with the kit's extra rules, on each GDS |
