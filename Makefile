@@ -62,7 +62,7 @@ endef
 .DELETE_ON_ERROR:
 
 .PHONY: synth area-by-unit floorplan place check-floorplan picture equiv signoff-early clean-flow FORCE \
-	crossing-sim sweeps-sim flow-sim gate-proof scan-check-final xprop-final em board-timing signoff
+	crossing-sim sweeps-sim flow-sim gate-proof first-read scan-check-final xprop-final em board-timing signoff
 
 # Synthesis
 synth: $(SYNTH_NETLIST)
@@ -213,6 +213,10 @@ reset-phase:
 short-sweep:
 	SIM_RUN=$(SIM_RUN) tests/bench/short_sweep.sh --work build/bench/short_sweep
 
+# WINDOW and GAIN in the first frame after each reset
+first-read:
+	SIM_RUN=$(SIM_RUN) tests/bench/first_read.sh --work build/bench/first_read
+
 # The last cell of a sweep with the next start and a new set right behind it
 back-to-back:
 	SIM_RUN=$(SIM_RUN) tests/bench/back_to_back.sh --work build/bench/back_to_back
@@ -231,7 +235,7 @@ cases:
 
 # Everything that CI runs
 ci: signoff-bench eco-bench crossing-sim eco-crossing-sim sweep-start eco-sweep-start reset-phase eco-reset-phase \
-	short-sweep eco-short-sweep back-to-back eco-back-to-back sweeps-sim latency eco-latency flow-sim place check-placed \
+	short-sweep eco-short-sweep back-to-back eco-back-to-back first-read eco-first-read sweeps-sim latency eco-latency flow-sim place check-placed \
 	check-output-paths scan-check xprop eco-rtl-xprop equiv signoff-early
 
 # Clock trees, routing, fill and the GDS
@@ -299,8 +303,8 @@ $(BOARD_DIR)/%.csv: $(SIGNOFF_OUT)/layout/final.v $(SIGNOFF_OUT)/parasitics/%.sp
 # run, on cores of its own, because it takes about 45 minutes a GDS.
 # make signoff records its figures in runs/signoff.csv. make release applies the
 # release bars instead and compares with the recorded figures.
-OWN_CHECKS := latency crossing-sim sweep-start reset-phase short-sweep back-to-back sweeps-sim flow-sim check-floorplan check-floorplan-final check-placed check-output-paths scan-check-final xprop xprop-final em io-rails
-ECO_OWN_CHECKS := eco-latency eco-crossing-sim eco-sweep-start eco-reset-phase eco-short-sweep eco-back-to-back eco-scan-check eco-xprop eco-io-rails
+OWN_CHECKS := latency crossing-sim sweep-start reset-phase short-sweep back-to-back first-read sweeps-sim flow-sim check-floorplan check-floorplan-final check-placed check-output-paths scan-check-final xprop xprop-final em io-rails
+ECO_OWN_CHECKS := eco-latency eco-crossing-sim eco-sweep-start eco-reset-phase eco-short-sweep eco-back-to-back eco-first-read eco-scan-check eco-xprop eco-io-rails
 ANTENNA_THREADS ?= 4
 SIGNOFF_FORM ?= working
 SIGNOFF_FLAGS_working := --record

@@ -57,8 +57,9 @@ Start-up
 --------
 
 1. Hold ``rst_n`` low while the supplies and ``core_clk`` come up, then release
-   it with ``spi_cs_n`` high and ``spi_sck`` still, as the interface page's
-   reset section requires. Keep ``smp_clk`` running.
+   it with ``spi_cs_n`` high and ``spi_sck`` still, and keep ``spi_cs_n`` high
+   for 10 ns after the release, as the interface page's reset section
+   requires. Keep ``smp_clk`` running.
 2. Over SPI, read ``ID`` (0x0D1C) to check the link and ``WINDOW`` (0x06) to
    check the part. This part reads 0x0006, the window length in sweeps.
 3. Write ``LENGTH``, ``THRESHOLD``, ``GAIN`` and ``TAPER0`` to ``TAPER5``, then

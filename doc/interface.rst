@@ -382,7 +382,7 @@ Where requests meet
    * - SPI write and a core reset
      - The write is ignored, and nothing is pending when the core leaves reset.
    * - ``WINDOW`` read in the first cycle after a reset ends
-     - Served like any read. It returns the constant window length.
+     - Served like any read, after ``rst_n`` within the start rule of section Resets. It returns the constant window length.
 
 Resets
 ------
@@ -396,8 +396,12 @@ The table gives what a reset of each domain alone does.
 The SPI side has no free-running clock to synchronize the release with, so its
 registers leave reset straight from ``rst_n``. The board must therefore release
 ``rst_n`` while ``spi_cs_n`` is high and ``spi_sck`` is still, with neither
-changing in the 50 ns before ``rst_n`` rises. A frame may start at the instant
-of the rise.
+changing in the 50 ns before ``rst_n`` rises. The frame clear is held off
+while ``rst_n`` is low and acts on its rise, so at power-up, and after a frame
+driven while ``rst_n`` was low, keep ``spi_cs_n`` high for 10 ns after the rise
+as well. A frame that starts sooner can find the bit counter where power-up or
+that frame left it, and is not served. Otherwise a frame may start at the
+instant of the rise.
 
 .. list-table::
    :header-rows: 1
@@ -417,7 +421,7 @@ of the rise.
      - Clears only the SPI shift register and bit counter. A completed write is not lost: its address and data stay in a holding register, reset by ``rst_n`` alone, until the core has taken them.
 
 A register access in the first cycle after any of these resets ends is served
-normally. While ``rst_n`` is low the register port accepts no write, and what
+normally, after ``rst_n`` within the start rule above. While ``rst_n`` is low the register port accepts no write, and what
 MISO returns in a frame is not defined, so read ``WINDOW`` and the other
 registers only after ``rst_n`` has risen. In ``test_mode`` every asynchronous
 reset, the SPI frame reset and the soft reset included, comes straight from

@@ -806,6 +806,52 @@ with the new ones. The pairs run at 50 Msps and with ``smp_clk`` at twice the
 core period. Run it with ``make back-to-back`` and ``make eco-back-to-back``.
 Its figures will be in the README's table once it has run.
 
+First frame bench
+-----------------
+
+``tests/bench/first_read_tb.sv`` drives only the pins and reads ``WINDOW`` and
+``GAIN`` in the first SPI frame after each kind of reset, one in that frame and
+the other in the next, in both orders (interface, "Where requests meet" and
+Resets). Before each ``rst_n`` the bench writes ``GAIN`` and cuts a frame inside
+the pulse, so that the bit counter stands where a power-up could leave it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Reset
+     - First frame
+     - Expected
+   * - Power-up ``rst_n``
+     - 10 ns after the rise
+     - ``WINDOW`` = 6, ``GAIN`` = 0x1555
+   * - ``rst_n`` after a frame cut inside it
+     - 10, 20, 40 and 80 ns after the rise
+     - ``WINDOW`` = 6, ``GAIN`` back to 0x1555
+   * - Soft reset
+     - 50, 60 and 100 ns after its frame
+     - ``WINDOW`` = 6, ``GAIN`` as written
+   * - SPI frame reset (a write cut after 1, 8, 12 or 23 rising edges)
+     - The next frame
+     - ``WINDOW`` = 6, ``GAIN`` unchanged
+
+``make first-read`` and ``make eco-first-read`` checked 23 first frames with 0
+errors on each chip. The bench failed with 33 errors when told to expect seven
+sweeps (``+sweeps=7``).
+
+**Finding.** A first frame that starts at the instant of the rise, after a frame
+cut inside the ``rst_n`` pulse, read ``WINDOW`` as 0x0000. The frame clear
+(``spi_cs_n`` high) is held off while ``rst_n`` is low, so that it acts on the
+rise, and a frame that starts at that instant leaves no time for it. A first
+version of the bench saw the same at power-up, where the counter starts
+unknown. The interface page now asks the board to keep ``spi_cs_n``
+high for 10 ns after the rise in those cases. The RTL is frozen and was not
+changed; clearing the frame while ``rst_n`` is low as well would remove the
+rule. The bench still runs that frame and prints what it read, outside its
+count. The sign-off bench's frames at the instant of a release read right,
+since each follows a frame state that ``spi_cs_n`` had cleared, and its duty
+check does not test the new rule.
+
 Not run
 -------
 
@@ -813,10 +859,6 @@ Not run
   the final netlists and the layout checks (electromigration, I/O supply ring,
   board timing) on the six-sweep layout. ``make signoff`` runs them.
 * The back-to-back bench, whose figures are not given here.
-* ``WINDOW`` and ``GAIN`` in the first frame after a reset. That frame keeps its
-  earlier access and the bench reads the two registers in the next frames, so a
-  ``WINDOW`` read in the first cycle after a reset (interface, "Where requests
-  meet") is covered only by the access to another register in that frame.
 * A separate calculation for ``random_cfg``'s saturation cases in the DFT
   filter bank. They match the model bit for bit.
 * Input faster than 50 Msps in the short sweep bench, with sweep starts closer

@@ -17,7 +17,7 @@ ECO_FINAL_GDS := $(ECO_FINAL_DIR)/$(TOP).gds
 ECO_SIGNOFF_OUT ?= build/signoff/$(TOP)_eco
 ECO_SOURCES := $(shell find rtl tb model tests -type f -not -path '*/__pycache__/*' 2>/dev/null | sort)
 
-.PHONY: eco-src eco-bench eco-crossing-sim eco-sweep-start eco-reset-phase eco-short-sweep eco-back-to-back eco-synth eco-cells eco-route eco-timing eco-final eco-gds eco-picture eco-cells-picture \
+.PHONY: eco-src eco-bench eco-crossing-sim eco-sweep-start eco-reset-phase eco-short-sweep eco-back-to-back eco-first-read eco-synth eco-cells eco-route eco-timing eco-final eco-gds eco-picture eco-cells-picture \
 	eco-latency eco-scan-check eco-rtl-xprop eco-xprop eco-signoff-run
 
 # Patched copy of the sources, with the cases that its model generates
@@ -58,6 +58,10 @@ eco-short-sweep: $(ECO_DESIGN)
 # The last cell of a sweep with the next start and a new set right behind it, on the patched sources
 eco-back-to-back: $(ECO_DESIGN)
 	SIM_RUN=$(SIM_RUN) tests/bench/back_to_back.sh --design $(ECO_DESIGN) --source $(ECO_SRC) --work $(ECO_DIR)/back_to_back
+
+# WINDOW and GAIN in the first frame after each reset, on the patched sources
+eco-first-read: $(ECO_DESIGN)
+	SIM_RUN=$(SIM_RUN) tests/bench/first_read.sh --design $(ECO_DESIGN) --source $(ECO_SRC) --work $(ECO_DIR)/first_read
 
 # The patched chip synthesized whole, which the equivalence checks compare with
 eco-synth: $(ECO_DESIGN)

@@ -90,7 +90,7 @@ Open items:
 | Pad.fR markers | 1,182 markers where each bond pad meets its I/O cell, inside the kit's cells; the sign-off command counts none |
 | Static crossing of the SPI registers | The assertion holds each source from the 2nd to the 24th `spi_sck` rise of a frame, not from the 1st rise to `spi_cs_n` rising (verification page) |
 | `rst_n` | Its two schemes rely on the board releasing `rst_n` with `spi_cs_n` high and `spi_sck` still (integration notes, Start-up) |
-| First access after a reset | The bench reads `WINDOW` and `GAIN` in the second and third frame after each reset; the first frame after each reset is another register access |
+| First frame after `rst_n` | The SPI frame clear acts on the rise of `rst_n`, so at power-up and after a frame during the reset the board keeps `spi_cs_n` high for 10 ns after the rise (interface, Resets); a frame at the instant of the rise then read `WINDOW` as 0x0000 (`make first-read`). Clearing the frame while `rst_n` is low would remove the rule at the next RTL change |
 | Power grid layers | The ring and straps are on TopMetal1 and TopMetal2, and Metal5 carries supply only in via stacks; Metal5 straps over the rows were dropped because they walled off Metal2 to Metal4 (specification, Power) |
 | `SWEEPS` 7 and 8 | Simulated on the RTL only (file-driven runs, `make sweeps-sim`); not laid out |
 | Hand-off views | Timing models in `func` only, one extraction scaled to the corners, and the bounds that the models leave out (integration notes, Known limits of the views) |
@@ -106,11 +106,11 @@ The test command is `make ci`, which `.ci/run` calls on a clean checkout. It run
 the sign-off command's lock, design, bench, coverage and mutants checks on both
 chips' sources, the crossing check runs, the runs at `SWEEPS` 7 and 8, the
 latency, four-state and pin comparison checks, the sweep start, reset-phase,
-short sweep and back-to-back benches on both chips, synthesis and the layout
-through placement, equivalence of the placed netlist, the early sign-off run,
-and the floorplan, placed-design, output path and scan checks. Only `make
-signoff` routes the chips and runs the full sign-off command, the gate-level
-runs and the checks of the final layouts.
+short sweep, back-to-back and first frame benches on both chips, synthesis and
+the layout through placement, equivalence of the placed netlist, the early
+sign-off run, and the floorplan, placed-design, output path and scan checks.
+Only `make signoff` routes the chips and runs the full sign-off command, the
+gate-level runs and the checks of the final layouts.
 
 | Target | Does |
 |---|---|
@@ -123,7 +123,7 @@ runs and the checks of the final layouts.
 | `make ci` | The checks up to placement, as CI runs them |
 | `make signoff-bench`, `make eco-bench` | The sign-off command's source checks on each chip |
 | `make crossing-sim`, `make sweeps-sim`, `make flow-sim`, `make latency` | The bench with the crossing assertion, the runs at 7 and 8 sweeps, the pins against release 1.0's RTL, the fixed latency |
-| `make sweep-start`, `make reset-phase`, `make short-sweep`, `make back-to-back` (and `eco-`) | The pin-level benches on each chip's RTL |
+| `make sweep-start`, `make reset-phase`, `make short-sweep`, `make back-to-back`, `make first-read` (and `eco-`) | The pin-level benches on each chip's RTL |
 | `make gate-proof` | The proof that the seed-3 clock gate survivor of the DFT filter bank is equivalent |
 | `make check-floorplan`, `make check-placed`, `make check-output-paths`, `make scan-check`, `make equiv`, `make xprop` | The own checks of the placed design |
 | `make check-floorplan-final`, `make scan-check-final`, `make xprop-final`, `make em`, `make io-rails`, `make board-timing` | The own checks of the final layout |
