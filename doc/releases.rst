@@ -61,11 +61,10 @@ cells. They were run apart on each release's GDS files and found 0 markers
 (runs 15, 24, 26 and 32), beside the Pad.fR markers inside the kit's pad cells,
 which the sign-off command does not count.
 
-Runs 33 and 34 built releases 3.0 and 1.0 again on clean clones of their
-commits after release 4.0. Each gave SIGNOFF PASS on every chip with every own
-check, and GDS files byte for byte those of its release run; the eight-sweep
-files of run 33 are also those of release 2.0 (run 24). Release 2.0's own
-commit was not built again.
+Runs 33, 34 and 35 built releases 3.0, 1.0 and 2.0 again on clean clones of
+their commits after release 4.0. Each gave SIGNOFF PASS on every chip with
+every own check, and GDS files byte for byte those of its release run; the
+eight-sweep files of run 33 are also those of release 2.0 (run 24).
 
 From release 2.0 on, a release run writes its row of the runs table and its
 board timing pages into ``build/release/`` and leaves the clone as checked out,

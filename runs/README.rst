@@ -334,3 +334,12 @@ eight threads (runs 09 to 16 at 2bdc1c5, and 4e02797, 7823f40, 60d7e85 and
      - 11
      - 0
      - 986,927 closed, 1,000,295 ECO
+   * - `35 <run35_release2_rebuild.rst>`_
+     - 8ab94f7
+     - release 2.0 rebuilt on a clean clone, SIGNOFF PASS twice, both GDS files byte for byte
+     - +0.726 closed, +0.609 ECO (func, slow)
+     - 0.000
+     - +0.076 closed, +0.032 ECO (fast)
+     - 65
+     - 0
+     - 884,415 closed, 897,355 ECO

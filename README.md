@@ -75,10 +75,9 @@ fb6a40c and d30de94. The part reads `WINDOW` = 6 at 0x06 and resets `GAIN` to 0x
 Releases 1.0 (aea31c8), 2.0 (8ab94f7) and 3.0 (9047735) hold the eight-sweep
 chips and the six-sweep derivative. Each rebuilds with `make release` in a
 clean clone of its commit, outside the project folder and with an empty build
-folder (`doc/releases.rst`). After release 4.0, runs 33 and 34 rebuilt releases
-3.0 and 1.0 that way, each with SIGNOFF PASS on every chip and GDS files byte
-for byte those of its release run; release 3.0's commit also gave release 2.0's
-chips byte for byte, and release 2.0's own commit was not built again.
+folder (`doc/releases.rst`). After release 4.0, runs 33, 34 and 35 rebuilt
+releases 3.0, 1.0 and 2.0 that way, each with SIGNOFF PASS on every chip and
+GDS files byte for byte those of its release run.
 
 Open items:
 
