@@ -836,7 +836,8 @@ the pulse, so that the bit counter stands where a power-up could leave it.
      - ``WINDOW`` = 6, ``GAIN`` unchanged
 
 ``make first-read`` and ``make eco-first-read`` checked 23 first frames with 0
-errors on each chip. The bench failed with 33 errors when told to expect seven
+errors on each chip, in the working tree of commit 4036281, where the bench
+was added. The bench failed with 33 errors when told to expect seven
 sweeps (``+sweeps=7``).
 
 **Finding.** A first frame that starts at the instant of the rise, after a frame

@@ -70,7 +70,9 @@ and `make extra-rules` and `make eco-extra-rules` ran on its GDS files
 (0 markers of 863 rules on each). The six-sweep RTL is frozen at commit
 918ac50 (tag `rtl-freeze-4`); the ECO's scripts and patches are those of
 fb6a40c and d30de94. The part reads `WINDOW` = 6 at 0x06 and resets `GAIN` to 0x1555
-(`doc/interface.rst`, `doc/integration.rst`).
+(`doc/interface.rst`, `doc/integration.rst`). Since the release, the first
+frame bench has added a board rule for the start of the first SPI frame after
+`rst_n` (open items), and the documents carry it; the chips are unchanged.
 
 Releases 1.0 (aea31c8), 2.0 (8ab94f7) and 3.0 (9047735) hold the eight-sweep
 chips and the six-sweep derivative. Each rebuilds with `make release` in a
