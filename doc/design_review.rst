@@ -417,6 +417,31 @@ specification with the interface page, and the plan alone.
      - Each seed-3 survivor gets a pin-level test where one exists, and the rest stay in ``signoff/pending`` with the draw's figure and their reasons, as in row S4.
      - The seed draws of the closed chip and the ECO.
 
+Findings after release 4.0
+--------------------------
+
+These came from benches and proofs added after the release, not from a review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 28 26
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - P1
+     - At power-up, or after a frame driven while ``rst_n`` is low, a first frame that starts at the instant ``rst_n`` rises finds the SPI bit counter where that state left it, since the frame clear is held off while ``rst_n`` is low and acts only on the rise with ``spi_cs_n`` high. A ``WINDOW`` read in that frame returned 0x0000, and a garbled frame could also be taken as a write.
+     - Medium
+     - The interface and integration notes ask the board to keep ``spi_cs_n`` high for 10 ns after the rise in those cases. The RTL is frozen and unchanged; clearing the frame while ``rst_n`` is low as well would remove the rule at the next RTL change.
+     - The first frame bench (``make first-read``, ``make eco-first-read``), which also prints that frame's read outside its count.
+   * - P2
+     - The seed-3 survivor in the DFT filter bank's stage 3 clock gate stood as equivalent by reasoning alone.
+     - Low
+     - Proved equivalent with ``scan_en`` low and, for entries with ``out_valid``, with ``scan_en`` free.
+     - ``make gate-proof``.
+
 Minor findings
 --------------
 
