@@ -432,7 +432,7 @@ These came from benches and proofs added after the release, not from a review.
      - Fix or reason
      - Covered by
    * - P1
-     - At power-up, or after a frame driven while ``rst_n`` is low, a first frame that starts at the instant ``rst_n`` rises finds the SPI bit counter where that state left it, since the frame clear is held off while ``rst_n`` is low and acts only on the rise with ``spi_cs_n`` high. A ``WINDOW`` read in that frame returned 0x0000, and a garbled frame could also be taken as a write.
+     - At power-up, or after a frame driven while ``rst_n`` is low, a first frame that starts at the instant ``rst_n`` rises finds the SPI bit counter where that state left it, since the frame clear is held off while ``rst_n`` is low and acts only on the rise with ``spi_cs_n`` high. A ``WINDOW`` read in that frame returned 0x0000, and by reasoning such a frame could also be taken as a write.
      - Medium
      - The interface and integration notes ask the board to keep ``spi_cs_n`` high for 10 ns after the rise in those cases. The RTL is frozen and unchanged; clearing the frame while ``rst_n`` is low as well would remove the rule at the next RTL change.
      - The first frame bench (``make first-read``, ``make eco-first-read``), which also prints that frame's read outside its count.
