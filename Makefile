@@ -61,7 +61,7 @@ endef
 
 .DELETE_ON_ERROR:
 
-.PHONY: synth area-by-unit floorplan place check-floorplan picture equiv signoff-early clean-flow FORCE \
+.PHONY: synth area-by-unit floorplan place check-floorplan picture equiv equiv-synth signoff-early clean-flow FORCE \
 	crossing-sim sweeps-sim flow-sim gate-proof first-read scan-check-final xprop-final em board-timing signoff
 
 # Synthesis
@@ -160,6 +160,14 @@ equiv: $(PLACE_DEF)
 	$(call equiv_job,$(EQUIV_DIR))
 	$(call timed,equiv,$(FLOW_DIR)/equiv.log,$(call equiv_run,$(EQUIV_DIR)))
 
+# Equivalence of the synthesized netlist with the RTL; the sign-off command's equiv check
+# proves the final netlist equal to this one
+equiv-synth: $(SYNTH_NETLIST)
+	@rm -rf $(FLOW_DIR)/equiv_synth && mkdir -p $(FLOW_DIR)/equiv_synth/in
+	$(call equiv_reference,$(FLOW_DIR)/equiv_synth) -f $(SYNTH_DIR)/files.txt
+	$(call equiv_job,$(FLOW_DIR)/equiv_synth,$(SYNTH_NETLIST),$(SYNTH_STAGES))
+	$(call timed,equiv synth,$(FLOW_DIR)/equiv_synth.log,$(call equiv_run,$(FLOW_DIR)/equiv_synth))
+
 # Own checks of the placed design in each mode: names that match nothing,
 # unconstrained endpoints, illegal macros, unconnected supply pins
 check-placed: $(PLACE_DEF)
@@ -236,7 +244,7 @@ cases:
 # Everything that CI runs
 ci: signoff-bench eco-bench crossing-sim eco-crossing-sim sweep-start eco-sweep-start reset-phase eco-reset-phase \
 	short-sweep eco-short-sweep back-to-back eco-back-to-back first-read eco-first-read sweeps-sim latency eco-latency flow-sim place check-placed \
-	check-output-paths scan-check xprop eco-rtl-xprop equiv signoff-early
+	check-output-paths scan-check xprop eco-rtl-xprop equiv equiv-synth eco-equiv-synth signoff-early
 
 # Clock trees, routing, fill and the GDS
 include flow/backend.mk
@@ -303,8 +311,8 @@ $(BOARD_DIR)/%.csv: $(SIGNOFF_OUT)/layout/final.v $(SIGNOFF_OUT)/parasitics/%.sp
 # run, on cores of its own, because it takes about 45 minutes a GDS.
 # make signoff records its figures in runs/signoff.csv. make release applies the
 # release bars instead and compares with the recorded figures.
-OWN_CHECKS := latency crossing-sim sweep-start reset-phase short-sweep back-to-back first-read sweeps-sim flow-sim check-floorplan check-floorplan-final check-placed check-output-paths scan-check-final xprop xprop-final em io-rails
-ECO_OWN_CHECKS := eco-latency eco-crossing-sim eco-sweep-start eco-reset-phase eco-short-sweep eco-back-to-back eco-first-read eco-scan-check eco-xprop eco-io-rails
+OWN_CHECKS := equiv-synth latency crossing-sim sweep-start reset-phase short-sweep back-to-back first-read sweeps-sim flow-sim check-floorplan check-floorplan-final check-placed check-output-paths scan-check-final xprop xprop-final em io-rails
+ECO_OWN_CHECKS := eco-equiv-synth eco-latency eco-crossing-sim eco-sweep-start eco-reset-phase eco-short-sweep eco-back-to-back eco-first-read eco-scan-check eco-xprop eco-io-rails
 ANTENNA_THREADS ?= 4
 SIGNOFF_FORM ?= working
 SIGNOFF_FLAGS_working := --record

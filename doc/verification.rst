@@ -104,6 +104,8 @@ Own checks
      - Starting from unknown state, no control output (``smp_out_valid``, ``smp_out_sweep``, ``irq``, ``spi_miso``, ``smp_clk_out``) is unknown from the second ``smp_clk`` edge of reset on, and the output data is known while not valid, on the RTL and on the placed netlist
    * - ``make scan-check``
      - A pattern shifts through each chain of the placed netlist in the chain's length
+   * - ``make equiv-synth``, ``make eco-equiv-synth``
+     - The synthesized netlist proved equal to the RTL, and the patched chip's to the patched RTL, with ``scan_en`` and ``test_mode`` at 0 (below) (in CI)
    * - ``make check-floorplan``
      - Utilization, keep-out, pad order and sides, macro orientation and columns, signal layers, scan flops and clock gates
    * - ``make check-placed``
@@ -481,6 +483,28 @@ committed:
      - ``resets``, ``port``, ``rst_traffic``
    * - The model with a wrong reset ``GAIN`` or ``WINDOW``
      - The model's tests
+
+Equivalence of the final netlists
+---------------------------------
+
+The sign-off command's ``rtl`` check compares each final netlist with the RTL
+and leaves 636 (closed chip) and 644 (ECO) compare points of about 24,000 to
+20,000 random cycles (run 32). Its ``equiv`` check proves each final netlist
+equal to the synthesized netlist that its configuration names, with every
+output, register next state, clock, reset and macro input proved. The proof
+from the RTL is closed by the own checks ``make equiv-synth`` and ``make
+eco-equiv-synth``, which prove the synthesized netlist of the closed chip equal
+to ``rtl/`` and that of the patched chip equal to the patched RTL, in 25 and 34
+seconds at four threads (working tree of commit 83e2dc6). The ECO's check
+failed, as it must, when its netlist was compared with the closed chip's RTL.
+CI runs both, beside ``make equiv`` on the placed netlist.
+
+The equivalence checker was also run on the final netlists of run 32's build
+straight against the RTL, for an hour each at four threads. It proved every
+compare point but six on both chips and stopped undecided on those:
+``u_core.u_detector.rise_first[2:0]`` and ``rise_16[1]``, ``[3]`` and ``[5]``,
+which the router's timing repair had rebuilt and which are also among the
+points that the ``rtl`` check simulates. Those runs are not own checks.
 
 Mutants
 -------

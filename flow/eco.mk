@@ -17,7 +17,7 @@ ECO_FINAL_GDS := $(ECO_FINAL_DIR)/$(TOP).gds
 ECO_SIGNOFF_OUT ?= build/signoff/$(TOP)_eco
 ECO_SOURCES := $(shell find rtl tb model tests -type f -not -path '*/__pycache__/*' 2>/dev/null | sort)
 
-.PHONY: eco-src eco-bench eco-crossing-sim eco-sweep-start eco-reset-phase eco-short-sweep eco-back-to-back eco-first-read eco-synth eco-cells eco-route eco-timing eco-final eco-gds eco-picture eco-cells-picture \
+.PHONY: eco-src eco-bench eco-crossing-sim eco-sweep-start eco-reset-phase eco-short-sweep eco-back-to-back eco-first-read eco-equiv-synth eco-synth eco-cells eco-route eco-timing eco-final eco-gds eco-picture eco-cells-picture \
 	eco-latency eco-scan-check eco-rtl-xprop eco-xprop eco-signoff-run
 
 # Patched copy of the sources, with the cases that its model generates
@@ -67,6 +67,14 @@ eco-first-read: $(ECO_DESIGN)
 eco-synth: $(ECO_DESIGN)
 	$(MAKE) --no-print-directory synth SYNTH_DIR=$(ECO_SYNTH_DIR) SYNTH_STAGES=$(ECO_SYNTH_DIR)/stages \
 		RTL_FILES="$(addprefix $(ECO_SRC)/,$(RTL_FILES))"
+
+# Equivalence of the patched chip's synthesized netlist with the patched RTL; the ECO's
+# sign-off run proves its final netlist equal to this one
+eco-equiv-synth: eco-synth
+	@rm -rf $(ECO_DIR)/equiv_synth && mkdir -p $(ECO_DIR)/equiv_synth/in
+	$(call equiv_reference,$(ECO_DIR)/equiv_synth) -f $(ECO_SYNTH_DIR)/files.txt
+	$(call equiv_job,$(ECO_DIR)/equiv_synth,$(ECO_SYNTH_DIR)/$(TOP).v,$(ECO_SYNTH_DIR)/stages)
+	$(call timed,eco equiv synth,$(ECO_DIR)/equiv_synth.log,$(call equiv_run,$(ECO_DIR)/equiv_synth))
 
 # The cells of the change, synthesized alone for the built window
 $(ECO_CELLS_DIR)/synth.sha256: FORCE

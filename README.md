@@ -108,10 +108,11 @@ the sign-off command's lock, design, bench, coverage and mutants checks on both
 chips' sources, the crossing check runs, the runs at `SWEEPS` 7 and 8, the
 latency, four-state and pin comparison checks, the sweep start, reset-phase,
 short sweep, back-to-back and first frame benches on both chips, synthesis and
-the layout through placement, equivalence of the placed netlist, the early
-sign-off run, and the floorplan, placed-design, output path and scan checks.
-Only `make signoff` routes the chips and runs the full sign-off command, the
-gate-level runs and the checks of the final layouts.
+the layout through placement, equivalence of the synthesized netlists of both
+chips and of the placed netlist, the early sign-off run, and the floorplan,
+placed-design, output path and scan checks. Only `make signoff` routes the
+chips and runs the full sign-off command, the gate-level runs and the checks of
+the final layouts.
 
 | Target | Does |
 |---|---|
@@ -127,6 +128,7 @@ gate-level runs and the checks of the final layouts.
 | `make sweep-start`, `make reset-phase`, `make short-sweep`, `make back-to-back`, `make first-read` (and `eco-`) | The pin-level benches on each chip's RTL |
 | `make gate-proof` | The proof that the seed-3 clock gate survivor of the DFT filter bank is equivalent |
 | `make check-floorplan`, `make check-placed`, `make check-output-paths`, `make scan-check`, `make equiv`, `make xprop` | The own checks of the placed design |
+| `make equiv-synth`, `make eco-equiv-synth` | Each chip's synthesized netlist proved equal to its RTL, which with the sign-off command's equiv check covers the final netlist |
 | `make check-floorplan-final`, `make scan-check-final`, `make xprop-final`, `make em`, `make io-rails`, `make board-timing` | The own checks of the final layout |
 | `make antenna-gds`, `make extra-rules` (and `eco-`) | The kit's antenna deck in its stricter form, and the drc check with the kit's extra rules, on each GDS |
 | `make readme-picture`, `make eco-cells-picture` | The pictures of the shipping chip in `doc/` |
