@@ -503,8 +503,9 @@ The equivalence checker was also run on the final netlists of run 32's build
 straight against the RTL, for an hour each at four threads. It proved every
 compare point but six on both chips and stopped undecided on those:
 ``u_core.u_detector.rise_first[2:0]`` and ``rise_16[1]``, ``[3]`` and ``[5]``,
-which the router's timing repair had rebuilt and which are also among the
-points that the ``rtl`` check simulates. Those runs are not own checks.
+which are also among the points that the ``rtl`` check simulates. The placed
+netlist proves in full, so those cones most likely changed in the timing
+repair after placement; that was not traced. Those runs are not own checks.
 
 Mutants
 -------
