@@ -343,3 +343,12 @@ eight threads (runs 09 to 16 at 2bdc1c5, and 4e02797, 7823f40, 60d7e85 and
      - 65
      - 0
      - 884,415 closed, 897,355 ECO
+   * - `36 <run36_make_signoff.rst>`_
+     - 8ea0702
+     - ``make signoff`` of the closed chip and the ECO with the first frame bench and the synthesized netlists' equivalence, SIGNOFF PASS twice
+     - +0.814 closed, +0.814 ECO (func, slow)
+     - 0.000
+     - +0.086 closed, +0.023 ECO (fast)
+     - 0
+     - 0
+     - 811,879 closed, 822,616 ECO

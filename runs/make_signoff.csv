@@ -11,3 +11,4 @@ date,commit,minutes,threads,verdict,failed,form
 2026-12-23T06:38Z,193d3dd,91,8,SIGNOFF PASS / ECO SIGNOFF PASS / S6 SIGNOFF PASS, none,working
 2026-12-23T10:28Z,d30de94,48,8,SIGNOFF PASS / ECO SIGNOFF PASS, none,working
 2026-12-23T13:18Z,788d670,84,8,SIGNOFF PASS / ECO SIGNOFF PASS, none,release
+2026-12-23T21:42Z,8ea0702,72,8,SIGNOFF PASS / ECO SIGNOFF PASS, none,working

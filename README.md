@@ -73,6 +73,10 @@ fb6a40c and d30de94. The part reads `WINDOW` = 6 at 0x06 and resets `GAIN` to 0x
 (`doc/interface.rst`, `doc/integration.rst`). Since the release, the first
 frame bench has added a board rule for the start of the first SPI frame after
 `rst_n` (open items), and the documents carry it; the chips are unchanged.
+Run 36, `make signoff` of commit 8ea0702 on a clean clone, gave SIGNOFF PASS
+for both chips with every own check, the first frame bench and the
+synthesized netlists' equivalence included, and GDS files byte for byte those
+of the release.
 
 Releases 1.0 (aea31c8), 2.0 (8ab94f7) and 3.0 (9047735) hold the eight-sweep
 chips and the six-sweep derivative. Each rebuilds with `make release` in a
