@@ -153,20 +153,23 @@ $(PLACE_DIR)/$(TOP).png: $(PLACE_DEF) flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF_FILE=$(PLACE_DEF) IMAGE_FILE=$@ \
 		openroad -no_init -exit flow/picture.tcl
 
+# Equivalence of a netlist with the RTL: $(1) job folder, its log $(1).log, $(2) RTL file list,
+# $(3) netlist, $(4) synthesis stages, $(5) name in the stage times
+define equiv_check
+	@rm -rf $(1) && mkdir -p $(1)/in
+	$(call equiv_reference,$(1)) -f $(2)
+	$(call equiv_job,$(1),$(3),$(4))
+	$(call timed,$(5),$(1).log,$(call equiv_run,$(1)))
+endef
+
 # Equivalence of the placed netlist with the RTL
 equiv: $(PLACE_DEF)
-	@rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
-	$(call equiv_reference,$(EQUIV_DIR)) -f $(SYNTH_DIR)/files.txt
-	$(call equiv_job,$(EQUIV_DIR))
-	$(call timed,equiv,$(FLOW_DIR)/equiv.log,$(call equiv_run,$(EQUIV_DIR)))
+	$(call equiv_check,$(EQUIV_DIR),$(SYNTH_DIR)/files.txt,$(PLACE_DIR)/$(TOP).v,$(SYNTH_STAGES),equiv)
 
 # Equivalence of the synthesized netlist with the RTL; the sign-off command's equiv check
 # proves the final netlist equal to this one
 equiv-synth: $(SYNTH_NETLIST)
-	@rm -rf $(FLOW_DIR)/equiv_synth && mkdir -p $(FLOW_DIR)/equiv_synth/in
-	$(call equiv_reference,$(FLOW_DIR)/equiv_synth) -f $(SYNTH_DIR)/files.txt
-	$(call equiv_job,$(FLOW_DIR)/equiv_synth,$(SYNTH_NETLIST),$(SYNTH_STAGES))
-	$(call timed,equiv synth,$(FLOW_DIR)/equiv_synth.log,$(call equiv_run,$(FLOW_DIR)/equiv_synth))
+	$(call equiv_check,$(FLOW_DIR)/equiv_synth,$(SYNTH_DIR)/files.txt,$(SYNTH_NETLIST),$(SYNTH_STAGES),equiv synth)
 
 # Own checks of the placed design in each mode: names that match nothing,
 # unconstrained endpoints, illegal macros, unconnected supply pins

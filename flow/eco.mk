@@ -71,10 +71,7 @@ eco-synth: $(ECO_DESIGN)
 # Equivalence of the patched chip's synthesized netlist with the patched RTL; the ECO's
 # sign-off run proves its final netlist equal to this one
 eco-equiv-synth: eco-synth
-	@rm -rf $(ECO_DIR)/equiv_synth && mkdir -p $(ECO_DIR)/equiv_synth/in
-	$(call equiv_reference,$(ECO_DIR)/equiv_synth) -f $(ECO_SYNTH_DIR)/files.txt
-	$(call equiv_job,$(ECO_DIR)/equiv_synth,$(ECO_SYNTH_DIR)/$(TOP).v,$(ECO_SYNTH_DIR)/stages)
-	$(call timed,eco equiv synth,$(ECO_DIR)/equiv_synth.log,$(call equiv_run,$(ECO_DIR)/equiv_synth))
+	$(call equiv_check,$(ECO_DIR)/equiv_synth,$(ECO_SYNTH_DIR)/files.txt,$(ECO_SYNTH_DIR)/$(TOP).v,$(ECO_SYNTH_DIR)/stages,eco equiv synth)
 
 # The cells of the change, synthesized alone for the built window
 $(ECO_CELLS_DIR)/synth.sha256: FORCE
