@@ -18,12 +18,11 @@ synth_run = $(SYNTH) tools/synth.tcl top=$(TOP) sweeps=$(2) files=$(3) sdc=$(SYN
 # Layout: $(1) the stage's Tcl script, run in the router with the stage's environment
 pnr_run = $(PNR) -threads $(THREADS) -exit $(1)
 
-# Equivalence of a netlist with the RTL: $(1) job folder, $(2) netlist (the placed one if empty),
-# $(3) stages folder (the closed chip's synthesis if empty)
+# Equivalence of a netlist with the RTL: $(1) job folder, $(2) netlist, $(3) stages folder
 equiv_reference = $(SYNTH) ref --top $(TOP) -G SWEEPS=$(SWEEPS) --threads $(THREADS) \
 	$(foreach lib,$(SLOW_LIBS),--lib $(lib)) -o $(1)/in/reference.v --findings $(1)/in/findings.txt
-equiv_job = $(PYTHON) tools/equiv_job.py --folder $(1) --top $(TOP) --stages $(or $(3),$(SYNTH_STAGES)) \
-	--netlist $(or $(2),$(PLACE_DIR)/$(TOP).v) $(foreach lib,$(filter-out %_io_slow_1p08V_3p0V_125C.lib,$(SLOW_LIBS)),--lib $(lib)) \
+equiv_job = $(PYTHON) tools/equiv_job.py --folder $(1) --top $(TOP) --stages $(3) \
+	--netlist $(2) $(foreach lib,$(filter-out %_io_slow_1p08V_3p0V_125C.lib,$(SLOW_LIBS)),--lib $(lib)) \
 	--clock core_clk --clock smp_clk --clock spi_sck --constant scan_en=0 --constant test_mode=0
 equiv_run = (cd $$(realpath $(1)) && $(EQUIV) --config job.yaml)
 
