@@ -1,6 +1,6 @@
 diff -ruN a/rtl/bank_ctrl.sv b/rtl/bank_ctrl.sv
---- a/rtl/bank_ctrl.sv	2026-12-23 08:32:46.370709959 +0000
-+++ b/rtl/bank_ctrl.sv	2026-12-23 08:32:46.376142703 +0000
+--- a/rtl/bank_ctrl.sv	2026-12-24 06:21:33.226702053 +0000
++++ b/rtl/bank_ctrl.sv	2026-12-24 06:21:33.234785623 +0000
 @@ -16,6 +16,7 @@
      output logic                 ev_short,
      output logic                 ev_blank,
@@ -100,8 +100,8 @@ diff -ruN a/rtl/bank_ctrl.sv b/rtl/bank_ctrl.sv
      // Delay the entry to cycle 2
      logic              valid_c2;
 diff -ruN a/rtl/puccoon_dic_core.sv b/rtl/puccoon_dic_core.sv
---- a/rtl/puccoon_dic_core.sv	2026-12-23 08:32:46.371262544 +0000
-+++ b/rtl/puccoon_dic_core.sv	2026-12-23 08:32:46.376308834 +0000
+--- a/rtl/puccoon_dic_core.sv	2026-12-24 06:21:33.228244856 +0000
++++ b/rtl/puccoon_dic_core.sv	2026-12-24 06:21:33.234901120 +0000
 @@ -87,6 +87,7 @@
      logic        ev_blank;
      logic        ev_long;
@@ -109,16 +109,16 @@ diff -ruN a/rtl/puccoon_dic_core.sv b/rtl/puccoon_dic_core.sv
 +    logic        ev_masked;
      logic        out_overflow;
      logic [3:0]  drop_gray;
-     logic        cfg_enable;
-@@ -110,6 +111,7 @@
+     logic        drop_flush;
+@@ -111,6 +112,7 @@
          .ev_blank       (ev_blank),
          .ev_long        (ev_long),
          .ev_flagged     (ev_flagged),
 +        .ev_masked      (ev_masked),
          .ev_out_overflow(out_overflow),
          .drop_gray      (drop_gray),
-         .cfg_enable     (cfg_enable),
-@@ -165,6 +167,7 @@
+         .drop_flush     (drop_flush),
+@@ -169,6 +171,7 @@
          .ev_short   (ev_short),
          .ev_blank   (ev_blank),
          .ev_long    (ev_long),
@@ -127,8 +127,8 @@ diff -ruN a/rtl/puccoon_dic_core.sv b/rtl/puccoon_dic_core.sv
          .win_sample (win_sample),
          .win_sweep  (win_sweep),
 diff -ruN a/rtl/regfile.sv b/rtl/regfile.sv
---- a/rtl/regfile.sv	2026-12-23 08:32:46.371301336 +0000
-+++ b/rtl/regfile.sv	2026-12-23 08:32:46.376422897 +0000
+--- a/rtl/regfile.sv	2026-12-24 06:21:33.228295271 +0000
++++ b/rtl/regfile.sv	2026-12-24 06:21:33.234956904 +0000
 @@ -17,6 +17,7 @@
      input  logic          ev_blank,
      input  logic          ev_long,
@@ -136,8 +136,8 @@ diff -ruN a/rtl/regfile.sv b/rtl/regfile.sv
 +    input  logic          ev_masked,
      input  logic          ev_out_overflow,
      input  logic [3:0]    drop_gray,
-     output logic          cfg_enable,
-@@ -292,6 +293,7 @@
+     input  logic          drop_flush,
+@@ -305,6 +306,7 @@
      logic [15:0] count_blank;
      logic [15:0] count_long;
      logic [15:0] count_flagged;
@@ -145,7 +145,7 @@ diff -ruN a/rtl/regfile.sv b/rtl/regfile.sv
  
      always_ff @(posedge clk or negedge core_rst_n) begin
          if (!core_rst_n) begin
-@@ -301,6 +303,7 @@
+@@ -314,6 +316,7 @@
              count_blank   <= '0;
              count_long    <= '0;
              count_flagged <= '0;
@@ -153,7 +153,7 @@ diff -ruN a/rtl/regfile.sv b/rtl/regfile.sv
          end else if (count_clear) begin
              count_sweep   <= '0;
              count_drop    <= '0;
-@@ -308,6 +311,7 @@
+@@ -321,6 +324,7 @@
              count_blank   <= '0;
              count_long    <= '0;
              count_flagged <= '0;
@@ -161,7 +161,7 @@ diff -ruN a/rtl/regfile.sv b/rtl/regfile.sv
          end else begin
              count_sweep   <= saturate_add(count_sweep, {3'd0, sweep_start});
              count_drop    <= saturate_add(count_drop, drop_step);
-@@ -315,6 +319,7 @@
+@@ -328,6 +332,7 @@
              count_blank   <= saturate_add(count_blank, {3'd0, ev_blank});
              count_long    <= saturate_add(count_long, {3'd0, ev_long});
              count_flagged <= saturate_add(count_flagged, {3'd0, ev_flagged});
@@ -169,7 +169,7 @@ diff -ruN a/rtl/regfile.sv b/rtl/regfile.sv
          end
      end
  
-@@ -329,6 +334,7 @@
+@@ -342,6 +347,7 @@
      logic [15:0] snap_blank;
      logic [15:0] snap_long;
      logic [15:0] snap_flagged;
@@ -177,7 +177,7 @@ diff -ruN a/rtl/regfile.sv b/rtl/regfile.sv
  
      always_ff @(posedge clk or negedge core_rst_n) begin
          if (!core_rst_n) begin
-@@ -350,6 +356,7 @@
+@@ -363,6 +369,7 @@
              snap_blank          <= '0;
              snap_long           <= '0;
              snap_flagged        <= '0;
@@ -185,7 +185,7 @@ diff -ruN a/rtl/regfile.sv b/rtl/regfile.sv
          end else if (snapshot) begin
              snap_flags          <= flags;
              snap_commit_pending <= commit_pending;
-@@ -359,6 +366,7 @@
+@@ -372,6 +379,7 @@
              snap_blank          <= count_blank;
              snap_long           <= count_long;
              snap_flagged        <= count_flagged;
@@ -193,7 +193,7 @@ diff -ruN a/rtl/regfile.sv b/rtl/regfile.sv
          end
      end
  
-@@ -388,6 +396,7 @@
+@@ -401,6 +409,7 @@
              7'h23: spi_rd_data = snap_blank;
              7'h24: spi_rd_data = snap_long;
              7'h25: spi_rd_data = snap_flagged;

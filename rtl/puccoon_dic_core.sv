@@ -89,6 +89,7 @@ module puccoon_dic_core #(
     logic        ev_flagged;
     logic        out_overflow;
     logic [3:0]  drop_gray;
+    logic        drop_flush;
     logic        cfg_enable;
     logic [10:0] cfg_length;
     logic [7:0]  cfg_threshold;
@@ -112,6 +113,7 @@ module puccoon_dic_core #(
         .ev_flagged     (ev_flagged),
         .ev_out_overflow(out_overflow),
         .drop_gray      (drop_gray),
+        .drop_flush     (drop_flush),
         .cfg_enable     (cfg_enable),
         .cfg_length     (cfg_length),
         .cfg_threshold  (cfg_threshold),
@@ -128,20 +130,22 @@ module puccoon_dic_core #(
     logic        output_room;
 
     smp_rx u_rx (
-        .smp_clk   (smp_clk),
-        .core_clk  (core_clk),
-        .rst_n     (rst_n),
-        .test_mode (test_mode),
-        .scan_en   (scan_en),
-        .in_i      (smp_in_i),
-        .in_q      (smp_in_q),
-        .in_valid  (smp_in_valid),
-        .in_sweep  (smp_in_sweep),
-        .core_rst_n(dp_rst_n),
-        .rd_en     (fifo_rd_en),
-        .rd_empty  (fifo_rd_empty),
-        .rd_data   (fifo_rd_data),
-        .drop_gray (drop_gray)
+        .smp_clk           (smp_clk),
+        .core_clk          (core_clk),
+        .rst_n             (rst_n),
+        .test_mode         (test_mode),
+        .scan_en           (scan_en),
+        .in_i              (smp_in_i),
+        .in_q              (smp_in_q),
+        .in_valid          (smp_in_valid),
+        .in_sweep          (smp_in_sweep),
+        .core_rst_n        (dp_rst_n),
+        .core_pointer_rst_n(core_rst_n),
+        .rd_en             (fifo_rd_en),
+        .rd_empty          (fifo_rd_empty),
+        .rd_data           (fifo_rd_data),
+        .drop_gray         (drop_gray),
+        .drop_flush        (drop_flush)
     );
 
     // Store the sweeps and form the window, cycle 4
@@ -302,22 +306,23 @@ module puccoon_dic_core #(
 
     // Send entries through the output FIFO
     smp_tx u_tx (
-        .smp_clk    (smp_clk),
-        .core_clk   (core_clk),
-        .rst_n      (rst_n),
-        .test_mode  (test_mode),
-        .scan_en    (scan_en),
-        .core_rst_n (dp_rst_n),
-        .entry_read (fifo_rd_en),
-        .wr_en      (null_valid),
-        .wr_data    (null_entry),
-        .overflow   (out_overflow),
-        .room       (output_room),
-        .out_i      (smp_out_i),
-        .out_q      (smp_out_q),
-        .out_valid  (smp_out_valid),
-        .out_sweep  (smp_out_sweep),
-        .smp_clk_out(smp_clk_out)
+        .smp_clk           (smp_clk),
+        .core_clk          (core_clk),
+        .rst_n             (rst_n),
+        .test_mode         (test_mode),
+        .scan_en           (scan_en),
+        .core_rst_n        (dp_rst_n),
+        .core_pointer_rst_n(core_rst_n),
+        .entry_read        (fifo_rd_en),
+        .wr_en             (null_valid),
+        .wr_data           (null_entry),
+        .overflow          (out_overflow),
+        .room              (output_room),
+        .out_i             (smp_out_i),
+        .out_q             (smp_out_q),
+        .out_valid         (smp_out_valid),
+        .out_sweep         (smp_out_sweep),
+        .smp_clk_out       (smp_clk_out)
     );
 
 endmodule

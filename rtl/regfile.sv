@@ -19,6 +19,7 @@ module regfile #(
     input  logic          ev_flagged,
     input  logic          ev_out_overflow,
     input  logic [3:0]    drop_gray,
+    input  logic          drop_flush,
     output logic          cfg_enable,
     output logic [10:0]   cfg_length,
     output logic [7:0]    cfg_threshold,
@@ -45,10 +46,11 @@ module regfile #(
         return sum[16] ? 16'hFFFF : sum[15:0];
     endfunction
 
-    // Synchronize the write toggle, chip select and drop count
+    // Synchronize the write toggle, chip select and drop counts
     logic       toggle_sync;
     logic       cs_n_sync;
     logic [3:0] drop_gray_sync;
+    logic       flush_sync;
 
     // Leave the toggle synchronizer without reset, so it follows the SPI side while the core is in reset
     sync_2ff #(.WIDTH(1)) u_toggle_sync (
@@ -70,6 +72,13 @@ module regfile #(
         .rst_n(core_rst_n),
         .d    (drop_gray),
         .q    (drop_gray_sync)
+    );
+
+    sync_2ff #(.WIDTH(1)) u_flush_sync (
+        .clk  (clk),
+        .rst_n(core_rst_n),
+        .d    (drop_flush),
+        .q    (flush_sync)
     );
 
     // Detect a completed SPI write
@@ -246,6 +255,7 @@ module regfile #(
     logic [3:0] drop_binary;
     logic [3:0] drop_binary_last;
     logic [3:0] drop_step;
+    logic       flush_last;
 
     assign drop_binary[3] = drop_gray_sync[3];
     assign drop_binary[2] = ^drop_gray_sync[3:2];
@@ -255,12 +265,15 @@ module regfile #(
     always_ff @(posedge clk or negedge core_rst_n) begin
         if (!core_rst_n) begin
             drop_binary_last <= '0;
+            flush_last       <= 1'b0;
         end else begin
             drop_binary_last <= drop_binary;
+            flush_last       <= flush_sync;
         end
     end
 
-    assign drop_step = drop_binary - drop_binary_last;
+    // Add one for each change of the flush line
+    assign drop_step = drop_binary - drop_binary_last + {3'd0, flush_sync ^ flush_last};
 
     // Set and clear the sticky flags
     logic [4:0] flags;

@@ -13,11 +13,13 @@ module smp_rx (
     input  logic        in_sweep,
 
     input  logic        core_rst_n,
+    input  logic        core_pointer_rst_n,
     input  logic        rd_en,
     output logic        rd_empty,
     output logic [33:0] rd_data,
 
-    output logic [3:0]  drop_gray
+    output logic [3:0]  drop_gray,
+    output logic        drop_flush
 );
 
     logic        input_rst_n;
@@ -42,6 +44,8 @@ module smp_rx (
     logic        full;
     logic        empty;
     logic [3:0]  drop_count;
+    logic        written;
+    logic        acknowledged;
 
     logic        read;
     logic        read_clk;
@@ -76,6 +80,7 @@ module smp_rx (
         .clk             (smp_clk),
         .rst_n           (rst_n),
         .test_mode       (test_mode),
+        .pointer_rst_n   (input_rst_n),
         .side_rst_n      (input_rst_n),
         .peer_request    (read_request),
         .peer_acknowledge(read_acknowledge),
@@ -89,6 +94,7 @@ module smp_rx (
         .clk             (core_clk),
         .rst_n           (rst_n),
         .test_mode       (test_mode),
+        .pointer_rst_n   (core_pointer_rst_n),
         .side_rst_n      (core_rst_n),
         .peer_request    (write_request),
         .peer_acknowledge(write_acknowledge),
@@ -119,6 +125,24 @@ module smp_rx (
             drop_gray <= 4'd0;
         end else if (drop) begin
             drop_gray <= (drop_count + 4'd1) ^ ((drop_count + 4'd1) >> 1);
+        end
+    end
+
+    // Count the sample written as the read side's request is seen
+    // It was captured after the read side entered reset and is discarded with the
+    // FIFO. The drop count may step at the same edge, so this one toggles a line
+    // of its own.
+    always_ff @(posedge smp_clk or negedge input_rst_n) begin
+        if (!input_rst_n) begin
+            written      <= 1'b0;
+            acknowledged <= 1'b0;
+            drop_flush   <= 1'b0;
+        end else begin
+            written      <= write;
+            acknowledged <= write_acknowledge;
+            if (written & write_acknowledge & !acknowledged) begin
+                drop_flush <= !drop_flush;
+            end
         end
     end
 

@@ -8,6 +8,7 @@ module smp_tx (
     input  logic        scan_en,
 
     input  logic        core_rst_n,
+    input  logic        core_pointer_rst_n,
     input  logic        entry_read,
     input  logic        wr_en,
     input  logic [33:0] wr_data,
@@ -55,6 +56,7 @@ module smp_tx (
         .clk             (core_clk),
         .rst_n           (rst_n),
         .test_mode       (test_mode),
+        .pointer_rst_n   (core_pointer_rst_n),
         .side_rst_n      (core_rst_n),
         .peer_request    (read_request),
         .peer_acknowledge(read_acknowledge),
@@ -68,6 +70,7 @@ module smp_tx (
         .clk             (smp_clk),
         .rst_n           (rst_n),
         .test_mode       (test_mode),
+        .pointer_rst_n   (output_rst_n),
         .side_rst_n      (output_rst_n),
         .peer_request    (write_request),
         .peer_acknowledge(write_acknowledge),

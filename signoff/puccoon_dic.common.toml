@@ -174,6 +174,11 @@ reason = "Gray-coded count of dropped samples, added up by the register file"
 
 [[crossing]]
 scheme = "synchroniser"
+from = ["u_core.u_rx.drop_flush"]
+reason = "toggle for each sample dropped with the input FIFO at a datapath reset, added up by the register file"
+
+[[crossing]]
+scheme = "synchroniser"
 from = ["u_core.u_rx.u_read_reset.request", "u_core.u_rx.u_read_reset.u_request_sync.q", "u_core.u_rx.u_write_reset.request", "u_core.u_rx.u_write_reset.u_request_sync.q", "u_core.u_tx.u_read_reset.request", "u_core.u_tx.u_read_reset.u_request_sync.q", "u_core.u_tx.u_write_reset.request", "u_core.u_tx.u_write_reset.u_request_sync.q"]
 reason = "FIFO reset requests and their acknowledges"
 
