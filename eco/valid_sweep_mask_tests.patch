@@ -672,7 +672,7 @@ diff -ruN a/tb/puccoon_dic_tb.sv b/tb/puccoon_dic_tb.sv
    endtask
  
    // Push a gapless sweep at a constant level with up to two raised cells. A raised cell over a clean
-@@ -1610,6 +1664,9 @@
+@@ -1694,6 +1748,9 @@
      string text;
      int period_ps;
      if (!$value$plusargs("test=%s", test_name)) test_name = "";

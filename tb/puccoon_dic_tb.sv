@@ -1352,6 +1352,90 @@ module puccoon_dic_tb #(
     wait_drained(100, "sweep after smp_clk restarts");
   endtask
 
+  // Count the drops of a soft reset whose latest effect comes just before an smp_clk edge. The sample
+  // captured at that edge arrives after the soft reset has acted, so it and every sample after it up
+  // to the next sweep start must be counted.
+  task automatic run_soft_reset_edge();
+    int cells = 64;
+    int sweeps = 5;
+    int reset_sweep = 2;
+    int lead_ps;
+    int first_cell;
+    int want;
+    real core_ns;
+    real start_ns;
+    real capture_ns;
+    real edge_ns;
+    real effect_ns;
+    real frame_ns;
+    logic [15:0] value;
+
+    $display("resets: soft reset acting just before a sample edge in gapless sweeps");
+    status_quiet = 1'b1;
+    spi_write(ADDR_LENGTH, 16'(cells), "LENGTH");
+    spi_write(ADDR_CMD, CMD_COMMIT, "commit");
+    spi_write(ADDR_CMD, CMD_CNT_CLEAR, "CNT_CLEAR");
+    expect_read(ADDR_CNT_DROP, 16'd0, "CNT_DROP after CNT_CLEAR");
+
+    // Note a core_clk edge and the falling edge of smp_clk before the first line
+    @(posedge core_clk);
+    core_ns = $realtime;
+    after_fall();
+    start_ns = $realtime - 1.0;
+
+    // Keep the 24th spi_sck edge on the 5 ps grid, with the write's latest effect 0.5 ns before the
+    // sample edge
+    lead_ps = WRITE_EFFECT_CYCLES * $rtoi(core_period_ns * 1000.0 + 0.5) + 500;
+    lead_ps = (lead_ps + 4) / 5 * 5;
+
+    // The chip acts on the write at the fourth core_clk edge after the 24th spi_sck edge. Take the
+    // first sample edge from cell 8 on at which that comes over 0.5 ns after the edge before, so that
+    // the samples up to that one are still in flight and the count is exact.
+    for (first_cell = 8; first_cell < cells / 2; first_cell++) begin
+      capture_ns = start_ns + (reset_sweep * cells + first_cell + 1) * smp_period_ns + smp_low_ns;
+      edge_ns = capture_ns - lead_ps / 1000.0;
+      effect_ns = core_ns;
+      while (effect_ns < edge_ns) effect_ns += core_period_ns;
+      effect_ns += 3 * core_period_ns;
+      if (effect_ns > capture_ns - smp_period_ns + 0.5) break;
+    end
+    if (first_cell >= cells / 2) begin
+      fail("soft reset before a sample edge: no cell of the first half fits the core_clk phase");
+      return;
+    end
+    want = cells - first_cell;
+
+    // Queue the sweeps, with no line expected out from the 24th edge to the next sweep start
+    status_quiet = 1'b0;
+    for (int line = 0; line < sweeps * cells; line++)
+      manual_lines.push_back(make_line(line % cells == 0, 1'b1, 16'($urandom), 16'($urandom),
+                                       start_ns + (line + 1) * smp_period_ns < edge_ns ||
+                                       line >= (reset_sweep + 1) * cells));
+
+    // Start the frame so that its 24th rising edge falls at edge_ns
+    frame_ns = edge_ns - SPI_HALF_NS - 23 * 2 * SPI_HALF_NS;
+    if (frame_ns < $realtime || frame_ns < spi_cs_rise_ns + SPI_GAP_NS)
+      fail("soft reset before a sample edge can't start in time");
+    wait_until(frame_ns);
+    spi_write(ADDR_CMD, CMD_SOFT_RESET, "soft reset before a sample edge");
+    if (spi_edge24_ns < edge_ns - 0.001 || spi_edge24_ns > edge_ns + 0.001)
+      fail($sformatf("soft reset before a sample edge: 24th spi_sck edge at %0.3f ns, planned at %0.3f ns",
+                     spi_edge24_ns, edge_ns));
+    $display("resets: 24th spi_sck edge at %0.3f ns, latest effect at %0.3f ns, cell %0d captured at %0.3f ns",
+             spi_edge24_ns, spi_edge24_ns + WRITE_EFFECT_CYCLES * core_period_ns, first_cell, capture_ns);
+
+    // Read the count once the reopened sweeps are out
+    wait_lines();
+    wait_drained(200, "sweeps after the soft reset before a sample edge");
+    status_quiet = 1'b1;
+    spi_read(ADDR_CNT_DROP, value);
+    $display("resets: CNT_DROP reads %0d, %0d samples captured from cell %0d to the next sweep start",
+             value, want, first_cell);
+    if (value !== 16'(want))
+      fail($sformatf("soft reset before a sample edge: CNT_DROP reads %0d, expected %0d from %0.3f ns to the next sweep start",
+                     value, want, capture_ns));
+  endtask
+
   // In test mode every reset comes from rst_n, so the input side counts drops from the first edge after it
   task automatic run_test_mode();
     logic [15:0] value;
@@ -1666,6 +1750,7 @@ module puccoon_dic_tb #(
     else if (test_name == "resets") begin
       run_resets();
       run_reset_orders();
+      run_soft_reset_edge();
       run_test_mode();
     end
     else play_case();
