@@ -56,15 +56,19 @@ foreach shift_clock {core_clk smp_clk spi_sck} {
 }
 
 # SPI pins on the shift clock of spi_sck
-# The tester drives MOSI and chip select 5 ns after the falling edge, since the
-# 40 ns shift period leaves the chip select's path to MISO 5 ns less than at 50 ns.
+# MOSI and chip select change 0 to 10 ns after the falling edge, as in the
+# functional mode.
 set spi_inputs [get_ports {spi_mosi spi_cs_n}]
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X $spi_inputs
-set_input_delay -clock spi_sck -clock_fall -max 5.0 $spi_inputs
+set_input_delay -clock spi_sck -clock_fall -max 10.0 $spi_inputs
 set_input_delay -clock spi_sck -clock_fall -min 0.0 $spi_inputs
 set_output_delay -clock spi_sck -max 5.0 [get_ports spi_miso]
 set_output_delay -clock spi_sck -min 0.0 [get_ports spi_miso]
 set_load 10.0 [get_ports spi_miso]
+# spi_miso carries no scan data and is not strobed while the chains shift, so the
+# chip select's path through two pads to it has no setup check here. The hold
+# check stays, and MISO stays timed from its register.
+set_false_path -setup -from [get_ports spi_cs_n] -to [get_ports spi_miso]
 # The chip select enters the core's snapshot synchronizer as in the functional mode
 set_max_delay 18.0 -ignore_clock_latency -from [get_ports spi_cs_n] -to [get_clocks core_clk]
 

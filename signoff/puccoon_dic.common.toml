@@ -99,17 +99,17 @@ modes = ["shift"]
 output_ns = [0.0, 10.0]
 load_ff = 10000
 
-# SPI pins keep their functional budgets in shift
+# SPI inputs in shift, in the functional window after the falling edge
 [[timing.port]]
 name = "spi_cs_n"
 modes = ["shift"]
-input_ns = [0.0, 5.0]
+input_ns = [0.0, 10.0]
 driver = "sg13g2_buf_4"
 
 [[timing.port]]
 name = "spi_mosi"
 modes = ["shift"]
-input_ns = [0.0, 5.0]
+input_ns = [0.0, 10.0]
 driver = "sg13g2_buf_4"
 
 [[timing.port]]
