@@ -434,13 +434,28 @@ These came from benches and proofs added after the release, not from a review.
    * - P1
      - At power-up, or after a frame driven while ``rst_n`` is low, a first frame that starts at the instant ``rst_n`` rises finds the SPI bit counter where that state left it, since the frame clear is held off while ``rst_n`` is low and acts only on the rise with ``spi_cs_n`` high. A ``WINDOW`` read in that frame returned 0x0000, and by reasoning such a frame could also be taken as a write.
      - Medium
-     - The interface and integration notes ask the board to keep ``spi_cs_n`` high for 10 ns after the rise in those cases. The RTL is frozen and unchanged; clearing the frame while ``rst_n`` is low as well would remove the rule at the next RTL change.
+     - The interface and integration notes ask the board to keep ``spi_cs_n`` high for 10 ns after the rise in those cases. The SPI slave is unchanged. Clearing the frame while ``rst_n`` is low as well would remove the rule.
      - The first frame bench (``make first-read``, ``make eco-first-read``), which also prints that frame's read outside its count.
    * - P2
      - The seed-3 survivor in the DFT filter bank's stage 3 clock gate stood as equivalent by reasoning alone.
      - Low
      - Proved equivalent with ``scan_en`` low and, for entries with ``out_valid``, with ``scan_en`` free.
      - ``make gate-proof``.
+   * - P3
+     - A soft reset at 50 Msps whose ``smp_clk`` edge came just after 6 ``core_clk`` cycles lost the sample captured at that edge without counting it (``CNT_DROP`` 47 where 48 were due). The input side kept writing into the FIFO until its synchronizer showed the core's reset request, and the FIFO reset then discarded the write.
+     - Medium
+     - The input side counts the sample that it writes at the edge where it first sees the request, on a toggle line of its own (specification, Clocks and resets). The interface gives one rule: every sample captured after the soft reset acts is dropped and counted.
+     - The soft-reset drop count section of the ``resets`` run.
+   * - P4
+     - By reasoning, a FIFO side that cleared its pointer at once on its own reset could let the peer read the jump before the peer's synchronizer showed the request, where the two synchronizers resolve on different edges, and send stale entries.
+     - Low
+     - A side in reset keeps its pointer until the acknowledge shows that the peer has closed its port.
+     - No simulation resolves a synchronizer late, so no run shows the fault.
+   * - P5
+     - The shift constraints timed ``spi_mosi`` and ``spi_cs_n`` as changing at most 5 ns after the falling edge of ``spi_sck``, a rule that no document gave a tester. With the functional 10 ns, the chip select's path through two pads to ``spi_miso`` missed setup by 0.882 ns at the slow corner in shift.
+     - Low
+     - The 10 ns window is restored. ``spi_miso`` carries no scan data and is not strobed in shift, so that path alone has no setup check in shift. The interface's Test mode section gives the timing.
+     - Run 37 (the miss) and the sign-off runs since.
 
 Minor findings
 --------------

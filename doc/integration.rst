@@ -24,9 +24,9 @@ Board
    * - I/O supply
      - 3.3 V on the four IOVDD pads, returned on the four IOVSS pads
    * - ``core_clk``
-     - 115 MHz, from its own oscillator or the FPGA, free-running
+     - 115 MHz, from its own oscillator or the FPGA, free-running. The interface page's rules in ns hold at this frequency
    * - ``smp_clk``
-     - 50 MHz from the FPGA, forwarded with the input bus, running whenever output is expected
+     - 50 MHz from the FPGA, forwarded with the input bus. At most half of ``core_clk`` (57.5 MHz), with no lower limit, and high and low for 40 to 60% of the period, since the board timing page's output figures are for 50%. It may stop at any edge without losing an entry (interface page, Sample output)
    * - Output loads
      - 10 pF at most on every output; all outputs are 30 mA pads
    * - ``test_mode``, ``scan_en``
@@ -98,7 +98,7 @@ Status and interrupt
 --------------------
 
 Read ``STATUS`` and the counters at any time. They come from a snapshot taken
-when ``spi_cs_n`` falls, so the values of one frame belong together. Clear flags
+at the start of each frame, so the values of one frame belong together. Clear flags
 with ``STATUS_CLEAR`` and counters with ``CMD.CNT_CLEAR``. ``irq`` stays high
 while an unmasked flag is set.
 

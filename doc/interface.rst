@@ -24,7 +24,7 @@ output pad, because each board output drives 10 pF.
    * - ``core_clk``
      - in
      - own
-     - Core clock, 115 MHz.
+     - Core clock, 115 MHz. The rules that this page gives in ns hold at this frequency.
    * - ``rst_n``
      - in
      - async
@@ -32,7 +32,7 @@ output pad, because each board output drives 10 pF.
    * - ``smp_clk``
      - in
      - own
-     - Sample clock from the FPGA, 50 MHz, forwarded with the input bus.
+     - Sample clock from the FPGA, forwarded with the input bus. 50 MHz, and at most half of ``core_clk`` (57.5 MHz), with no lower limit. High and low for 40 to 60% of the period.
    * - ``smp_in_i[15:0]``, ``smp_in_q[15:0]``
      - in
      - ``smp_clk``
@@ -113,8 +113,12 @@ exceptions as follows.
    * - Case
      - Outcome
    * - Sample before the first sweep start after any reset
-     - Dropped and counted in ``CNT_DROP``.
-   * - Sample while the input FIFO is full, or while the input side or the FIFO is in reset
+     - Dropped and counted in ``CNT_DROP``, except as the next row says.
+   * - Sample while ``rst_n`` is low or at the first two ``smp_clk`` edges after it rises
+     - Dropped, and not always counted.
+   * - Sample captured after a soft reset acts, up to the first sweep start after the input reopens
+     - Dropped and counted in ``CNT_DROP``. Samples captured before it acts are lost and not counted (section Resets).
+   * - Sample while the input FIFO is full, or during the FIFO's reset hand-shake
      - Dropped and counted in ``CNT_DROP``. A sweep start that is dropped for a full FIFO is lost with it.
    * - Cell beyond the programmed length
      - Passed through unchanged, not stored, counted in ``CNT_LONG``. The range counter saturates at 1,024.
@@ -136,13 +140,17 @@ FPGA on the rising edge of ``smp_clk_out``, which is the falling edge of
 Every input entry that was not dropped leaves the chip once, in order: a sample
 as a cycle with ``smp_out_valid`` high, a sweep start as a cycle with
 ``smp_out_sweep`` high, and a sweep start that carries cell 0 as one cycle with
-both high. The output side sends at most one entry per ``smp_clk`` cycle, so
-``smp_clk`` must keep running while output is expected. Inside the core each
+both high. The output side sends at most one entry per ``smp_clk`` cycle. Inside the core each
 entry takes exactly 24 ``core_clk`` cycles from the input FIFO's read to the
 output FIFO's write, whatever its data, the sweep length or the FIFO state. The
 time through the two asynchronous FIFOs adds 4 to 5 ``smp_clk`` cycles and 3 to
 5 ``core_clk`` cycles, one more of each where a synchronizer resolves late, and
 varies with the clock phases.
+
+``smp_clk`` may stop at any edge. The entries in flight, and their counts, wait
+until it runs again, and none is lost. The sample captured at the last edge
+before a stop reaches the input FIFO, and is counted, only at the next edge. The
+delay from pin to pin holds again once the output has caught up.
 
 Each output sample is one of the following.
 
@@ -189,6 +197,11 @@ is 24 bits while ``spi_cs_n`` is low:
      - 0
      - Current value of the addressed register
 
+``spi_cs_n`` falls at least half an ``spi_sck`` period before the first rising
+edge. ``spi_sck`` is high and low for at least 25 ns each, and ``spi_mosi`` and
+``spi_cs_n`` change 0 to 10 ns after a falling edge of ``spi_sck`` (the first
+MOSI bit with the fall of ``spi_cs_n``).
+
 MISO carries the value of the addressed register in bits 15:0 of both reads and
 writes; for a write it is the value before the write. Bit 15 is valid within
 20 ns of the falling edge after the eighth rising edge. A write takes effect in
@@ -200,8 +213,8 @@ is high, ``spi_miso`` is driven low, so MISO can't be shared with another slave.
 
 Read data comes from registers that do not change while MISO sends them.
 Configuration registers change only after the 24th rising edge of a write frame.
-Status flags and counters are read from a snapshot that the core takes when it
-sees ``spi_cs_n`` fall.
+Status flags and counters are read from a snapshot that the core takes within 4
+``core_clk`` cycles of the fall of ``spi_cs_n``.
 
 Registers
 ---------
@@ -310,6 +323,11 @@ listed read 0.
      - Cells passed through by the valid-sweep mask (specification, "Valid-sweep mask"). Snapshot. Reads 0 on the layout before the ECO.
 
 Counters are 16 bits, stop at 0xFFFF, and are cleared by ``CMD.CNT_CLEAR``.
+An entry's counter and flag events land between its read from the input FIFO
+and its write into the output FIFO, and a dropped sample's within one
+``smp_clk`` period plus 4 ``core_clk`` cycles of its capture. The sample that a
+soft reset drops after it has entered the input FIFO is counted within two
+``smp_clk`` periods plus 4 ``core_clk`` cycles of its capture.
 ``TAPERn`` for n of ``SWEEPS`` and above (``TAPER6`` and ``TAPER7`` in this chip)
 is stored and read back but not used. For another taper you find the ``GAIN``
 that gives unity in the specification's gain table ("Rebuild").
@@ -367,7 +385,7 @@ Where requests meet
      - The commit's pending set is loaded at that sweep start.
    * - Commit and a sweep start that meet within the synchronizer's delay
      - The order is free: the set loads at this sweep start or the next one.
-   * - Commit whose 24th rising edge comes 90 ns or more after the ``smp_clk`` edge that captures a sweep start, with input at up to 50 Msps
+   * - Commit whose 24th rising edge comes one ``smp_clk`` period plus 8 ``core_clk`` cycles (90 ns at 50 MHz) or more after the ``smp_clk`` edge that captures a sweep start
      - The core has read the sweep start, so the set loads at the next one.
    * - Flag or counter event and ``STATUS_CLEAR`` or ``CNT_CLEAR`` in the same cycle
      - The clear wins; the event is lost.
@@ -376,7 +394,7 @@ Where requests meet
    * - Raw sample write and bank read
      - They never meet: the newest sample is written into the oldest bank, which is not read in that sweep.
    * - Soft reset and traffic
-     - Entries in the FIFOs and the pipeline are discarded. Input samples are dropped and counted until the first sweep start after the soft reset ends.
+     - As section Resets gives for the soft reset.
    * - Sweep start and an input FIFO entry
      - A sweep start is an entry of its own or rides on cell 0; it is never merged with another sample.
    * - SPI write and a core reset
@@ -412,7 +430,7 @@ instant of the rise.
    * - ``rst_n`` with only ``core_clk`` running
      - The core, register file and both FIFOs are reset. The FIFO sides whose clock is stopped stay in reset until their clock runs, and nothing is accepted until both sides have seen the reset.
    * - Soft reset (``CMD.SOFT_RESET``)
-     - The datapath, the bank valid bits (with the mask, valid lengths) and both FIFOs are reset at once. The register file, counters and SPI slave are not. The input side drops and counts samples until the FIFO reset ends and the next sweep start arrives, and ``smp_out_valid`` stays low until new entries leave the core. The input reopens within 20 ``core_clk`` plus 4 ``smp_clk`` cycles of the write taking effect. Up to 3 entries that reach the input in the ``smp_clk`` cycles before it sees the reset are discarded without being counted, and the output may still send up to 3 older entries. Entries already inside the FIFOs and the pipeline are lost and not counted either. A commit that is pending stays pending and loads at the first sweep start after the soft reset.
+     - Acts when the datapath enters reset, within 6 ``core_clk`` cycles of the 24th rising edge, also while ``smp_clk`` is stopped. The datapath, the bank valid bits (with the mask, valid lengths) and both FIFOs are reset. The register file, counters and SPI slave are not. Every sample captured at an ``smp_clk`` edge after the soft reset acts is dropped and counted in ``CNT_DROP``, up to the first sweep start after the input reopens. An edge that meets that instant within a synchronizer's setup and hold window can fall on either side. The input reopens within 20 ``core_clk`` plus 4 ``smp_clk`` cycles of the write taking effect. Samples captured before the soft reset acts, and the entries inside the FIFOs and the pipeline, are lost and not counted, except that the output may still send up to 3 entries that the core wrote before it, in order. ``smp_out_valid`` then stays low until new entries leave the core. A commit that is pending stays pending and loads at the first sweep start after the soft reset.
    * - Input side (``smp_clk`` input group)
      - Entered only with ``rst_n``. Samples are dropped until the FIFO reset hand-shake is done and a sweep start arrives. With both clocks running, a sweep start is accepted at any ``smp_clk`` edge that comes 11 ``smp_clk`` plus 9 ``core_clk`` cycles or more after ``rst_n`` rises.
    * - Output side (``smp_clk`` output group)
@@ -432,7 +450,9 @@ Interrupt
 
 ``irq`` is high while any flag of ``STATUS`` bits 4:0 is set with its
 ``IRQ_MASK`` bit. Clear it with ``STATUS_CLEAR`` or by masking. ``irq`` follows
-the live flags, not the snapshot.
+the live flags, not the snapshot. It follows the flags and ``IRQ_MASK`` one
+``core_clk`` cycle later, so it changes within 6 ``core_clk`` cycles of the 24th
+rising edge of a write to ``IRQ_MASK`` or ``STATUS_CLEAR``.
 
 Test mode
 ---------
@@ -441,3 +461,9 @@ With ``test_mode`` high and ``scan_en`` high every flip-flop is in a scan chain,
 and each chain shifts on its own domain's clock pin at up to 25 MHz. Scan inputs
 are ``smp_in_*`` and scan outputs ``smp_out_*``. Each asynchronous reset comes
 from ``rst_n``, and ``scan_en`` opens every clock gate.
+
+Drive each scan input 5 to 10 ns after the rising edge of its shift clock, and
+strobe each scan output in the last 10 ns before the next rising edge. The SPI
+pins keep their application timing while the chains shift: ``spi_mosi`` and
+``spi_cs_n`` change 0 to 10 ns after a falling edge of ``spi_sck``. ``spi_miso``
+carries no scan data, so don't strobe it in shift.

@@ -383,8 +383,8 @@ side of each FIFO hand-shake and its own scan chains.
 
 Crossings are Gray-coded FIFO pointers through two-stage synchronizers, a
 toggle hand-shake for SPI writes, a synchronized ``spi_cs_n`` for the status
-snapshot, a Gray-coded drop counter from the input side, and reset hand-shakes
-for the FIFOs. Register read data crosses to the SPI side as held data. It does
+snapshot, a Gray-coded drop counter from the input side with a toggle for the
+sample that a FIFO reset discards, and reset hand-shakes for the FIFOs. Register read data crosses to the SPI side as held data. It does
 not change from the second to the 24th rising edge of ``spi_sck`` in a frame,
 which covers every bit that MISO loads. The snapshot can land just after the
 first rising edge, and a frame's own write can land before ``spi_cs_n`` rises.
@@ -394,8 +394,14 @@ two-stage synchronizer in each domain group: core, input side, output side.
 The SPI holding register and toggle are reset by ``rst_n`` directly, since
 ``spi_sck`` runs only inside frames. Each FIFO is reset as a whole: each side
 passes only its own reset request to the other and waits for the acknowledge,
-and neither side leaves reset before both have seen it. The soft reset is the
-core side's request for both FIFOs.
+and neither side leaves reset before both have seen it. A side in reset closes
+its port at once but keeps its pointer until the acknowledge shows that the
+peer has closed its own, so neither side reads a pointer that jumps. The soft
+reset is the core side's request for both FIFOs. The input side writes one more
+sample at the edge where it first sees that request. The sample was captured
+after the core entered reset and is discarded with the FIFO, so the input side
+counts it as dropped on a toggle line of its own, because the Gray count may
+step at the same edge.
 
 The SRAMs need 0.85 to 1.06 ns of input hold at the slow corner, so address,
 controls, data and mask are launched from falling-edge registers beside the

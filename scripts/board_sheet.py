@@ -427,10 +427,12 @@ def write_sheet(args, run, pads, input_rows, output_rows, miso_rows, failures):
                    output_rows, widths=[18, 11, 11, 14, 11, 11, 14])
     lines += ["Register port", "~~~~~~~~~~~~~", ""]
     lines += paragraph(
-        "``spi_miso`` changes on the falling edge of ``spi_sck``. The table gives the time from that edge "
+        "``spi_miso`` changes on the falling edge of ``spi_sck``. The host drives ``spi_mosi`` and "
+        f"``spi_cs_n`` {args.spi_input_min:.0f} to {args.spi_input_max:.0f} ns after a falling edge of "
+        "``spi_sck``. The table gives the time from that edge "
         "at the pin until MISO is valid, for each start of a path to the pin, and the margin to the "
         f"{args.miso_valid:.1f} ns that the host allows. The path from ``spi_cs_n`` counts from the falling "
-        "edge before the latest chip-select change that the constraints allow.")
+        f"edge before a chip-select change at {args.spi_input_max:.0f} ns, the latest in that window.")
     lines += table(["Corner", "Path from", "Valid after (ns)", "Margin (ns)"], miso_rows, widths=[20, 44, 18, 18])
 
     text = "\n".join(lines).rstrip() + "\n"
@@ -454,6 +456,8 @@ def main():
     parser.add_argument("--output-setup", type=float, default=3.0)
     parser.add_argument("--output-hold", type=float, default=1.0)
     parser.add_argument("--miso-valid", type=float, default=20.0)
+    parser.add_argument("--spi-input-min", type=float, default=0.0)
+    parser.add_argument("--spi-input-max", type=float, default=10.0)
     args = parser.parse_args()
     if not args.commit.strip():
         say("ERROR no commit given")
