@@ -109,6 +109,8 @@ module flow_tb #(
   int entries = 0;
   int field_differences [string];
   bit gain_frame = 1'b0;
+  bit drop_frame = 1'b0;
+  bit soft_reset_sent = 1'b0;
 
   function automatic void differ(string field, logic [15:0] new_value, logic [15:0] ref_value, string edge_name);
     differences++;
@@ -123,7 +125,7 @@ module flow_tb #(
     if (new_out_q !== ref_out_q) differ("smp_out_q", new_out_q, ref_out_q, edge_name);
     if (new_out_valid !== ref_out_valid) differ("smp_out_valid", 16'(new_out_valid), 16'(ref_out_valid), edge_name);
     if (new_out_sweep !== ref_out_sweep) differ("smp_out_sweep", 16'(new_out_sweep), 16'(ref_out_sweep), edge_name);
-    if (new_miso !== ref_miso && !gain_frame) differ("spi_miso", 16'(new_miso), 16'(ref_miso), edge_name);
+    if (new_miso !== ref_miso && !gain_frame && !drop_frame) differ("spi_miso", 16'(new_miso), 16'(ref_miso), edge_name);
     if (new_irq !== ref_irq) differ("irq", 16'(new_irq), 16'(ref_irq), edge_name);
     if (with_clock && new_clk_out !== ref_clk_out) differ("smp_clk_out", 16'(new_clk_out), 16'(ref_clk_out), edge_name);
   endfunction
@@ -219,14 +221,30 @@ module flow_tb #(
   endfunction
 
   // Read the flags and counters, which MISO then carries into the comparison
+  // Release 1.0 loses one or two samples uncounted that arrive after a soft reset has acted, and
+  // the chip counts them, so after a soft reset CNT_DROP may read up to 2 more than release 1.0.
   task automatic read_counters();
     logic [6:0] addresses [6] = '{ADDR_STATUS, ADDR_CNT_SWEEP, ADDR_CNT_DROP, ADDR_CNT_SHORT, ADDR_CNT_LONG,
                                   ADDR_CNT_FLAGGED};
     foreach (addresses[index]) begin
+      drop_frame = soft_reset_sent && addresses[index] == ADDR_CNT_DROP;
       spi_frame({1'b1, addresses[index], 16'h0});
+      drop_frame = 1'b0;
       $display("flow: register %02h reads %04h", addresses[index], reply[15:0]);
+      if (soft_reset_sent && addresses[index] == ADDR_CNT_DROP) expect_drops_after_soft_reset();
     end
   endtask
+
+  function automatic void expect_drops_after_soft_reset();
+    int extra;
+    extra = int'(reply[15:0]) - int'(ref_reply[15:0]);
+    $display("flow: CNT_DROP after the soft reset reads %0d, release 1.0 %0d, %0d counted here that release 1.0 loses",
+             reply[15:0], ref_reply[15:0], extra);
+    if (reply[23:16] === 8'h00 && ref_reply[23:16] === 8'h00 && extra >= 0 && extra <= 2) return;
+    differences++;
+    $display("DIFF %0.3f ns: CNT_DROP after the soft reset reads %06h, release 1.0 %06h, not 0 to 2 more", $realtime,
+             reply, ref_reply);
+  endfunction
 
   // Drive the sample lines at the falling edge
   task automatic drive(input bit sweep, input bit valid, input logic [15:0] i, input logic [15:0] q);
@@ -308,6 +326,7 @@ module flow_tb #(
         #(40 * smp_period_ns);
         $display("flow: soft reset written at %0.1f ns, in sweep %0d", $realtime, sweeps_sent + 1);
         spi_write(ADDR_CMD, 16'h0002);
+        soft_reset_sent = 1'b1;
       end
     join
   endtask
