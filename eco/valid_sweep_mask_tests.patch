@@ -548,7 +548,7 @@ diff -ruN a/tb/puccoon_dic_tb.sv b/tb/puccoon_dic_tb.sv
    int seed = 1;
    real core_period_ns = 8.695;
    real smp_period_ns = 20.0;
-@@ -497,7 +502,7 @@
+@@ -508,7 +513,7 @@
      register_model[ADDR_WINDOW] = 16'(SWEEPS);
      for (int n = 0; n < 8; n++) register_model[ADDR_TAPER + n] = 16'hFFFF;
      register_known[ADDR_STATUS] = 1'b0;
@@ -557,7 +557,7 @@ diff -ruN a/tb/puccoon_dic_tb.sv b/tb/puccoon_dic_tb.sv
      irq_mask_model = 5'd0;
      irq_mask_edge = core_edges - IRQ_CYCLES - 1;
    endfunction
-@@ -744,7 +749,7 @@
+@@ -757,7 +762,7 @@
      words_t words;
      int file;
      logic [63:0] word;
@@ -566,7 +566,7 @@ diff -ruN a/tb/puccoon_dic_tb.sv b/tb/puccoon_dic_tb.sv
      file = $fopen(path, "r");
      if (file == 0) begin
        if (required) fail($sformatf("cannot open %s", path));
-@@ -779,7 +784,8 @@
+@@ -793,7 +798,8 @@
    function automatic string case_finding(string name);
      case (name)
        "rst_traffic": return ", finding 1: rst_n in mid-traffic";
@@ -576,7 +576,7 @@ diff -ruN a/tb/puccoon_dic_tb.sv b/tb/puccoon_dic_tb.sv
        "spi": return ", finding 3: every frame with the earliest cs_n rise";
        "soft_traffic": return ", finding 5: soft reset in mid-traffic";
        "throughput": return ", finding 6: gapless sweeps at twice the core period";
-@@ -850,7 +856,7 @@
+@@ -864,7 +870,7 @@
      logic [23:0] reply;
      logic [15:0] value;
      logic [15:0] lengths[10] = '{16'd5, 16'd1000, 16'd1025, 16'h07FF, 16'd17, 16'd15, 16'd16, 16'd0, 16'd1023, 16'd1024};
@@ -585,7 +585,7 @@ diff -ruN a/tb/puccoon_dic_tb.sv b/tb/puccoon_dic_tb.sv
                                  ADDR_WINDOW, 7'h07, 7'h41, 7'h49, 7'h53, 7'h7F};
      int cuts[6] = '{1, 7, 8, 9, 16, 23};
      status_quiet = 1'b1;
-@@ -860,7 +866,7 @@
+@@ -874,7 +880,7 @@
        if (register_known[address] && (address < 8'h28 || address == 8'h30 || address == 8'h40 || address == 8'h7F))
          expect_model(7'(address), "reset value");
      expect_read(ADDR_STATUS, 16'h0000, "reset value");
@@ -594,7 +594,7 @@ diff -ruN a/tb/puccoon_dic_tb.sv b/tb/puccoon_dic_tb.sv
        expect_read(7'(address), 16'h0000, "reset value");
      expect_read(ADDR_WINDOW, 16'(SWEEPS), "WINDOW reads the window length");
      expect_read(ADDR_GAIN, GAIN_RESET, "reset GAIN, unity at the window with the flat taper");
-@@ -903,6 +909,7 @@
+@@ -917,6 +923,7 @@
      expect_model(7'(ADDR_TAPER + 3), "TAPER3 after a write to its alias");
      expect_read(ADDR_STATUS, 16'h0000, "STATUS after an ignored write");
      expect_read(ADDR_CNT_SWEEP, 16'h0000, "CNT_SWEEP after an ignored write");
@@ -602,7 +602,7 @@ diff -ruN a/tb/puccoon_dic_tb.sv b/tb/puccoon_dic_tb.sv
      expect_read(ADDR_WINDOW, 16'(SWEEPS), "WINDOW after writes");
  
      $display("port: frame variants");
-@@ -955,7 +962,7 @@
+@@ -969,7 +976,7 @@
      expect_read(ADDR_CNT_BLANK, 16'd2, "finding 7: CNT_BLANK");
      expect_read(ADDR_CNT_LONG, 16'd4, "CNT_LONG");
      expect_read(ADDR_CNT_FLAGGED, 16'd0, "CNT_FLAGGED");
@@ -611,7 +611,7 @@ diff -ruN a/tb/puccoon_dic_tb.sv b/tb/puccoon_dic_tb.sv
      spi_write(ADDR_CMD, CMD_CNT_CLEAR, "CNT_CLEAR");
      for (int address = ADDR_CNT_SWEEP; address <= ADDR_CNT_MASKED; address++)
        expect_read(7'(address), 16'h0000, "after CNT_CLEAR");
-@@ -1031,6 +1038,7 @@
+@@ -1045,6 +1052,7 @@
      status_quiet = 1'b1;
      expect_read(ADDR_CNT_FLAGGED, 16'd1, "finding 2: exactly one cell cancelled");
      expect_read(ADDR_STATUS, 16'h0010, "FLAGGED");
@@ -619,7 +619,7 @@ diff -ruN a/tb/puccoon_dic_tb.sv b/tb/puccoon_dic_tb.sv
      if (irq !== 1'b1) fail("irq low with FLAGGED set and unmasked");
  
      // Cancelled cells rebuild to r * GAIN / 2^14, so a GAIN of 0x4000 returns r and 0x8000 returns 2r.
-@@ -1055,6 +1063,52 @@
+@@ -1069,6 +1077,52 @@
      wait_lines();
      wait_drained(200, "gain sweeps");
      status_quiet = 1'b1;
@@ -672,7 +672,7 @@ diff -ruN a/tb/puccoon_dic_tb.sv b/tb/puccoon_dic_tb.sv
    endtask
  
    // Push a gapless sweep at a constant level with up to two raised cells. A raised cell over a clean
-@@ -1694,6 +1748,9 @@
+@@ -1778,6 +1832,9 @@
      string text;
      int period_ps;
      if (!$value$plusargs("test=%s", test_name)) test_name = "";

@@ -156,6 +156,7 @@ module puccoon_dic_tb #(
   // Output statistics
   int output_entries = 0;
   int output_samples = 0;
+  int output_sweeps = 0;
   longint first_sample_edge = -1;
   longint last_sample_edge = -1;
   real latency_min_ns = 1.0e9;
@@ -182,6 +183,7 @@ module puccoon_dic_tb #(
 
   typedef struct packed {
     logic accepted;
+    logic droppable;
     logic flagged;
     tag_t tag;
     logic sweep;
@@ -193,6 +195,7 @@ module puccoon_dic_tb #(
   line_t manual_lines[$];
   tag_t expected_tag[$];
   logic [31:0] expected_input[$];
+  bit expected_droppable[$];
   logic [31:0] reference_data = '0;
   bit traffic_on = 1'b0;
   longint traffic_start_edge = 0;
@@ -287,6 +290,7 @@ module puccoon_dic_tb #(
       expected_time.push_back(-1.0);
       expected_tag.push_back(EXACT);
       expected_input.push_back('0);
+      expected_droppable.push_back(1'b0);
     end
   endfunction
 
@@ -303,7 +307,7 @@ module puccoon_dic_tb #(
     int lost = 0;
     int bound;
     while (expected_pos < expected.size() && !expected[expected_pos][34]) begin
-      lost++;
+      if (!expected_droppable[expected_pos]) lost++;
       expected_pos++;
     end
     bound = in_flight_bound(markers_passed);
@@ -393,6 +397,12 @@ module puccoon_dic_tb #(
         close_segment();
         continue;
       end
+      if (expected_pos < expected.size() && expected_droppable[expected_pos] &&
+          !entry_matches(expected[expected_pos], seen)) begin
+        // Pass over an entry that the closed input may drop; its test checks the drop count
+        expected_pos++;
+        continue;
+      end
       if (expected_pos >= expected.size()) begin
         fail($sformatf("extra entry after all %0d expected: %s", expected.size(), describe({2'b00, seen})));
         return;
@@ -412,7 +422,7 @@ module puccoon_dic_tb #(
   function automatic int outstanding();
     int count = 0;
     for (int index = expected_pos; index < expected.size(); index++)
-      if (!expected[index][34]) count++;
+      if (!expected[index][34] && !expected_droppable[index]) count++;
     return count;
   endfunction
 
@@ -428,6 +438,7 @@ module puccoon_dic_tb #(
         fail("output entry while rst_n is low");
       else if (smp_out_valid === 1'b1 || smp_out_sweep === 1'b1) begin
         output_entries++;
+        if (smp_out_sweep === 1'b1) output_sweeps++;
         if (smp_out_valid === 1'b1) begin
           output_samples++;
           if (first_sample_edge < 0) first_sample_edge = core_edges;
@@ -651,12 +662,14 @@ module puccoon_dic_tb #(
       expected_time.push_back($realtime + smp_low_ns);
       expected_tag.push_back(line.tag);
       expected_input.push_back({line.i, line.q});
+      expected_droppable.push_back(line.droppable);
     end
   endfunction
 
   function automatic line_t make_line(bit sweep, bit valid, logic [15:0] i, logic [15:0] q, bit accepted);
     line_t line;
     line.accepted = accepted;
+    line.droppable = 1'b0;
     line.flagged = 1'b0;
     line.tag = EXACT;
     line.sweep = sweep;
@@ -766,6 +779,7 @@ module puccoon_dic_tb #(
       expected_time.push_back(-1.0);
       expected_tag.push_back(EXACT);
       expected_input.push_back('0);
+      expected_droppable.push_back(1'b0);
     end
     words = read_words(".events.hex", 1'b0);
     foreach (words[index]) events.push_back(words[index][55:0]);
@@ -1436,6 +1450,76 @@ module puccoon_dic_tb #(
                      value, want, capture_ns));
   endtask
 
+  // Queue one-cell sweeps, one at each smp_clk edge, of which the first ones may meet the closed input
+  task automatic push_sweep_starts(input int droppable_lines, input int total_lines);
+    line_t line;
+    for (int index = 0; index < total_lines; index++) begin
+      line = make_line(1'b1, 1'b1, 16'($urandom), 16'($urandom), 1'b1);
+      line.droppable = index < droppable_lines;
+      manual_lines.push_back(line);
+    end
+  endtask
+
+  // Require that each sweep start sent either left at the output or was counted in CNT_DROP
+  task automatic check_reopen(input string label, input int sent, input int sweeps_before);
+    logic [15:0] value;
+    int left;
+    wait_lines();
+    wait_drained(200, label);
+    status_quiet = 1'b1;
+    spi_read(ADDR_CNT_DROP, value);
+    left = output_sweeps - sweeps_before;
+    $display("resets: %s: %0d sweep starts sent, %0d left at the output, CNT_DROP reads %0d", label, sent, left,
+             value);
+    if (left + int'(value) != sent)
+      fail($sformatf("%s: %0d sweep starts sent, %0d left at the output and CNT_DROP reads %0d, %0d not accounted for",
+                     label, sent, left, value, sent - left - int'(value)));
+  endtask
+
+  // Send a sweep start at every smp_clk edge across the input's reopening, after rst_n and after a soft
+  // reset. Each one must leave once or be counted as dropped, the last one before the port opens as well.
+  task automatic run_reopen_counts();
+    int after_open = 16;
+    int sweeps_before;
+    longint first_edge;
+    longint open_edge;
+
+    $display("resets: a sweep start at every smp_clk edge from the third after rst_n rises");
+    status_quiet = 1'b1;
+    wait_drained(100, "before the reopening after rst_n");
+    rst_n = 1'b0;
+    on_reset_fall();
+    repeat (4) after_fall();
+
+    // Raise rst_n just after a falling edge, so the next line is captured at the second rising edge
+    rst_n = 1'b1;
+    status_quiet = 1'b0;
+    sweeps_before = output_sweeps;
+    manual_lines.push_back(idle_line());
+    push_sweep_starts(RESET_SWEEP_EDGE - 3, RESET_SWEEP_EDGE - 3 + after_open);
+    check_reopen("after rst_n", RESET_SWEEP_EDGE - 3 + after_open, sweeps_before);
+
+    $display("resets: a sweep start at every smp_clk edge from the first after a soft reset acts");
+    spi_write(ADDR_CMD, CMD_CNT_CLEAR, "CNT_CLEAR");
+    expect_read(ADDR_CNT_DROP, 16'd0, "CNT_DROP after CNT_CLEAR");
+    status_quiet = 1'b0;
+    sweeps_before = output_sweeps;
+    spi_write(ADDR_CMD, CMD_SOFT_RESET, "soft reset");
+    after_fall();
+
+    // Keep the input idle up to the first edge after the soft reset's latest effect. The line driven at
+    // this falling edge is already out, so the first one queued now is captured at the second rising edge.
+    first_edge = edge_at(spi_edge24_ns + WRITE_EFFECT_CYCLES * core_period_ns + 1.0);
+    if (first_edge < smp_edges + 2) first_edge = smp_edges + 2;
+    open_edge = edge_at(spi_edge24_ns + SOFT_RESET_CORE_CYCLES * core_period_ns + SOFT_RESET_SMP_CYCLES * smp_period_ns);
+    repeat (first_edge - smp_edges - 2) manual_lines.push_back(idle_line());
+    push_sweep_starts(int'(open_edge - first_edge), int'(open_edge - first_edge) + after_open);
+    $display("resets: 24th spi_sck edge at %0.3f ns, sweep starts from %0.3f ns, the input open by %0.3f ns",
+             spi_edge24_ns, smp_rise_ns + (first_edge - smp_edges) * smp_period_ns,
+             smp_rise_ns + (open_edge - smp_edges) * smp_period_ns);
+    check_reopen("after a soft reset", int'(open_edge - first_edge) + after_open, sweeps_before);
+  endtask
+
   // In test mode every reset comes from rst_n, so the input side counts drops from the first edge after it
   task automatic run_test_mode();
     logic [15:0] value;
@@ -1748,6 +1832,7 @@ module puccoon_dic_tb #(
       run_blank_banks();
     end
     else if (test_name == "resets") begin
+      run_reopen_counts();
       run_resets();
       run_reset_orders();
       run_soft_reset_edge();
