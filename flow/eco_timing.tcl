@@ -49,6 +49,14 @@ set old_markers [[ord::get_db_block] findMarkerCategory "Global route"]
 if {$old_markers ne "NULL"} { odb::dbMarkerCategory_destroy $old_markers }
 file delete $out_dir/congestion.rpt
 global_route -start_incremental
+
+# Note the closed chip's cells, which the repair keeps as they are
+# The repair may add buffers and size the new cells only. Sizing a frozen cell,
+# such as a hold buffer of the closed chip into a wider delay cell, moves it.
+set frozen_cells {}
+foreach inst [$block getInsts] {
+    if {![dict exists $added [string map {\\ {}} [$inst getName]]]} { lappend frozen_cells $inst }
+}
 set hold_margin 0.05
 set delay_count 0
 for {set round 0} {$round < 3} {incr round} {
@@ -75,7 +83,11 @@ for {set round 0} {$round < 3} {incr round} {
         incr delay_count
     }
     puts "eco: round $round, [dict size $ends] ends of the change under $hold_margin ns of hold, $others of them not scan inputs"
-    if {$others > 0} { repair_timing -hold -hold_margin $hold_margin -hold_missed_only -verbose }
+    if {$others > 0} {
+        foreach inst $frozen_cells { $inst setDoNotTouch 1 }
+        repair_timing -hold -hold_margin $hold_margin -hold_missed_only -verbose
+        foreach inst $frozen_cells { $inst setDoNotTouch 0 }
+    }
 }
 puts "eco: $delay_count delay cells on scan inputs"
 

@@ -16,14 +16,15 @@ workload = "+test=workload +cases=build/eco/src/tests/cases/"
 [frozen]
 start = "build/flow/final/puccoon_dic.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-# The six bank valid flops and the 17 cells of their logic, which the ECO removes.
-# The cells carry the names that synthesis gave them in the closed chip, so the
-# list is taken again from the edit's list of changes after each new synthesis.
+# The six bank valid flops and the 18 cells of their logic, which the ECO removes.
+# The cells carry the names that synthesis and the layout's repair gave them in
+# the closed chip, so the list is taken again from the edit's list of changes
+# after each new layout of the closed chip.
 except = [
     "u_core.u_bank.bank_valid*",
-    "_57848_", "_56583_", "_56584_", "_56585_", "_56586_", "_56587_", "_56588_",
-    "_57847_", "_57843_", "_56582_", "_57844_", "_57846_", "_57845_", "_35048_",
-    "_57841_", "_57840_", "_57842_"
+    "_58149_", "_56916_", "_56917_", "_56918_", "_56919_", "_56920_", "_56921_",
+    "_58148_", "_58144_", "_56915_", "_56987_", "_58146_", "_58145_", "_58147_",
+    "_58142_", "_58141_", "_58143_", "fanout6969"
 ]
 reason = "the valid-sweep mask replaces the bank valid bits with valid lengths"
 
