@@ -66,7 +66,7 @@ starts at the instant of a release, which the duty allows.
    * - ``port``
      - SPI frames with the earliest ``spi_cs_n`` rise and at the 50 ns gap, MISO timing, aborted frames, ``irq``, counter saturation, output zeroing, the forwarded clock (finding 3), ``WINDOW`` and the reset ``GAIN`` after ``rst_n``, writes of 0xFFFF and 0x0008 that ``WINDOW`` ignores, ``CNT_MASKED`` after soft resets, from the snapshot and across a core reset. Then each counter and ``STATUS`` read in the frame in which its event arrives, commits stepped around sweep starts, and a blank sweep at each of the N positions after a soft reset
    * - ``resets``
-     - Each reset alone in mid-traffic with an access in the first cycle after it, a write while the core is held in reset (finding 4), ``rst_n`` with ``smp_clk`` stopped. Then ``rst_n`` during a soft reset, exact drop counts across resets, ``irq`` and the output bus with a clock stopped, and drops counted in test mode. ``WINDOW`` and ``GAIN`` are read after ``rst_n``, the soft reset, the core's release, ``rst_n`` during a soft reset and test mode
+     - Each reset alone in mid-traffic with an access in the first cycle after it, a write while the core is held in reset (finding 4), ``rst_n`` with ``smp_clk`` stopped. Then ``rst_n`` during a soft reset, exact drop counts across resets, ``irq`` and the output bus with a clock stopped, a soft reset that acts just before a sample edge (below), and drops counted in test mode. ``WINDOW`` and ``GAIN`` are read after ``rst_n``, the soft reset, the core's release, ``rst_n`` during a soft reset and test mode
 
 The ``port`` run takes from ``SWEEPS`` what depends on the window. After a soft
 reset it sends hits in the first N sweeps, of which only the N-th is cancelled,
@@ -78,6 +78,20 @@ committed 90 ns after the capture must wait for the next sweep, as the row of
 the interface's table "Where requests meet" gives it. The blank sweep takes
 positions 1 to N, and a spike is cancelled only in a sweep whose N - 1 older
 sweeps since the reset were full.
+
+The ``resets`` run places a soft reset's 24th rising edge in gapless 64-cell
+sweeps at 50 MHz so that the latest effect that the interface allows, 6
+``core_clk`` cycles after it, comes 0.5 ns before an ``smp_clk`` capture edge.
+``CNT_DROP`` must then equal the samples captured from that edge to the next
+sweep start. The expected count assumes that the soft reset acts at the fourth
+``core_clk`` edge after the 24th rising edge, as the RTL does, and the run
+picks a cell at which no ``smp_clk`` edge lies between that edge and the 6
+cycles. A soft reset that acted within 3 cycles would fail it by one. On the
+RTL of commit 0220e96 the run read 53 against 54 at seed 4, since the sample
+captured at that edge was written into the input FIFO after the core had
+entered reset and then discarded, and it reads 54 from commit 70b5ab8 on. It
+also failed by one at seeds 1 to 3 and 5 to 7 and at 7 and 8 sweeps on that
+RTL, and passed on the new one.
 
 The closed chip's bench has the twelve runs of ``design.json``, which is as
 many as the sign-off command takes. The ECO's bench is the same testbench with
@@ -360,11 +374,15 @@ cancelled cell to 0, so only ``soft_reset`` and ``output_reset`` show the gain.
    * - ``stop_twice_core``
      - The same with ``smp_clk`` at twice the core period
    * - ``soft_reset``
-     - Soft resets through SPI in traffic, which reset both FIFOs
+     - A soft reset through SPI in traffic, which resets both FIFOs. Release 1.0 loses one or two samples that arrive after the soft reset has acted without counting them (design review, P3), and the chip counts them, so the ``CNT_DROP`` read after it may return up to 2 more than release 1.0's and is checked that way instead of across the chips
    * - ``output_reset``
      - The output side forced into reset eleven times for 2 to 12 ``smp_clk`` cycles in traffic, since no pin resets it alone, then full-rate traffic
    * - ``overfill``
      - ``smp_clk`` at 11 ns, beyond the specification, stopped for 600 ns at 16 points of a sweep. Beyond the specification the input FIFO's depth decides which samples are dropped, so this case compares with release 1.0 given the chip's input FIFO depth
+
+With seed 1 the chip's ``CNT_DROP`` reads 90 after the soft reset and release
+1.0's 89 (``make flow-sim`` at commit be1736c). The check
+failed when the allowance was set to 0 in a scratch copy.
 
 A case passes with no pin difference, at least one sample compared, no cell
 left in flight after draining and no read held by the read rule. With the input
@@ -518,10 +536,10 @@ other mutants. You can repeat a draw with ``signoff run CONFIG --only mutants
 place, change and verdict. ``make signoff-bench`` and ``make eco-bench`` make
 the default draw.
 
-The draws below ran with ``signoff run CONFIG --only mutants`` and ``-j 4``,
+The draws below ran with ``signoff run CONFIG --only mutants`` and ``-j 3``,
 without ``--seed`` for the default draw, on the closed chip's configuration and
-on the ECO's with its patched sources. Each cell gives the mutants caught of 30
-and of 20.
+on the ECO's with its patched sources, at the sources of commit ac04b65. Each
+cell gives the mutants caught of 30 and of 20.
 
 .. list-table::
    :header-rows: 1
@@ -530,34 +548,37 @@ and of 20.
      - Closed chip
      - ECO
    * - Default
-     - 29 and 17
-     - 29 and 17
+     - 28 and 17
+     - 28 and 17
    * - Seed 1
-     - 28 and 18
-     - 28 and 18
+     - 29 and 19
+     - 28 and 19
    * - Seed 2
-     - 27 and 17
-     - 27 and 18
+     - 26 and 16
+     - 26 and 17
    * - Seed 3
-     - **25** and 18
      - **25** and 19
+     - 26 and 20
 
-**The seed 3 draw falls one short of the bar over all modules on both chips.** Its
-survivors of the 30 are the output FIFO's overflow flag term, word enable and
-core-side release, the DFT filter bank's clock gate, and the bank valid bit's
-zero-count term on the closed chip or the input side's ready on the ECO (table
-below). No test at the pins was found for any of them, the clock gate's is
-proved equivalent, and the design is not changed to remove a mutant, so the
-miss stands as ``mutants_seed3`` in ``signoff/pending``.
+**The closed chip's seed 3 draw falls one short of the bar over all modules.**
+Its survivors of the 30 are the output FIFO's overflow term and word enable,
+the keep term of the input FIFO's ``smp_clk`` side, the DFT filter bank's clock
+gate and the bank valid bit's zero-count term (table below). One of its 25
+catches comes from the sweep start bench. No test at the pins was found for any
+survivor, the clock gate's is proved equivalent, and the design is not changed
+to remove a mutant, so the miss stands as ``mutants_seed3`` in
+``signoff/pending``. The ECO's seed 3 draw reaches 26, because the ``resets``
+run now catches the input side's ready without the acknowledge.
 
 Survivors
 ~~~~~~~~~
 
-These survivors have no test at the pins. Each is equivalent, sits in logic
-that no sequence at the pins reaches, or changes only what the interface leaves
-open. The ECO draws the same survivors as the closed chip, apart from the rows
-marked for one chip. It has no bank valid bits, since the mask replaces them
-with valid lengths.
+These survivors have no test at the pins that the interface supports. Each is
+equivalent, sits in logic that no sequence at the pins reaches, or changes only
+what the interface leaves open. The ECO draws the same survivors as the closed
+chip, apart from the rows marked for one chip. It has no bank valid bits, since
+the mask replaces them with valid lengths. Line numbers are those of commit
+ac04b65.
 
 .. list-table::
    :header-rows: 1
@@ -566,45 +587,48 @@ with valid lengths.
    * - Survivor
      - Draw
      - Reason
-   * - Output overflow flag stuck at 0, and the write term of its set stuck at 0 (``smp_tx.sv`` lines 100 and 104)
+   * - Output overflow flag stuck at 0, and the write term of its set stuck at 0 (``smp_tx.sv`` lines 103 and 107)
      - Seeds 1 and 3
      - The core reads the input FIFO only while the output FIFO has room for each cell in flight, and a write side that is in reset or closed counts as empty (specification, "Sizes and margins"). No write meets a full FIFO, so ``OUT_OVERFLOW`` is never set and reads 0, as the interface gives it, and a flag stuck at 0 reads the same.
    * - Clock gate enable of output FIFO word 5 without its write term (``async_fifo.sv`` line 136)
      - Seed 3
      - It only reloads the word at the write pointer while no write happens. The FIFO never fills, so that word is never one that the output side still has to read, and the next write overwrites it.
-   * - Release of the output FIFO's core side without its request and the grant, or without the grant (``fifo_reset.sv`` line 54), and of its ``smp_clk`` side without the grant
-     - Seeds 1 and 3, the ``smp_clk`` side seed 1
-     - The core side is reset only with the datapath, and the other side sees its request within the soft-reset hold and clears its pointer. Released early, the write port opens about two ``smp_clk`` plus two ``core_clk`` cycles too soon. Its first write comes a full pipeline latency after the input FIFO delivers an entry, and that FIFO's hand-shake runs on the same clocks, so no write lands in that window. The ``smp_clk`` side has nothing to read before the core side writes.
-   * - Input side's ready without the acknowledge (``fifo_reset.sv`` line 60)
-     - Seed 3, ECO
-     - At a soft reset it decides only whether the sample captured in the cycle in which the input synchronizer shows the reset is counted in ``CNT_DROP``. The sample is lost either way, the interface allows up to 3 uncounted, and the pins cannot find that cycle.
+   * - Keep term of a FIFO side's pointer (``fifo_reset.sv`` line 69): ``kept & !granted`` stuck at 1 on the input FIFO's ``smp_clk`` side, inverted on its core side, and ``!granted`` inverted on the output FIFO's ``smp_clk`` side
+     - Seed 3, seed 2, seed 3 closed chip
+     - On the input side the pointer leaves reset early only during the hand-shake after ``rst_n``, while its port is closed, so nothing is written. On the core side the pointer clears early while its port is closed. The input side may then find the FIFO full and drop and count the sample that it would otherwise write and count as flushed, so the count is the same. In silicon that is the pointer jump that the term guards against (design review, P4), which simulation does not model. On the output side the pointer's reset and the side's reset are the same signal, so the term never decides anything.
    * - Test enable of the DFT filter bank's stage 3 clock gate (``g_gate[2]``) inverted
      - Seed 3
      - Equivalent, proved by ``make gate-proof`` (below). The gate stays open in each functional cycle. The stage 3 registers that it clocks read only stage 2 registers, which change once per entry and never in two cycles running, so each extra load takes the value already held.
    * - Bank valid bit with ``!count_zero`` stuck at 1 (``bank_ctrl.sv`` line 104), and set with the sweep start stuck at 1 (line 99)
      - Seed 3 and seed 2, closed chip
      - Both are equivalent. A sweep with no cell always sees its count below the length, which is at least 16. A bit set as soon as the count reaches the length belongs to the write bank, which its own sweep does not read, and the next sweep start would set it anyway, because the count only grows and the length changes only at a sweep start.
-   * - Read rule's room decision with ``!write_ready`` stuck at 0, or bit 0 of the cells in flight stuck at 0 (``smp_tx.sv`` line 130)
+   * - Read rule's room decision with ``!write_ready`` stuck at 0, or bit 0 of the cells in flight stuck at 0 (``smp_tx.sv`` line 133)
      - Default, seed 2
      - The rule never holds a read that the pins can drive (Pins against release 1.0).
    * - Soft-reset hold cleared at once (``puccoon_dic_core.sv`` line 50), or its counter with bit 0 or bit 1 stuck at 1 (line 43)
      - Default, seed 2
-     - The hold is shorter. The datapath and both FIFOs are still reset at once and the hand-shakes still complete, and the interface bounds only the latest time at which the input reopens.
-   * - Soft-reset hold never reset
-     - Seed 3, closed chip
-     - After ``rst_n`` during a soft reset the datapath stays in reset for up to 16 more core cycles. The first sweep start is still accepted inside the interface's bound of 11 ``smp_clk`` plus 9 ``core_clk`` cycles. An earlier trial that stepped the start's edge at ``smp_clk`` periods of 20 and 17.39 ns found it accepted no later than the bound allows.
-   * - Window stage's sample bit (``bank_ctrl.sv`` line 350) and the grant synchronizer of the input FIFO's core side (``u_rx.u_read_reset.u_acknowledge_sync``), never reset
-     - Seed 2, seed 3
-     - Each is loaded in each ``core_clk`` cycle from a register that the reset clears, and the registers that read it stay in reset for at least two more edges (the core's reset synchronizer or the soft-reset hold).
+     - The hold is shorter, so the input reopens earlier. In the ``resets`` run's count after a soft reset, 23 or 21 sweep starts leave instead of 18, and each of the others is dropped and counted. The datapath and both FIFOs are still reset and the hand-shakes still complete, and the interface bounds only the latest time at which the input reopens.
+   * - Window stage's sample bit never reset (``bank_ctrl.sv`` line 350)
+     - Seed 2
+     - It is loaded in each ``core_clk`` cycle from a register that the reset clears, and the registers that read it stay in reset for at least two more edges.
    * - Read enable of bank 0 or bank 4 stuck at 1 (``bank_ctrl.sv`` line 289)
      - Default, seed 2
      - Write-through keeps the data right, and a bank's read register changes only while the bank is written, when no lane selects it. Cell 0 of the next sweep reloads it before it is read.
    * - Gain copy enable of the nulling stage without its valid term (``nuller.sv`` line 207)
      - Default
      - The enable would stay high until the next entry, which is cell 0 or 1 and always passes through.
+   * - Bit 12 of the rounding constant of rotation 0 inverted (``nuller.sv`` line 165)
+     - Default
+     - Equivalent. Rotation 0's twiddle is 2^17 with no imaginary part, so below bit 17 the sum holds only 2^16 and 2^12, which never carry into the result.
+   * - Bit 4 of a bin's upper half inverted in ``value < -131072`` (``dft_bank.sv`` line 149)
+     - Seed 2
+     - Equivalent. At six sweeps the value is 18 bits signed, so the comparison is always false.
    * - SPI frame clear without ``rst_n`` (``spi_slave.sv`` line 28)
      - Seed 1
-     - It changes only the MISO data of a frame that runs while ``rst_n`` is low after an earlier frame, or after ``spi_sck`` moved with ``spi_cs_n`` high. A write in reset is ignored either way, the interface does not define a read while ``rst_n`` is low, and the rise of ``rst_n``, which the board makes with ``spi_cs_n`` high, clears the frame in both
+     - It changes only the MISO data of a frame that runs while ``rst_n`` is low after an earlier frame, or after ``spi_sck`` moved with ``spi_cs_n`` high, and whether a frame that starts within 10 ns of the rise after such a frame is served. A write in reset is ignored either way, the interface does not define a read while ``rst_n`` is low, and it asks for ``spi_cs_n`` high for 10 ns after that rise.
+   * - Valid length never reset (``bank_ctrl.sv`` line 115 of the patched copy)
+     - Seed 1, ECO
+     - In the netlist only bank 1's length loses its reset. The first sweep after any reset writes bank 1, and its length is written at the second sweep start, before any sweep reads it.
 
 Proof of the clock gate survivor
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
