@@ -66,7 +66,7 @@ starts at the instant of a release, which the duty allows.
    * - ``port``
      - SPI frames with the earliest ``spi_cs_n`` rise and at the 50 ns gap, MISO timing, aborted frames, ``irq``, counter saturation, output zeroing, the forwarded clock (finding 3), ``WINDOW`` and the reset ``GAIN`` after ``rst_n``, writes of 0xFFFF and 0x0008 that ``WINDOW`` ignores, ``CNT_MASKED`` after soft resets, from the snapshot and across a core reset. Then each counter and ``STATUS`` read in the frame in which its event arrives, commits stepped around sweep starts, and a blank sweep at each of the N positions after a soft reset
    * - ``resets``
-     - Each reset alone in mid-traffic with an access in the first cycle after it, a write while the core is held in reset (finding 4), ``rst_n`` with ``smp_clk`` stopped. Then ``rst_n`` during a soft reset, exact drop counts across resets, ``irq`` and the output bus with a clock stopped, a soft reset that acts just before a sample edge (below), and drops counted in test mode. ``WINDOW`` and ``GAIN`` are read after ``rst_n``, the soft reset, the core's release, ``rst_n`` during a soft reset and test mode
+     - Each reset alone in mid-traffic with an access in the first cycle after it, a write while the core is held in reset (finding 4), ``rst_n`` with ``smp_clk`` stopped. Then ``rst_n`` during a soft reset, exact drop counts across resets, ``irq`` and the output bus with a clock stopped, every entry either leaving or counted after ``rst_n`` and after a soft reset, a soft reset that acts just before a sample edge (both below), and drops counted in test mode. ``WINDOW`` and ``GAIN`` are read after ``rst_n``, the soft reset, the core's release, ``rst_n`` during a soft reset and test mode
 
 The ``port`` run takes from ``SWEEPS`` what depends on the window. After a soft
 reset it sends hits in the first N sweeps, of which only the N-th is cancelled,
@@ -79,7 +79,16 @@ the interface's table "Where requests meet" gives it. The blank sweep takes
 positions 1 to N, and a spike is cancelled only in a sweep whose N - 1 older
 sweeps since the reset were full.
 
-The ``resets`` run places a soft reset's 24th rising edge in gapless 64-cell
+The ``resets`` run first sends a sweep start with a sample at every
+``smp_clk`` edge from the third after ``rst_n`` rises, and again from the first
+edge after a soft reset's latest effect, in both cases past the bound at which
+the input must have reopened. The sweep starts that leave at the output and
+``CNT_DROP`` must add up to those sent (28 and 27 at seed 4, of which 23 and 18
+leave). The input side's release stuck at 1, which opens the write port one
+edge before its pointer leaves reset and loses a sweep start uncounted, fails
+both counts.
+
+The ``resets`` run also places a soft reset's 24th rising edge in gapless 64-cell
 sweeps at 50 MHz so that the latest effect that the interface allows, 6
 ``core_clk`` cycles after it, comes 0.5 ns before an ``smp_clk`` capture edge.
 ``CNT_DROP`` must then equal the samples captured from that edge to the next

@@ -352,3 +352,39 @@ eight threads (runs 09 to 16 at 2bdc1c5, and 4e02797, 7823f40, 60d7e85 and
      - 0
      - 0
      - 811,879 closed, 822,616 ECO
+   * - `37 <run37_shift_spi_budget.rst>`_
+     - 0220e96
+     - ``--only slack`` on release 4.0's layout with the SPI inputs at 10 ns in shift
+     - -0.882 (shift, slow, ``spi_cs_n`` to ``spi_miso``)
+     - -0.882
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - `38 <run38_soft_reset_layout.rst>`_
+     - 70b5ab8
+     - first layout of the soft-reset mend, timing and electrical checks on both chips
+     - +0.625 closed, +0.140 ECO (func, slow)
+     - 0.000
+     - +0.098 closed, +0.066 ECO (fast)
+     - 3
+     - n/a
+     - 810,170 closed
+   * - `39 <run39_make_signoff.rst>`_
+     - 9c33f69
+     - ``make signoff``, SIGNOFF PASS closed, ECO failed ``frozen``, ``flow-sim`` failed
+     - +0.625 closed, +0.140 ECO (func, slow)
+     - 0.000
+     - +0.098 closed, +0.066 ECO (fast)
+     - 3
+     - 0
+     - 810,170 closed, 821,112 ECO
+   * - `40 <run40_make_signoff.rst>`_
+     - 8cf3fbd
+     - ``make signoff`` of the closed chip and the ECO, SIGNOFF PASS twice
+     - +0.625 closed, +0.140 ECO (func, slow)
+     - 0.000
+     - +0.098 closed, +0.066 ECO (fast)
+     - 3
+     - 0
+     - 810,170 closed, 821,127 ECO

@@ -12,3 +12,5 @@ date,commit,minutes,threads,verdict,failed,form
 2026-12-23T10:28Z,d30de94,48,8,SIGNOFF PASS / ECO SIGNOFF PASS, none,working
 2026-12-23T13:18Z,788d670,84,8,SIGNOFF PASS / ECO SIGNOFF PASS, none,release
 2026-12-23T21:42Z,8ea0702,72,8,SIGNOFF PASS / ECO SIGNOFF PASS, none,working
+2026-12-24T08:17Z,9c33f69,103,8,SIGNOFF PASS / ECO SIGNOFF FAIL, flow-sim,working
+2026-12-24T10:02Z,8cf3fbd,97,8,SIGNOFF PASS / ECO SIGNOFF PASS, none,working

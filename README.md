@@ -20,63 +20,71 @@ The ECO's cells are highlighted in `doc/eco_cells.png`.
 
 ## Targets and results
 
-The figures come from run 32 in `runs/`, the release run of release 4.0:
-`make release` on a clean clone of commit 788d670 with an empty build folder,
-which rebuilt the closed chip and the ECO on it from the RTL to the GDS, ran
-`signoff run --release` on both at the slow, typical and fast corners in both
-modes, with parasitics extracted from the layout, and every own check. Both
-gave SIGNOFF PASS and every own check passed. Run 31, `make signoff` of
-d30de94, gave the same figures and the same GDS files byte for byte.
+The figures come from run 40 in `runs/`: `make signoff` on a clean clone of
+commit 8cf3fbd with an empty build folder, which rebuilt the closed chip and the
+ECO on it from the RTL to the GDS, ran the sign-off command on both at the
+slow, typical and fast corners in both modes, with parasitics extracted from
+the layout, and every own check. Both gave SIGNOFF PASS and every own check
+passed. The mutant draws with seeds come from runs beside it on the same
+sources (verification page, Mutants), and the extra DRC rules from runs on the
+same GDS files (run 40's record).
 
 | Target | Limit | Closed chip (`puccoon_dic`) | Shipping chip (`puccoon_dic_eco`) |
 |---|---|---|---|
-| Core clock, setup | 115 MHz (8.695 ns), slow corner, 5% OCV, 250 ps uncertainty | +0.814 ns in `func`, from SRAM bank 4's read data; +2.659 ns in `shift` (40 ns) on the 8 ns bound of the clock crossings, from `u_spi.wr_addr[6]` to `u_regfile.active_taper[26]` | +0.814 ns in `func`; +2.599 ns in `shift` |
-| Hold | slow and fast corners, 50 ps uncertainty | +0.086 ns (fast), +0.202 ns (slow) | +0.023 ns (fast), +0.197 ns (slow) |
+| Core clock, setup | 115 MHz (8.695 ns), slow corner, 5% OCV, 250 ps uncertainty | +0.625 ns in `func`, from `u_nuller.bins_valid_17` to `u_nuller.rotated_new[2][17]`; +3.059 ns in `shift` (40 ns) on the 8 ns bound of the clock crossings, from `u_spi.wr_addr[1]` to `u_regfile.active_taper[52]` | +0.140 ns in `func`, in the masked count's own incrementer; +2.678 ns in `shift` |
+| Hold | slow and fast corners, 50 ps uncertainty | +0.098 ns (fast), +0.280 ns (slow) | +0.066 ns (fast), +0.199 ns (slow) |
 | Board timing at the pins | input 2.5/1.5 ns, outputs 3.0/1.0 ns into 10 pF, MISO 20 ns | met at every corner | met at every corner (`doc/board_timing.rst`) |
 | Throughput | at most 2.0 core cycles per cell | 2.0 (`FIGURE cycles_per_cell`) | 2.0 |
 | Latency | at most 24 cycles, fixed | exactly 24 for every entry | exactly 24 on the patched RTL |
-| Cells | about 32,000, ceiling 64,000 | 36,186 synthesized (7,327 flip-flops), 43,391 placed | 36,654 synthesized, 43,962 placed |
-| ECO size | under 3% of the instances | n/a | 594 added, 23 removed (1.40% of the closed chip's placed cells) |
+| Cells | about 32,000, ceiling 64,000 | 36,380 synthesized (7,337 flip-flops), 43,616 placed | 36,789 synthesized, 44,210 placed |
+| ECO size | under 3% of the instances | n/a | 595 added and 24 removed by the edit, with the hold repair's cells 1.45% of the closed chip's placed cells |
 | ECO outline | die, pads, macros and keep-out unchanged | n/a | 0 changes of ports, pins, pin order, outline and placement (frozen check) |
 | SRAMs, pads | one 512x64 per sweep, 95 pads | 6 (`SWEEPS` = 6), 95 in the specified order | unchanged |
 | Utilization | starting utilization at most 53% | 48.7% at the start | 49.0% final, sign-off's figure |
 | Outline | square and pad-limited, seal ring | **met**: die 2,560 um, core 1,874.88 um, pads abutting at 80 um | unchanged |
-| Keep-out | S/5 at the northeast core corner | no cells; none of 723,880 signal wire segments and vias inside it; `irq` and `smp_out_i[15]` face it and reach the core through the ring gap (`make check-floorplan-final`) | unchanged |
+| Keep-out | S/5 at the northeast core corner | no cells; none of 734,721 signal wire segments and vias inside it; `irq` and `smp_out_i[15]` face it and reach the core through the ring gap (`make check-floorplan-final`) | unchanged |
 | Signal layers | Metal1 to Metal5 for signals | routes on Metal2 to Metal5, Metal1 only inside the cells and at their pins | the same |
-| Global routing | no overflow before detailed routing | 0 tracks | 0 tracks on the ECO's incremental routes |
-| Static drop, core | at most 3% per rail | 0.79% (worst rail) | 0.81% |
+| Global routing | no overflow before detailed routing | **not met**: 3 tracks on 3 gcell edges in bank 4's read-data channel (`route_overflow` in `signoff/pending`); detailed routing ends with 0 violations | 0 tracks on the ECO's incremental routes |
+| Static drop, core | at most 3% per rail | 0.77% (worst rail) | 0.78% |
 | Static drop, I/O ring (own estimate) | at most 3% per rail | IOVDD 0.032%, IOVSS 0.026% on the workload; 0.072% and 0.057% with every output at 25 MHz | the same |
-| Electromigration | the technology LEF's DC limits | worst 0.340 of the limit | worst 0.347 |
+| Electromigration | the technology LEF's DC limits | worst 0.321 of the limit | worst 0.326 |
 | DRC, LVS, antennas, routing | clean | clean | clean |
 | Antennas at the pads' inputs | the kit's deck, stricter form | 0 markers (`make antenna-gds`) | 0 markers |
-| The kit's extra DRC rules | clean | 0 markers of 863 rules (`make extra-rules` on the release GDS, beside the Pad.fR markers below) | 0 markers of 863 rules (`make eco-extra-rules`) |
-| Power | reported | 112.1 mW on the 50 MHz workload | 113.0 mW |
-| Testbench, coverage, mutants | pass, 90%, 26 of 30 and 14 of 20 | 12 of 12 runs; 100% of lines, 99.6% of branches; 29 of 30, 17 of 20 | 12 of 12 runs with `mask`; 100%, 99.6%; 29 of 30, 17 of 20 |
-| Mutant draws with seeds 1 to 3 (own check) | 26 of 30 and 14 of 20 | 28/18, 27/17, **25**/18 (seed 3 misses by one) | 28/18, 27/18, **25**/19 |
-| Pin-level benches | pass | sweep start, reset phase, short sweep, back to back | the same on the patched RTL |
-| Pins against release 1.0 | the function unchanged | 5 of 5 cases with no pin difference, with `GAIN` written (`make flow-sim`) | n/a |
+| The kit's extra DRC rules | clean | 0 markers of 863 rules (`make extra-rules` on run 40's GDS, beside the Pad.fR markers below) | 0 markers of 863 rules (`make eco-extra-rules`) |
+| Power | reported | 111.3 mW on the 50 MHz workload | 112.1 mW |
+| Testbench, coverage, mutants | pass, 90%, 26 of 30 and 14 of 20 | 12 of 12 runs; 100% of lines, 99.6% of branches; 28 of 30, 17 of 20 | 12 of 12 runs with `mask`; 100%, 99.6%; 28 of 30, 17 of 20 |
+| Mutant draws with seeds 1 to 3 (own check) | 26 of 30 and 14 of 20 | 29/19, 26/16, **25**/19 (seed 3 misses by one) | 28/19, 26/17, 26/20 |
+| Pin-level benches | pass | sweep start, reset phase, short sweep, back to back, first frame | the same on the patched RTL |
+| Pins against release 1.0 | the function unchanged | 5 of 5 cases pass with `GAIN` written (`make flow-sim`); after the soft reset `CNT_DROP` reads one more, the sample that release 1.0 loses uncounted | n/a |
 | `SWEEPS` 7 and 8 | simulated | 10 of 10 runs at each (`make sweeps-sim`) | n/a |
 | Equivalence, RTL match, crossings, gate simulation | pass | pass | pass |
-| Scan | full scan, chains by domain | 34 chains, 7,327 flops, every chain shifts | 34 chains, 7,426 flops, every chain shifts |
+| Scan | full scan, chains by domain | 34 chains, 7,337 flops, every chain shifts | 34 chains, 7,436 flops, every chain shifts |
 
 ## Status
 
-**Release 4.0 is commit 788d670.** Run 32, `make release` on a clean clone
-of that commit with an empty build folder, gave SIGNOFF PASS with `--release`
-for the closed chip (`puccoon_dic`) and for the shipping chip with the ECO
+**Both chips of commit 8cf3fbd give SIGNOFF PASS.** Run 40, `make signoff` on a
+clean clone of that commit with an empty build folder, gave SIGNOFF PASS for the
+closed chip (`puccoon_dic`) and for the shipping chip with the ECO
 (`puccoon_dic_eco`), both in the 2,560 um die that the pad ring sets, and every
-own check passed, in 84 minutes. `make handoff` built both packages from it,
-and `make extra-rules` and `make eco-extra-rules` ran on its GDS files
-(0 markers of 863 rules on each). The six-sweep RTL is frozen at commit
-918ac50 (tag `rtl-freeze-4`); the ECO's scripts and patches are those of
-fb6a40c and d30de94. The part reads `WINDOW` = 6 at 0x06 and resets `GAIN` to 0x1555
-(`doc/interface.rst`, `doc/integration.rst`). Since the release, the first
-frame bench has added a board rule for the start of the first SPI frame after
-`rst_n` (open items), and the documents carry it; the chips are unchanged.
-Run 36, `make signoff` of commit 8ea0702 on a clean clone, gave SIGNOFF PASS
-for both chips with every own check, the first frame bench and the
-synthesized netlists' equivalence included, and GDS files byte for byte those
-of the release.
+own check passed, in 97 minutes. `make handoff` built both packages from its build,
+and `make extra-rules` and `make eco-extra-rules` ran on its GDS files (0
+markers of 863 rules on each). Two items stay open in `signoff/pending`: the
+closed chip's seed-3 mutant draw and the global route's overflow of 3 tracks
+(open items).
+
+Against release 4.0, the RTL counts as dropped the sample that the input side
+writes as it sees a soft reset, and a FIFO side keeps its pointer until its peer
+has closed (commit 70b5ab8, design review P3 and P4). It is otherwise the RTL
+frozen at 918ac50 (tag `rtl-freeze-4`). The shift constraints time the SPI
+inputs at their functional 10 ns (P5). The testbench, the pin comparison and the
+ECO's hold repair and frozen list changed with them (runs 37 to 40). The ECO is
+the same mask, applied to the new closed layout by the same scripts, with its
+patches refreshed for the moved lines. The part reads `WINDOW` = 6 at 0x06 and
+resets `GAIN` to 0x1555 (`doc/interface.rst`, `doc/integration.rst`).
+
+**Release 4.0 is commit 788d670** (run 32, `make release`, rebuilt byte for byte
+by run 36). Its chips lose one or two samples uncounted at a soft reset, and its
+ECO's patches and scripts run at that commit.
 
 Releases 1.0 (aea31c8), 2.0 (8ab94f7) and 3.0 (9047735) hold the eight-sweep
 chips and the six-sweep derivative. Each rebuilds with `make release` in a
@@ -89,13 +97,15 @@ Open items:
 
 | Item | Status |
 |---|---|
-| Seed-3 mutant draw (`mutants_seed3` in `signoff/pending`) | 25 of 30 against the bar of 26 on both chips; the default draw, which the sign-off command judges, catches 29 of 30. The survivors are unreachable or equivalent at the pins, the DFT bank's clock gate survivor is proved equivalent (`make gate-proof`), and no pin-level test was found for the others (verification page, Mutants) |
+| Seed-3 mutant draw (`mutants_seed3` in `signoff/pending`) | 25 of 30 against the bar of 26 on the closed chip (26 on the ECO); the default draw, which the sign-off command judges, catches 28 of 30. The survivors are unreachable or equivalent at the pins, the DFT bank's clock gate survivor is proved equivalent (`make gate-proof`), and no pin-level test was found for the others (verification page, Mutants) |
+| Global route overflow (`route_overflow` in `signoff/pending`) | The closed chip's layout starts detailed routing with 3 tracks of overflow on 3 gcell edges in the channel of SRAM bank 4's read data. Detailed routing ends with 0 violations and the sign-off checks pass; no layout run that removes it was made |
+| ECO timing | Setup of the ECO is +0.140 ns, in the masked count's incrementer, whose cells the ECO places at the mean of their pins, and its hold +0.066 ns |
 | I/O supply rails | Not analysed by the sign-off command; the own estimate (`make io-rails`) gives average currents only, without peak switching current, simultaneous switching noise, bond wire, package and board inductance |
 | SRAM view in the layout | The layout stages read a copy of the SRAM's LEF whose pins' gate areas carry no layer, so that the router's antenna repair judges them as the sign-off antenna check does; the GDS and the sign-off command use the kit's files |
 | Pad.fR markers | 1,182 markers where each bond pad meets its I/O cell, inside the kit's cells; the sign-off command counts none |
 | Static crossing of the SPI registers | The assertion holds each source from the 2nd to the 24th `spi_sck` rise of a frame, not from the 1st rise to `spi_cs_n` rising (verification page) |
 | `rst_n` | Its two schemes rely on the board releasing `rst_n` with `spi_cs_n` high and `spi_sck` still (integration notes, Start-up) |
-| First frame after `rst_n` | The SPI frame clear acts on the rise of `rst_n`, so at power-up and after a frame during the reset the board keeps `spi_cs_n` high for 10 ns after the rise (interface, Resets); a frame at the instant of the rise then read `WINDOW` as 0x0000 (`make first-read`). Clearing the frame while `rst_n` is low would remove the rule at the next RTL change |
+| First frame after `rst_n` | The SPI frame clear acts on the rise of `rst_n`, so at power-up and after a frame during the reset the board keeps `spi_cs_n` high for 10 ns after the rise (interface, Resets); a frame at the instant of the rise then read `WINDOW` as 0x0000 (`make first-read`). Clearing the frame while `rst_n` is low as well would remove the rule; the SPI slave is unchanged |
 | Power grid layers | The ring and straps are on TopMetal1 and TopMetal2, and Metal5 carries supply only in via stacks; Metal5 straps over the rows were dropped because they walled off Metal2 to Metal4 (specification, Power) |
 | `SWEEPS` 7 and 8 | Simulated on the RTL only (file-driven runs, `make sweeps-sim`); not laid out |
 | Hand-off views | Timing models in `func` only, one extraction scaled to the corners, and the bounds that the models leave out (integration notes, Known limits of the views) |
