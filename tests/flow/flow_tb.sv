@@ -229,9 +229,9 @@ module flow_tb #(
     foreach (addresses[index]) begin
       drop_frame = soft_reset_sent && addresses[index] == ADDR_CNT_DROP;
       spi_frame({1'b1, addresses[index], 16'h0});
-      drop_frame = 1'b0;
       $display("flow: register %02h reads %04h", addresses[index], reply[15:0]);
-      if (soft_reset_sent && addresses[index] == ADDR_CNT_DROP) expect_drops_after_soft_reset();
+      if (drop_frame) expect_drops_after_soft_reset();
+      drop_frame = 1'b0;
     end
   endtask
 
