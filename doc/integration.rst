@@ -18,7 +18,7 @@ Board
    * - Item
      - Requirement
    * - Die
-     - 2,560 um square with a core of 1,874.88 um, 95 bond pads of 70 um at a pitch of 80 um with the I/O cells abutting, in the pad order of the specification. The board timing page gives the position of each pad
+     - 2,560 um square with a core of 1,874.88 um, 95 bond pads of 70 um at a pitch of 80 um, and 81 um on each side of every VDD and IOVDD pad, where a 1 um I/O filler stands between the I/O cells, in the pad order of the specification. The board timing page gives the position of each pad
    * - Core supply
      - 1.2 V on the four VDD pads, one on each edge, returned on the four VSS pads
    * - I/O supply

@@ -422,8 +422,12 @@ Floorplan
 ---------
 
 The die is square with a ring of 95 pads, corner cells, bond pads outside the
-I/O cells and a seal ring. Each edge has 24 pad sites of 80 um with the I/O
-cells abutting, and the south edge holds 23 pads and one filler site.
+I/O cells and a seal ring. Each edge has 24 pad sites of 80 um, and the south
+edge holds 23 pads and one filler site. The I/O cells abut, except that a 1 um
+I/O filler stands on each side of every VDD and IOVDD pad, so each edge is
+1,924 um of pads and fillers between the corner cells. These two cells of the
+kit have contacts and TopVia2 cuts so close to their side edges that an
+abutting pad breaks the kit's rules Cnt.b and TV2.b.
 
 Pad order
 ~~~~~~~~~
@@ -450,10 +454,10 @@ Pad order
 
 ``smp_clk`` sits at the corner of the input L and ``smp_clk_out`` at the corner
 of the output L. At this pitch the supply pads of the north and east edges
-face the northeast keep-out, and so do the sites of ``irq`` (north, 78 um of its
-site) and ``smp_out_i[15]`` (east, 79 um of its site). No signal may run inside the
+face the northeast keep-out, and so do the sites of ``irq`` (north, 76 um of its
+site) and ``smp_out_i[15]`` (east, 77 um of its site). No signal may run inside the
 keep-out, so the wires of these two pads run in the gap between the pad ring and
-the core (21.1 um on the north edge, 22.4 um on the east), below the TopMetal
+the core (23.1 um on the north edge, 24.4 um on the east), below the TopMetal
 ring, and enter the core west of the keep-out and south of it.
 
 Outline
@@ -468,16 +472,19 @@ the other two from below.
 
    * - Rule
      - S at six sweeps
-   * - Pad ring: the die is 24 x 80 + 2 x (180 + 70 + 70) = 2,560 um (sites, I/O cell, bond pad and seal-ring space), and the core keeps 340.2 um to each die edge
-     - At most 1,879.6 um, so 1,874.88 um on the 30.24 um core grid (62 steps)
+   * - Pad ring: the die is 24 x 80 + 4 + 2 x (180 + 70 + 68) = 2,560 um (sites, fillers, I/O cell, bond pad and seal-ring space), and the core keeps 336.42 um to each die edge
+     - At most 1,887.2 um, so 1,874.88 um on the 30.24 um core grid (62 steps)
    * - Utilization: starting utilization at most 53% of the core less the S/5 keep-out, S^2 * 0.96 * 0.53 >= macro area + starting cell area
      - At least 1,798.2 um
    * - Macro columns: a column of two SRAMs and the gap between them (1,591.64 um, see Regions), two 10 um halos and a 150 um band above it for the input side
      - At least 1,761.6 um
 
-The pad ring's side sets S, and the die is the pad ring's. The 340.2 um to each
+The pad ring's side sets S, and the die is the pad ring's. The 336.42 um to each
 die edge is the ring margin (17.5 um), the I/O cell, the bond pad and the
-seal-ring space (337.5 um together) rounded up to whole rows. The core grid of
+seal-ring space (335.5 um together) rounded up to whole rows. The seal-ring
+space of 68 um holds the 4 um of fillers on each edge in the 2,560 um die, and
+it leaves 31.6 um between the bond pads and the seal ring's metal, above the
+25 um that the kit recommends (Pad.dR). The core grid of
 30.24 um is whole sites (0.48 um) and whole rows (3.78 um) at once. The core is
 centred on the nearest sites and rows, from (342.72, 343.98) to
 (2,217.60, 2,218.86).

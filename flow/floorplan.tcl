@@ -58,9 +58,17 @@ set sram_short [um [$sram getHeight]]
 # Ring margin, I/O cells, bond pads and seal-ring space on each side of the core
 set io_offset [expr {$bondpad_size + $sealring_space}]
 set edge_space [expr {$core_margin + $io_cell_height + $io_offset}]
-# The pad ring's die has its sites abutting between the corner cells; its core is the
-# largest that leaves the edge space on whole rows
-set pad_die_side [expr {$pad_sites_per_edge * $pad_width + 2 * ($io_cell_height + $io_offset)}]
+# The pad ring's die holds the longest edge of sites and pad gaps between the corner
+# cells; its core is the largest that leaves the edge space on whole rows
+set pad_row 0.0
+foreach edge {west north east south} {
+    set row [expr {$pad_sites_per_edge * $pad_width}]
+    foreach name $pad_order($edge) {
+        if {$name in $spaced_pads} { set row [expr {$row + 2 * $pad_gap}] }
+    }
+    set pad_row [expr {max($pad_row, $row)}]
+}
+set pad_die_side [expr {$pad_row + 2 * ($io_cell_height + $io_offset)}]
 set figure(pad_ring) [expr {$pad_die_side - 2 * [snap_up $edge_space $row_height]}]
 set usable_share [expr {1.0 - $keepout_fraction * $keepout_fraction}]
 set start_area [expr {$macro_area + $cell_area + $scan_growth}]
@@ -158,21 +166,21 @@ make_fake_io_site -name IOLibSite -width 1 -height $io_cell_height
 make_fake_io_site -name IOLibCSite -width $io_cell_height -height $io_cell_height
 make_io_sites -horizontal_site IOLibSite -vertical_site IOLibSite -corner_site IOLibCSite -offset $io_offset
 
-# Spread the pad sites evenly between the corners, on whole microns so fillers close every gap
+# Place the pads from the start of each row, abutting but for the gaps beside the spaced
+# pads; place_io_fill closes the gaps and the filler site
 set row_start [expr {$io_offset + $io_cell_height}]
-set row_length [expr {$die_side - 2 * $row_start}]
-set site_pitch [expr {$row_length / $pad_sites_per_edge}]
-if {$site_pitch < $pad_width} { error "floorplan: $pad_sites_per_edge pad sites do not fit in $row_length um" }
-puts [format "floorplan: pad site pitch %.2f um" $site_pitch]
+set row_end [expr {$die_side - $row_start}]
 set placed_pads 0
 foreach {edge row reversed} {west IO_WEST 0 north IO_NORTH 0 east IO_EAST 1 south IO_SOUTH 0} {
     set names $pad_order($edge)
     if {[llength $names] != $pad_sites_per_edge} { error "floorplan: $edge edge lists [llength $names] sites" }
     if {$reversed} { set names [lreverse $names] }
-    set site 0
+    set location $row_start
     foreach name $names {
-        set location [expr {$row_start + floor($site * $site_pitch + ($site_pitch - $pad_width) / 2)}]
-        incr site
+        set gap [expr {$name in $spaced_pads ? $pad_gap : 0.0}]
+        set location [expr {$location + $gap}]
+        set site_start $location
+        set location [expr {$location + $pad_width + $gap}]
         if {$name eq "FILLER"} { continue }
         if {[dict exists $supply_pad_masters $name]} {
             set inst [take_supply_pad $name $edge]
@@ -181,9 +189,11 @@ foreach {edge row reversed} {west IO_WEST 0 north IO_NORTH 0 east IO_EAST 1 sout
         } else {
             error "floorplan: no pad drives or reads port $name"
         }
-        place_pad -row $row -location $location [$inst getName]
+        place_pad -row $row -location $site_start [$inst getName]
         incr placed_pads
     }
+    if {$location > $row_end + 1e-6} { error "floorplan: the $edge edge ends at $location um, past $row_end um" }
+    puts [format "floorplan: %s edge, %.1f um of pads and gaps in %.1f um" $edge [expr {$location - $row_start}] [expr {$row_end - $row_start}]]
 }
 if {$placed_pads != [llength $pads]} {
     error "floorplan: placed $placed_pads pads of [llength $pads] in the netlist"

@@ -31,9 +31,16 @@ set keepout_fraction 0.2
 set input_band 150.0
 set pad_sites_per_edge 24
 set pad_width 80.0
+# Pads with a 1 um I/O filler on each side
+# The kit's VDD and IOVDD cells have contacts and TopVia2 cuts so close to their
+# side edges that an abutting pad breaks Cnt.b or TV2.b.
+set spaced_pads {VDD IOVDD}
+set pad_gap 1.0
 set io_cell_height 180.0
 set bondpad_size 70.0
-set sealring_space 70.0
+# Seal-ring space, 2 um short of 70 um to hold the 4 um of fillers on each edge
+# in the 2,560 um die; the bond pads stay 31.6 um from the seal ring's metal.
+set sealring_space 68.0
 set core_margin 17.5
 
 # Floorplan: macros
