@@ -314,8 +314,8 @@ $(BOARD_DIR)/%.csv: $(SIGNOFF_OUT)/layout/final.v $(SIGNOFF_OUT)/parasitics/%.sp
 # run, on cores of its own, because it takes about 45 minutes a GDS.
 # make signoff records its figures in runs/signoff.csv. make release applies the
 # release bars instead and compares with the recorded figures.
-OWN_CHECKS := equiv-synth latency crossing-sim sweep-start reset-phase short-sweep back-to-back first-read sweeps-sim flow-sim check-floorplan check-floorplan-final check-placed check-output-paths scan-check-final xprop xprop-final em io-rails
-ECO_OWN_CHECKS := eco-equiv-synth eco-latency eco-crossing-sim eco-sweep-start eco-reset-phase eco-short-sweep eco-back-to-back eco-first-read eco-scan-check eco-xprop eco-io-rails
+OWN_CHECKS := equiv-synth latency crossing-sim sweep-start reset-phase short-sweep back-to-back first-read sweeps-sim flow-sim check-floorplan check-floorplan-final check-placed check-output-paths scan-check-final xprop xprop-final em io-rails pad-ring-drc
+ECO_OWN_CHECKS := eco-equiv-synth eco-latency eco-crossing-sim eco-sweep-start eco-reset-phase eco-short-sweep eco-back-to-back eco-first-read eco-scan-check eco-xprop eco-io-rails eco-pad-ring-drc
 ANTENNA_THREADS ?= 4
 SIGNOFF_FORM ?= working
 SIGNOFF_FLAGS_working := --record

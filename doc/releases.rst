@@ -35,6 +35,13 @@ found only in the commits below.
      - Six sweeps, closed chip and ECO
      - 2,560 um, 1,874.88 um, 80 um
 
+The I/O cells of release 3.0's derivative and of release 4.0 abut at 80 um, and
+their VDD and IOVDD cells break the kit's rules Cnt.b and TV2.b against the
+pads beside them (specification, Floorplan). The sign-off command reads no cut
+inside a pad and passed them. Releases 1.0 and 2.0 have gaps of several
+microns between their pads; the pad ring check (``make pad-ring-drc``) was not
+run on them.
+
 Every chip has 95 pads in the same order and reads the same ``ID`` (0x0D1C).
 The chips of releases 1.0 to 3.0 have no ``WINDOW`` register, so each reads 0 at
 address 0x06; release 4.0 reads 6 there and resets ``GAIN`` to 0x1555.

@@ -1,11 +1,15 @@
-# Release checks on the final GDS files: antennas by the kit's deck in its stricter
-# form, and the kit's extra DRC rules through the sign-off command
+# Checks on the final GDS files: antennas by the kit's deck in its stricter form, the
+# kit's extra DRC rules through the sign-off command, and the kit's decks on the pad ring
 
 KIT_DRC_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 ANTENNA_DIR ?= build/antenna_gds
 EXTRA_DIR ?= build/extra_rules
 
-.PHONY: antenna-gds eco-antenna-gds extra-rules eco-extra-rules
+PAD_RING_DIR ?= build/pad_ring
+KIT_IO_GDS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/gds/sg13g2_io.gds
+KIT_DRC := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc
+
+.PHONY: antenna-gds eco-antenna-gds extra-rules eco-extra-rules pad-ring-drc eco-pad-ring-drc
 
 # Stricter antenna deck: a diode counts only where it sits on the net's own wire,
 # not where a higher metal alone joins it, so that every gate is judged as
@@ -55,3 +59,39 @@ extra-rules: $(FINAL_GDS)
 
 eco-extra-rules: $(ECO_FINAL_GDS) $(ECO_DESIGN)
 	$(call extra_rules,$(TOP)_eco)
+
+# Pad ring: the kit's main and maximal decks on the ring cut out of the GDS.
+# The sign-off command takes the kit's I/O cells as black boxes and reads no cut
+# inside them, so it cannot see two abutting I/O cells break a cut spacing rule.
+# Each pad cell also stands alone in a reference layout; a marker that it shows there
+# at the same place is the cell's own. Pad.fR, the kit's bond pad against its I/O
+# cell, is noted and not counted, as the sign-off command does. $(1) GDS, $(2) folder
+PAD_RING_MARGIN := 5.0
+
+define pad_ring_drc
+	@mkdir -p $(2)
+	rm -f $(2)/*.gds $(2)/*.lyrdb $(2)/*_markers.txt
+	klayout -zz -r scripts/pad_ring_cut.py -rd gds=$(1) -rd top=$(TOP) -rd corner=sg13g2_Corner \
+		-rd kit_gds=$(KIT_IO_GDS) -rd bondpad=bondpad_70x70 -rd margin=$(PAD_RING_MARGIN) \
+		-rd ring=$(2)/ring.gds -rd reference=$(2)/reference.gds
+	for layout in ring reference; do \
+		klayout -b -r $(KIT_DRC)/ihp-sg13g2.drc -rd input=$(abspath $(2))/$$layout.gds -rd topcell=pad_$$layout \
+			-rd report=$(abspath $(2))/$${layout}_main.lyrdb -rd threads=$(THREADS) -rd run_mode=deep \
+			> $(2)/$${layout}_main_log.txt 2>&1 || exit 1; \
+		klayout -b -r $(KIT_DRC_DECKS)/sg13g2_maximal.drc -rd input=$(abspath $(2))/$$layout.gds -rd topcell=pad_$$layout \
+			-rd report=$(abspath $(2))/$${layout}_maximal.lyrdb -rd threads=$(THREADS) -rd run_mode=deep \
+			> $(2)/$${layout}_maximal_log.txt 2>&1 || exit 1; \
+	done
+	status=0; for deck in main maximal; do \
+		klayout -zz -r scripts/pad_ring_markers.py -rd ring=$(2)/ring.gds -rd reference=$(2)/reference.gds \
+			-rd ring_lyrdb=$(2)/ring_$$deck.lyrdb -rd reference_lyrdb=$(2)/reference_$$deck.lyrdb \
+			-rd kit_gds=$(KIT_IO_GDS) -rd bondpad=bondpad_70x70 -rd noted=Pad.fR \
+			-rd summary=$(2)/$${deck}_markers.txt || status=1; \
+	done; exit $$status
+endef
+
+pad-ring-drc: $(FINAL_GDS)
+	$(call pad_ring_drc,$(FINAL_GDS),$(PAD_RING_DIR)/$(SIGNOFF_NAME))
+
+eco-pad-ring-drc: $(ECO_FINAL_GDS)
+	$(call pad_ring_drc,$(ECO_FINAL_GDS),$(PAD_RING_DIR)/$(TOP)_eco)
