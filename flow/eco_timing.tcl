@@ -1,4 +1,4 @@
-# ECO: hold repair on the routed change
+# ECO: setup and hold repair on the routed change
 
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] load.tcl]
@@ -20,8 +20,14 @@ proc net_pins {} {
 }
 
 set before [net_pins]
-set old_insts {}
-foreach inst [$block getInsts] { dict set old_insts [$inst getName] 1 }
+proc cell_places {} {
+    set places {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set places [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+    }
+    return $places
+}
+set places_before [cell_places]
 
 # Pad the hold paths that the change left short
 # These are mostly scan links between new and frozen flops, whose clocks arrive
@@ -57,6 +63,30 @@ set frozen_cells {}
 foreach inst [$block getInsts] {
     if {![dict exists $added [string map {\\ {}} [$inst getName]]]} { lappend frozen_cells $inst }
 }
+
+# Repair setup on the new logic alone
+# The new cells stand at the mean of their pins, so a chain of them, such as the
+# masked count's incrementer, can drive long wires from the smallest cells. The
+# sign-off extraction gave that chain 0.56 ns more delay than this stage's
+# parasitics, so the repair keeps a margin above it.
+# Nets that join no new cell stay as they are too, so that the repair buffers
+# only the new logic's own paths.
+set frozen_nets {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL"} { continue }
+    set joins_new 0
+    foreach iterm [$net getITerms] {
+        if {[dict exists $added [string map {\\ {}} [[$iterm getInst] getName]]]} { set joins_new 1 }
+    }
+    if {!$joins_new} { lappend frozen_nets $net }
+}
+foreach inst $frozen_cells { $inst setDoNotTouch 1 }
+foreach net $frozen_nets { $net setDoNotTouch 1 }
+repair_timing -setup -setup_margin 0.8 -verbose
+foreach net $frozen_nets { $net setDoNotTouch 0 }
+foreach inst $frozen_cells { $inst setDoNotTouch 0 }
+report_stage eco_setup
+
 set hold_margin 0.05
 set delay_count 0
 for {set round 0} {$round < 3} {incr round} {
@@ -91,11 +121,11 @@ for {set round 0} {$round < 3} {incr round} {
 }
 puts "eco: $delay_count delay cells on scan inputs"
 
-# Legalize the new buffers while every other cell stays locked
-proc place_new_cells {args} {
+# Legalize the new and resized cells while the closed chip's cells stay locked
+proc place_new_cells {kept args} {
     set locked {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $::old_insts [$inst getName]]} {
+    foreach inst $kept {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
             $inst setPlacementStatus LOCKED
             lappend locked $inst
         }
@@ -104,18 +134,26 @@ proc place_new_cells {args} {
     foreach inst $locked { $inst setPlacementStatus PLACED }
     check_placement
 }
-place_new_cells -max_displacement {100 20}
+place_new_cells $frozen_cells -max_displacement {100 20}
 
-# Route the nets whose pins changed
+# Route the nets whose pins changed, and every net of a cell that moved or changed size
 set after [net_pins]
+set moved {}
+dict for {name place} [cell_places] {
+    if {[dict exists $places_before $name] && [dict get $places_before $name] eq $place} { continue }
+    foreach iterm [[$block findInst $name] getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { dict set moved [$net getName] 1 }
+    }
+}
 set changed 0
 dict for {name pins} $after {
-    if {[dict exists $before $name] && [dict get $before $name] eq $pins} { continue }
+    if {[dict exists $before $name] && [dict get $before $name] eq $pins && ![dict exists $moved $name]} { continue }
     set wire [[$block findNet $name] getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
     incr changed
 }
-puts "eco: $changed nets changed by the hold repair"
+puts "eco: $changed nets changed by the repair"
 global_route -end_incremental -congestion_report_file $out_dir/congestion.rpt
 
 # Stop on overflow, ahead of the detailed route
@@ -137,8 +175,9 @@ detailed_route -output_drc $out_dir/drc.rpt -droute_end_iter 64 -verbose 1
 set antennas [check_antennas -report_file $out_dir/antenna.rpt]
 puts "eco: $antennas antenna violations"
 if {$antennas > 0} {
+    set routed_cells [$block getInsts]
     repair_antennas sg13g2_antennanp
-    place_new_cells
+    place_new_cells $routed_cells
     detailed_route -output_drc $out_dir/drc.rpt -droute_end_iter 64 -verbose 1
     set antennas [check_antennas -report_file $out_dir/antenna.rpt]
     puts "eco: $antennas antenna violations left"

@@ -24,7 +24,7 @@ except = [
     "u_core.u_bank.bank_valid*",
     "_58149_", "_56916_", "_56917_", "_56918_", "_56919_", "_56920_", "_56921_",
     "_58148_", "_58144_", "_56915_", "_56987_", "_58146_", "_58145_", "_58147_",
-    "_58142_", "_58141_", "_58143_", "fanout6969"
+    "_58142_", "_58141_", "_58143_", "fanout6995"
 ]
 reason = "the valid-sweep mask replaces the bank valid bits with valid lengths"
 
