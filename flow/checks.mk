@@ -65,7 +65,9 @@ eco-extra-rules: $(ECO_FINAL_GDS) $(ECO_DESIGN)
 # inside them, so it cannot see two abutting I/O cells break a cut spacing rule.
 # Each pad cell also stands alone in a reference layout; a marker that it shows there
 # at the same place is the cell's own. Pad.fR, the kit's bond pad against its I/O
-# cell, is noted and not counted, as the sign-off command does. $(1) GDS, $(2) folder
+# cell, is noted and not counted, as the sign-off command does. Both decks run on
+# one thread, since the maximal deck crashed in a worker thread at eight.
+# $(1) GDS, $(2) folder
 PAD_RING_MARGIN := 5.0
 
 define pad_ring_drc
@@ -76,10 +78,10 @@ define pad_ring_drc
 		-rd ring=$(2)/ring.gds -rd reference=$(2)/reference.gds
 	for layout in ring reference; do \
 		klayout -b -r $(KIT_DRC)/ihp-sg13g2.drc -rd input=$(abspath $(2))/$$layout.gds -rd topcell=pad_$$layout \
-			-rd report=$(abspath $(2))/$${layout}_main.lyrdb -rd threads=$(THREADS) -rd run_mode=deep \
+			-rd report=$(abspath $(2))/$${layout}_main.lyrdb -rd threads=1 -rd run_mode=deep \
 			> $(2)/$${layout}_main_log.txt 2>&1 || exit 1; \
 		klayout -b -r $(KIT_DRC_DECKS)/sg13g2_maximal.drc -rd input=$(abspath $(2))/$$layout.gds -rd topcell=pad_$$layout \
-			-rd report=$(abspath $(2))/$${layout}_maximal.lyrdb -rd threads=$(THREADS) -rd run_mode=deep \
+			-rd report=$(abspath $(2))/$${layout}_maximal.lyrdb -rd threads=1 -rd run_mode=deep \
 			> $(2)/$${layout}_maximal_log.txt 2>&1 || exit 1; \
 	done
 	status=0; for deck in main maximal; do \
