@@ -258,7 +258,7 @@ include flow/views.mk
 # The valid-sweep mask, as an ECO on the closed layout
 include flow/eco.mk
 
-# Release checks of both GDS files: stricter antennas and the extra DRC rules
+# Checks of both GDS files: stricter antennas, the extra DRC rules and the pad ring
 include flow/checks.mk
 
 # Hand-off packages of both chips, from their views and sign-off runs

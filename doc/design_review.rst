@@ -420,7 +420,8 @@ specification with the interface page, and the plan alone.
 Findings after release 4.0
 --------------------------
 
-These came from benches and proofs added after the release, not from a review.
+These came from benches, proofs and layout checks added after the release, not
+from a review.
 
 .. list-table::
    :header-rows: 1
@@ -456,6 +457,11 @@ These came from benches and proofs added after the release, not from a review.
      - Low
      - The 10 ns window is restored. ``spi_miso`` carries no scan data and is not strobed in shift, so that path alone has no setup check in shift. The interface's Test mode section gives the timing.
      - Run 37 (the miss) and the sign-off runs since.
+   * - P6
+     - The kit's VDD and IOVDD I/O cells have contacts and TopVia2 cuts next to their side edges. With the pads abutting at 80 um, each IOVDD cell broke Cnt.b (0.18 um) against the pad beside it, at eight places of the ring. The sign-off command reads no cut inside a pad and passed the layout.
+     - High
+     - A 1 um I/O filler stands on each side of every VDD and IOVDD pad, and the seal-ring space is 68 um, so the die stays at 2,560 um (specification, Floorplan).
+     - ``make pad-ring-drc`` and ``make eco-pad-ring-drc``: the kit's main and maximal decks on the ring cut out of each GDS. The main deck gives 328 Cnt.b markers on the abutting ring and none on the spaced one (run 41).
 
 Minor findings
 --------------

@@ -141,6 +141,8 @@ Own checks
      - Each supply segment and via of VDD and VSS carries at most the technology LEF's DC limit (``DCCURRENTDENSITY AVERAGE``, mA per um of width or per cut), with the currents of the sign-off run's static drop analysis and the widths and cut counts of the routed DEF
    * - ``make io-rails``, ``make eco-io-rails``
      - IOVDD and IOVSS, solved as resistive networks of the I/O cells' rail pins, drop at most the locked ``ir_drop_pct`` of the rail voltage, and each rail segment, via and pad feed stays within the technology LEF's DC limit, in the workload and in a worst case (below)
+   * - ``make pad-ring-drc``, ``make eco-pad-ring-drc``
+     - The kit's main and maximal DRC decks find no marker at a pad cell of the pad ring cut out of the final GDS, beyond those that the cell shows alone (below)
    * - ``make board-timing``
      - At each corner, in a timer session of its own, the signed-off netlist and parasitics meet the input window, the FPGA's setup and hold on each output into the board load and the MISO delay. Writes the board timing page
    * - ``python3 model/test_model.py``
@@ -300,6 +302,45 @@ layout and sign-off run:
    * - Cut layer ``Via9`` asked of the cut table
      - ``io_cell_cuts: ERROR ... gives no VIA layer for Via9``
      - 1
+
+Pad ring DRC
+~~~~~~~~~~~~
+
+The sign-off command takes the kit's I/O cells as black boxes. It checks the
+spacing of other shapes to their metal, but reads no contact or via inside them,
+so it cannot see two abutting I/O cells break a cut spacing rule. ``make
+pad-ring-drc`` and ``make eco-pad-ring-drc`` run the kit's main deck
+(``ihp-sg13g2.drc``) and maximal deck (``sg13g2_maximal.drc``) on the pad ring
+of each final GDS, in deep mode. The ring is the die less the core, cut 5 um
+inside the I/O cells' inner edge. Every instance that reaches into it, the seal
+ring among them, is copied whole, and the top cell's own wires and fill are cut
+to it. A reference layout holds each kind of pad cell (I/O cells,
+fillers, corner and bond pad) alone, and both decks run on it too. A marker that
+the deck gives inside a cell is taken at every placement of that cell. Each
+marker is then sorted as below, and the check fails on any in the first class.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Class
+     - Counted
+   * - At a pad cell, not shown by the cell alone
+     - Yes
+   * - At a pad cell, at the same place in the cell alone
+     - No, the kit's cell's own (``metal1_pin_Offgrid`` in the clamps, ``Pad.kR`` in the bond pad)
+   * - Pad.fR, where each bond pad meets its I/O cell
+     - No, noted as the sign-off command does
+   * - Outside every pad cell
+     - No. These are the shapes that the sign-off command reads, cut at the ring's inner line (fill and metal rules there)
+
+Each deck's summary is in ``build/pad_ring/NAME/main_markers.txt`` and
+``maximal_markers.txt``. The check exits with 1 on a counted marker and on a
+report or cell that it cannot read. On the closed chip's GDS of commit c282fc1,
+whose pads abut at 80 um, it failed with 328 Cnt.b markers of the main deck
+(run 41). On the spaced ring the main deck gives none, and the maximal deck
+gives 157 Pad.d1R markers where each bond pad abuts its I/O cell, which stay
+open (runs 41 and 42).
 
 Static crossing check
 ---------------------

@@ -24,7 +24,7 @@ Files
    * - ``../flow/eco.mk``
      - The make stages of the ECO
    * - ``../flow/eco_cells.tcl``, ``../flow/eco_timing.tcl``
-     - The edit of the closed database and the hold repair of the routed change
+     - The edit of the closed database and the setup and hold repair of the routed change
    * - ``../signoff/puccoon_dic_eco.toml``
      - Its sign-off configuration, with the limits of the closed chip and a ``[frozen]`` table
 
@@ -76,13 +76,17 @@ synthesized whole. ``flow/eco_cells.tcl`` then edits the closed database:
    are dropped first, so the count is that of this route alone.
 
 The closed flow's route stage routes them in detail. ``flow/eco_timing.tcl``
-then times the extracted layout at both corners and pads every end under 0.05 ns
-of hold whose path starts or ends at a new cell, and every scan input under that
+then times the extracted layout at both corners. It first repairs setup with a
+margin of 0.8 ns, sizing and buffering only the new cells and the nets that join
+them, because the sign-off extraction found the masked count's incrementer
+0.56 ns slower than this stage does. It then pads every end under 0.05 ns of
+hold whose path starts or ends at a new cell, and every scan input under that
 margin, since the new clock branch delays some frozen capture clocks. A delay
-cell goes on each such scan input, and the repair takes any other end. The
-global route of the nets that this step changes uses the same layer
-adjustments, and it also stops on any overflow before the detailed route. The
-closed flow's finish and GDS steps complete the layout. Setup, slew and
+cell goes on each such scan input, and the repair takes any other end. The new
+and resized cells are legalized with the closed chip's cells locked, and every
+net of a cell that moved or changed is routed again. That global route uses the
+same layer adjustments, and it also stops on any overflow before the detailed
+route. The closed flow's finish and GDS steps complete the layout. Slew and
 capacitance of the changed nets are left to the sign-off run, which judges every
 path.
 
@@ -90,7 +94,8 @@ The edit lists every cell that it adds and removes in
 ``build/eco/cells/changes.txt``. The removed logic cells carry the names that
 synthesis gave them in the closed chip, and the ``except`` list of the
 ``[frozen]`` table names them. When the closed chip is synthesized again, you
-must copy the new names from that list into the table.
+must copy the new names from that list into the table, and so after each new
+layout of the closed chip, since its repair names the removed buffers.
 
 Targets
 -------

@@ -388,3 +388,21 @@ eight threads (runs 09 to 16 at 2bdc1c5, and 4e02797, 7823f40, 60d7e85 and
      - 3
      - 0
      - 810,170 closed, 821,127 ECO
+   * - `41 <run41_pad_ring.rst>`_
+     - 5b9c148
+     - ``make signoff`` with the spaced pad ring, SIGNOFF PASS closed, ECO failed ``slack`` and ``frozen``, pad ring check failed on Pad.d1R
+     - +0.869 closed, -0.873 ECO (func, slow)
+     - -4.117 ECO
+     - +0.079 closed (fast)
+     - 0
+     - 0
+     - 811,855 closed
+   * - `42 <run42_make_signoff.rst>`_
+     - 51d3062
+     - ``make signoff`` with the ECO's setup repair, SIGNOFF PASS twice, pad ring check failed on Pad.d1R
+     - +0.869 closed, +0.528 ECO (func, slow)
+     - 0.000
+     - +0.079 closed, +0.066 ECO (fast)
+     - 0
+     - 0
+     - 811,855 closed, 823,055 ECO

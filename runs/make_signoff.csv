@@ -14,3 +14,5 @@ date,commit,minutes,threads,verdict,failed,form
 2026-12-23T21:42Z,8ea0702,72,8,SIGNOFF PASS / ECO SIGNOFF PASS, none,working
 2026-12-24T08:17Z,9c33f69,103,8,SIGNOFF PASS / ECO SIGNOFF FAIL, flow-sim,working
 2026-12-24T10:02Z,8cf3fbd,97,8,SIGNOFF PASS / ECO SIGNOFF PASS, none,working
+2026-12-25T08:42Z,5b9c148,102,8,SIGNOFF PASS / ECO SIGNOFF FAIL, pad-ring-drc eco-pad-ring-drc,working
+2026-12-25T10:02Z,51d3062,79,8,SIGNOFF PASS / ECO SIGNOFF PASS, pad-ring-drc eco-pad-ring-drc,working

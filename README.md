@@ -20,39 +20,41 @@ The ECO's cells are highlighted in `doc/eco_cells.png`.
 
 ## Targets and results
 
-The figures come from run 40 in `runs/`: `make signoff` on a clean clone of
-commit 8cf3fbd with an empty build folder, which rebuilt the closed chip and the
+The figures come from run 42 in `runs/`: `make signoff` on a clean clone of
+commit 51d3062 with an empty build folder, which rebuilt the closed chip and the
 ECO on it from the RTL to the GDS, ran the sign-off command on both at the
 slow, typical and fast corners in both modes, with parasitics extracted from
-the layout, and every own check. Both gave SIGNOFF PASS and every own check
-passed. The mutant draws with seeds come from runs beside it on the same
-sources (verification page, Mutants), and the extra DRC rules from runs on the
-same GDS files (run 40's record).
+the layout, and every own check. Both gave SIGNOFF PASS, and the pad ring check
+failed on both on the kit's recommended rule Pad.d1R alone. The mutant draws
+with seeds come from runs on the same RTL and testbench at commit 8cf3fbd
+(verification page, Mutants), and the extra DRC rules from runs on the same GDS
+files (run 42's record).
 
 | Target | Limit | Closed chip (`puccoon_dic`) | Shipping chip (`puccoon_dic_eco`) |
 |---|---|---|---|
-| Core clock, setup | 115 MHz (8.695 ns), slow corner, 5% OCV, 250 ps uncertainty | +0.625 ns in `func`, from `u_nuller.bins_valid_17` to `u_nuller.rotated_new[2][17]`; +3.059 ns in `shift` (40 ns) on the 8 ns bound of the clock crossings, from `u_spi.wr_addr[1]` to `u_regfile.active_taper[52]` | +0.140 ns in `func`, in the masked count's own incrementer; +2.678 ns in `shift` |
-| Hold | slow and fast corners, 50 ps uncertainty | +0.098 ns (fast), +0.280 ns (slow) | +0.066 ns (fast), +0.199 ns (slow) |
+| Core clock, setup | 115 MHz (8.695 ns), slow corner, 5% OCV, 250 ps uncertainty | +0.869 ns in `func`, from SRAM bank 1's read data to `u_bank.g_bank[1].read_word[3]`; +2.100 ns in `shift` (40 ns) on the 8 ns bound of the clock crossings, from `u_spi.wr_addr[1]` to `u_regfile.count_sweep[6]` | +0.528 ns in `func`, from `u_bank.cell_count[2]` to `u_bank.bank_holds[0]`; +2.039 ns in `shift` |
+| Hold | slow and fast corners, 50 ps uncertainty | +0.079 ns (fast), +0.269 ns (slow) | +0.066 ns (fast), +0.222 ns (slow) |
 | Board timing at the pins | input 2.5/1.5 ns, outputs 3.0/1.0 ns into 10 pF, MISO 20 ns | met at every corner | met at every corner (`doc/board_timing.rst`) |
 | Throughput | at most 2.0 core cycles per cell | 2.0 (`FIGURE cycles_per_cell`) | 2.0 |
 | Latency | at most 24 cycles, fixed | exactly 24 for every entry | exactly 24 on the patched RTL |
-| Cells | about 32,000, ceiling 64,000 | 36,380 synthesized (7,337 flip-flops), 43,616 placed | 36,789 synthesized, 44,210 placed |
-| ECO size | under 3% of the instances | n/a | 595 added and 24 removed by the edit, with the hold repair's cells 1.45% of the closed chip's placed cells |
+| Cells | about 32,000, ceiling 64,000 | 36,380 synthesized (7,337 flip-flops), 43,821 placed | 36,789 synthesized, 44,453 placed |
+| ECO size | under 3% of the instances | n/a | 594 added and 24 removed by the edit, with the setup and hold repair's cells 1.53% of the closed chip's placed cells |
 | ECO outline | die, pads, macros and keep-out unchanged | n/a | 0 changes of ports, pins, pin order, outline and placement (frozen check) |
 | SRAMs, pads | one 512x64 per sweep, 95 pads | 6 (`SWEEPS` = 6), 95 in the specified order | unchanged |
 | Utilization | starting utilization at most 53% | 48.7% at the start | 49.0% final, sign-off's figure |
-| Outline | square and pad-limited, seal ring | **met**: die 2,560 um, core 1,874.88 um, pads abutting at 80 um | unchanged |
-| Keep-out | S/5 at the northeast core corner | no cells; none of 734,721 signal wire segments and vias inside it; `irq` and `smp_out_i[15]` face it and reach the core through the ring gap (`make check-floorplan-final`) | unchanged |
+| Outline | square and pad-limited, seal ring | **met**: die 2,560 um, core 1,874.88 um, pads at 80 um with a 1 um I/O filler on each side of every VDD and IOVDD pad | unchanged |
+| Keep-out | S/5 at the northeast core corner | no cells; none of 727,241 signal wire segments and vias inside it; `irq` and `smp_out_i[15]` face it and reach the core through the ring gap (`make check-floorplan-final`) | unchanged |
 | Signal layers | Metal1 to Metal5 for signals | routes on Metal2 to Metal5, Metal1 only inside the cells and at their pins | the same |
-| Global routing | no overflow before detailed routing | **not met**: 3 tracks on 3 gcell edges in bank 4's read-data channel (`route_overflow` in `signoff/pending`); detailed routing ends with 0 violations | 0 tracks on the ECO's incremental routes |
-| Static drop, core | at most 3% per rail | 0.77% (worst rail) | 0.78% |
+| Global routing | no overflow before detailed routing | **met**: 0 tracks after the repair and antenna steps | 0 tracks on the ECO's incremental routes |
+| Static drop, core | at most 3% per rail | 0.73% (worst rail) | 0.74% |
 | Static drop, I/O ring (own estimate) | at most 3% per rail | IOVDD 0.032%, IOVSS 0.026% on the workload; 0.072% and 0.057% with every output at 25 MHz | the same |
-| Electromigration | the technology LEF's DC limits | worst 0.321 of the limit | worst 0.326 |
+| Electromigration | the technology LEF's DC limits | worst 0.338 of the limit | worst 0.344 |
 | DRC, LVS, antennas, routing | clean | clean | clean |
 | Antennas at the pads' inputs | the kit's deck, stricter form | 0 markers (`make antenna-gds`) | 0 markers |
-| The kit's extra DRC rules | clean | 0 markers of 863 rules (`make extra-rules` on run 40's GDS, beside the Pad.fR markers below) | 0 markers of 863 rules (`make eco-extra-rules`) |
-| Power | reported | 111.3 mW on the 50 MHz workload | 112.1 mW |
-| Testbench, coverage, mutants | pass, 90%, 26 of 30 and 14 of 20 | 12 of 12 runs; 100% of lines, 99.6% of branches; 28 of 30, 17 of 20 | 12 of 12 runs with `mask`; 100%, 99.6%; 28 of 30, 17 of 20 |
+| The kit's extra DRC rules | clean | 0 markers of 863 rules (`make extra-rules` on run 41's GDS, which run 42 rebuilt byte for byte, beside the Pad.fR markers below) | 0 markers of 863 rules (`make eco-extra-rules` on run 42's GDS) |
+| Pad ring, the kit's main and maximal decks (own check, standing in for the sign-off command) | clean | **main deck met**: 0 markers at the pad cells; **maximal deck not met**: 157 Pad.d1R (recommended) where the bond pads abut their I/O cells (`make pad-ring-drc`, `pad_ring_drc` in `signoff/pending`) | the same (`make eco-pad-ring-drc`) |
+| Power | reported | 111.6 mW on the 50 MHz workload | 112.5 mW |
+| Testbench, coverage, mutants | pass, 90%, 26 of 30 and 14 of 20 | 12 of 12 runs; 100% of lines, 99.6% of branches; 29 of 30, 17 of 20 | 12 of 12 runs with `mask`; 100%, 99.6%; 29 of 30, 17 of 20 |
 | Mutant draws with seeds 1 to 3 (own check) | 26 of 30 and 14 of 20 | 29/19, 26/16, **25**/19 (seed 3 misses by one) | 28/19, 26/17, 26/20 |
 | Pin-level benches | pass | sweep start, reset phase, short sweep, back to back, first frame | the same on the patched RTL |
 | Pins against release 1.0 | the function unchanged | 5 of 5 cases pass with `GAIN` written (`make flow-sim`); after the soft reset `CNT_DROP` reads one more, the sample that release 1.0 loses uncounted | n/a |
@@ -62,15 +64,28 @@ same GDS files (run 40's record).
 
 ## Status
 
-**Both chips of commit 8cf3fbd give SIGNOFF PASS.** Run 40, `make signoff` on a
-clean clone of that commit with an empty build folder, gave SIGNOFF PASS for the
-closed chip (`puccoon_dic`) and for the shipping chip with the ECO
-(`puccoon_dic_eco`), both in the 2,560 um die that the pad ring sets, and every
-own check passed, in 97 minutes. `make handoff` built both packages from its build,
-and `make extra-rules` and `make eco-extra-rules` ran on its GDS files (0
-markers of 863 rules on each). Two items stay open in `signoff/pending`: the
-closed chip's seed-3 mutant draw and the global route's overflow of 3 tracks
-(open items).
+**Both chips of commit 51d3062 give SIGNOFF PASS, but the pad ring check fails
+on the kit's recommended rule Pad.d1R, so the design is not signed off.** Run
+42, `make signoff` on a clean clone of that commit with an empty build folder,
+gave SIGNOFF PASS for the closed chip (`puccoon_dic`) and for the shipping chip
+with the ECO (`puccoon_dic_eco`), both in the 2,560 um die that the pad ring
+sets, in 79 minutes. Every own check passed but `make pad-ring-drc` and `make
+eco-pad-ring-drc`. The ECO's maximal deck crashed in KLayout at eight threads,
+and the check now runs on one (commit 362b851). Run on the same GDS files with
+it, on both chips the kit's main deck finds no marker at the pad cells, and the
+maximal deck finds 157 Pad.d1R markers where the bond pads abut their I/O cells
+(run 42's record). `make extra-rules` and `make
+eco-extra-rules` ran on the same GDS files. `make handoff` was not run on this
+build. Three items stay open in `signoff/pending`: the closed chip's seed-3
+mutant draw, the sign-off command's blindness to cuts inside the pads, and the
+Pad.d1R markers (open items).
+
+Since run 40, a 1 um I/O filler stands on each side of every VDD and IOVDD
+pad. With the pads abutting, the contacts of each IOVDD cell broke Cnt.b
+against the pad beside it (328 markers on the closed chip of c282fc1, design
+review P6), and the sign-off command did not see it. Release 3.0's derivative
+and release 4.0 pack their pads the same way (`doc/releases.rst`). The ECO
+repairs setup on its own cells and nets before its hold repair.
 
 Against release 4.0, the RTL counts as dropped the sample that the input side
 writes as it sees a soft reset, and a FIFO side keeps its pointer until its peer
@@ -98,11 +113,12 @@ Open items:
 | Item | Status |
 |---|---|
 | Seed-3 mutant draw (`mutants_seed3` in `signoff/pending`) | 25 of 30 against the bar of 26 on the closed chip (26 on the ECO); the default draw, which the sign-off command judges, catches 28 of 30. The survivors are unreachable or equivalent at the pins, the DFT bank's clock gate survivor is proved equivalent (`make gate-proof`), and no pin-level test was found for the others (verification page, Mutants) |
-| Global route overflow (`route_overflow` in `signoff/pending`) | The closed chip's layout starts detailed routing with 3 tracks of overflow on 3 gcell edges in the channel of SRAM bank 4's read data. Detailed routing ends with 0 violations and the sign-off checks pass; no layout run that removes it was made |
-| ECO timing | Setup of the ECO is +0.140 ns, in the masked count's incrementer, whose cells the ECO places at the mean of their pins, and its hold +0.066 ns |
+| Cuts inside the pads (`pad_cuts` in `signoff/pending`) | tool: the sign-off command takes the kit's I/O cells as black boxes and reads no contact or via inside them, so it passed layouts whose IOVDD cells broke Cnt.b against the abutting pad. `make pad-ring-drc` and `make eco-pad-ring-drc` stand in (verification page, Pad ring DRC) |
+| Pad ring, recommended rules (`pad_ring_drc` in `signoff/pending`) | Each 70 um bond pad abuts its I/O cell, whose Activ lies 8.14 um from the pad opening, against the kit's recommended 11.2 um (Pad.d1R, 157 markers on each chip). Moving the bond pads out and bridging them to the I/O cells was not tried |
+| ECO timing | The ECO places its cells at the mean of their pins, and its setup repair keeps 0.8 ns of margin because sign-off's extraction found the masked count's incrementer 0.56 ns slower than the layout's own timing; setup is +0.528 ns and hold +0.066 ns |
 | I/O supply rails | Not analysed by the sign-off command; the own estimate (`make io-rails`) gives average currents only, without peak switching current, simultaneous switching noise, bond wire, package and board inductance |
 | SRAM view in the layout | The layout stages read a copy of the SRAM's LEF whose pins' gate areas carry no layer, so that the router's antenna repair judges them as the sign-off antenna check does; the GDS and the sign-off command use the kit's files |
-| Pad.fR markers | 1,182 markers where each bond pad meets its I/O cell, inside the kit's cells; the sign-off command counts none |
+| Pad.fR markers | 1,182 markers where each bond pad meets its I/O cell, inside the kit's cells; the sign-off command and the pad ring check count none |
 | Static crossing of the SPI registers | The assertion holds each source from the 2nd to the 24th `spi_sck` rise of a frame, not from the 1st rise to `spi_cs_n` rising (verification page) |
 | `rst_n` | Its two schemes rely on the board releasing `rst_n` with `spi_cs_n` high and `spi_sck` still (integration notes, Start-up) |
 | First frame after `rst_n` | The SPI frame clear acts on the rise of `rst_n`, so at power-up and after a frame during the reset the board keeps `spi_cs_n` high for 10 ns after the rise (interface, Resets); a frame at the instant of the rise then read `WINDOW` as 0x0000 (`make first-read`). Clearing the frame while `rst_n` is low as well would remove the rule; the SPI slave is unchanged |
@@ -144,7 +160,7 @@ the final layouts.
 | `make check-floorplan`, `make check-placed`, `make check-output-paths`, `make scan-check`, `make equiv`, `make xprop` | The own checks of the placed design |
 | `make equiv-synth`, `make eco-equiv-synth` | Each chip's synthesized netlist proved equal to its RTL, which with the sign-off command's equiv check covers the final netlist |
 | `make check-floorplan-final`, `make scan-check-final`, `make xprop-final`, `make em`, `make io-rails`, `make board-timing` | The own checks of the final layout |
-| `make antenna-gds`, `make extra-rules` (and `eco-`) | The kit's antenna deck in its stricter form, and the drc check with the kit's extra rules, on each GDS |
+| `make antenna-gds`, `make extra-rules`, `make pad-ring-drc` (and `eco-`) | The kit's antenna deck in its stricter form, the drc check with the kit's extra rules, and the kit's main and maximal decks on the pad ring, on each GDS |
 | `make readme-picture`, `make eco-cells-picture` | The pictures of the shipping chip in `doc/` |
 | `make cases`, `make area-by-unit` | The test cases from the reference model, and the starting area by unit |
 
