@@ -69,12 +69,13 @@ eco-extra-rules: $(ECO_FINAL_GDS) $(ECO_DESIGN)
 # one thread, since the maximal deck crashed in a worker thread at eight.
 # $(1) GDS, $(2) folder
 PAD_RING_MARGIN := 5.0
+PAD_RING_BONDPAD := bondpad_70x70
 
 define pad_ring_drc
 	@mkdir -p $(2)
 	rm -f $(2)/*.gds $(2)/*.lyrdb $(2)/*_markers.txt
 	klayout -zz -r scripts/pad_ring_cut.py -rd gds=$(1) -rd top=$(TOP) -rd corner=sg13g2_Corner \
-		-rd kit_gds=$(KIT_IO_GDS) -rd bondpad=bondpad_70x70 -rd margin=$(PAD_RING_MARGIN) \
+		-rd kit_gds=$(KIT_IO_GDS) -rd bondpad=$(PAD_RING_BONDPAD) -rd margin=$(PAD_RING_MARGIN) \
 		-rd ring=$(2)/ring.gds -rd reference=$(2)/reference.gds
 	for layout in ring reference; do \
 		klayout -b -r $(KIT_DRC)/ihp-sg13g2.drc -rd input=$(abspath $(2))/$$layout.gds -rd topcell=pad_$$layout \
@@ -87,7 +88,7 @@ define pad_ring_drc
 	status=0; for deck in main maximal; do \
 		klayout -zz -r scripts/pad_ring_markers.py -rd ring=$(2)/ring.gds -rd reference=$(2)/reference.gds \
 			-rd ring_lyrdb=$(2)/ring_$$deck.lyrdb -rd reference_lyrdb=$(2)/reference_$$deck.lyrdb \
-			-rd kit_gds=$(KIT_IO_GDS) -rd bondpad=bondpad_70x70 -rd noted=Pad.fR \
+			-rd noted=Pad.fR \
 			-rd summary=$(2)/$${deck}_markers.txt || status=1; \
 	done; exit $$status
 endef

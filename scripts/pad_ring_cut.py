@@ -68,7 +68,7 @@ ring_shape = pya.Region(die) - pya.Region(inner)
 ring_cell = layout.create_cell("pad_ring")
 instances = 0
 for instance in top_cell.each_inst():
-    if not inner.contains(instance.bbox().p1) or not inner.contains(instance.bbox().p2):
+    if not instance.bbox().inside(inner):
         ring_cell.insert(instance.cell_inst)
         instances += 1
 shapes = 0

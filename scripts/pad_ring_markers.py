@@ -9,8 +9,6 @@ ring_file = ring  # noqa: F821
 reference_file = reference  # noqa: F821
 ring_report = ring_lyrdb  # noqa: F821
 reference_report = reference_lyrdb  # noqa: F821
-kit_file = kit_gds  # noqa: F821
-bondpad_name = bondpad  # noqa: F821
 noted_prefix = noted  # noqa: F821
 summary_file = summary  # noqa: F821
 
@@ -90,23 +88,15 @@ def cell_placements(layout, top_cell, name, path):
     return found
 
 
-def pad_instances(layout, top_cell, pad_names):
-    """Return (cell name, transformation, box) of every pad cell under the top cell, in its frame."""
+def pad_instances(top_cell, pad_names):
+    """Return (cell name, transformation, box) of every pad cell placed in the top cell."""
     found = []
-
-    def walk(cell, trans):
-        for instance in cell.each_inst():
-            child = instance.cell
-            if child.name not in pad_names and child.child_cells() == 0:
-                continue
-            for placed in instance.dcell_inst.each_cplx_trans():
-                inner = trans * placed
-                if child.name in pad_names:
-                    found.append((child.name, inner, inner * child.dbbox()))
-                else:
-                    walk(child, inner)
-
-    walk(top_cell, pya.DCplxTrans())
+    for instance in top_cell.each_inst():
+        child = instance.cell
+        if child.name not in pad_names:
+            continue
+        for trans in instance.dcell_inst.each_cplx_trans():
+            found.append((child.name, trans, trans * child.dbbox()))
     if not found:
         fail(f"{top_cell.name} holds no pad cell")
     return found
@@ -121,14 +111,12 @@ def read_layout(path, top_name):
     return layout, top_cell
 
 
-kit = pya.Layout()
-kit.read(kit_file)
-pad_names = {cell.name for cell in kit.each_cell()} | {bondpad_name}
-
 # Take each pad cell's own markers from the reference, in the cell's frame
+# The reference places one of each kind of pad cell, so its cells name the kinds.
 reference_layout, reference_top = read_layout(reference_file, "pad_reference")
+pad_names = {instance.cell.name for instance in reference_top.each_inst()}
 reference_count, reference_markers = read_markers(reference_report, reference_layout, reference_top)
-reference_pads = pad_instances(reference_layout, reference_top, pad_names)
+reference_pads = pad_instances(reference_top, pad_names)
 own = set()
 for rule, box in reference_markers:
     for name, trans, pad_box in reference_pads:
@@ -139,7 +127,7 @@ print(f"pad_ring_markers: {len(reference_markers)} markers of {len(reference_pad
 # Sort the ring's markers: in or at a pad cell, the cell's own, noted, or outside the pad cells
 ring_layout, ring_top = read_layout(ring_file, "pad_ring")
 rule_count, markers = read_markers(ring_report, ring_layout, ring_top)
-pads = pad_instances(ring_layout, ring_top, pad_names)
+pads = pad_instances(ring_top, pad_names)
 print(f"pad_ring_markers: {len(markers)} markers of {rule_count} rules, {len(pads)} pad cells in the ring", flush=True)
 counted, owned, kept, outside = {}, {}, {}, {}
 for rule, box in markers:
