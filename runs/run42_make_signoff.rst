@@ -37,7 +37,9 @@ files gave:
      - 157 (Pad.d1R)
      - 157 (Pad.d1R)
 
-The summaries are in ``runs/excerpts/pad_ring_51d3062.txt``. The Pad.d1R markers
+The summaries are in ``runs/excerpts/pad_ring_51d3062.txt``. Commit f8b3b4c takes
+the pad kinds from the reference layout; run again on the same reports, its
+marker script gave the same summaries, for c282fc1's ring too. The Pad.d1R markers
 stay open as ``pad_ring_drc`` in ``signoff/pending``.
 
 ``make extra-rules`` passed on the closed chip's GDS in run 41's build, the
