@@ -445,7 +445,7 @@ from a review.
    * - P3
      - A soft reset at 50 Msps whose ``smp_clk`` edge came just after 6 ``core_clk`` cycles lost the sample captured at that edge without counting it (``CNT_DROP`` 47 where 48 were due). The input side kept writing into the FIFO until its synchronizer showed the core's reset request, and the FIFO reset then discarded the write.
      - Medium
-     - The input side counts the sample that it writes at the edge where it first sees the request, on a toggle line of its own (specification, Clocks and resets). The interface gives one rule: every sample captured after the soft reset acts is dropped and counted.
+     - The input side counts the sample that it writes at the edge where it first sees the request, on a toggle line of its own (specification, Clocks and resets). That sample is dropped and counted as the interface's soft reset rule gives (section Resets).
      - The soft-reset drop count section of the ``resets`` run.
    * - P4
      - By reasoning, a FIFO side that cleared its pointer at once on its own reset could let the peer read the jump before the peer's synchronizer showed the request, where the two synchronizers resolve on different edges, and send stale entries.

@@ -117,7 +117,7 @@ exceptions as follows.
    * - Sample while ``rst_n`` is low or at the first two ``smp_clk`` edges after it rises
      - Dropped, and not always counted.
    * - Sample captured after a soft reset acts, up to the first sweep start after the input reopens
-     - Dropped and counted in ``CNT_DROP``. Samples captured before it acts are lost and not counted (section Resets).
+     - Dropped and counted in ``CNT_DROP``, except as the row above says. Samples captured before it acts are lost and not counted (section Resets).
    * - Sample while the input FIFO is full, or during the FIFO's reset hand-shake
      - Dropped and counted in ``CNT_DROP``. A sweep start that is dropped for a full FIFO is lost with it.
    * - Cell beyond the programmed length
@@ -430,7 +430,7 @@ instant of the rise.
    * - ``rst_n`` with only ``core_clk`` running
      - The core, register file and both FIFOs are reset. The FIFO sides whose clock is stopped stay in reset until their clock runs, and nothing is accepted until both sides have seen the reset.
    * - Soft reset (``CMD.SOFT_RESET``)
-     - Acts when the datapath enters reset, within 6 ``core_clk`` cycles of the 24th rising edge, also while ``smp_clk`` is stopped. The datapath, the bank valid bits (with the mask, valid lengths) and both FIFOs are reset. The register file, counters and SPI slave are not. Every sample captured at an ``smp_clk`` edge after the soft reset acts is dropped and counted in ``CNT_DROP``, up to the first sweep start after the input reopens. An edge that meets that instant within a synchronizer's setup and hold window can fall on either side. The input reopens within 20 ``core_clk`` plus 4 ``smp_clk`` cycles of the write taking effect. Samples captured before the soft reset acts, and the entries inside the FIFOs and the pipeline, are lost and not counted, except that the output may still send up to 3 entries that the core wrote before it, in order. ``smp_out_valid`` then stays low until new entries leave the core. A commit that is pending stays pending and loads at the first sweep start after the soft reset.
+     - Acts when the datapath enters reset, within 6 ``core_clk`` cycles of the 24th rising edge, also while ``smp_clk`` is stopped. The datapath, the bank valid bits (with the mask, valid lengths) and both FIFOs are reset. The register file, counters and SPI slave are not. Every sample captured at an ``smp_clk`` edge after the soft reset acts is dropped and counted in ``CNT_DROP``, except at the first two ``smp_clk`` edges after ``rst_n`` rises, up to the first sweep start after the input reopens. An edge that meets that instant within a synchronizer's setup and hold window can fall on either side. The input reopens within 20 ``core_clk`` plus 4 ``smp_clk`` cycles of the write taking effect. Samples captured before the soft reset acts, and the entries inside the FIFOs and the pipeline, are lost and not counted, except that the output may still send up to 3 entries that the core wrote before it, in order. ``smp_out_valid`` then stays low until new entries leave the core. A commit that is pending stays pending and loads at the first sweep start after the soft reset.
    * - Input side (``smp_clk`` input group)
      - Entered only with ``rst_n``. Samples are dropped until the FIFO reset hand-shake is done and a sweep start arrives. With both clocks running, a sweep start is accepted at any ``smp_clk`` edge that comes 11 ``smp_clk`` plus 9 ``core_clk`` cycles or more after ``rst_n`` rises.
    * - Output side (``smp_clk`` output group)
