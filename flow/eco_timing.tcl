@@ -44,6 +44,24 @@ close $changes
 proc is_added {pin} {
     return [dict exists $::added [file dirname [string map {\\ {}} [get_full_name $pin]]]]
 }
+proc is_new_cell {inst} {
+    return [dict exists $::added [string map {\\ {}} [$inst getName]]]
+}
+
+# Keep cells or nets fixed for a repair, and free only those that were free before
+proc keep_fixed {objects} {
+    set held {}
+    foreach object $objects {
+        if {![$object isDoNotTouch]} {
+            $object setDoNotTouch 1
+            lappend held $object
+        }
+    }
+    return $held
+}
+proc release_fixed {held} {
+    foreach object $held { $object setDoNotTouch 0 }
+}
 
 # Derate the routing capacity by layer, as the closed route stage does
 foreach {layers adjustment} $route_layer_adjustments {
@@ -61,7 +79,7 @@ global_route -start_incremental
 # such as a hold buffer of the closed chip into a wider delay cell, moves it.
 set frozen_cells {}
 foreach inst [$block getInsts] {
-    if {![dict exists $added [string map {\\ {}} [$inst getName]]]} { lappend frozen_cells $inst }
+    if {![is_new_cell $inst]} { lappend frozen_cells $inst }
 }
 
 # Repair setup on the new logic alone
@@ -76,15 +94,13 @@ foreach net [$block getNets] {
     if {[$net getSigType] ne "SIGNAL"} { continue }
     set joins_new 0
     foreach iterm [$net getITerms] {
-        if {[dict exists $added [string map {\\ {}} [[$iterm getInst] getName]]]} { set joins_new 1 }
+        if {[is_new_cell [$iterm getInst]]} { set joins_new 1 }
     }
     if {!$joins_new} { lappend frozen_nets $net }
 }
-foreach inst $frozen_cells { $inst setDoNotTouch 1 }
-foreach net $frozen_nets { $net setDoNotTouch 1 }
+set held [keep_fixed [concat $frozen_cells $frozen_nets]]
 repair_timing -setup -setup_margin 0.8 -verbose
-foreach net $frozen_nets { $net setDoNotTouch 0 }
-foreach inst $frozen_cells { $inst setDoNotTouch 0 }
+release_fixed $held
 report_stage eco_setup
 
 set hold_margin 0.05
@@ -114,9 +130,9 @@ for {set round 0} {$round < 3} {incr round} {
     }
     puts "eco: round $round, [dict size $ends] ends of the change under $hold_margin ns of hold, $others of them not scan inputs"
     if {$others > 0} {
-        foreach inst $frozen_cells { $inst setDoNotTouch 1 }
+        set held [keep_fixed $frozen_cells]
         repair_timing -hold -hold_margin $hold_margin -hold_missed_only -verbose
-        foreach inst $frozen_cells { $inst setDoNotTouch 0 }
+        release_fixed $held
     }
 }
 puts "eco: $delay_count delay cells on scan inputs"
