@@ -406,3 +406,12 @@ eight threads (runs 09 to 16 at 2bdc1c5, and 4e02797, 7823f40, 60d7e85 and
      - 0
      - 0
      - 811,855 closed, 823,055 ECO
+   * - `43 <run43_eco_dont_touch.rst>`_
+     - 38d952d
+     - ``make eco-gds`` with the repairs' do-not-touch restored, ECO GDS identical to run 42's
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
